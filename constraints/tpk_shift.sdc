@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# tpk_shift.sdc    Scan shift mode constraints
+# ----------------------------------------------------------------------------
+set constraints_dir [file dirname [info script]]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+create_clock -name tdc_clk  -period 10.0 [get_ports tdc_clk]
+create_clock -name core_clk -period 12.5 [get_ports core_clk]
+create_clock -name hclk     -period 25.0 [get_ports hclk]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 0.30 [get_clocks tdc_clk]
+set_clock_uncertainty -setup 0.40 [get_clocks core_clk]
+set_clock_uncertainty -setup 0.75 [get_clocks hclk]
+set_clock_uncertainty -setup 1.00 [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ============================================================================
+# Mode
+# ============================================================================
+# Test clocks on every tree. scan_en stays free, so the scan enable pins and
+# the controllers' scan gates are timed in both directions.
+set_case_analysis 1 [get_ports test_mode]
+
+# OpenSTA passes a clock through a dlclkp whatever its enable, and the
+# functional gates open only in capture, so their outputs are held low to
+# leave scan_clk alone on the tdc_clk and core_clk trees
+set_case_analysis 0 [get_pins u_tdc_occ.u_func_gate/GCLK]
+set_case_analysis 0 [get_pins u_core_occ.u_func_gate/GCLK]
+
+# The tester holds every reset inactive while the chains shift, because an
+# asserted reset would clear them. The reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports {tdc_rst_n core_rst_n hresetn}]
+
+# The tester holds the functional inputs steady while the chains shift
+set_case_analysis 0 [get_ports {tag_valid tag_data* hsel hwrite hready haddr* htrans* hsize* hwdata* rec_ready}]
+
+source $constraints_dir/tpk_environment.sdc
+source /opt/signoff/sdc.tcl
+
+# ============================================================================
+# scan_clk
+# ============================================================================
+# Scan ports, 40% of the shift period
+set scan_inputs [get_ports {scan_en scan_in*}]
+set outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$outside -min 0.0  $scan_inputs
+set_input_delay  {*}$outside -max 16.0 $scan_inputs
+set_output_delay {*}$outside -min 0.0  [get_ports scan_out*]
+set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
+
+# Functional outputs
+set functional_outputs [get_ports {hreadyout hresp hrdata* rec_valid rec_data*}]
+set_output_delay {*}$outside -min 0.0  $functional_outputs
+set_output_delay {*}$outside -max 16.0 $functional_outputs
+
+# The tester masks the functional outputs while the chains shift
+set_false_path -to $functional_outputs
+
+# ============================================================================
+# Controller crossings
+# ============================================================================
+# Scan side state from u_scan_latch into open_stage1 of each controller, a
+# two-stage synchronizer on the raw fast clock
+set occ_syncs [get_pins {u_tdc_occ.open_stage1*/D u_core_occ.open_stage1*/D}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks scan_clk] -to $occ_syncs
+set_false_path -hold -from [get_clocks scan_clk] -to $occ_syncs
+
+# func_busy holds a controller's scan gate closed while its capture window
+# runs. It changes only while scan_en is low, when the gate is closed anyway.
+set occ_scan_gates [get_pins {u_tdc_occ.u_scan_gate/GATE u_core_occ.u_scan_gate/GATE}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {tdc_clk core_clk}] -to $occ_scan_gates
+set_false_path -hold -from [get_clocks {tdc_clk core_clk}] -to $occ_scan_gates

@@ -1,0 +1,100 @@
+// ----------------------------------------------------------------------------
+// tpk_occ.v    On-chip clock controller for at-speed capture
+// ----------------------------------------------------------------------------
+module tpk_occ (
+    input  func_clk,
+    input  scan_clk,
+    input  scan_en,
+    input  test_mode,
+    output clk_out
+);
+
+    wire scan_enable;
+    wire scan_open;
+    wire scan_gated_clk;
+    wire func_gated_clk;
+    wire test_clk;
+    wire capture_start;
+    wire capture_window;
+
+    reg  open_stage1;
+    reg  open_stage2;
+    reg  closed_before;
+    reg  armed;
+    reg  pulse_first;
+    reg  pulse_second;
+    reg  func_busy;
+
+    // ------------------------------------------------------------------------
+    // Scan side
+    // ------------------------------------------------------------------------
+    // The gate latches its enable while scan_clk is low, so a scan_en edge in
+    // a high phase never cuts or adds a pulse. func_busy keeps it closed
+    // while a capture window runs.
+    assign scan_enable = scan_en & ~func_busy;
+
+    sky130_fd_sc_hd__dlclkp_2 u_scan_gate (
+        .CLK  (scan_clk),
+        .GATE (scan_enable),
+        .GCLK (scan_gated_clk)
+    );
+
+    // Scan side state
+    // This latch takes scan_en in the same phase as the gate's own latch, so
+    // its output shows whether the scan side is open, also while the tester
+    // holds scan_clk low. Being launched by scan_clk, it also keeps the input
+    // delay of scan_en out of the crossing into the functional clock.
+    sky130_fd_sc_hd__dlxtn_1 u_scan_latch (
+        .D      (scan_en),
+        .GATE_N (scan_clk),
+        .Q      (scan_open)
+    );
+
+    // ------------------------------------------------------------------------
+    // Capture window on the raw functional clock
+    // ------------------------------------------------------------------------
+    // No reset: once the scan latch has passed scan_en high, four functional
+    // cycles bring every register below to its idle state, and every capture
+    // follows a scan load that holds scan_en high far longer. In functional
+    // mode the window is not selected.
+    //
+    // The window opens after the scan side has been seen closed on two
+    // successive edges. A scan pulse that is still running lasts half a scan
+    // period, longer than one functional period, so it cannot fall between
+    // the two samples.
+    assign capture_start  = armed & ~open_stage2 & closed_before;
+    assign capture_window = (pulse_first | pulse_second) & ~open_stage2;
+
+    always @(posedge func_clk) begin
+        open_stage1   <= scan_open;
+        open_stage2   <= open_stage1;
+        closed_before <= ~open_stage2;
+        armed         <= open_stage2 | (armed & ~capture_start);
+        pulse_first   <= capture_start;
+        pulse_second  <= pulse_first & ~open_stage2;
+        func_busy     <= (armed & ~open_stage2) | capture_window;
+    end
+
+    sky130_fd_sc_hd__dlclkp_2 u_func_gate (
+        .CLK  (func_clk),
+        .GATE (capture_window),
+        .GCLK (func_gated_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Test clock and mode select
+    // ------------------------------------------------------------------------
+    sky130_fd_sc_hd__or2_2 u_join (
+        .A (scan_gated_clk),
+        .B (func_gated_clk),
+        .X (test_clk)
+    );
+
+    sky130_fd_sc_hd__mux2_2 u_select (
+        .A0 (func_clk),
+        .A1 (test_clk),
+        .S  (test_mode),
+        .X  (clk_out)
+    );
+
+endmodule
