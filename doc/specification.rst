@@ -85,7 +85,7 @@ d                   (coarse - epoch_coarse) mod 2^36, read as a signed 36-bit nu
 tau_wide            418 d + (fine - epoch_fine)                                            s46
 in range            -2^25 <= tau_wide < 2^25                                               flag
 tau                 tau_wide                                                               s26, bins
-tau_sq              (tau x tau) >> 24                                                      u26
+tau_sq              (tau x tau) >> 24                                                      u27
 x                   (a0 + a1 tau + a2 tau_sq) mod 2^64                                     Q32.32
 slot                x[63:32]                                                               u32
 phase               x[31:24]                                                               u8
@@ -153,15 +153,22 @@ TDC periods uses tau_e = 418 dc and sets
 
 With a2 = 0 a rebase changes no slot number or phase. A rebase is started:
 
-- after a tag in range with |tau| >= 2^24, by that tag's d,
+- after a tag in range with |tau| >= 2^24, by that tag's d, provided that the
+  tag was corrected with the active set and no update, apply or rebase is
+  pending (a tag still in flight would otherwise rebase a second time),
 - after a tag out of range, by DC_MAX = 80,000 periods (tau_e = 33,440,000,
-  below 2^25) in the direction of that tag's d, and then again by DC_MAX, or by
-  the remaining distance when it is smaller, until the last out-of-range tag's
-  coarse count is within DC_MAX of the epoch. Slot numbering is kept across the
-  whole sequence, so after a pause in the tags longer than the range of tau
-  (0.8 ms either side of the epoch) tracking resumes with the next tags.
+  below 2^25) toward that tag's coarse count, repeated while the last
+  out-of-range tag's coarse count is more than DC_MAX from the epoch. Every
+  out-of-range tag updates that target. Slot numbering is kept across the whole
+  sequence, so after a pause in the tags longer than the range of tau (0.8 ms
+  either side of the epoch) tracking resumes with the next tags.
 
-A rebase runs in idle pipeline slots and takes about 12 core cycles. During a
+A rebase runs whether or not loop_enable is set. A COEF_APPLY discards a
+pending loop update and a running rebase step, and a sequence of maximum
+steps resumes after it.
+
+A rebase takes two idle pipeline slots and 14 core cycles, so a sequence
+makes one maximum step every 14 cycles. During a
 rebase sequence STATUS.rebase_busy is 1, and tags out of range are dropped and
 counted as usual.
 
