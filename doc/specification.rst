@@ -17,8 +17,9 @@ offset by correlating a slot histogram with the known frame pattern, and sends
 time-ordered, frame-indexed records to a DMA engine. It is one flat level,
 ``tpk``, in sky130hd at 80 MHz, with eight OpenRAM macros and about 35,000
 instances. Ports, registers and record formats are in the Ugrandite-TPK
-Interface. The sizing parameter is LANES, the number of correlator lanes
-(32 planned, 17 to 48 accepted).
+Interface. The sizing parameter is LANES, the number of correlator lanes,
+which the design accepts from 17 to 48. It is built with 17 lanes, the value
+that comes nearest the planned size (section 9).
 
 2 Data flow
 ===========
@@ -470,5 +471,24 @@ the controller, 0.35 ns for the tap and 0.34 ns for the leaf.
 
 Reading two words a cycle keeps a full search within 32,768 cycles for any
 LANES from 17 to 48. At LANES lanes a search takes ceil(1024 / LANES) x 512
-cycles plus the pipeline: 16,384 at 32 lanes, 22,016 at 24 and 11,264 at 48.
-At 16 lanes it would take 32,768 read cycles plus the pipeline and miss.
+read cycles plus LANES + 8 cycles of pipeline and compare:
+
+=======  ======  ===========  =============
+LANES    Passes  Read cycles  Swap to result
+=======  ======  ===========  =============
+17       61      31,232       31,257
+24       43      22,016       22,048
+32       32      16,384       16,424
+48       22      11,264       11,320
+=======  ======  ===========  =============
+
+At 16 lanes a search would take 32,768 read cycles plus the pipeline and miss.
+
+9 Size
+======
+
+Each correlator lane costs about 735 cells after synthesis, and the rest of
+the block about 42,800 including the eight macros. The first flat synthesis
+gave 66,323 cells at 32 lanes. Every value from 17 to 48 lies above the
+planned 35,000, so the block is built with the smallest, 17 lanes, which gives
+55,290 cells. The search then takes 31,257 of its 32,768 cycles.

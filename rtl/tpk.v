@@ -2,7 +2,7 @@
 // tpk.v    Photon tag packer top level
 // ----------------------------------------------------------------------------
 module tpk #(
-    parameter LANES = 32
+    parameter LANES = 17
 ) (
     input         tdc_clk,
     input         core_clk,
