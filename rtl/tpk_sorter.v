@@ -20,26 +20,41 @@ module tpk_sorter (
 
     localparam DEPTH = 16;
     localparam WIDTH = 43;
+    localparam GROUP = 2;
 
     wire [DEPTH*WIDTH-1:0]     entry;
     wire [(DEPTH+2)*WIDTH-1:0] entry_padded;
     reg  [DEPTH-1:0]           entry_valid;
+    wire [DEPTH-1:0]           entry_valid_next;
     wire [DEPTH+1:0]           entry_valid_padded;
-    wire [WIDTH-1:0]           new_entry;
-    wire [39:0]                new_key;
-    wire [WIDTH-1:0]           head;
-    wire [39:0]                last_key;
-    reg  [DEPTH-1:0]           new_before;
+    wire [WIDTH-1:0]           arrival_entry;
+    wire [39:0]                arrival_key;
+    reg  [DEPTH-1:0]           arrival_before;
+    wire [DEPTH+1:0]           arrival_before_padded;
+    wire                       arrival_before_pending;
+    wire [DEPTH-1:0]           follow_before;
+    wire [DEPTH-1:0]           follow_new_before;
+    reg  [DEPTH-1:0]           follow_behind_group;
+    reg  [DEPTH-1:0]           behind_group;
+    wire                       pending_clk;
+    reg                        pending_valid;
+    reg  [WIDTH-1:0]           pending_entry;
+    wire [39:0]                pending_key;
     reg  [DEPTH-1:0]           behind;
     wire [DEPTH+1:0]           behind_padded;
+    wire [WIDTH-1:0]           head;
+    wire [39:0]                last_key;
+    wire [DEPTH-1:0]           load;
+    wire [DEPTH-1:0]           take_new;
+    wire [DEPTH-1:0]           take_lower_side;
     reg  [16:0]                idle_length;
     reg                        sent_any;
     wire                       flush_due;
-    wire                       emit;
+    wire                       emit_next;
+    reg                        emit;
+    reg                        insert_only;
+    reg                        remove_only;
     wire                       emit_new;
-    wire                       insert_only;
-    wire                       insert_emit;
-    wire                       remove_only;
     wire [WIDTH-1:0]           emit_entry;
     wire                       emit_late;
     integer                    k;
@@ -54,29 +69,70 @@ module tpk_sorter (
     endfunction
 
     // Entry layout is {channel, slot, phase}, so the key is the low 40 bits
-    assign new_key   = {slot_number, slot_phase};
-    assign new_entry = {slot_channel, new_key};
-    assign head      = entry[WIDTH-1:0];
-    assign last_key  = {sorter_slot, sorter_phase};
+    assign arrival_key   = {slot_number, slot_phase};
+    assign arrival_entry = {slot_channel, arrival_key};
+    assign pending_key   = pending_entry[39:0];
+    assign head          = entry[WIDTH-1:0];
+    assign last_key      = {sorter_slot, sorter_phase};
 
     // ------------------------------------------------------------------------
-    // Insertion point
+    // Arrival stage
     // ------------------------------------------------------------------------
 
-    // An empty entry counts as later than the new tag. An equal key is not
-    // later, so tags with one key leave in arrival order.
+    // A tag is compared with the entries while the previous tag is inserted.
+    // Each compare bit then follows its entry through that insertion, so the
+    // registered vector matches the array the tag meets one cycle later.
     always @* begin
         for (k = 0; k < DEPTH; k = k + 1) begin
-            new_before[k] = ~entry_valid[k] | earlier(new_key, entry[k*WIDTH +: 40]);
+            arrival_before[k] = earlier(arrival_key, entry[k*WIDTH +: 40]);
         end
     end
 
-    // Prefix OR marks every entry from the insertion point on, which keeps
-    // the array consistent even for keys spread over more than 2^39
+    assign arrival_before_pending = earlier(arrival_key, pending_key);
+    assign arrival_before_padded  = {1'b0, arrival_before, 1'b0};
+
+    genvar i;
+    generate
+        for (i = 0; i < DEPTH; i = i + 1) begin : follow
+            assign follow_before[i] = ~load[i] ? arrival_before[i] :
+                                      take_new[i] ? arrival_before_pending :
+                                      take_lower_side[i] ? arrival_before_padded[i] :
+                                      arrival_before_padded[i+2];
+        end
+    endgenerate
+
+    // An empty entry counts as later than the tag. An equal key is not
+    // later, so tags with one key leave in arrival order.
+    assign follow_new_before = ~entry_valid_next | follow_before;
+
+    // Prefix OR within each pair of entries, the pairs are joined
+    // after the register
     always @* begin
-        behind = new_before;
-        for (k = 1; k < DEPTH; k = k * 2) begin
-            behind = behind | (behind << k);
+        follow_behind_group = follow_new_before;
+        for (k = 1; k < DEPTH; k = k + 1) begin
+            if (k % GROUP != 0) begin
+                follow_behind_group[k] = follow_behind_group[k] | follow_behind_group[k-1];
+            end
+        end
+    end
+
+    tpk_clock_gate u_pending_gate (
+        .clk         (clk),
+        .enable      (slot_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always @(posedge pending_clk) begin
+        pending_entry  <= arrival_entry;
+        behind_group   <= follow_behind_group;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_valid <= 1'b0;
+        end else begin
+            pending_valid <= slot_valid;
         end
     end
 
@@ -100,18 +156,35 @@ module tpk_sorter (
     end
 
     // ------------------------------------------------------------------------
+    // Operation for the next cycle
+    // ------------------------------------------------------------------------
+
+    // Whether the pending tag forces an emission depends only on occupancy
+    // and the flush timer, so the operation is decided a cycle early and
+    // registered. Only the choice between the pending tag and the head waits
+    // for the compare.
+    assign emit_next = (slot_valid & entry_valid_next[DEPTH-1]) |
+                       (flush_due & (slot_valid | entry_valid_next[0]));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            emit        <= 1'b0;
+            insert_only <= 1'b0;
+            remove_only <= 1'b0;
+        end else begin
+            emit        <= emit_next;
+            insert_only <= slot_valid & ~emit_next;
+            remove_only <= ~slot_valid & emit_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Emission
     // ------------------------------------------------------------------------
 
-    assign emit        = (slot_valid & entry_valid[DEPTH-1]) | (flush_due & (slot_valid | entry_valid[0]));
-    assign emit_new    = slot_valid & new_before[0];
-    assign insert_only = slot_valid & ~emit;
-    assign insert_emit = slot_valid & emit & ~new_before[0];
-    assign remove_only = ~slot_valid & emit;
-
-    assign emit_entry = emit_new ? new_entry : head;
-
-    assign emit_late = sent_any & (emit_new ? earlier(new_key, last_key) : earlier(head[39:0], last_key));
+    assign emit_new   = pending_valid & behind[0];
+    assign emit_entry = emit_new ? pending_entry : head;
+    assign emit_late  = sent_any & (emit_new ? earlier(pending_key, last_key) : earlier(head[39:0], last_key));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -138,13 +211,28 @@ module tpk_sorter (
     // ------------------------------------------------------------------------
 
     // Thermometer code, entry 0 holds the earliest tag
+    assign entry_valid_next = insert_only ? {entry_valid[DEPTH-2:0], 1'b1} :
+                              remove_only ? {1'b0, entry_valid[DEPTH-1:1]} :
+                              entry_valid;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_valid <= {DEPTH{1'b0}};
-        end else if (insert_only) begin
-            entry_valid <= {entry_valid[DEPTH-2:0], 1'b1};
-        end else if (remove_only) begin
-            entry_valid <= {1'b0, entry_valid[DEPTH-1:1]};
+        end else begin
+            entry_valid <= entry_valid_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Insertion point
+    // ------------------------------------------------------------------------
+
+    // Prefix OR marks every entry from the insertion point on, which keeps
+    // the array consistent even for keys spread over more than 2^39
+    always @* begin
+        behind = behind_group;
+        for (k = GROUP; k < DEPTH; k = k + 1) begin
+            behind[k] = behind_group[k] | behind[(k/GROUP)*GROUP-1];
         end
     end
 
@@ -156,38 +244,59 @@ module tpk_sorter (
     assign entry_valid_padded = {1'b0, entry_valid, 1'b0};
     assign behind_padded      = {1'b1, behind, 1'b0};
 
-    genvar i;
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : slot
+            wire             next_replace;
+            wire             next_insert;
+            wire             next_remove;
+            wire             replace_copy;
+            wire             insert_copy;
+            wire             remove_copy;
             wire             lower_behind;
             wire             upper_behind;
             wire             take_lower;
-            wire             take_new;
             wire             take_upper;
-            wire             load;
             wire [WIDTH-1:0] next_entry;
             wire             entry_clk;
             reg  [WIDTH-1:0] stored;
+
+            // Each entry loads its own copy of the operation, so the selects
+            // of its 43 bits hang on a nearby register
+            assign next_replace = slot_valid & emit_next;
+            assign next_insert  = slot_valid & ~emit_next;
+            assign next_remove  = ~slot_valid & emit_next;
+
+            tpk_copy_register #(
+                .WIDTH (3)
+            ) u_operation (
+                .clk      (clk),
+                .rst_n    (rst_n),
+                .data_in  ({next_replace, next_insert, next_remove}),
+                .data_out ({replace_copy, insert_copy, remove_copy})
+            );
 
             assign lower_behind = behind_padded[i];
             assign upper_behind = behind_padded[i+2];
 
             // Shift toward the tail on insertion
-            assign take_lower = insert_only & lower_behind & entry_valid_padded[i];
+            assign take_lower = insert_copy & lower_behind & entry_valid_padded[i];
 
-            assign take_new = (insert_only & behind[i] & ~lower_behind) | (insert_emit & ~behind[i] & upper_behind);
+            // An emission with an arrival leaves the array alone when the
+            // pending tag is the earliest, because behind is then all ones
+            assign take_new[i] = (insert_copy & behind[i] & ~lower_behind) | (replace_copy & ~behind[i] & upper_behind);
 
             // Shift toward the head when the head leaves
-            assign take_upper = (insert_emit & ~upper_behind) | (remove_only & entry_valid_padded[i+2]);
+            assign take_upper = (replace_copy & ~upper_behind) | (remove_copy & entry_valid_padded[i+2]);
 
-            assign load = take_lower | take_new | take_upper;
+            assign load[i]            = take_lower | take_new[i] | take_upper;
+            assign take_lower_side[i] = insert_copy;
 
             // Only take_new waits for the compare, the shift direction is known early
-            assign next_entry = take_new ? new_entry : (insert_only ? entry_padded[i*WIDTH +: WIDTH] : entry_padded[(i+2)*WIDTH +: WIDTH]);
+            assign next_entry = take_new[i] ? pending_entry : (insert_copy ? entry_padded[i*WIDTH +: WIDTH] : entry_padded[(i+2)*WIDTH +: WIDTH]);
 
             tpk_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (load),
+                .enable      (load[i]),
                 .test_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
