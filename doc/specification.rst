@@ -254,7 +254,9 @@ order. In each cycle the sorter sends at most one tag to the packer queue:
 
 A tag sent with a key earlier than the previous tag sent is marked late and
 counted (LATE_TAGS) as it leaves the sorter. The first tag after reset is never
-late, and a key equal to the previous one is not late. The sorter has two pipeline stages. The first compares an arriving tag with
+late, and a key equal to the previous one is not late.
+
+The sorter has two pipeline stages. The first compares an arriving tag with
 every entry and with the tag that waits in the second stage, and the second
 inserts it, so a tag sent by a rule that holds in cycle n reaches the packer in
 cycle n + 2. With FLUSH = 0 the sorter passes each tag on in the second cycle
