@@ -1,0 +1,139 @@
+# ----------------------------------------------------------------------------
+# flow.mk    Make rules from synthesis to the clock tree trials
+# ----------------------------------------------------------------------------
+# Each stage depends on a stamp that holds a hash of its inputs and settings.
+# The stamp is rewritten only when that hash changes, so a stage reruns when
+# the content of an input changes and never for a date alone.
+
+FLOW_BUILD  ?= build/flow
+DESIGN_JSON ?= design.json
+# The correlator size comes from the RTL's own default
+LANES       ?= $(shell sed -n 's/.*parameter LANES *= *\([0-9]*\).*/\1/p' rtl/tpk.v)
+SDC_FILE    ?= $(firstword $(wildcard constraints/*func*.sdc))
+
+export FLOW_BUILD DESIGN_JSON LANES SDC_FILE
+export TMPDIR = /tmp
+
+KIT         := $(PDK_ROOT)/sky130A
+SRAM_VIEWS  := $(wildcard $(KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_1p8V_25C.lib) \
+               $(wildcard $(KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_*_32x*.lef)
+RC_RULES    := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+               $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/procedures.tcl flow/parasitics.tcl
+
+PLACED_DB   := $(FLOW_BUILD)/6_place.odb
+STAMPS      := $(FLOW_BUILD)/stamps
+LOGS        := $(FLOW_BUILD)/logs
+REPORTS     := $(FLOW_BUILD)/reports
+
+# Runs one OpenROAD stage script with its log and run time
+define openroad_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "flow: $(1)"
+	@start=$$(date +%s); \
+	if openroad -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtime.txt; \
+	else \
+	    tail -n 20 $(LOGS)/$(1).log; echo "flow: $(1) failed, see $(LOGS)/$(1).log"; exit 1; \
+	fi
+endef
+
+.DELETE_ON_ERROR:
+.PHONY: flow synth floorplan scan pdn place_global place cts spine image flow-clean FORCE
+FORCE:
+
+flow: $(PLACED_DB) $(REPORTS)/6_place.png
+
+# ============================================================================
+# Stamps
+# ============================================================================
+$(STAMPS)/views.sha: FORCE
+	@python3 flow/stamp.py $@ flow/macro_views.py flow/layer_rc.py $(SRAM_VIEWS) $(RC_RULES)
+
+$(STAMPS)/synth.sha: $(STAMPS)/views.sha FORCE
+	@test -f $(DESIGN_JSON) || { echo "flow: $(DESIGN_JSON) is missing"; exit 1; }
+	@python3 flow/stamp.py $@ $< flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES) -- LANES=$(LANES)
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/floorplan.tcl $(FLOW_COMMON)
+
+$(STAMPS)/scan.sha: $(STAMPS)/floorplan.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/scan.tcl $(FLOW_COMMON)
+
+$(STAMPS)/pdn.sha: $(STAMPS)/scan.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/pdn.tcl $(FLOW_COMMON)
+
+$(STAMPS)/place_global.sha: $(STAMPS)/pdn.sha FORCE
+	@test -n "$(SDC_FILE)" || { echo "flow: no func-mode SDC in constraints/"; exit 1; }
+	@python3 flow/stamp.py $@ $< flow/place_global.tcl $(FLOW_COMMON) $(SDC_FILE)
+
+$(STAMPS)/place.sha: $(STAMPS)/place_global.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/place.tcl $(FLOW_COMMON) $(SDC_FILE)
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/cts.tcl $(FLOW_COMMON) $(SDC_FILE)
+
+$(STAMPS)/spine.sha: $(STAMPS)/place.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/spine.tcl $(FLOW_COMMON) $(SDC_FILE)
+
+# ============================================================================
+# Stages
+# ============================================================================
+$(FLOW_BUILD)/views/layer_rc.tcl: $(STAMPS)/views.sha
+	@mkdir -p $(FLOW_BUILD)/views
+	python3 flow/macro_views.py $(FLOW_BUILD)/views
+	python3 flow/layer_rc.py $@ ss $(word 1,$(RC_RULES)) ff $(word 2,$(RC_RULES))
+
+$(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.sha | $(FLOW_BUILD)/views/layer_rc.tcl
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "flow: synth"
+	@start=$$(date +%s); \
+	if yosys -q -l $(LOGS)/synth.log -c flow/synth.tcl > /dev/null 2>&1; then \
+	    echo "synth $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtime.txt; \
+	else \
+	    tail -n 20 $(LOGS)/synth.log; echo "flow: synth failed, see $(LOGS)/synth.log"; exit 1; \
+	fi
+	@sed -n '/Chip area/,/sequential/p;/ cells$$/p' $(REPORTS)/1_synth_stat.txt
+
+$(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(FLOW_BUILD)/1_synth.v
+	$(call openroad_stage,floorplan)
+
+$(FLOW_BUILD)/3_scan.odb: $(STAMPS)/scan.sha | $(FLOW_BUILD)/2_floorplan.odb
+	$(call openroad_stage,scan)
+
+$(FLOW_BUILD)/4_pdn.odb: $(STAMPS)/pdn.sha | $(FLOW_BUILD)/3_scan.odb
+	$(call openroad_stage,pdn)
+
+$(FLOW_BUILD)/5_place_global.odb: $(STAMPS)/place_global.sha | $(FLOW_BUILD)/4_pdn.odb
+	$(call openroad_stage,place_global)
+
+$(FLOW_BUILD)/6_place.odb: $(STAMPS)/place.sha | $(FLOW_BUILD)/5_place_global.odb
+	$(call openroad_stage,place)
+
+$(FLOW_BUILD)/7_cts.odb: $(STAMPS)/cts.sha | $(FLOW_BUILD)/6_place.odb
+	$(call openroad_stage,cts)
+
+$(FLOW_BUILD)/8_spine.odb: $(STAMPS)/spine.sha | $(FLOW_BUILD)/6_place.odb
+	$(call openroad_stage,spine)
+
+$(REPORTS)/6_place.png: $(FLOW_BUILD)/6_place.odb flow/image.py
+	klayout -zz -rd def=$(FLOW_BUILD)/6_place.def \
+	    -rd lefs="$(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(wildcard $(FLOW_BUILD)/views/*.lef)" \
+	    -rd png=$@ -r flow/image.py
+
+# ============================================================================
+# Targets
+# ============================================================================
+synth:        $(FLOW_BUILD)/1_synth.v
+floorplan:    $(FLOW_BUILD)/2_floorplan.odb
+scan:         $(FLOW_BUILD)/3_scan.odb
+pdn:          $(FLOW_BUILD)/4_pdn.odb
+place_global: $(FLOW_BUILD)/5_place_global.odb
+place:        $(FLOW_BUILD)/6_place.odb
+cts:          $(FLOW_BUILD)/7_cts.odb
+spine:        $(FLOW_BUILD)/8_spine.odb
+image:        $(REPORTS)/6_place.png
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,146 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Flow settings by stage
+# ----------------------------------------------------------------------------
+# Read by Yosys (yosys -c), every OpenROAD stage and the floorplan check, so
+# it holds only variables. Make passes paths in through the environment.
+
+# ============================================================================
+# Run
+# ============================================================================
+set build_dir      [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set report_dir     $build_dir/reports
+set view_dir       $build_dir/views
+set threads        4
+
+# ============================================================================
+# Kit
+# ============================================================================
+set pdk            $::env(PDK_ROOT)/sky130A
+set cell_dir       $pdk/libs.ref/sky130_fd_sc_hd
+set tech_lef       $cell_dir/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef       $cell_dir/lef/sky130_fd_sc_hd.lef
+set slow_lib       $cell_dir/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib       $cell_dir/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set sram_masters   {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+# Run-time copies of the macro views, made by flow/macro_views.py
+set sram_lefs      [lmap master $sram_masters {string cat $view_dir/$master.lef}]
+set sram_libs_ss   [lmap master $sram_masters {string cat $view_dir/${master}_TT_1p8V_25C_ss.lib}]
+set sram_libs_ff   [lmap master $sram_masters {string cat $view_dir/${master}_TT_1p8V_25C_ff.lib}]
+
+# ============================================================================
+# Cells
+# ============================================================================
+# Probes and lpflow cells are not for a single-supply block. Enable flops are
+# kept out because their scan twin (sedfxtp) costs about 0.4 ns at ss.
+set dont_use {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_*
+    sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__sedfxtp_*
+    sky130_fd_sc_hd__sedfxbp_*
+    sky130_fd_sc_hd__dlx*
+    sky130_fd_sc_hd__dlr*
+    sky130_fd_sc_hd__einv*
+    sky130_fd_sc_hd__ebufn_*
+}
+set tie_cell       sky130_fd_sc_hd__conb_1
+set tap_cell       sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+set design_json    [expr {[info exists ::env(DESIGN_JSON)] && $::env(DESIGN_JSON) ne "" ? $::env(DESIGN_JSON) : "design.json"}]
+set lanes          [expr {[info exists ::env(LANES)] && $::env(LANES) ne "" ? $::env(LANES) : 32}]
+set synth_period   12500
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+set target_util    0.46
+set aspect_ratio   1.5
+set core_margin    10.88
+set site_name      unithd
+set channel        60.0
+set rmw_channel    100.0
+set bank_channel   220.0
+set frame_gap      80.0
+set min_gap        14.0
+set halo           2.0
+set tap_distance   14
+set macro_top_grid 6.9
+set macro_top_off  0.8
+
+# Every macro instance by region: pattern, region and allowed orientations.
+# Bank B is flipped (MX) so that its port 1 faces the channel between banks.
+set macro_plan {
+    hist_a0     E {R0 MY}
+    hist_a1     E {R0 MY}
+    hist_b0     E {MX R180}
+    hist_b1     E {MX R180}
+    frame_buf0  D {R0 MY}
+    frame_buf1  D {R0 MY}
+    out_fifo_lo F {R0 MY}
+    out_fifo_hi F {R0 MY}
+}
+
+# Pins: clocks and resets within 150 um of the southwest corner
+set clock_pin_span 150.0
+set tag_pin_span   600.0
+set pin_layer_hor  met3
+set pin_layer_ver  met2
+
+# ============================================================================
+# Scan
+# ============================================================================
+# Clock controller and reset synchronizer flops stay out of the chains
+set unscanned_flops {^(u_tdc_occ|u_core_occ|u_hclk_mux|u_tdc_reset|u_core_reset|u_hclk_reset)[./]}
+set scan_chains    8
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+set signal_bottom  met1
+set signal_top     met4
+set layer_adjust   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+set power_net      VPWR
+set ground_net     VGND
+set supply_layer   met5
+set supply_pin     4.0
+set rail_width     0.48
+set strap_width    1.6
+set met4_pitch     100.0
+set met5_pitch     100.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+set sdc_file       [expr {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne "" ? $::env(SDC_FILE) : [lindex [glob -nocomplain constraints/*func*.sdc] 0]}]
+set place_density  0.55
+set setup_margin   0.05
+set hold_margin    0.05
+
+# ============================================================================
+# Clock tree trial
+# ============================================================================
+set cts_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root       sky130_fd_sc_hd__clkbuf_16
+set spine_net      core_clk_tree
+set other_trees    {tdc_clk_tree hclk_tree}
+set spine_pitch    1000.0
+set spine_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_2
+set spine_pad_step 0.85
+set spine_pad_limit 12
+
+# Insertion delay and skew targets at ss, controller included
+set clock_targets {
+    tdc_clk  3.0 0.5
+    core_clk 3.8 0.7
+    hclk     4.0 0.8
+}
