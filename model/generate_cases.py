@@ -12,9 +12,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tpk_model import (BINS, MASK32, MASK36, MASK64, Coefficients, FrontEnd,
                        LockState, Sorter, best_offset, correct, frame_of,
-                       histogram_add, in_window, make_tag, pattern_bits,
-                       record_word, scores, signed, stalled_capacity,
-                       time_for_slot)
+                       histogram_add, in_window, loop_update, make_tag,
+                       pattern_bits, record_word, scores, signed,
+                       stalled_capacity, time_for_slot)
 
 SCRIPT = "model/generate_cases.py"
 
@@ -491,6 +491,27 @@ def case_search():
         case.send(batch, 9, tag_at_slot(case, slot, index & 3, 10 * index + 5))
     case.flush()
     case.value("OFS_", k0)
+
+    # LOCK_COUNT = 1: one search at another offset replaces OFFSET
+    k1 = 613
+    lock.lock_count = 1
+    batch = case.new_batch()
+    case.value("S4B_", batch)
+    tags = frame_tags(case, 13 * BINS + k1, pattern, copies=2, noise=30)
+    for index, tag in enumerate(tags):
+        case.send(batch, 0 if index % 16 else 14, tag)
+    case.flush()
+    check_scores(case, case.banks[0], pattern, lock, "R3")
+    assert lock.locked and lock.offset == k1
+    case.value("OFS1", k1)
+
+    batch = case.new_batch()
+    case.value("S5B_", batch)
+    case.offset = k1
+    slots = [17 * BINS + k1, 17 * BINS + k1 - 1, 18 * BINS + k0, 19 * BINS + k1 + 1023]
+    for index, slot in enumerate(slots):
+        case.send(batch, 9, tag_at_slot(case, slot, index & 3, 20 * index + 7))
+    case.flush()
     case.counters("X.")
     return case
 
@@ -569,6 +590,26 @@ def case_wrap():
         assert kind == "accept"
     case.flush()
     case.value("LSTC", coarse)
+
+    # tau on each side of |tau| = 2^24, one bit at a time below -2^24
+    coef = Coefficients(a0=(200000 << 32), a1=RATE_SLOT_PER_PERIOD, a2=20000,
+                        epoch_coarse=0x6_0000_0000, epoch_fine=100)
+    case.front.coef = coef.copy()
+    case.coefficients("4", coef)
+    batch = case.new_batch()
+    case.value("TFB_", batch)
+    limit = 1 << 24
+    targets = [-limit + (1 << bit) for bit in range(24)] + [limit - 1, -limit, limit, 1000]
+    for tau in targets:
+        epoch = case.front.coef
+        d, fine = divmod(tau + epoch.epoch_fine, 418)
+        tag = make_tag(rng.randrange(4), (epoch.epoch_coarse + d) & MASK36, fine)
+        rebases = len(case.front.rebases)
+        kind, result = case.send(batch, 100, tag)
+        assert kind == "accept" and result.tau == tau, (kind, result.tau, tau)
+        assert len(case.front.rebases) - rebases == (1 if abs(tau) >= limit else 0)
+        case.flush()
+    case.coefficients("5", case.front.coef)
     case.counters("X.")
     return case
 
@@ -633,6 +674,42 @@ def case_tracking():
     assert abs(residuals[0]) >= 15 and all(abs(r) <= 1 for r in residuals[-8:]), residuals
     case.coefficients("X", case.front.coef)
     case.counters("X.")
+
+    # COEF_APPLY against the loop update of one beacon, at swept delays. Each
+    # attempt starts from the set R and applies P or Q, which put the beacon
+    # 20 phase steps off the target. Allowed results: the applied set alone,
+    # or the applied set after the beacon's update measured with R or with it.
+    reference = case.front.coef.copy()
+    sets = []
+    for shift, trim in ((20, 5), (-20, -5)):
+        applied = reference.copy()
+        applied.a0 = (reference.a0 + (shift << 24)) & MASK64
+        applied.a1 = reference.a1 + trim
+        sets.append(applied)
+    case.value("RA0_", reference.a0)
+    case.value("RA1_", reference.a1)
+    case.value("PA0_", sets[0].a0)
+    case.value("PA1_", sets[0].a1)
+    case.value("QA0_", sets[1].a0)
+    case.value("QA1_", sets[1].a1)
+    attempts = 32
+    case.value("NRA_", attempts)
+    for attempt in range(attempts):
+        applied = sets[attempt % 2]
+        coarse += 10
+        tag = tag_with_true_phase(coarse, 4, target)
+        batch = case.new_batch()
+        if attempt == 0:
+            case.value("RAB_", batch)
+        from_reference = loop_update(applied, correct(tag, reference).phase, target, kp, ki)
+        case.front.coef = applied.copy()
+        kind, result = case.send(batch, 0, tag)
+        assert kind == "beacon" and abs(signed(result.phase - target, 8)) >= 15
+        case.value("U%02d_" % attempt, case.front.coef.a0)
+        case.value("V%02d_" % attempt, case.front.coef.a1)
+        case.value("W%02d_" % attempt, from_reference.a0)
+        case.value("Y%02d_" % attempt, from_reference.a1)
+    case.counters("Y.")
     return case
 
 

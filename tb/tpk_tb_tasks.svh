@@ -315,6 +315,10 @@ real ahb_last_return = -1.0;
 int  bridge_transfers = 0;
 bit  ahb_aborted = 1'b0;
 
+// Transfers through the bridge since either reset last cleared its ends
+always @(negedge hresetn or negedge core_rst_n)
+    bridge_transfers = 0;
+
 always @(negedge hclk) begin
     if (hresetn === 1'b0 && (hreadyout !== 1'b1 || hresp !== 1'b0))
         fail("hreadyout or hresp not idle while hresetn is low");
@@ -383,7 +387,10 @@ task automatic ahb_execute();
     end
     ahb_result_error = hresp;
     ahb_result_data = hrdata;
-    if (!ahb_result_error && ahb_command_trans[1])
+
+    // Only a transfer with core wait states has toggled the bridge. An ERROR
+    // decided in the AHB domain takes one wait state, an ignored one none.
+    if (ahb_command_trans[1] && waits > (ahb_result_error ? 1 : 0))
         bridge_transfers++;
     ahb_last_return = $realtime;
 endtask
@@ -638,11 +645,15 @@ endtask
 
 longint reset_release_cycle = 0;
 
+// Resets start high and fall at 1 ns, before the first clock edge. A reset
+// that is low from time 0 gives no falling edge, so flops would keep their
+// start values until the first clock edge.
 task automatic start_up();
+    #1.0;
     tdc_rst_n = 1'b0;
     core_rst_n = 1'b0;
     hresetn = 1'b0;
-    #303.1;
+    #302.1;
     tdc_rst_n = 1'b1;
     #7.3;
     core_rst_n = 1'b1;

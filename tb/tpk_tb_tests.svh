@@ -184,6 +184,7 @@ task automatic check_register_map();
     expect_error_read(16'h003E, "unaligned address");
     expect_error_write(16'h003D, 32'h99, "unaligned address");
     expect_error_read(HIST_ADDR + 16'h10, "HIST read without a grant");
+    reg_write(HIST_ADDR + 16'h10, 32'h1234_5678);
     reg_expect(THRESHOLD_ADDR, 32'hFFFF_FFFF, "THRESHOLD after rejected writes");
 
     // IDLE and BUSY, SEQ, and transfers that must not be taken
@@ -543,6 +544,12 @@ task automatic test_hold();
         fail($sformatf("swap 3 came %0d cycles after swap 2, search %0d cycles", swap3 - swap2, data));
     wait_status(STATUS_HOLD_GRANTED, 1'b1, "hold granted at swap 3", 2.0);
     hist_compare("H3A_", 64, "bank A held from swap 3");
+
+    // HIST is read-only, also while held
+    for (int bin = 0; bin < 1024; bin += 255) begin
+        reg_write(HIST_ADDR + 16'(bin * 4), 32'hFFFF_0000 | 32'(bin));
+        hist_expect(bin, block_word("H3A_", bin)[31:0], "HIST bin after a write");
+    end
     reg_write(CTRL_ADDR, CTRL_ENABLE | CTRL_SEARCH);
 
     // search 3 is above the threshold, but the count restarted at search 2
@@ -589,6 +596,7 @@ task automatic test_search();
 
     wait_swap(2, swap2);
     wait_idle_state(IDLE_CLEAR, "end of search 2");
+    reg_write(CTRL_ADDR, CTRL_ENABLE);
     check_model_result("R2", "search 2");
     check_lock("R2", "after search 2");
     reg_read(SEARCH_CYCLES_ADDR, cycles);
@@ -598,6 +606,21 @@ task automatic test_search();
 
     send_named("S3B_");
     wait_named("S3B_");
+
+    // with LOCK_COUNT at 1 one search at another offset replaces OFFSET
+    reg_write(LOCK_COUNT_ADDR, 32'h1);
+    send_named("S4B_");
+    wait_named("S4B_");
+    reg_expect(SWAP_COUNT_ADDR, 32'h2, "SWAP_COUNT with search_enable off");
+    reg_expect(OFFSET_ADDR, 32'(value("OFS_")), "OFFSET before search 3");
+    reg_write(CTRL_ADDR, CTRL_ENABLE | CTRL_SEARCH);
+    wait_swap(3, swap2);
+    wait_idle_state(IDLE_CLEAR, "end of search 3", 500.0);
+    reg_write(CTRL_ADDR, CTRL_ENABLE);
+    check_model_result("R3", "search 3");
+    check_lock("R3", "after search 3 with LOCK_COUNT 1");
+    send_named("S5B_");
+    wait_named("S5B_");
     check_counters("X.");
     reg_expect(PACK_DROPS_ADDR, 32'h0, "PACK_DROPS");
     check_records_out(record_count, "at the end");
@@ -664,6 +687,12 @@ task automatic test_wrap();
         distance -= 64'h10_0000_0000;
     if (distance > 80273 || distance < -80273)
         fail($sformatf("epoch %0d is %0d periods from the last tag", epoch, distance));
+
+    // rebase threshold at |tau| = 2^24, each bit of tau below -2^24 once
+    apply_coefficients("4");
+    send_named("TFB_");
+    wait_named("TFB_");
+    check_coefficients("5", "after tags on both sides of |tau| = 2^24");
     check_counters("X.");
     reg_expect(PACK_DROPS_ADDR, 32'h0, "PACK_DROPS");
 endtask
@@ -694,6 +723,74 @@ task automatic test_tracking();
     check_coefficients("X", "after tracking");
     check_counters("X.");
     check_records_out(record_count, "at the end");
+
+    apply_race();
+    check_counters("Y.");
+endtask
+
+task automatic stage_a0_a1(input logic [63:0] a0, input logic [63:0] a1);
+    reg_write(A0_LO_ADDR, a0[31:0]);
+    reg_write(A0_HI_ADDR, a0[63:32]);
+    reg_write(A1_ADDR, a1[31:0]);
+endtask
+
+// Each attempt applies R, stages P or Q and starts the COEF_APPLY write from
+// 120 ns before to 35 ns after one beacon, so the sweep passes the beacon's
+// loop update.
+task automatic apply_race();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] a1;
+    logic [63:0] a0;
+    int applied_alone;
+    int updated;
+    int updated_from_reference;
+    int first_batch;
+    real offset;
+    string set;
+    string suffix;
+    applied_alone = 0;
+    updated = 0;
+    updated_from_reference = 0;
+    first_batch = int'(value("RAB_"));
+    for (int attempt = 0; attempt < int'(value("NRA_")); attempt++) begin
+        set = (attempt % 2 == 0) ? "P" : "Q";
+        suffix = $sformatf("%02d_", attempt);
+        stage_a0_a1(value("RA0_"), value("RA1_"));
+        reg_write(COEF_APPLY_ADDR, 32'h1);
+        stage_a0_a1(value({set, "A0_"}), value({set, "A1_"}));
+        offset = 5.0 * attempt - 120.0;
+        fork
+            begin
+                if (offset < 0.0)
+                    #(-offset);
+                send_batch(first_batch + attempt);
+            end
+            begin
+                if (offset > 0.0)
+                    #(offset);
+                reg_write(COEF_APPLY_ADDR, 32'h1);
+            end
+        join
+        wait_core(40);
+        reg_read(A0_LO_ADDR, low);
+        reg_read(A0_HI_ADDR, high);
+        reg_read(A1_ADDR, a1);
+        a0 = {high, low};
+        if (a0 == value({set, "A0_"}) && a1 == value({set, "A1_"})[31:0])
+            applied_alone++;
+        else if (a0 == value({"U", suffix}) && a1 == value({"V", suffix})[31:0])
+            updated++;
+        else if (a0 == value({"W", suffix}) && a1 == value({"Y", suffix})[31:0])
+            updated_from_reference++;
+        else
+            fail($sformatf("apply %0.0f ns after beacon %0d: a0 %016h a1 %08h, expected %016h %08h alone or updated",
+                           offset, attempt, a0, a1, value({set, "A0_"}), value({set, "A1_"})[31:0]));
+    end
+    $display("COEF_APPLY against a beacon: %0d applied alone, %0d updated after the apply, %0d updated with the old set's residual",
+             applied_alone, updated, updated_from_reference);
+    if (applied_alone == 0 || updated == 0)
+        fail("the apply delays did not pass the beacon's loop update");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -849,6 +946,65 @@ task automatic test_reset_tdc();
     reg_expect(TAGS_IN_ADDR, 32'(taken), "TAGS_IN against the records");
     check_records_out(taken, "at the end");
     reg_expect(THRESHOLD_ADDR, 32'h5A5A, "THRESHOLD kept through the TDC resets");
+    check_capture_mode();
+endtask
+
+// ----------------------------------------------------------------------------
+// Capture mode
+// ----------------------------------------------------------------------------
+
+// test_mode changes only while tdc_clk, core_clk and hclk are all low, so
+// the clock muxes make no edge of their own. The steps avoid the clock edges.
+task automatic wait_clocks_low();
+    @(negedge hclk);
+    #0.02;
+    while (tdc_clk || core_clk || hclk)
+        #0.1;
+endtask
+
+// scan_en is raised with scan_clk low, so nothing is shifted. After its fall
+// each controller gives exactly two functional pulses.
+task automatic capture_pulses();
+    scan_en = 1'b1;
+    #100.0;
+    scan_en = 1'b0;
+    #150.0;
+endtask
+
+// With scan_clk stopped the AHB domain must see no edge in capture mode,
+// and a tag held through one capture is taken once for each of its two
+// tdc_clk pulses.
+task automatic check_capture_mode();
+    logic [31:0] data;
+    expect_tdc_counter(CHANNEL_REJECTS_ADDR, 0, "CHANNEL_REJECTS before capture mode");
+    wait_clocks_low();
+    hsel = 1'b1;
+    haddr = THRESHOLD_ADDR;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    htrans = 2'b10;
+    hwdata = 32'hBAD0_0001;
+    #0.01;
+    test_mode = 1'b1;
+    capture_pulses();
+    tag_data = {3'd6, 36'h0_1234_5678, 9'd17};
+    tag_valid = 1'b1;
+    capture_pulses();
+    tag_valid = 1'b0;
+    repeat (3)
+        capture_pulses();
+    if (hreadyout !== 1'b1 || hresp !== 1'b0)
+        fail("the AHB slave took a transfer on hclk in capture mode");
+    hsel = 1'b0;
+    htrans = 2'b00;
+    wait_clocks_low();
+    test_mode = 1'b0;
+    ahb_last_return = -1.0;
+
+    expect_tdc_counter(CHANNEL_REJECTS_ADDR, 2, "CHANNEL_REJECTS after one capture with tag_valid high");
+    reg_expect(THRESHOLD_ADDR, 32'h5A5A, "THRESHOLD after a transfer offered in capture mode");
+    wait_us(1.0);
+    reg_expect(THRESHOLD_ADDR, 32'h5A5A, "THRESHOLD later");
 endtask
 
 longint core_release_cycle = 0;
@@ -1001,11 +1157,40 @@ task automatic test_reset_core();
     wait_status(STATUS_LOCKED, 1'b0, "STATUS.locked clear after one search", 1.0);
 endtask
 
+// Address phase edge counted from the release of hresetn
+longint host_release_cycle = 0;
+
+task automatic timed_transfer(input bit write, input logic [15:0] address,
+                              input logic [31:0] data, output logic [31:0] read_data,
+                              output bit error, output int address_edge, output int waits);
+    real start;
+    ahb_last_return = $realtime;
+    start = $realtime;
+    address_edge = int'(hclk_cycles + 1 - host_release_cycle);
+    ahb_transfer(write, address, data, 3'd2, 2'b10, read_data, error);
+    waits = int'(($realtime - start) / hclk_period) - 1;
+endtask
+
+// The AHB domain leaves reset on the second hclk edge after hresetn rises,
+// so address phases on edges 1 and 2 get a zero-wait OKAY and are not taken.
+task automatic expect_ignored(input int address_edge, input int waits, input bit error,
+                              input int number, input string what);
+    if (address_edge != number)
+        fail($sformatf("%s: address phase on edge %0d, expected edge %0d", what, address_edge,
+                       number));
+    if (error || waits != 0)
+        fail($sformatf("%s on edge %0d after hresetn: error %0d, %0d wait states, not a zero-wait OKAY",
+                       what, address_edge, error, waits));
+endtask
+
 task automatic host_reset_host(input int round_index);
     logic [31:0] data;
+    logic [31:0] third_data;
     logic [31:0] previous_value;
     bit error;
-    bit first_error;
+    bit third_error;
+    int address_edge;
+    int waits;
     wait_us(4.0);
     reg_read(THRESHOLD_ADDR, previous_value);
     if ((bridge_transfers % 2) != (round_index == 0 ? 1 : 0))
@@ -1040,26 +1225,41 @@ task automatic host_reset_host(input int round_index);
     hwdata = 32'h5555;
     repeat (6) @(negedge hclk);
 
-    // access in the first cycle after the release
-    ahb_last_return = $realtime;
+    // back-to-back address phases on edges 1, 2 and 3 after the release
+    host_release_cycle = hclk_cycles;
     fork
-        begin
-            if (round_index == 0)
-                ahb_read(ID_ADDR, data, first_error);
-            else
-                ahb_write(LOCK_COUNT_ADDR, 32'h5, first_error);
-        end
         begin
             #1.3;
             hresetn = 1'b1;
         end
+        begin
+            if (round_index == 0) begin
+                timed_transfer(1'b1, LOCK_COUNT_ADDR, 32'h5, data, error, address_edge, waits);
+                expect_ignored(address_edge, waits, error, 1, "LOCK_COUNT write");
+                timed_transfer(1'b1, PATTERN_ADDR + 16'hC, 32'hA5A5_0003, data, error, address_edge, waits);
+                expect_ignored(address_edge, waits, error, 2, "PATTERN write");
+                timed_transfer(1'b0, ID_ADDR, 32'h0, third_data, third_error, address_edge, waits);
+            end else begin
+                timed_transfer(1'b0, THRESHOLD_ADDR, 32'h0, data, error, address_edge, waits);
+                expect_ignored(address_edge, waits, error, 1, "THRESHOLD read");
+                timed_transfer(1'b1, DWELL_ADDR, 32'h4444, data, error, address_edge, waits);
+                expect_ignored(address_edge, waits, error, 2, "DWELL write");
+                timed_transfer(1'b1, LOCK_COUNT_ADDR, 32'h7, third_data, third_error, address_edge, waits);
+            end
+            if (address_edge != 3)
+                fail($sformatf("third access after hresetn on edge %0d", address_edge));
+        end
     join
-    $display("first access after hresetn: error %0d", first_error);
-    if (round_index == 0 && !first_error && data !== 32'h5450_4B01)
-        fail($sformatf("first read after hresetn returned %08h", data));
+    $display("access on edge 3 after hresetn: error %0d, %0d wait states", third_error, waits);
+    if (round_index == 0 && !third_error && third_data !== 32'h5450_4B01)
+        fail($sformatf("read on edge 3 after hresetn returned %08h", third_data));
+
+    // bridge cleared on both sides, nothing ignored took effect, no replay
     wait_bridge();
-    reg_expect(DWELL_ADDR, 32'h0001_0000, "DWELL after a transfer during hresetn");
+    reg_expect(DWELL_ADDR, 32'h0001_0000, "DWELL after transfers during and just after hresetn");
+    reg_expect(PATTERN_ADDR + 16'hC, 32'h0, "PATTERN[3] after a write on edge 2");
     if (round_index == 0) begin
+        reg_expect(LOCK_COUNT_ADDR, 32'h2, "LOCK_COUNT after a write on edge 1");
         reg_read(THRESHOLD_ADDR, data);
         if (data !== previous_value && data !== 32'h1111)
             fail($sformatf("THRESHOLD %08h after the write in flight", data));
@@ -1068,7 +1268,9 @@ task automatic host_reset_host(input int round_index);
         wait_us(2.0);
         reg_expect(THRESHOLD_ADDR, 32'h2222, "THRESHOLD later (no replay)");
     end else begin
-        reg_expect(LOCK_COUNT_ADDR, first_error ? 32'h2 : 32'h5, "LOCK_COUNT after the first write");
+        reg_expect(LOCK_COUNT_ADDR, third_error ? 32'h2 : 32'h7, "LOCK_COUNT after the write on edge 3");
+        wait_us(2.0);
+        reg_expect(LOCK_COUNT_ADDR, third_error ? 32'h2 : 32'h7, "LOCK_COUNT later (no replay)");
         reg_write(LOCK_COUNT_ADDR, 32'h2);
     end
 endtask
