@@ -51,7 +51,18 @@ check-floorplan: place_global
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-ci: function occ early check-floorplan
+CI_STEPS := function occ place_global early check-floorplan
+
+# Every step runs, and the closing line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== make $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else echo "=== make $$step failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
