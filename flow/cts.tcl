@@ -31,7 +31,6 @@ estimate_parasitics -placement
 report_cts -out_file $report_dir/7_cts_tree.txt
 tee -file $report_dir/7_cts_latency.txt {report_clock_latency -include_internal_latency -digits 3}
 tee -file $report_dir/7_cts_skew.txt {report_clock_skew -setup -include_internal_latency -digits 3}
-clock_report $report_dir/7_cts_clocks.txt $clock_targets
 stage_report $report_dir/7_cts.txt
 
 write_db $build_dir/7_cts.odb

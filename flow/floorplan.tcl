@@ -191,7 +191,7 @@ for {set i 0} {$i < [llength $names]} {incr i} {
         }
         lassign $gap x0 y0 x1 y1
         set width [expr {min($x1 - $x0, $y1 - $y0)}]
-        if {$width >= $min_gap && $width < $rmw_channel} {
+        if {$soft_blockages && $width >= $min_gap && $width < $rmw_channel} {
             set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
                 [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
             $blockage setSoft

@@ -11,7 +11,9 @@ DESIGN_JSON ?= design.json
 LANES       ?= $(shell sed -n 's/.*parameter LANES *= *\([0-9]*\).*/\1/p' rtl/tpk.v)
 SDC_FILE    ?= $(firstword $(wildcard constraints/*func*.sdc))
 
-export FLOW_BUILD DESIGN_JSON LANES SDC_FILE
+SOFT_BLOCKAGES ?= 1
+
+export FLOW_BUILD DESIGN_JSON LANES SDC_FILE SOFT_BLOCKAGES
 export TMPDIR = /tmp
 
 KIT         := $(PDK_ROOT)/sky130A
@@ -40,7 +42,7 @@ define openroad_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan scan pdn place_global place cts spine image flow-clean FORCE
+.PHONY: flow synth floorplan scan pdn place_global place cts spine image cts-clocks spine-clocks flow-clean FORCE
 FORCE:
 
 flow: $(PLACED_DB) $(REPORTS)/6_place.png
@@ -56,7 +58,7 @@ $(STAMPS)/synth.sha: $(STAMPS)/views.sha FORCE
 	@python3 flow/stamp.py $@ $< flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES) -- LANES=$(LANES)
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
-	@python3 flow/stamp.py $@ $< flow/floorplan.tcl $(FLOW_COMMON)
+	@python3 flow/stamp.py $@ $< flow/floorplan.tcl $(FLOW_COMMON) -- SOFT_BLOCKAGES=$(SOFT_BLOCKAGES)
 
 $(STAMPS)/scan.sha: $(STAMPS)/floorplan.sha FORCE
 	@python3 flow/stamp.py $@ $< flow/scan.tcl $(FLOW_COMMON)
@@ -121,6 +123,22 @@ $(REPORTS)/6_place.png: $(FLOW_BUILD)/6_place.odb flow/image.py
 	klayout -zz -rd def=$(FLOW_BUILD)/6_place.def \
 	    -rd lefs="$(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(wildcard $(FLOW_BUILD)/views/*.lef)" \
 	    -rd png=$@ -r flow/image.py
+
+# ============================================================================
+# Clock trial checks
+# ============================================================================
+# Insertion delay and skew at ss against the targets, failing on a miss
+define clock_check
+	@mkdir -p $(LOGS) $(REPORTS)
+	@CLOCK_DB=$(1) CLOCK_REPORT=$(2) openroad -no_init -exit scripts/clock_report.tcl > $(LOGS)/$(notdir $(basename $(2))).log 2>&1; \
+	status=$$?; cat $(2) 2>/dev/null || tail -n 20 $(LOGS)/$(notdir $(basename $(2))).log; exit $$status
+endef
+
+cts-clocks: $(FLOW_BUILD)/7_cts.odb
+	$(call clock_check,$<,$(REPORTS)/7_cts_clocks.txt)
+
+spine-clocks: $(FLOW_BUILD)/8_spine.odb
+	$(call clock_check,$<,$(REPORTS)/8_spine_clocks.txt)
 
 # ============================================================================
 # Targets

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl    Repair at ss and ff, and detailed placement
+# place.tcl    Repair, detailed placement and global routing
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -17,7 +17,7 @@ read_constraints $sdc_file
 set_dont_use $dont_use
 
 # ============================================================================
-# Repair
+# Repair on placement parasitics
 # ============================================================================
 repair_tie_fanout -separation 5 $tie_cell/HI
 repair_tie_fanout -separation 5 $tie_cell/LO
@@ -35,6 +35,43 @@ optimize_mirroring
 global_connect
 
 # ============================================================================
+# Global routing
+# ============================================================================
+# Adjustments are set only here, because the placer would read them too and
+# inflate cells.
+foreach {layer adjustment} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
+
+# The router writes no report without congestion, so old ones are removed
+file delete -force $report_dir/6_place_congestion_first.rpt $report_dir/6_place_congestion.rpt
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $report_dir/6_place_congestion_first.rpt]
+set first_overflow [route_overflow $route_log $report_dir/6_place_congestion_first.rpt]
+estimate_parasitics -global_routing
+stage_report $report_dir/6_place_first_route.txt $first_overflow
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+# Wires over the macros and across the channels come out longer than the
+# placement estimate, so setup and hold are repaired again on the routed
+# parasitics. The resizer reroutes the nets that it changes.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin $hold_margin
+
+# No mirroring here, because every net of a mirrored cell would be routed
+# again
+global_route -start_incremental
+detailed_placement
+tee -variable route_log [list global_route -end_incremental \
+    -congestion_report_file $report_dir/6_place_congestion.rpt]
+set overflow [route_overflow $route_log $report_dir/6_place_congestion.rpt]
+global_connect
+estimate_parasitics -global_routing
+
+# ============================================================================
 # Checks
 # ============================================================================
 check_placement -verbose
@@ -44,21 +81,6 @@ set illegal [check_macros]
 if {[llength $illegal] > 0} {
     error "place: illegal macro placement: [join $illegal {; }]"
 }
-
-# ============================================================================
-# Congestion
-# ============================================================================
-# Adjustments are set only here, because the placer would read them too and
-# inflate cells.
-foreach {layer adjustment} $layer_adjust {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
-tee -variable route_log [list global_route -verbose -allow_congestion -congestion_iterations 30 \
-    -congestion_report_file $report_dir/6_place_congestion.rpt]
-set overflow unknown
-regexp -line {^Total\s.*\s(\d+\s*/\s*\d+\s*/\s*\d+)\s*$} $route_log -> overflow
-estimate_parasitics -global_routing
 
 # ============================================================================
 # Reports

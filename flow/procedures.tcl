@@ -294,6 +294,28 @@ proc stage_report {report_file {overflow ""}} {
     puts [exec cat $report_file]
 }
 
+# Overflow of a global route as max horizontal / max vertical / total, from
+# the router's final congestion table, or else the gcells and overflow
+# summed from its congestion report
+proc route_overflow {route_log report_file} {
+    if {[regexp -line {^Total\s.*\s(\d+\s*/\s*\d+\s*/\s*\d+)\s*$} $route_log -> overflow]} {
+        return [regsub -all {\s+} $overflow " "]
+    }
+    if {![file exists $report_file]} {
+        return unknown
+    }
+    set file [open $report_file]
+    set text [read $file]
+    close $file
+    set gcells 0
+    set total 0
+    foreach {match amount} [regexp -all -inline {overflow:(\d+)} $text] {
+        incr gcells
+        incr total $amount
+    }
+    return "$total in $gcells gcells"
+}
+
 # Worst and total negative slack of the paths that a clock captures. Each
 # search frees the paths of the one before, so slacks are read at once.
 proc clock_slack {clock delay corner} {

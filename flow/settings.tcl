@@ -70,6 +70,9 @@ set frame_gap      80.0
 set min_gap        14.0
 set halo           2.0
 set tap_distance   14
+
+# Soft blockages over the narrow channels between two macros
+set soft_blockages [expr {[info exists ::env(SOFT_BLOCKAGES)] ? $::env(SOFT_BLOCKAGES) : 1}]
 set macro_top_grid 6.9
 set macro_top_off  0.8
 

@@ -89,7 +89,12 @@ proc add_buffer {name x y input_net} {
     return $inst
 }
 
-set spine_input $root_net
+# The controller's mux drives one clkbuf_16 beside it, which drives the
+# spine and the branch, so that no long wire hangs on the mux
+set root_buffer [add_buffer spine_root [expr {$root_x + 5 * $unit}] $root_y $root_net]
+set root_output [[$root_buffer findITerm X] getNet]
+
+set spine_input $root_output
 set tap_nets {}
 set taps {}
 for {set stage 1} {$stage <= $stages} {incr stage} {
@@ -125,7 +130,7 @@ foreach iterm $near {
     set near_x [expr {$near_x + $x / [llength $near]}]
     set near_y [expr {$near_y + $y / [llength $near]}]
 }
-set branch [add_buffer spine_branch $near_x $near_y $root_net]
+set branch [add_buffer spine_branch $near_x $near_y $root_output]
 set branch_net [[$branch findITerm X] getNet]
 foreach iterm $near {
     $iterm disconnect
@@ -154,6 +159,36 @@ foreach net_name $tap_nets {
 dict unset groups spine_branch
 foreach {tap position} $taps {
     dict unset groups [$tap getName]
+}
+
+# Sinks of each clock gate on the taps and the branch, for the gate padding
+set gate_sinks [dict create]
+set gate_insts [dict create]
+foreach net_name $tap_nets {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *dlclkp* [[$inst getMaster] getName]] && ![$iterm isOutputSignal]} {
+            set pins {}
+            foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {![$gated isOutputSignal]} {
+                    lappend pins [sta_name [$gated getInst]]/[[$gated getMTerm] getName]
+                }
+            }
+            dict set gate_sinks [sta_name $inst] $pins
+            dict set gate_insts [sta_name $inst] $inst
+        }
+    }
+}
+
+# Spine nets at double width and spacing on met3 and met4
+set spine_nets [list [$root_output getName]]
+foreach {tap position} $taps {
+    lappend spine_nets [[[$tap findITerm A] getNet] getName]
+}
+lappend spine_nets [$branch_net getName]
+create_ndr -name spine_rule -width {met3:met4 *2} -spacing {met3:met4 *2}
+foreach net_name [lsort -unique $spine_nets] {
+    assign_ndr -ndr spine_rule -net $net_name
 }
 
 global_connect
@@ -203,6 +238,32 @@ foreach name [concat $tap_nets $gated_nets $other_nets] {
     }
     lappend clock_nets $name
 }
+
+# The tree builder moves a cell that drives a clock net toward that net's
+# sinks, which took the controllers' muxes over a millimetre from the clock
+# pins, so every controller cell is fixed where it was placed, and the other
+# trees start at a fixed buf_16 beside their mux, as in the stock trial
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(tdc_occ|core_occ|hclk_mux)[./]} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+foreach net_name $other_trees {
+    set net [$block findNet $net_name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+        }
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net $net_name -buffer_name ${net_name}_root \
+        -location [list [expr {$x / $unit + 5}] [expr {$y / $unit}]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setPlacementStatus FIRM
+        }
+    }
+}
+
 clock_tree_synthesis -clk_nets $clock_nets -buf_list $cts_buffers -root_buf $cts_root -sink_clustering_enable
 detailed_placement
 
@@ -231,6 +292,56 @@ proc group_windows {groups} {
     }
     return $windows
 }
+
+# A gated subtree arrives later or earlier than the ungated sinks of its
+# group, since the tree builder does not balance it against them. Each gate
+# whose sinks arrive early by more than half a delay cell gets delay cells
+# ahead of its clock pin, up to the middle of its group's ungated sinks.
+proc median {values} {
+    set sorted [lsort -real $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set gate_pads 0
+set gate_of [dict create]
+dict for {gate pins} $gate_sinks {
+    foreach pin $pins {
+        dict set gate_of [lindex [split $pin /] 0] $gate
+    }
+}
+set ungated [dict create]
+foreach pin [concat [all_registers -clock core_clk -clock_pins] [get_pins -quiet *u_macro/clk*]] {
+    set inst [lindex [split [get_full_name $pin] /] 0]
+    if {[dict exists $groups $inst] && ![dict exists $gate_of $inst]} {
+        dict lappend ungated [dict get $groups $inst] [get_property $pin arrival_max_rise]
+    }
+}
+for {set round 0} {$round < $spine_pad_limit} {incr round} {
+    set padded 0
+    dict for {gate pins} $gate_sinks {
+        set group [dict get $groups $gate]
+        if {![dict exists $ungated $group] || [llength $pins] == 0} {
+            continue
+        }
+        set target [median [dict get $ungated $group]]
+        set arrivals [lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]
+        if {[median $arrivals] >= $target - $spine_pad_step / 2} {
+            continue
+        }
+        set gate_pin [[dict get $gate_insts $gate] findITerm CLK]
+        lassign [$gate_pin getAvgXY] found x y
+        insert_buffer -buffer_cell $spine_pad_cell -load_pins [list $gate/CLK] \
+            -location [list [expr {$x / $unit}] [expr {$y / $unit + 3}]] -buffer_name gate_pad_$gate_pads
+        incr gate_pads
+        incr padded
+    }
+    if {$padded == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "spine: $gate_pads delay cells ahead of [dict size $gate_sinks] clock gates"
 
 set pads 0
 set loads [dict create]
@@ -275,7 +386,6 @@ puts "spine: $pads delay cells in $round rounds"
 # ============================================================================
 # Reports
 # ============================================================================
-clock_report $report_dir/8_spine_clocks.txt $clock_targets
 stage_report $report_dir/8_spine.txt
 
 write_db $build_dir/8_spine.odb
