@@ -154,7 +154,7 @@ TDC periods uses tau_e = 418 dc and sets
 
 With a2 = 0 a rebase changes no slot number or phase. A rebase is started:
 
-- after a tag in range with |tau| >= 2^24, by that tag's d, provided that the
+- after a tag in range whose tau is 2^24 or more in magnitude, by that tag's d, provided that the
   tag was corrected with the active set and no update, apply or rebase is
   pending (a tag still in flight would otherwise rebase a second time),
 - after a tag out of range, by DC_MAX = 80,000 periods (tau_e = 33,440,000,
@@ -453,7 +453,7 @@ SRAMs.
 =================================  ==========================================  ===========================================
 Path                               Budget                                      Plan
 =================================  ==========================================  ===========================================
-Histogram read-modify-write        12.5 - 6.25 - 0.58 - 0.4 - 0.1 = 5.2 ns      increment beside the macro, clock pins and
+Histogram read-modify-write        12.5 - 6.25 - 0.58 - 0.4 - 0.1 = 5.2 ns     increment beside the macro, clock pins and
                                    from dout1 to din0                          registers on one branch
 Corrector                          9 cycles, one tag a cycle                   three multipliers in stages (section 3.3)
 Correlator broadcast               one cycle to LANES lanes and the ring       words registered beside the macros, one

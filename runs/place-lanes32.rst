@@ -2,9 +2,9 @@
 .. place-lanes32.rst    First placement of the full RTL
 .. ----------------------------------------------------------------------------
 
-=====================================
+=======================================
 Run place-lanes32: first full placement
-=====================================
+=======================================
 
 The first run of the whole flow on the full RTL at 32 lanes (``make place``,
 RTL of commit 046cd7c, four threads) reached detailed placement. Global
@@ -38,7 +38,7 @@ tdc_clk setup WNS (ss)          +2.931 ns          +2.677 ns
 hclk setup WNS (ss)             +8.062 ns          +8.255 ns
 hold WNS (ff)                   +0.052 ns          +0.062 ns
 Utilization                     51.1 %             51.1 %
-Global-route overflow           max 14 / 8, total 6,472
+Global-route overflow           -                  6,472
 ==============================  =================  =================
 
 Fixes that followed: the sorter was split into a compare stage and an insert

@@ -2,9 +2,9 @@
 .. synth-lanes.rst    First synthesis and the choice of LANES
 .. ----------------------------------------------------------------------------
 
-==================================
+===================================
 Run synth-lanes: size against LANES
-==================================
+===================================
 
 The first flat synthesis of the whole RTL (``make synth``, commit 046cd7c,
 flow/synth.tcl at ss_100C_1v60) was run at the planned 32 lanes and again at
