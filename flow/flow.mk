@@ -11,7 +11,7 @@ DESIGN_JSON ?= design.json
 LANES       ?= $(shell sed -n 's/.*parameter LANES *= *\([0-9]*\).*/\1/p' rtl/tpk.v)
 SDC_FILE    ?= $(firstword $(wildcard constraints/*func*.sdc))
 
-SOFT_BLOCKAGES ?= 1
+SOFT_BLOCKAGES ?= 0
 
 export FLOW_BUILD DESIGN_JSON LANES SDC_FILE SOFT_BLOCKAGES
 export TMPDIR = /tmp

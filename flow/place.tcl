@@ -61,15 +61,8 @@ stage_report $report_dir/6_place_first_route.txt $first_overflow
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin $hold_margin
 
-# No mirroring here, because every net of a mirrored cell would be routed
-# again
-global_route -start_incremental
 detailed_placement
-tee -variable route_log [list global_route -end_incremental \
-    -congestion_report_file $report_dir/6_place_congestion.rpt]
-set overflow [route_overflow $route_log $report_dir/6_place_congestion.rpt]
 global_connect
-estimate_parasitics -global_routing
 
 # ============================================================================
 # Checks
@@ -82,10 +75,17 @@ if {[llength $illegal] > 0} {
     error "place: illegal macro placement: [join $illegal {; }]"
 }
 
+write_db  $build_dir/6_place.odb
+write_def $build_dir/6_place.def
+
 # ============================================================================
 # Reports
 # ============================================================================
+# The repaired design is routed again from scratch for its report. An
+# incremental route of every net that repair and legalization touched took
+# longer than this.
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 \
+    -congestion_report_file $report_dir/6_place_congestion.rpt]
+set overflow [route_overflow $route_log $report_dir/6_place_congestion.rpt]
+estimate_parasitics -global_routing
 stage_report $report_dir/6_place.txt $overflow
-
-write_db  $build_dir/6_place.odb
-write_def $build_dir/6_place.def

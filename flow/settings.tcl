@@ -71,8 +71,10 @@ set min_gap        14.0
 set halo           2.0
 set tap_distance   14
 
-# Soft blockages over the narrow channels between two macros
-set soft_blockages [expr {[info exists ::env(SOFT_BLOCKAGES)] ? $::env(SOFT_BLOCKAGES) : 1}]
+# Soft blockages over the narrow channels between two macros are off. They cut
+# global-route overflow from 2,670 to 500, but core setup after repair on
+# global-route parasitics was -1.60 ns with them and -0.01 ns without.
+set soft_blockages [expr {[info exists ::env(SOFT_BLOCKAGES)] ? $::env(SOFT_BLOCKAGES) : 0}]
 set macro_top_grid 6.9
 set macro_top_off  0.8
 
