@@ -43,7 +43,7 @@ Utilization                     51.0 %             51.0 %
 Global-route overflow           2,670              2,665
 ==============================  =================  =================
 
-The milestone's placed targets (core -0.63, TDC -0.50, hclk -1.25 ns at ss,
+The placement-stage targets (core -0.63, TDC -0.50, hclk -1.25 ns at ss,
 hold met at ff) are met by place-grt.
 
 Worst paths. Of 132 failing core_clk endpoints in place-lanes17, 128 were the

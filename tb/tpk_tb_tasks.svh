@@ -486,7 +486,7 @@ task automatic wait_bridge(input real timeout_us = 20.0);
 endtask
 
 // ----------------------------------------------------------------------------
-// Status and histogram helpers
+// Status and histogram access
 // ----------------------------------------------------------------------------
 
 task automatic read_status(output logic [31:0] status);
