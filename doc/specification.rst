@@ -409,8 +409,21 @@ The outline is a rectangle of 1.5:1, long east-west, sized so that cells and
 macros fill 46% of the core at the start. The macros cover 1.901 mm2
 (4 x 683.1 x 416.5 um plus 4 x 479.8 x 397.5 um). With about 0.44 mm2 of cells
 after scan replacement, the core is about (1.901 + 0.44) / 0.46 = 5.09 mm2, or
-2,760 x 1,840 um. The first synthesis fixes the cell area and with it the
-outline.
+2,760 x 1,840 um. The first synthesis at 17 lanes fixes the cell area and
+with it the outline, as the table shows.
+
+==============================  ==================
+Quantity                        Value
+==============================  ==================
+Cells after synthesis           503,045 um2
+Added by scan replacement       66,220 um2
+Macros                          1,901,004 um2
+Core at 46%                     2,838.2 x 1,893.1 um (5.373 mm2)
+Die                             2,860.3 x 1,914.9 um (5.477 mm2)
+==============================  ==================
+
+The scan figure is each flop's scan twin's extra area. Repair and buffering
+raise the utilization to 51% by the end of placement.
 
 6.2 Regions
 -----------
