@@ -10,10 +10,18 @@ source flow/parasitics.tcl
 set block [ord::get_db_block]
 
 # ============================================================================
+# Scan chains
+# ============================================================================
+source flow/stitch.tcl
+
+# ============================================================================
 # Constraints
 # ============================================================================
+# scan_en is left free of its case analysis, so that repair buffers it and
+# the shift paths between scan flops get hold repair too
 set ::clock_tree_built 0
 read_constraints $sdc_file
+unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use
 
 # ============================================================================
