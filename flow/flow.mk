@@ -17,12 +17,19 @@ export FLOW_BUILD DESIGN_JSON LANES SDC_FILE SOFT_BLOCKAGES
 export TMPDIR = /tmp
 
 KIT         := $(PDK_ROOT)/sky130A
+GDS_LEFS    := $(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+               $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
+               $(wildcard $(KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_*_32x*.lef)
+GDS_STREAMS := $(KIT)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+               $(wildcard $(KIT)/libs.ref/sky130_sram_macros/gds/sky130_sram_*_32x*.gds)
 SRAM_VIEWS  := $(wildcard $(KIT)/libs.ref/sky130_sram_macros/lib/sky130_sram_*_32x*_TT_1p8V_25C.lib) \
                $(wildcard $(KIT)/libs.ref/sky130_sram_macros/lef/sky130_sram_*_32x*.lef)
 RC_RULES    := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
                $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/procedures.tcl flow/parasitics.tcl
+FLOW_COMMON := flow/libraries.tcl flow/procedures.tcl flow/parasitics.tcl
+SETTINGS    := flow/settings.tcl
+CONSTRAINTS := $(wildcard constraints/*.sdc)
 
 PLACED_DB   := $(FLOW_BUILD)/6_place.odb
 STAMPS      := $(FLOW_BUILD)/stamps
@@ -42,7 +49,7 @@ define openroad_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan scan pdn place_global place cts spine image cts-clocks spine-clocks flow-clean FORCE
+.PHONY: flow synth floorplan scan pdn place_global place cts route_global route final image cts-clocks flow-clean FORCE
 FORCE:
 
 flow: $(PLACED_DB) $(REPORTS)/6_place.png
@@ -55,29 +62,36 @@ $(STAMPS)/views.sha: FORCE
 
 $(STAMPS)/synth.sha: $(STAMPS)/views.sha FORCE
 	@test -f $(DESIGN_JSON) || { echo "flow: $(DESIGN_JSON) is missing"; exit 1; }
-	@python3 flow/stamp.py $@ $< flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES) -- LANES=$(LANES)
+	@python3 flow/stamp.py $@ $< flow/synth.tcl $(SETTINGS):Synthesis $(DESIGN_JSON) $(RTL_FILES) -- LANES=$(LANES)
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
-	@python3 flow/stamp.py $@ $< flow/floorplan.tcl $(FLOW_COMMON) -- SOFT_BLOCKAGES=$(SOFT_BLOCKAGES)
+	@python3 flow/stamp.py $@ $< flow/floorplan.tcl $(SETTINGS):Power $(FLOW_COMMON) -- SOFT_BLOCKAGES=$(SOFT_BLOCKAGES)
 
 $(STAMPS)/scan.sha: $(STAMPS)/floorplan.sha FORCE
-	@python3 flow/stamp.py $@ $< flow/scan.tcl $(FLOW_COMMON)
+	@python3 flow/stamp.py $@ $< flow/scan.tcl $(SETTINGS):Power $(FLOW_COMMON)
 
 $(STAMPS)/pdn.sha: $(STAMPS)/scan.sha FORCE
-	@python3 flow/stamp.py $@ $< flow/pdn.tcl $(FLOW_COMMON)
+	@python3 flow/stamp.py $@ $< flow/pdn.tcl $(SETTINGS):Power $(FLOW_COMMON)
 
 $(STAMPS)/place_global.sha: $(STAMPS)/pdn.sha FORCE
 	@test -n "$(SDC_FILE)" || { echo "flow: no func-mode SDC in constraints/"; exit 1; }
-	@python3 flow/stamp.py $@ $< flow/place_global.tcl $(FLOW_COMMON) $(SDC_FILE)
+	@python3 flow/stamp.py $@ $< flow/place_global.tcl $(SETTINGS):Placement $(FLOW_COMMON) $(CONSTRAINTS)
 
 $(STAMPS)/place.sha: $(STAMPS)/place_global.sha FORCE
-	@python3 flow/stamp.py $@ $< flow/place.tcl $(FLOW_COMMON) $(SDC_FILE)
+	@python3 flow/stamp.py $@ $< flow/place.tcl flow/stitch.tcl $(SETTINGS):Placement $(FLOW_COMMON) $(CONSTRAINTS)
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
-	@python3 flow/stamp.py $@ $< flow/cts.tcl $(FLOW_COMMON) $(SDC_FILE)
+	@python3 flow/stamp.py $@ $< flow/cts.tcl $(SETTINGS):Clocks $(FLOW_COMMON) $(CONSTRAINTS)
 
-$(STAMPS)/spine.sha: $(STAMPS)/place.sha FORCE
-	@python3 flow/stamp.py $@ $< flow/spine.tcl $(FLOW_COMMON) $(SDC_FILE)
+$(STAMPS)/route_global.sha: $(STAMPS)/cts.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/route_global.tcl $(SETTINGS) $(FLOW_COMMON) $(CONSTRAINTS)
+
+$(STAMPS)/route.sha: $(STAMPS)/route_global.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/route.tcl $(SETTINGS) $(FLOW_COMMON) $(CONSTRAINTS)
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/final.tcl flow/gds.py $(SETTINGS) $(FLOW_COMMON) $(CONSTRAINTS)
+
 
 # ============================================================================
 # Stages
@@ -116,8 +130,20 @@ $(FLOW_BUILD)/6_place.odb: $(STAMPS)/place.sha | $(FLOW_BUILD)/5_place_global.od
 $(FLOW_BUILD)/7_cts.odb: $(STAMPS)/cts.sha | $(FLOW_BUILD)/6_place.odb
 	$(call openroad_stage,cts)
 
-$(FLOW_BUILD)/8_spine.odb: $(STAMPS)/spine.sha | $(FLOW_BUILD)/6_place.odb
-	$(call openroad_stage,spine)
+$(FLOW_BUILD)/8_route_global.odb: $(STAMPS)/route_global.sha | $(FLOW_BUILD)/7_cts.odb
+	$(call openroad_stage,route_global)
+
+$(FLOW_BUILD)/8_route.odb: $(STAMPS)/route.sha | $(FLOW_BUILD)/8_route_global.odb
+	$(call openroad_stage,route)
+
+# The database, netlist and DEF come from OpenROAD, the GDS from KLayout
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/8_route.odb
+	$(call openroad_stage,final)
+	@echo "flow: gds"
+	@klayout -zz -rd def=$(FLOW_BUILD)/9_final.def -rd gds=$(FLOW_BUILD)/9_final.gds \
+	    -rd lefs="$(GDS_LEFS)" -rd streams="$(GDS_STREAMS)" -rd map=$(KIT)/libs.tech/klayout/tech/sky130A.map \
+	    -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(LOGS)/gds.log; exit 1; }
+
 
 $(REPORTS)/6_place.png: $(FLOW_BUILD)/6_place.odb flow/image.py
 	klayout -zz -rd def=$(FLOW_BUILD)/6_place.def \
@@ -130,15 +156,12 @@ $(REPORTS)/6_place.png: $(FLOW_BUILD)/6_place.odb flow/image.py
 # Insertion delay and skew at ss against the targets, failing on a miss
 define clock_check
 	@mkdir -p $(LOGS) $(REPORTS)
-	@CLOCK_DB=$(1) CLOCK_REPORT=$(2) openroad -no_init -exit scripts/clock_report.tcl > $(LOGS)/$(notdir $(basename $(2))).log 2>&1; \
+	@$(3) CLOCK_DB=$(1) CLOCK_REPORT=$(2) openroad -no_init -exit scripts/clock_report.tcl > $(LOGS)/$(notdir $(basename $(2))).log 2>&1; \
 	status=$$?; cat $(2) 2>/dev/null || tail -n 20 $(LOGS)/$(notdir $(basename $(2))).log; exit $$status
 endef
 
 cts-clocks: $(FLOW_BUILD)/7_cts.odb
 	$(call clock_check,$<,$(REPORTS)/7_cts_clocks.txt)
-
-spine-clocks: $(FLOW_BUILD)/8_spine.odb
-	$(call clock_check,$<,$(REPORTS)/8_spine_clocks.txt)
 
 # ============================================================================
 # Targets
@@ -150,7 +173,9 @@ pdn:          $(FLOW_BUILD)/4_pdn.odb
 place_global: $(FLOW_BUILD)/5_place_global.odb
 place:        $(FLOW_BUILD)/6_place.odb
 cts:          $(FLOW_BUILD)/7_cts.odb
-spine:        $(FLOW_BUILD)/8_spine.odb
+route_global: $(FLOW_BUILD)/8_route_global.odb
+route:        $(FLOW_BUILD)/8_route.odb
+final:        $(FLOW_BUILD)/9_final.odb
 image:        $(REPORTS)/6_place.png
 
 flow-clean:

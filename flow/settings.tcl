@@ -66,7 +66,7 @@ set site_name      unithd
 set channel        60.0
 set rmw_channel    100.0
 set bank_channel   220.0
-set frame_gap      80.0
+set frame_gap      160.0
 set min_gap        14.0
 set halo           2.0
 set tap_distance   14
@@ -105,14 +105,14 @@ set unscanned_flops {^(u_tdc_occ|u_core_occ|u_hclk_mux|u_tdc_reset|u_core_reset|
 set scan_chains    8
 
 # ============================================================================
-# Routing layers
+# Layers
 # ============================================================================
 set signal_bottom  met1
 set signal_top     met4
 set layer_adjust   {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
 
 # ============================================================================
-# Power grid
+# Power
 # ============================================================================
 set power_net      VPWR
 set ground_net     VGND
@@ -132,16 +132,40 @@ set setup_margin   0.05
 set hold_margin    0.05
 
 # ============================================================================
-# Clock tree trial
+# Clocks
 # ============================================================================
-set cts_buffers    {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set cts_root       sky130_fd_sc_hd__clkbuf_16
-set spine_net      core_clk_tree
-set other_trees    {tdc_clk_tree hclk_tree}
-set spine_pitch    1000.0
-set spine_pad_cell sky130_fd_sc_hd__clkdlybuf4s50_2
-set spine_pad_step 0.85
-set spine_pad_limit 12
+set spine_master   sky130_fd_sc_hd__clkbuf_16
+set tap_master     sky130_fd_sc_hd__clkbuf_16
+set leaf_master    sky130_fd_sc_hd__clkbuf_16
+set gate_master    sky130_fd_sc_hd__sdlclkp_4
+set spine_pitch    1400.0
+set tap_pitch      350.0
+set tap_min_sinks  40
+set branch_limit   2
+set gate_group     24
+set leaf_group     24
+set cts_repair_tns 50
+
+# Spine legs of each tree from its controller, as waypoints in um. A leg
+# starts at the spine stop nearest its first point. The core spine runs up
+# the west side and east along the channels south of bank A and between the
+# banks, so that no branch turns back toward the root.
+set clock_spines {
+    tdc_clk_tree  {{75 140  300 900}}
+    core_clk_tree {{75 130  430 650  2450 650} {430 650  430 1440  2450 1440}}
+    hclk_tree     {{130 140  600 400  600 1700  1300 1740}}
+}
+
+# Delay cells for padding, with their delay at ss into a light load, and
+# the lateness that a cell may overshoot
+set pad_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 1.00
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.60
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.45
+    sky130_fd_sc_hd__clkbuf_1        0.25
+}
+set pad_tolerance  0.0
+set pad_rounds     12
 
 # Insertion delay and skew targets at ss, controller included
 set clock_targets {
@@ -149,3 +173,17 @@ set clock_targets {
     core_clk 3.8 0.7
     hclk     4.0 0.8
 }
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Detailed routing runs on eight threads, the other stages on four
+set route_threads  8
+set diode_cell     sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set antenna_rounds 3
+set route_iterations 64
+set fill_cells     {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+                    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rc_rules_max   $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set rc_rules_min   $pdk/libs.tech/openlane/rules.openrcx.sky130A.min.calibre

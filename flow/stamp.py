@@ -2,12 +2,29 @@
 # ----------------------------------------------------------------------------
 # stamp.py    Content hash of a stage's inputs
 # ----------------------------------------------------------------------------
-# stamp.py STAMP FILE... -- VALUE...
+# stamp.py STAMP FILE[:SECTION]... -- VALUE...
 # The stamp is rewritten only when the hash changes, so make sees a new date
-# only when the content of an input or a setting has changed.
+# only when the content of an input or a setting has changed. FILE:SECTION
+# hashes the file only up to the end of that ruled section, so that settings
+# of later stages leave earlier stages alone.
 import hashlib
 import os
 import sys
+
+
+def content(path, section):
+    with open(path, "rb") as handle:
+        data = handle.read()
+    if section is None:
+        return data
+    lines = data.decode().splitlines(keepends=True)
+    for index in range(1, len(lines) - 1):
+        if lines[index].strip() == "# " + section and lines[index - 1].startswith("# ====="):
+            for end in range(index + 2, len(lines)):
+                if lines[end].startswith("# ====="):
+                    return "".join(lines[:end]).encode()
+            return data
+    sys.exit(f"stamp: {path} has no section {section}")
 
 
 def main():
@@ -17,12 +34,12 @@ def main():
     files, values = arguments[:split], arguments[split + 1:]
 
     digest = hashlib.sha256()
-    for path in files:
+    for argument in files:
+        path, _, section = argument.partition(":")
         if not os.path.isfile(path):
             sys.exit(f"stamp: input {path} is missing")
-        digest.update(path.encode() + b"\0")
-        with open(path, "rb") as handle:
-            digest.update(handle.read())
+        digest.update(argument.encode() + b"\0")
+        digest.update(content(path, section or None))
     for value in values:
         digest.update(value.encode() + b"\0")
     text = digest.hexdigest() + "\n"

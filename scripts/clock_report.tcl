@@ -2,7 +2,8 @@
 # clock_report.tcl    Clock insertion delay and skew at ss
 # ----------------------------------------------------------------------------
 # openroad -exit -no_init scripts/clock_report.tcl
-# CLOCK_DB names the database (default: the tree trial's), CLOCK_TARGETS
+# CLOCK_DB names the database (default: the tree trial's), CLOCK_SPEF its
+# slow-corner parasitics if it is routed, CLOCK_TARGETS
 # overrides targets as "clock insertion skew ..." in ns, CLOCK_REPORT names
 # a copy of the output.
 source flow/settings.tcl
@@ -67,7 +68,17 @@ set_wire_rc -corner ss -clock  -layers {met3 met4}
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed database is timed with its extracted parasitics (CLOCK_SPEF)
+if {[info exists ::env(CLOCK_SPEF)]} {
+    if {![file exists $::env(CLOCK_SPEF)]} {
+        say "FAIL clock report: $::env(CLOCK_SPEF) is missing"
+        finish 1
+    }
+    read_spef -corner ss $::env(CLOCK_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # ============================================================================
 # Clock network

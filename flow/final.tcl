@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# final.tcl    Fill, extraction, reports and hand-off views
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/procedures.tcl
+
+read_db $build_dir/8_route.odb
+set block [ord::get_db_block]
+
+# ============================================================================
+# Fill
+# ============================================================================
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# ============================================================================
+# Extraction
+# ============================================================================
+set ::clock_tree_built 1
+read_constraints $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# One extraction a rule file, each written before the next replaces it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rc_rules_max
+write_spef $build_dir/9_final_ss.spef
+extract_parasitics -ext_model_file $rc_rules_min
+write_spef $build_dir/9_final_ff.spef
+read_spef -corner ss $build_dir/9_final_ss.spef
+read_spef -corner ff $build_dir/9_final_ff.spef
+
+# ============================================================================
+# Views
+# ============================================================================
+write_db      $build_dir/9_final.odb
+write_def     $build_dir/9_final.def
+write_verilog $build_dir/9_final.v
+write_verilog -include_pwr_gnd $build_dir/9_final_supplies.v
+write_sdc     $build_dir/9_final.sdc
+
+# ============================================================================
+# Reports
+# ============================================================================
+stage_report $report_dir/9_final.txt
+check_antennas -report_file $report_dir/9_final_antenna.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/9_final_electrical.txt

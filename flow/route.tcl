@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# route.tcl    Detailed routing and antenna repair
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/procedures.tcl
+
+read_db $build_dir/8_route_global.odb
+set block [ord::get_db_block]
+set_thread_count $route_threads
+
+# ============================================================================
+# Detailed routing
+# ============================================================================
+set route_arguments [list -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
+    -droute_end_iter $route_iterations -verbose 1 \
+    -output_drc $report_dir/8_route_drc.rpt -output_maze $build_dir/8_route_maze.log]
+detailed_route {*}$route_arguments
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# Each round adds diodes where check_antennas still finds a violation and
+# routes again around them.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set violations [check_antennas -report_file $report_dir/8_route_antenna_$round.rpt]
+    puts "route: antenna round $round, $violations violating nets"
+    if {$violations == 0} {
+        break
+    }
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    detailed_route {*}$route_arguments
+}
+
+write_db $build_dir/8_route.odb
+
+# ============================================================================
+# Checks
+# ============================================================================
+set drc_count 0
+if {[file exists $report_dir/8_route_drc.rpt]} {
+    set drc_count [regexp -all -line {^violation type:} [exec cat $report_dir/8_route_drc.rpt]]
+}
+puts "route: $drc_count violations left after detailed routing"

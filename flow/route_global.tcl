@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# route_global.tcl    Global routing, repair and antenna diodes
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/procedures.tcl
+
+read_db $build_dir/7_cts.odb
+source flow/parasitics.tcl
+set block [ord::get_db_block]
+
+# ============================================================================
+# Constraints
+# ============================================================================
+set ::clock_tree_built 1
+read_constraints $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# ============================================================================
+# Global routing
+# ============================================================================
+foreach {layer adjustment} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
+
+file delete -force $report_dir/8_route_global_congestion.rpt
+tee -variable route_log [list global_route -allow_congestion -congestion_iterations 50 \
+    -congestion_report_file $report_dir/8_route_global_congestion.rpt]
+set first_overflow [route_overflow $route_log $report_dir/8_route_global_congestion.rpt]
+estimate_parasitics -global_routing
+stage_report $report_dir/8_route_global_first.txt $first_overflow
+
+# ============================================================================
+# Repair on global-route parasitics
+# ============================================================================
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/8_route_global_repair.rpt
+estimate_parasitics -global_routing
+
+# ============================================================================
+# Antenna diodes
+# ============================================================================
+# The macros' run-time LEF copies carry gate area on their inputs, so nets
+# into them are repaired here too.
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+# The final route decides whether detailed routing may start: any overflow
+# left here stops the flow.
+file delete -force $report_dir/8_route_global_final.rpt
+tee -variable route_log [list global_route -start_incremental]
+tee -variable route_log [list global_route -end_incremental \
+    -congestion_report_file $report_dir/8_route_global_final.rpt]
+estimate_parasitics -global_routing
+set overflow 0
+if {[file exists $report_dir/8_route_global_final.rpt]} {
+    set overflow [route_overflow $route_log $report_dir/8_route_global_final.rpt]
+}
+stage_report $report_dir/8_route_global.txt $overflow
+
+write_db $build_dir/8_route_global.odb
+
+if {[file exists $report_dir/8_route_global_final.rpt] && [file size $report_dir/8_route_global_final.rpt] > 0} {
+    error "route_global: overflow remains ($overflow), see $report_dir/8_route_global_final.rpt"
+}
