@@ -7,8 +7,9 @@ SHELL       := /bin/bash
 THREADS     ?= 4
 SIGNOFF     ?= signoff
 CONFIG      := signoff/tpk.toml
+SIGNOFF_FLAGS ?=
 
-.PHONY: all ci function bench mutants coverage occ early check-floorplan signoff clean
+.PHONY: all ci function bench mutants coverage occ early check-floorplan check-clocks signoff clean
 
 all: place
 
@@ -17,6 +18,8 @@ all: place
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include scripts/checks.mk
+include tests/scan/scan.mk
 
 # ----------------------------------------------------------------------------
 # Function checks
@@ -51,7 +54,7 @@ check-floorplan: place_global
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-CI_STEPS := function occ place_global early check-floorplan
+CI_STEPS := function coverage occ check-reset-x place_global early check-floorplan
 
 # Every step runs, and the closing line counts them
 ci:
@@ -64,8 +67,23 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+# The sign-off command and the project's own checks all run, from a build
+# made again to GDS, and the closing line counts those that failed
+OWN_CHECKS := check-clocks check-utilization check-occ-delays check-capture-clocking scan-shift check-reset-x
+
+check-clocks: final
+	$(call clock_check,$(FLOW_BUILD)/9_final.odb,$(REPORTS)/9_final_clocks.txt,CLOCK_SPEF=$(FLOW_BUILD)/9_final_ss.spef)
+
+signoff: final
+	@failed=0; \
+	echo "=== signoff run"; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full -j $(THREADS) || failed=$$((failed + 1)); \
+	for check in $(OWN_CHECKS); do \
+	    echo "=== make $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "=== make $$check failed"; failed=$$((failed + 1)); }; \
+	done; \
+	echo "$$failed of $(words signoff $(OWN_CHECKS)) sign-off steps failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf build/flow build/signoff

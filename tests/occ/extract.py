@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# extract.py    Controller cells and one leaf path from the netlist
+# ----------------------------------------------------------------------------
+import argparse
+import glob
+import os
+import re
+import sys
+
+root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(root, "scripts"))
+import netlist as reader  # noqa: E402
+
+# ============================================================================
+# Controller boundary
+# ============================================================================
+FUNC_PORTS = {"u_tdc_occ": "tdc_clk", "u_core_occ": "core_clk"}
+OUTPUT = ("u_select", "X")
+JOIN = "u_join"
+JOIN_FAULT = 3.0
+SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_]*$")
+
+
+# Icarus reads a dot in an SDF instance name as a scope, even when escaped,
+# so every extracted instance gets a plain name in the module and the SDF.
+def plain(name):
+    return re.sub(r"[^A-Za-z0-9_]", "_", name)
+
+
+def fail(message):
+    print(f"FAIL extraction: {message}")
+    sys.exit(1)
+
+
+class Design(reader.Connectivity):
+    def __init__(self, netlist, cells):
+        super().__init__(netlist, cells)
+        self.functions = {}
+
+    # Input pin that a buffer or inverter copies, else None
+    def copied_input(self, name, pin):
+        cell = self.cells[self.netlist.instances[name].cell]
+        function = cell.pins[pin].function
+        if function is None:
+            return None
+        key = (cell.name, pin)
+        if key not in self.functions:
+            self.functions[key] = reader.parse_function(function)
+        copy = reader.follower(self.functions[key], {})
+        return None if copy is None else copy[0]
+
+
+# ============================================================================
+# Selection
+# ============================================================================
+def select(design, controller):
+    prefix = controller + "."
+    kept = [name for name in design.netlist.instances if name.startswith(prefix)]
+    if not kept:
+        fail(f"no instance of {controller} in the netlist")
+    chosen = set(kept)
+
+    # Input buffers back to the ports
+    ports = set()
+    for name in kept:
+        cell = design.cells[design.netlist.instances[name].cell]
+        for pin in cell.inputs():
+            net = design.net_of(name, pin.name)
+            while net is not None:
+                driver = design.drivers.get(net)
+                if driver is None:
+                    fail(f"{name}/{pin.name} is undriven")
+                if driver[0] == "port":
+                    ports.add(driver[1])
+                    break
+                if driver[1] in chosen:
+                    break
+                source = design.copied_input(driver[1], driver[2])
+                if source is None:
+                    fail(f"{name}/{pin.name} is driven through {driver[1]}, not a buffer")
+                chosen.add(driver[1])
+                net = design.net_of(driver[1], source)
+    expected = {FUNC_PORTS[controller], "scan_clk", "scan_en", "test_mode"}
+    if ports != expected:
+        fail(f"{controller} reaches ports {sorted(ports)}, expected {sorted(expected)}")
+
+    # Deepest leaf through buffers and inverters only
+    output_net = design.net_of(f"{controller}.{OUTPUT[0]}", OUTPUT[1])
+    if output_net is None:
+        fail(f"{controller}.{OUTPUT[0]} is missing")
+    best = None
+    stack = [(output_net, [])]
+    seen = set()
+    while stack:
+        net, path = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for name, pin in design.loads.get(net, []):
+            cell = design.cells[design.netlist.instances[name].cell]
+            if cell.flop_clock is not None:
+                candidate = (len(path), name, pin, path)
+                if best is None or (candidate[0], candidate[1]) > (best[0], best[1]):
+                    best = candidate
+            elif not cell.sequential() and not cell.clock_gate and len(cell.outputs()) == 1:
+                output = cell.outputs()[0].name
+                if design.copied_input(name, output) == pin:
+                    stack.append((design.net_of(name, output), path + [name]))
+    if best is None:
+        fail(f"no flop hangs on {controller} through buffers alone")
+    depth, leaf, leaf_pin, path = best
+    chosen.update(path)
+    chosen.add(leaf)
+    return sorted(chosen), ports, leaf, leaf_pin, depth
+
+
+# ============================================================================
+# Output
+# ============================================================================
+def reference(design, bit, declared):
+    match = re.fullmatch(r"(.+)\[(\d+)\]", bit)
+    if match and match.group(1) in design.netlist.ranges:
+        declared.add(match.group(1))
+        base = match.group(1)
+        return (base if SIMPLE.match(base) else f"\\{base} ") + f"[{match.group(2)}]"
+    if bit.startswith("1'b"):
+        return bit
+    declared.add(bit)
+    return bit if SIMPLE.match(bit) else f"\\{bit} "
+
+
+def write_module(design, chosen, ports, rewires, path):
+    declared = set()
+    lines = []
+    for name in chosen:
+        instance = design.netlist.instances[name]
+        connections = []
+        for pin, bits in instance.pins.items():
+            bits = rewires.get((name, pin), bits)
+            text = ", ".join(reference(design, bit, declared) for bit in bits)
+            connections.append(f".{pin}({{{text}}})" if len(bits) > 1 else f".{pin}({text})")
+        lines.append(f"    {instance.cell} {plain(name)} ({', '.join(connections)});")
+    port_names = sorted({re.sub(r"\[\d+\]$", "", port) for port in ports})
+    with open(path, "w") as handle:
+        handle.write(f"module {design.netlist.module} ({', '.join(port_names)});\n")
+        for port in port_names:
+            span = design.netlist.ranges.get(port)
+            width = f"[{span[0]}:{span[1]}] " if span else ""
+            handle.write(f"    input {width}{port};\n")
+        for net in sorted(declared - set(port_names)):
+            span = design.netlist.ranges.get(net)
+            width = f"[{span[0]}:{span[1]}] " if span else ""
+            handle.write(f"    wire {width}{net if SIMPLE.match(net) else chr(92) + net + ' '};\n")
+        handle.write("\n".join(lines) + "\nendmodule\n")
+
+
+# SDF cells of the chosen instances and the wires between them
+def filter_sdf(source, target, chosen, ports, slow_join, rewired):
+    keep = set(chosen)
+    moved = {f"{plain(name)}/{pin}" for name, pin in rewired}
+
+    def endpoint(text):
+        name = text.replace("\\", "")
+        if "/" not in name:
+            return name if name in ports else None
+        instance, pin = name.rsplit("/", 1)
+        return f"{plain(instance)}/{pin}" if instance in keep else None
+
+    with open(source) as handle:
+        text = handle.read().rstrip()
+    if not text.endswith("\n)"):
+        fail(f"{source} is truncated")
+    blocks = re.split(r"\n(?= \(CELL\n)", text[:-2])
+    header, cells = blocks[0], blocks[1:]
+    if not cells:
+        fail(f"{source} holds no cell")
+    kept_cells = 0
+    out = [header]
+    for block in cells:
+        match = re.search(r"\(INSTANCE\s*([^)]*)\)", block)
+        if match is None:
+            fail(f"{source}: cell without an instance")
+        instance = match.group(1).strip().replace("\\", "")
+        if instance == "":
+            lines = []
+            for line in block.split("\n"):
+                wire = re.match(r"(\s*\(INTERCONNECT\s+)(\S+)\s+(\S+)(.*)", line)
+                if wire is None:
+                    lines.append(line)
+                elif endpoint(wire.group(2)) and endpoint(wire.group(3)) and endpoint(wire.group(3)) not in moved:
+                    lines.append(f"{wire.group(1)}{endpoint(wire.group(2))} {endpoint(wire.group(3))}{wire.group(4)}")
+            out.append("\n".join(lines))
+        elif instance in keep:
+            block = block.replace(match.group(0), f"(INSTANCE {plain(instance)})")
+            if instance == slow_join:
+                block = re.sub(r"(\(IOPATH \S+ \S+ )\(([-0-9.]+)::([-0-9.]+)\)",
+                               lambda rise: f"{rise.group(1)}({float(rise.group(2)) + JOIN_FAULT:.3f}::"
+                                            f"{float(rise.group(3)) + JOIN_FAULT:.3f})", block)
+            out.append(block)
+            kept_cells += 1
+    text = "\n".join(out) + "\n)\n"
+    # Icarus stops at an empty value, which OpenSTA writes for a transition
+    # that an arc cannot make (reset to Q rise), so it takes the other value.
+    text = re.sub(r"\(IOPATH (\S+) (\S+) \(\) (\([^)]*\))\)", r"(IOPATH \1 \2 \3 \3)", text)
+    text = re.sub(r"\(IOPATH (\S+) (\S+) (\([^)]*\)) \(\)\)", r"(IOPATH \1 \2 \3 \3)", text)
+    if "()" in text:
+        fail(f"{source} has an empty value that Icarus cannot read")
+    with open(target, "w") as handle:
+        handle.write(text)
+    return kept_cells
+
+
+# ============================================================================
+# Main
+# ============================================================================
+def main():
+    parser = argparse.ArgumentParser(description="Extract a clock controller for gate-level simulation")
+    parser.add_argument("netlist")
+    parser.add_argument("controller", choices=sorted(FUNC_PORTS))
+    parser.add_argument("output", help="Verilog module to write")
+    parser.add_argument("--sdf", nargs=2, action="append", default=[], metavar=("SOURCE", "TARGET"))
+    parser.add_argument("--defines", help="iverilog command file for the testbench macros")
+    parser.add_argument("--fault", choices=["none", "select", "delay"], default="none",
+                        help=f"select: the output mux is selected by scan_en; "
+                             f"delay: the join gate rises {JOIN_FAULT} ns later")
+    arguments = parser.parse_args()
+
+    pdk = os.environ.get("PDK_ROOT")
+    if not pdk:
+        fail("PDK_ROOT is not set")
+    library = f"{pdk}/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+    for path in [arguments.netlist, library] + [pair[0] for pair in arguments.sdf]:
+        if not os.path.isfile(path):
+            fail(f"{path} is missing")
+    try:
+        cells = reader.read_liberty(library)
+        for view in glob.glob(os.path.join(os.environ.get("FLOW_BUILD", "build/flow"), "views", "*_ss.lib")):
+            reader.read_liberty(view, cells)
+        netlist = reader.read_netlist(arguments.netlist)
+    except reader.NetlistError as error:
+        fail(str(error))
+
+    try:
+        design = Design(netlist, cells)
+    except reader.NetlistError as error:
+        fail(str(error))
+    chosen, ports, leaf, leaf_pin, depth = select(design, arguments.controller)
+    if len({plain(name) for name in chosen}) != len(chosen):
+        fail("two extracted instances share a plain name")
+
+    rewires = {}
+    if arguments.fault == "select":
+        rewires[(f"{arguments.controller}.{OUTPUT[0]}", "S")] = ["scan_en"]
+    write_module(design, chosen, ports, rewires, arguments.output)
+
+    slow_join = f"{arguments.controller}.{JOIN}" if arguments.fault == "delay" else None
+    for source, target in arguments.sdf:
+        annotated = filter_sdf(source, target, chosen, ports, slow_join, rewires)
+        if annotated != len(chosen):
+            fail(f"{source} times {annotated} of the {len(chosen)} extracted cells")
+
+    if arguments.defines:
+        with open(arguments.defines, "w") as handle:
+            handle.write(f"+define+FUNC_PORT={FUNC_PORTS[arguments.controller]}\n")
+            handle.write(f"+define+ROOT={plain(arguments.controller + '.' + OUTPUT[0])}\n")
+            handle.write(f"+define+LEAF={plain(leaf)}\n")
+    print(f"extract {arguments.controller}: {len(chosen)} cells, leaf {leaf}/{leaf_pin} "
+          f"after {depth} tree cells, fault {arguments.fault}")
+
+
+if __name__ == "__main__":
+    main()
