@@ -395,7 +395,7 @@ a maximum delay of at most 10 ns without hold check.
 ----------
 
 Each domain's reset is released through a two-stage synchronizer clocked by
-the domain's own tree after its controller. The synchronizers are not scanned,
+the domain's own tree after its controller. These three synchronizers are not scanned,
 and with test_mode at 1 they pass the reset pin straight through. What a reset
 of one domain alone does is given in the Ugrandite-TPK Interface, section 4.
 

@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/9_final.odb"
+gds   = "build/flow/9_final.gds"
 
 # ============================================================================
 # Modes
@@ -35,11 +35,14 @@ uncertainty_ns = [0.05, 1.0]
 # ============================================================================
 # Macros
 # ============================================================================
+# Run-time LEF copies with gate area on the inputs, as the flow routed them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # The macros' Liberty limits address and mask slew to 0.04 ns, which no cell meets
 [[timing.macro_pin]]
@@ -62,3 +65,88 @@ reason = "scan flops and chains are added by the flow after synthesis"
 what   = "latch"
 names  = ["u_tdc_occ.u_scan_latch", "u_core_occ.u_scan_latch"]
 reason = "each clock controller samples scan_en in the scan gate's own phase to see whether the scan side is open"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the AHB slave treats SEQ and NONSEQ transfers alike, so only htrans[1], which marks a transfer, is read"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches (sky130_fd_sc_hd__dlxtn_1) that scan stitching inserts where a chain passes from one clock tree to another"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+# Registers go by their netlist names. Yosys names a flop after its output
+# net, so u_bridge.hold_address appears as core_address and the tag FIFO's
+# write_gray as u_tag_fifo.u_write_pointer_sync.d.
+
+# Tag FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tag_fifo.u_write_pointer_sync.d[*]_reg", "u_tag_fifo.read_gray[*]_reg"]
+reason = "Gray write and read pointers of the tag FIFO, each into a two-stage synchronizer in the other domain"
+
+# Tag path counters and ready flag
+[[crossing]]
+scheme = "synchroniser"
+from   = ["reject_count_gray[*]_reg", "u_tag_fifo.overflow_count_gray[*]_reg", "u_tag_fifo.overflow_count[15]_reg"]
+reason = "Gray-coded channel reject and FIFO overflow counts into u_reject_sync and u_overflow_sync. The top bit of a Gray count equals the binary one, so synthesis keeps one flop for both."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tag_input.u_ready_sync.d[0]_reg"]
+reason = "histogram clear done, a level flag, into u_tag_input.u_ready_sync"
+
+# Host bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.u_request_sync.d[0]_reg", "u_bridge.u_acknowledge_sync.d[0]_reg", "u_bridge.u_link_sync.d[0]_reg"]
+reason = "request and acknowledge toggles of the host bridge and the core end's out-of-reset flag, each into a two-stage synchronizer"
+
+# Held words
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tag_fifo.entry[*]_reg"]
+reason = "a tag FIFO word is written before the Gray write pointer moves and stays unchanged until it is read. The corrector's first stage samples the read multiplexer every cycle, but it marks a tag valid only at entries that u_write_pointer_sync shows written."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_address[*]_reg", "core_write_reg", "core_wdata[*]_reg"]
+reason = "request address, direction and write data are held in the hclk domain until the acknowledge returns, and the core end loads them when u_request_sync passes the toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_rdata[*]_reg", "core_error_reg"]
+reason = "read data and error are loaded with the acknowledge toggle and held until the next request, and the AHB slave takes them when u_acknowledge_sync passes the toggle"
+
+# Resets
+# Test modes need no entry of their own. The shift and capture constraints
+# hold every reset pin inactive, so no reset crossing exists there.
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["tdc_rst_n", "core_rst_n", "hresetn"]
+reason = "asynchronous reset pins, each released through the two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_tdc_reset.stage2_reg", "u_core_reset.stage2_reg", "u_hclk_reset.stage2_reg"]
+reason = "each domain's reset also holds the far end of the tag FIFO or the host bridge in reset, released through that end's link reset synchronizer"
+
+# Clock controllers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tdc_occ.u_scan_latch", "u_core_occ.u_scan_latch"]
+reason = "scan side state, latched on scan_clk, into open_stage1 and open_stage2 of its controller on the raw fast clock"
+
+# Scan outputs
+[[crossing]]
+scheme = "other"
+modes  = ["capture"]
+from   = ["*_reg"]
+to     = ["scan_out"]
+reason = "in capture mode the chain tails, flops of the fast domains, drive scan_out through no synchronizer. The tester strobes scan_out only in shift, after scan_en has risen again and scan_clk has taken over every tree."
