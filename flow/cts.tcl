@@ -60,7 +60,33 @@ proc is_gate {inst} {
     return [string match *dlclkp* [[$inst getMaster] getName]]
 }
 
-# Clock input of a cell on the tree: CLK of a clock gate, A of a buffer
+proc output_term {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "cts: [$inst getName] has no output"
+}
+
+proc inverting {master_name} {
+    return [string match *inv* $master_name]
+}
+
+proc nearest {point keys points} {
+    set best ""
+    foreach key $keys candidate $points {
+        set gap [distance $point $candidate]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $key
+            set best_gap $gap
+        }
+    }
+    return $best
+}
+
+# Clock input of a cell on the tree: CLK of a clock gate, A of a buffer or
+# inverter
 proc clock_input {inst} {
     return [$inst findITerm [expr {[is_gate $inst] ? "CLK" : "A"}]]
 }
@@ -76,28 +102,40 @@ proc add_cell {master_name name x y} {
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$inst findITerm [expr {[string match *dlclkp* $master_name] ? "GCLK" : "X"}]] connect $net
+    [output_term $inst] connect $net
     return $inst
 }
 
-# Registers split at the middle of the longer side until each group fits
-proc split_group {members limit} {
-    if {[llength $members] <= $limit} {
-        return [list $members]
-    }
-    set points [lmap iterm $members {position $iterm}]
+# Items split at the middle of the longer side until each group fits in
+# count and, where a span is given, in half perimeter. The where command
+# gives an item's point, a pin's by default.
+proc split_group {members limit {span 0} {where position}} {
+    set points [lmap item $members {{*}$where $item}]
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set ordered [lsort -real -index 1 [lmap iterm $members point $points {list $iterm [lindex $point $axis]}]]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] <= $limit && ($span <= 0 || $width + $height <= $span || [llength $members] < 2)} {
+        return [list $members]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set ordered [lsort -real -index 1 [lmap item $members point $points {list $item [lindex $point $axis]}]]
     set half [expr {[llength $ordered] / 2}]
-    return [concat [split_group [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}] $limit] \
-                   [split_group [lmap item [lrange $ordered $half end] {lindex $item 0}] $limit]]
+    return [concat [split_group [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}] $limit $span $where] \
+                   [split_group [lmap item [lrange $ordered $half end] {lindex $item 0}] $limit $span $where]]
+}
+
+proc parent_of {inst} {
+    set net [[clock_input $inst] getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set driver [output_of $net]
+    return [expr {$driver eq "" ? "" : [$driver getInst]}]
 }
 
 proc output_net {inst} {
-    return [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "X"}]] getNet]
+    return [[output_term $inst] getNet]
 }
 
 # Delay cell between a pin and its driving net
@@ -129,7 +167,8 @@ set hand_cells {}
 set tap_nets {}
 set spine_nets {}
 set sram_pins {}
-set ungated_sinks [dict create]
+set gate_cells {}
+set tree_taps [dict create]
 set clone_count 0
 
 foreach tree [dict keys $clock_spines] {
@@ -161,7 +200,6 @@ foreach tree [dict keys $clock_spines] {
             lappend gates $inst
         } else {
             lappend sinks $iterm
-            dict lappend ungated_sinks $tree $iterm [position $iterm]
         }
     }
     set gated {}
@@ -174,54 +212,122 @@ foreach tree [dict keys $clock_spines] {
     }
 
     # ------------------------------------------------------------------------
-    # Taps
+    # Tap groups
     # ------------------------------------------------------------------------
-    # One tap for each square of the tap pitch that holds enough registers.
-    # Registers in a sparse square join the nearest tap.
-    set cells [dict create]
-    foreach iterm [concat $sinks $gated] {
-        lassign [position $iterm] x y
-        dict lappend cells [list [expr {int($x / $tap_pitch)}] [expr {int($y / $tap_pitch)}]] $iterm
-    }
+    # The tree's registers, gated or not, are split at the middle of the
+    # longer side until each group holds at most tap_group of them. Each
+    # group gets one tap at its centroid. Squares of a fixed pitch gave taps
+    # of up to 716 registers that drove 33 leaf buffers.
     set taps [dict create]
-    set sparse {}
-    dict for {cell members} $cells {
-        if {[llength $members] >= $tap_min_sinks} {
-            dict set taps $cell [centroid [lmap iterm $members {position $iterm}]]
-        } else {
-            lappend sparse {*}$members
+    set region [dict create]
+    set index 0
+    foreach group [split_group [concat $sinks $gated] $tap_group] {
+        dict set taps $index [centroid [lmap iterm $group {position $iterm}]]
+        foreach iterm $group {
+            dict set region $iterm $index
+        }
+        incr index
+    }
+
+    # ------------------------------------------------------------------------
+    # Spine
+    # ------------------------------------------------------------------------
+    # The controller's mux drives one root buffer beside it. Spine inverters
+    # sit at even steps of at most the spine pitch along each leg's
+    # waypoints, and a leg starts from the spine stop nearest its first
+    # point. Inverters are used from here down because a clkbuf_16 costs
+    # 0.5 to 0.8 ns a stage at ss, a clkinv_16 0.2 to 0.5 ns. Each stop's
+    # output sense is kept for the branches below.
+    set root_buffer [add_cell $root_master ${tree}_root [expr {[lindex $root 0] + 5}] [lindex $root 1]]
+    [$root_buffer findITerm A] connect $root_net
+    lappend hand_cells $root_buffer
+    lappend spine_nets [$root_net getName] [[output_net $root_buffer] getName]
+    set sense [dict create $root_buffer [inverting $root_master]]
+    set stops [dict create $root_buffer $root]
+    set index 0
+    foreach leg [dict get $clock_spines $tree] {
+        set parent [nearest [lrange $leg 0 1] [dict keys $stops] [dict values $stops]]
+        set here [dict get $stops $parent]
+        foreach {x y} [lrange $leg 2 end] {
+            set length [distance $here [list $x $y]]
+            set steps [expr {max(1, int(ceil($length / $spine_pitch)))}]
+            lassign $here x0 y0
+            for {set step 1} {$step <= $steps} {incr step} {
+                set point [list [expr {$x0 + ($x - $x0) * $step / $steps}] [expr {$y0 + ($y - $y0) * $step / $steps}]]
+                set stop [add_cell $spine_master ${tree}_spine_$index {*}$point]
+                incr index
+                [$stop findITerm A] connect [output_net $parent]
+                dict set sense $stop [expr {[dict get $sense $parent] ^ [inverting $spine_master]}]
+                lappend hand_cells $stop
+                lappend spine_nets [[output_net $stop] getName]
+                dict set stops $stop $point
+                set parent $stop
+            }
+            set here [list $x $y]
         }
     }
-    if {[dict size $taps] == 0} {
-        dict set taps all [centroid [lmap iterm $sparse {position $iterm}]]
+
+    # ------------------------------------------------------------------------
+    # Branches
+    # ------------------------------------------------------------------------
+    # Each tap hangs on the nearest spine stop, and every tap must see the
+    # inverted clock so that its own output is upright. A stop of that sense
+    # feeds up to branch_limit taps itself. Otherwise its taps are split into
+    # groups of at most branch_group, each fed by a branch inverter beside
+    # the stop, and a stop of the other sense first drives one inverter that
+    # feeds those branches, which also keeps their load off the spine.
+    set tap_sense [inverting $tap_master]
+    set served [dict create]
+    dict for {cell point} $taps {
+        dict lappend served [nearest $point [dict keys $stops] [dict values $stops]] $cell
     }
+    set feeds [dict create]
+    set branches 0
+    dict for {stop stop_point} $stops {
+        if {![dict exists $served $stop]} {
+            continue
+        }
+        set feed [output_net $stop]
+        set cells [dict get $served $stop]
+        set stop_sense [dict get $sense $stop]
+        if {$stop_sense == $tap_sense && [llength $cells] <= $branch_limit} {
+            foreach cell $cells {
+                dict set feeds $cell $feed
+            }
+            continue
+        }
+        lassign $stop_point x y
+        if {($stop_sense ^ [inverting $spine_master]) != $tap_sense} {
+            set hub [add_cell $spine_master [$stop getName]_hub [expr {$x + 6}] $y]
+            [$hub findITerm A] connect $feed
+            lappend hand_cells $hub
+            set feed [output_net $hub]
+        }
+        set count 0
+        foreach group [split_group $cells $branch_group 0 [list dict get $taps]] {
+            set branch [add_cell $spine_master [$stop getName]_branch_$count [expr {$x + 12 * ($count + 1)}] $y]
+            [$branch findITerm A] connect $feed
+            lappend hand_cells $branch
+            foreach cell $group {
+                dict set feeds $cell [output_net $branch]
+            }
+            incr count
+            incr branches
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Taps
+    # ------------------------------------------------------------------------
     set tap_insts [dict create]
     set index 0
     dict for {cell point} $taps {
         set tap [add_cell $tap_master ${tree}_tap_$index {*}$point]
+        [$tap findITerm A] connect [dict get $feeds $cell]
         dict set tap_insts $cell $tap
         lappend hand_cells $tap
         lappend tap_nets [[output_net $tap] getName]
         incr index
-    }
-    proc nearest_tap {point} {
-        upvar taps taps
-        set best ""
-        dict for {cell tap_point} $taps {
-            set gap [distance $point $tap_point]
-            if {$best eq "" || $gap < $best_gap} {
-                set best $cell
-                set best_gap $gap
-            }
-        }
-        return $best
-    }
-    set region [dict create]
-    dict for {cell members} $cells {
-        foreach iterm $members {
-            set home [expr {[dict exists $taps $cell] ? $cell : [nearest_tap [position $iterm]]}]
-            dict set region $iterm $home
-        }
     }
 
     # Ungated registers move to their tap
@@ -236,8 +342,9 @@ foreach tree [dict keys $clock_spines] {
     # ------------------------------------------------------------------------
     # Each gate is copied once for every group of at most gate_group
     # registers that lie under one tap, split at the middle of the longer
-    # side until they fit. Every copy then drives its registers without a
-    # tree of its own. The copies share the enable and test enable nets.
+    # side until they fit within gate_span. Every copy then drives its
+    # registers without a tree of its own. The copies share the enable and
+    # test enable nets.
     set copies 0
     foreach gate $gates {
         set by_tap [dict create]
@@ -251,7 +358,7 @@ foreach tree [dict keys $clock_spines] {
         set first 1
         dict for {cell members} $by_tap {
             set tap [dict get $tap_insts $cell]
-            foreach group [split_group $members $gate_group] {
+            foreach group [split_group $members $gate_group $gate_span] {
                 lassign [centroid [lmap iterm $group {position $iterm}]] x y
                 if {$first} {
                     set copy $gate
@@ -271,9 +378,8 @@ foreach tree [dict keys $clock_spines] {
                 }
                 [$copy findITerm CLK] disconnect
                 [$copy findITerm CLK] connect [output_net $tap]
+                lappend gate_cells $copy
                 incr copies
-                foreach iterm $group {
-                            }
             }
         }
     }
@@ -281,38 +387,31 @@ foreach tree [dict keys $clock_spines] {
     # ------------------------------------------------------------------------
     # Leaf buffers
     # ------------------------------------------------------------------------
-    # Each tap drives one level of leaf buffers, each serving at most
-    # leaf_group registers and gate copies, split like the gate groups. This
-    # keeps a single level between the tap and the registers, where the tree
-    # builder's binary levels cost three.
+    # Gate copies hang on their tap, so that gated registers are one level
+    # nearer the root. More than tap_gates of them are split under leaf
+    # buffers of at most leaf_group. Registers that share a tap with gate
+    # copies always get leaf buffers of their own, so that they can be padded
+    # to the later gated registers.
     set leaves 0
     dict for {cell tap} $tap_insts {
         set net [output_net $tap]
-        set members {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lappend members $iterm
-            }
-        }
-        # Gate copies and registers get leaf buffers of their own, so that a
-        # leaf of registers can be padded to the later gated registers
         set gate_pins {}
         set register_pins {}
-        foreach iterm $members {
-            if {[is_gate [$iterm getInst]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            } elseif {[is_gate [$iterm getInst]]} {
                 lappend gate_pins $iterm
             } else {
                 lappend register_pins $iterm
             }
         }
-        if {[llength $members] <= $leaf_group && ([llength $gate_pins] == 0 || [llength $register_pins] == 0)} {
-            continue
-        }
         set groups {}
-        foreach kind [list $gate_pins $register_pins] {
-            if {[llength $kind] > 0} {
-                lappend groups {*}[split_group $kind $leaf_group]
-            }
+        if {[llength $gate_pins] > $tap_gates} {
+            lappend groups {*}[split_group $gate_pins $leaf_group]
+        }
+        if {[llength $register_pins] > 0 && ([llength $gate_pins] > 0 || [llength $register_pins] > $leaf_group)} {
+            lappend groups {*}[split_group $register_pins $leaf_group]
         }
         foreach group $groups {
             set leaf [add_cell $leaf_master [$tap getName]_leaf_$leaves \
@@ -326,91 +425,10 @@ foreach tree [dict keys $clock_spines] {
             }
         }
     }
-
-    # ------------------------------------------------------------------------
-    # Spine
-    # ------------------------------------------------------------------------
-    # The controller's mux drives one clkbuf_16 beside it. Spine buffers sit
-    # at even steps of at most the spine pitch along each leg's waypoints,
-    # and a leg starts from the spine buffer nearest its first point. Every
-    # spine buffer that serves taps drives them through a branch buffer, so
-    # that the spine itself carries one load at each stop.
-    set root_buffer [add_cell $spine_master ${tree}_root [expr {[lindex $root 0] + 5}] [lindex $root 1]]
-    [$root_buffer findITerm A] connect $root_net
-    lappend hand_cells $root_buffer
-    lappend spine_nets [$root_net getName] [[output_net $root_buffer] getName]
-    set stops [list $root_buffer $root]
-    set index 0
-    foreach leg [dict get $clock_spines $tree] {
-        set parent ""
-        foreach {inst point} $stops {
-            set gap [distance $point [lrange $leg 0 1]]
-            if {$parent eq "" || $gap < $parent_gap} {
-                set parent $inst
-                set parent_gap $gap
-                set here $point
-            }
-        }
-        foreach {x y} [lrange $leg 2 end] {
-            set length [distance $here [list $x $y]]
-            set steps [expr {max(1, int(ceil($length / $spine_pitch)))}]
-            lassign $here x0 y0
-            for {set step 1} {$step <= $steps} {incr step} {
-                set point [list [expr {$x0 + ($x - $x0) * $step / $steps}] [expr {$y0 + ($y - $y0) * $step / $steps}]]
-                set stop [add_cell $spine_master ${tree}_spine_$index {*}$point]
-                incr index
-                [$stop findITerm A] connect [output_net $parent]
-                lappend hand_cells $stop
-                lappend spine_nets [[output_net $stop] getName]
-                lappend stops $stop $point
-                set parent $stop
-            }
-            set here [list $x $y]
-        }
-    }
-
-    # Each tap hangs on the nearest spine stop, through a branch buffer where
-    # the stop also drives the spine onward and serves more than a few taps
-    set served [dict create]
-    dict for {cell tap} $tap_insts {
-        set point [dict get $taps $cell]
-        set best ""
-        foreach {stop stop_point} $stops {
-            set gap [distance $point $stop_point]
-            if {$best eq "" || $gap < $best_gap} {
-                set best $stop
-                set best_gap $gap
-            }
-        }
-        dict lappend served $best $tap
-    }
-    set branches [dict create]
-    foreach {stop stop_point} $stops {
-        if {![dict exists $served $stop]} {
-            continue
-        }
-        set feed [output_net $stop]
-        set onward 0
-        foreach iterm [$feed getITerms] {
-            if {![$iterm isOutputSignal]} {
-                incr onward
-            }
-        }
-        if {$onward > 0 && [llength [dict get $served $stop]] > $branch_limit} {
-            set branch [add_cell $spine_master [$stop getName]_branch \
-                [expr {[lindex $stop_point 0] + 12}] [lindex $stop_point 1]]
-            [$branch findITerm A] connect $feed
-            lappend hand_cells $branch
-            dict set branches $stop $branch
-            set feed [output_net $branch]
-        }
-        foreach tap [dict get $served $stop] {
-            [$tap findITerm A] connect $feed
-        }
-    }
+    dict set tree_taps $tree [dict values $tap_insts]
     puts [format "cts: %s %d sinks, %d gated, %d gates as %d copies, %d taps, %d leaf buffers, %d spine stops, %d branches" \
         $tree [llength $sinks] [llength $gated] [llength $gates] $copies \
-        [dict size $tap_insts] $leaves [expr {[llength $stops] / 2}] [dict size $branches]]
+        [dict size $tap_insts] $leaves [dict size $stops] $branches]
 }
 
 # ============================================================================
@@ -430,21 +448,65 @@ foreach inst $hand_cells {
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# Each SRAM clock pin joins the leaf net of the nearest ungated register of
-# its tree, so that it is clocked with the registers beside it rather than
-# through a tree of its own
+# Each SRAM clock pin gets a leaf buffer of its own beside it, fed by the
+# nearest tap of its tree, so that it is padded like any register leaf
+set count 0
 foreach {iterm tree} $sram_pins {
     set point [position $iterm]
-    set best ""
-    foreach {sink sink_point} [dict get $ungated_sinks $tree] {
-        set gap [distance $point $sink_point]
-        if {$best eq "" || $gap < $best_gap} {
-            set best $sink
-            set best_gap $gap
+    set candidates [dict get $tree_taps $tree]
+    set tap [nearest $point $candidates [lmap tap $candidates {position [$tap findITerm A]}]]
+    set leaf [add_cell $leaf_master [$tap getName]_sram_$count {*}$point]
+    incr count
+    [$leaf findITerm A] connect [output_net $tap]
+    $iterm connect [output_net $leaf]
+    lappend hand_cells $leaf
+}
+
+# ============================================================================
+# Clock sense
+# ============================================================================
+# Inverters on the tree must pair up between each root and every register,
+# gate and SRAM clock pin
+set tree_cells [dict create]
+foreach inst [concat $hand_cells $gate_cells] {
+    dict set tree_cells $inst 1
+}
+set senses [dict create]
+proc output_sense {inst} {
+    global tree_cells senses
+    if {![dict exists $senses $inst]} {
+        set parent [parent_of $inst]
+        set above [expr {$parent ne "" && [dict exists $tree_cells $parent] ? [output_sense $parent] : 0}]
+        dict set senses $inst [expr {$above ^ [inverting [[$inst getMaster] getName]]}]
+    }
+    return [dict get $senses $inst]
+}
+set inverted_pins 0
+dict for {inst flag} $tree_cells {
+    if {![output_sense $inst]} {
+        continue
+    }
+    foreach iterm [[output_net $inst] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isOutputSignal] && (![dict exists $tree_cells $load] || [is_gate $load])} {
+            incr inverted_pins
         }
     }
-    $iterm connect [$best getNet]
 }
+if {$inverted_pins > 0} {
+    error "cts: $inverted_pins clock pins see an inverted clock"
+}
+
+# ============================================================================
+# Clock gate enables
+# ============================================================================
+# Gate copies share their original's enable and test enable, which can then
+# reach copies all over the tree with a slew of several ns. repair_design
+# buffers those nets before the clock is padded, with scan_en free so that
+# the test enables are seen too.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -452,8 +514,8 @@ estimate_parasitics -placement
 # ============================================================================
 # Padding
 # ============================================================================
-# Every cell below the taps is padded with delay cells ahead of its clock
-# input until the latest register under it lies within half the smallest
+# Every cell from the taps down is padded with delay cells ahead of its
+# clock input until the latest register under it lies within the smallest
 # delay cell of the tree's latest register. Cells whose parent is still
 # early wait for the next round, so that delay is added as high up as it can
 # go.
@@ -475,25 +537,31 @@ proc sink_arrivals {clock} {
     return $arrivals
 }
 
-proc parent_of {inst} {
-    set net [[clock_input $inst] getNet]
-    if {$net eq "NULL"} {
-        return ""
+# Input capacitance of a cell's clock pin, the worst over the corners
+set pin_loads [dict create]
+proc pin_load {inst} {
+    global pin_loads
+    set key [[$inst getMaster] getName]/[[[clock_input $inst] getMTerm] getName]
+    if {![dict exists $pin_loads $key]} {
+        dict set pin_loads $key [tcl::mathfunc::max {*}[lmap port [get_lib_pins */$key] {get_property $port capacitance}]]
     }
-    set driver [output_of $net]
-    return [expr {$driver eq "" ? "" : [$driver getInst]}]
+    return [dict get $pin_loads $key]
 }
 
-# A cell is padded when some delay cell fits its lateness within the
-# tolerance
-proc pad_cell {early} {
-    global pad_cells pad_tolerance
-    foreach {cell delay} $pad_cells {
-        if {$delay <= $early + $pad_tolerance} {
-            return $cell
+# A cell is padded with the slowest delay cell that fits its lateness within
+# the tolerance, at the load of the cell's clock input. A tap's inverter is
+# eight times the load of a gate, which adds up to 0.45 ns to a clkbuf_1.
+proc pad_cell {early load} {
+    global pad_cells pad_load pad_tolerance
+    set best ""
+    foreach {cell delay slope} $pad_cells {
+        set delay [expr {$delay + $slope * max(0.0, $load - $pad_load)}]
+        if {$delay <= $early + $pad_tolerance && ($best eq "" || $delay > $best_delay)} {
+            set best $cell
+            set best_delay $delay
         }
     }
-    return ""
+    return $best
 }
 
 set tree_clocks [dict create tdc_clk_tree tdc_clk core_clk_tree core_clk hclk_tree hclk]
@@ -537,11 +605,11 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
         set parent [parent_of $inst]
         if {![dict exists $tap_names $inst] && $parent ne "" && [dict exists $latest $parent]} {
             lassign [dict get $latest $parent] parent_arrival parent_target
-            if {[pad_cell [expr {$parent_target - $parent_arrival}]] ne ""} {
+            if {[pad_cell [expr {$parent_target - $parent_arrival}] [pin_load $parent]] ne ""} {
                 continue
             }
         }
-        set cell [pad_cell $early]
+        set cell [pad_cell $early [pin_load $inst]]
         if {$cell ne ""} {
             pad_pin [clock_input $inst] $cell
             incr padded

@@ -12,8 +12,9 @@ LANES       ?= $(shell sed -n 's/.*parameter LANES *= *\([0-9]*\).*/\1/p' rtl/tp
 SDC_FILE    ?= $(firstword $(wildcard constraints/*func*.sdc))
 
 SOFT_BLOCKAGES ?= 0
+ALLOW_OVERFLOW ?= 0
 
-export FLOW_BUILD DESIGN_JSON LANES SDC_FILE SOFT_BLOCKAGES
+export FLOW_BUILD DESIGN_JSON LANES SDC_FILE SOFT_BLOCKAGES ALLOW_OVERFLOW
 export TMPDIR = /tmp
 
 KIT         := $(PDK_ROOT)/sky130A
@@ -84,7 +85,7 @@ $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@python3 flow/stamp.py $@ $< flow/cts.tcl $(SETTINGS):Clocks $(FLOW_COMMON) $(CONSTRAINTS)
 
 $(STAMPS)/route_global.sha: $(STAMPS)/cts.sha FORCE
-	@python3 flow/stamp.py $@ $< flow/route_global.tcl $(SETTINGS) $(FLOW_COMMON) $(CONSTRAINTS)
+	@python3 flow/stamp.py $@ $< flow/route_global.tcl $(SETTINGS) $(FLOW_COMMON) $(CONSTRAINTS) -- ALLOW_OVERFLOW=$(ALLOW_OVERFLOW)
 
 $(STAMPS)/route.sha: $(STAMPS)/route_global.sha FORCE
 	@python3 flow/stamp.py $@ $< flow/route.tcl $(SETTINGS) $(FLOW_COMMON) $(CONSTRAINTS)

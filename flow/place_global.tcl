@@ -29,7 +29,7 @@ if {[llength $illegal] > 0} {
 # ============================================================================
 set_dont_use $dont_use
 buffer_ports -inputs -outputs
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 
 # ============================================================================
 # Reports

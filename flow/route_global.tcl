@@ -71,6 +71,12 @@ stage_report $report_dir/8_route_global.txt $overflow
 
 write_db $build_dir/8_route_global.odb
 
+# Overflow stops the flow here unless ALLOW_OVERFLOW is set, for a first
+# pass whose routing violations are then counted and listed
 if {[file exists $report_dir/8_route_global_final.rpt] && [file size $report_dir/8_route_global_final.rpt] > 0} {
-    error "route_global: overflow remains ($overflow), see $report_dir/8_route_global_final.rpt"
+    if {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) eq "1"} {
+        puts "route_global: overflow remains ($overflow), going on as ALLOW_OVERFLOW asks"
+    } else {
+        error "route_global: overflow remains ($overflow), see $report_dir/8_route_global_final.rpt"
+    }
 }

@@ -127,43 +127,56 @@ set met5_pitch     100.0
 # Placement
 # ============================================================================
 set sdc_file       [expr {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne "" ? $::env(SDC_FILE) : [lindex [glob -nocomplain constraints/*func*.sdc] 0]}]
-set place_density  0.55
+set place_density  0.50
 set setup_margin   0.05
 set hold_margin    0.05
 
 # ============================================================================
 # Clocks
 # ============================================================================
-set spine_master   sky130_fd_sc_hd__clkbuf_16
-set tap_master     sky130_fd_sc_hd__clkbuf_16
+# Tree cells. The spine, branches and taps are inverters, and the tree
+# script checks that every sink sees the clock upright.
+set root_master    sky130_fd_sc_hd__clkbuf_16
+set spine_master   sky130_fd_sc_hd__clkinv_16
+set tap_master     sky130_fd_sc_hd__clkinv_16
 set leaf_master    sky130_fd_sc_hd__clkbuf_16
 set gate_master    sky130_fd_sc_hd__sdlclkp_4
-set spine_pitch    1400.0
-set tap_pitch      350.0
-set tap_min_sinks  40
+
+# Spine step and grouping
+set spine_pitch    1750.0
+set tap_group      150
 set branch_limit   2
+set branch_group   3
 set gate_group     24
+set gate_span      200.0
+set tap_gates      48
 set leaf_group     24
 set cts_repair_tns 50
 
 # Spine legs of each tree from its controller, as waypoints in um. A leg
-# starts at the spine stop nearest its first point. The core spine runs up
-# the west side and east along the channels south of bank A and between the
-# banks, so that no branch turns back toward the root.
+# starts at the spine stop nearest its first point, the earlier one of two
+# at the same point. The core tree has three legs: east along the channel
+# south of bank A, north-east to the channel between the banks, and north up
+# the west side. The north-east leg starts on a stop of its own beside the
+# first, so that no stop drives three legs, and reaches the far taps in two
+# steps of 1.7 and 0.8 mm.
 set clock_spines {
     tdc_clk_tree  {{75 140  300 900}}
-    core_clk_tree {{75 130  430 650  2450 650} {430 650  430 1440  2450 1440}}
+    core_clk_tree {{75 130  430 650  2450 650} {75 130  430 650  1440 1360  2250 1360} {430 650  430 1360}}
     hclk_tree     {{130 140  600 400  600 1700  1300 1740}}
 }
 
-# Delay cells for padding, with their delay at ss into a light load, and
-# the lateness that a cell may overshoot
+# Delay cells for padding, with their delay at ss into pad_load (pF) and the
+# delay they add for each further pF, and the lateness that a cell may
+# overshoot
 set pad_cells {
-    sky130_fd_sc_hd__clkdlybuf4s50_2 1.00
-    sky130_fd_sc_hd__clkdlybuf4s25_2 0.60
-    sky130_fd_sc_hd__clkdlybuf4s15_2 0.45
-    sky130_fd_sc_hd__clkbuf_1        0.25
+    sky130_fd_sc_hd__clkdlybuf4s50_2 1.00  6.6
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.60  6.1
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.45  6.3
+    sky130_fd_sc_hd__clkbuf_2        0.28  6.1
+    sky130_fd_sc_hd__clkbuf_1        0.25 13.5
 }
+set pad_load       0.005
 set pad_tolerance  0.0
 set pad_rounds     12
 

@@ -33,12 +33,18 @@ def main():
     split = arguments.index("--") if "--" in arguments else len(arguments)
     files, values = arguments[:split], arguments[split + 1:]
 
+    # Stamps of earlier stages go by name alone, so that a build folder can
+    # be moved or renamed without making its stages stale
+    stamp_folder = os.path.dirname(os.path.abspath(stamp))
     digest = hashlib.sha256()
     for argument in files:
         path, _, section = argument.partition(":")
         if not os.path.isfile(path):
             sys.exit(f"stamp: input {path} is missing")
-        digest.update(argument.encode() + b"\0")
+        name = argument
+        if os.path.dirname(os.path.abspath(path)) == stamp_folder:
+            name = os.path.basename(argument)
+        digest.update(name.encode() + b"\0")
         digest.update(content(path, section or None))
     for value in values:
         digest.update(value.encode() + b"\0")
