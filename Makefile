@@ -9,7 +9,7 @@ SIGNOFF     ?= signoff
 CONFIG      := signoff/tpk.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci function bench mutants coverage occ early check-floorplan check-clocks signoff clean
+.PHONY: all ci function bench mutants coverage occ early check-floorplan check-clocks check-clocks-bad signoff clean
 
 all: place
 
@@ -73,6 +73,14 @@ OWN_CHECKS := check-clocks check-utilization check-occ-delays check-capture-cloc
 
 check-clocks: final
 	$(call clock_check,$(FLOW_BUILD)/9_final.odb,$(REPORTS)/9_final_clocks.txt,CLOCK_SPEF=$(FLOW_BUILD)/9_final_ss.spef)
+
+# The same database against a core target of 1.0 ns insertion and 0.05 ns skew
+check-clocks-bad: final
+	@if CLOCK_TARGETS="core_clk 1.0 0.05" $(MAKE) --no-print-directory check-clocks; then \
+	    echo "FAIL check-clocks-bad: the impossible target was met"; exit 1; \
+	else \
+	    echo "PASS check-clocks-bad: the impossible target was rejected"; \
+	fi
 
 signoff: final
 	@failed=0; \

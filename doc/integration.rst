@@ -55,14 +55,23 @@ test_mode selects the test clocks and bypasses the reset synchronizers, and
 must be static during a test session. Shift uses scan_clk on every tree with
 scan_en high. For at-speed capture, scan_en falls and each fast domain's
 controller gives two functional pulses after it. scan_en must then stay low for
-at least 160 ns before it rises again, and the tester holds scan_clk quiet
-during capture. The hclk domain is clocked by scan_clk in both test modes.
+at least 160 ns before it rises again. The tester must hold scan_clk low
+during capture, because with scan_clk high the scan side of each controller
+stays open after scan_en falls and the test clock sticks high. The hclk domain
+is clocked by scan_clk in both test modes.
 
-5 Timing views
-==============
+The flow stitches eight chains of 1,320 scan flops each, scan_in[i] to
+scan_out[i]. Two of them pass from one clock tree to another through a
+lockup latch, so every chain shifts in exactly 1,320 scan_clk cycles. The
+clock controllers' flops and the three reset synchronizers are not scanned.
 
-Timing views (Liberty) at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 are not
-written yet. They come with the first routed database, each written in a
-session with one corner loaded. The SRAM macros have a
-typical view only, so paths through them carry a 10% derate and their figures
-are estimates.
+5 Views
+=======
+
+The final stage writes the routed database, the GDS, a gate netlist with and
+without supply pins, a DEF, an abstract LEF and SPEF extracted with the
+kit's maximum and minimum RC rules. Liberty views at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95 are not written yet, and each will be written
+in a session with one corner loaded. The SRAM macros have a typical view
+only, so paths through them carry a 10% derate and their figures are
+estimates.

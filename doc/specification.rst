@@ -478,11 +478,15 @@ AHB                                25 - 11 - 0.75 = 13.25 ns in, 14.25 ns out  r
 SRAM read to flop                  6.25 - 0.58 - 0.4 = 5.3 ns                  capture flops beside the macro
 =================================  ==========================================  ===========================================
 
-The core clock tree is rooted at its controller in region A and runs northeast
-to regions D, E and F on a spine of clkbuf_16 about every millimetre, with
-regions A, B and C on a short branch padded to stay within the skew target.
-The 3.8 ns insertion budget leaves about 2.3 ns for the spine after 0.63 ns in
-the controller, 0.35 ns for the tap and 0.34 ns for the leaf.
+Each clock tree is rooted at its controller in region A. The core tree runs
+north along the west side and east along the channels south of bank A and
+between the banks, on a spine of clkinv_16 stages up to 1.75 mm apart, so
+that no branch turns back toward the root. Taps serve at most 150 registers
+each and drive the clock gate copies and the register leaves directly. Each
+SRAM clock pin has a leaf of its own from the nearest tap, and delay cells on
+the early branches keep the skew within target. The 3.8 ns insertion budget
+leaves about 2.3 ns for the spine after 0.86 ns in the controller and root,
+and about 0.6 ns for a clock gate with its registers.
 
 8 Search time
 =============

@@ -40,6 +40,7 @@ write_def     $build_dir/9_final.def
 write_verilog $build_dir/9_final.v
 write_verilog -include_pwr_gnd $build_dir/9_final_supplies.v
 write_sdc     $build_dir/9_final.sdc
+write_abstract_lef -bloat_occupied_layers $build_dir/9_final.lef
 
 # ============================================================================
 # Reports

@@ -24,7 +24,7 @@ set_dont_use $dont_use
 foreach {layer adjustment} $layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$signal_top
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
 
 file delete -force $report_dir/8_route_global_congestion.rpt
 tee -variable route_log [list global_route -allow_congestion -congestion_iterations 50 \

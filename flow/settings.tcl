@@ -190,6 +190,12 @@ set clock_targets {
 # ============================================================================
 # Routing
 # ============================================================================
+# Clock nets keep to met3 and met4, whose resistance the tree was built
+# for. Routed on met1 and met2 as well, the spine and tap nets gave 1 ns
+# of extra skew at global route.
+set clock_bottom   met3
+set clock_top      met4
+
 # Detailed routing runs on eight threads, the other stages on four
 set route_threads  8
 set diode_cell     sky130_fd_sc_hd__diode_2

@@ -73,18 +73,32 @@ hierarchy does not apply, because the block is placed flat.
 ## Use
 
 The machine's `signoff` command is the project's sign-off and is needed to run
-the checks. The flow also needs OpenROAD, Yosys, Verilator, Icarus Verilog,
-KLayout, Python 3 and the sky130A kit under `$PDK_ROOT`.
+the checks; only its SIGNOFF PASS signs the block off. The flow also needs
+OpenROAD, Yosys, Verilator, Icarus Verilog, KLayout, Python 3 and the sky130A
+kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants, controller simulation, flow through global placement, early sign-off and floorplan check |
+| `make ci` | the test command: function checks with mutants, coverage, controller simulation, four-state reset simulation, flow through global placement, early sign-off and floorplan check |
 | `make function` | `signoff run signoff/tpk.toml --only lock,design,bench,mutants` |
 | `make coverage` | sign-off coverage of the RTL |
-| `make occ` | clock controller simulation; `bash tests/occ/run.sh --bad` shows it failing on two broken controllers |
-| `make place` | synthesis to detailed placement, one database per stage under build/flow |
-| `make cts`, `make spine` | stock and spine clock tree trials on the placed database |
-| `make signoff` | the whole sign-off run on the current build |
+| `make occ` | zero-delay clock controller simulation; `bash tests/occ/run.sh --bad` shows it failing |
+| `make place`, `make cts` | synthesis to detailed placement, then the clock trees, one database per stage under build/flow |
+| `make route_global`, `make route` | global routing with repair and antenna diodes (stops on overflow unless `ALLOW_OVERFLOW=1`), then detailed routing |
+| `make final` | fill, extraction at both corners, database, netlists, DEF, SPEF, LEF abstract and GDS |
+| `make signoff` | rebuilds to GDS, then runs `signoff run signoff/tpk.toml` and the project's own checks below, and counts the failures |
+
+The project's own checks, each run by `make signoff` and each with a `-bad`
+target that shows it failing on a bad input:
+
+| Target | Check |
+|---|---|
+| `check-clocks` | insertion delay and skew of each clock at ss, controller included, on the extracted final database |
+| `check-utilization` | 46% utilization at the floorplan, and cell density of the final database at most 70% |
+| `check-occ-delays` | both controllers simulated with SDF delays of the routed database at ss and ff, sweeping scan_en edges: exactly two pulses at the functional period per capture request, none shorter than half a period |
+| `check-capture-clocking` | with test_mode at 1, every fast-domain flop and SRAM clock pin of the final netlist is clocked only through its controller |
+| `scan-shift` | gate-level shift of a pattern through all eight chains of the final netlist |
+| `check-reset-x` | four-state Icarus simulation of the RTL: no control output unknown after reset |
 
 `build/` may be a link to a folder outside the checkout. Every result is made
 again from committed files.
