@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_global.tcl    Global routing, repair and antenna diodes
+# route_global.tcl    Global routing and antenna diodes
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -34,16 +34,11 @@ estimate_parasitics -global_routing
 stage_report $report_dir/8_route_global_first.txt $first_overflow
 
 # ============================================================================
-# Repair on global-route parasitics
+# Repair
 # ============================================================================
-set_placement_padding -masters $tie_cell -left 1 -right 1
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/8_route_global_repair.rpt
-estimate_parasitics -global_routing
+# No repair runs here. With incremental routing, repair_design and
+# repair_timing on global-route parasitics ran for over an hour on this block
+# without finishing, so setup and hold misses go to the routed database.
 
 # ============================================================================
 # Antenna diodes

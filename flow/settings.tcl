@@ -191,8 +191,8 @@ set clock_targets {
 # Routing
 # ============================================================================
 # Clock nets keep to met3 and met4, whose resistance the tree was built
-# for. Routed on met1 and met2 as well, the spine and tap nets gave 1 ns
-# of extra skew at global route.
+# for. Allowed onto met1 and met2, the router's detours gave one spine net
+# 1.1 pF and core setup fell to -3.55 ns at global route.
 set clock_bottom   met3
 set clock_top      met4
 

@@ -9,7 +9,9 @@ tpk runs
 Each run that decided something has a record in this folder. The table gives
 the stage each run reached and its main figures at ss_100C_1v60 (setup) and
 ff_n40C_1v95 (hold). Placed figures use estimated or global-route parasitics
-with ideal clocks. A dash marks a figure that the run did not produce.
+with ideal clocks, clock tree figures placement parasitics with the tree, and
+global-route figures the router's parasitics with the tree. A dash marks a
+figure that the run did not produce.
 
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 Run               Commit    Stage        Core WNS (ns)   Core TNS (ns)  Hold (ns)    Overflow  DRC    Cell area
@@ -19,6 +21,10 @@ synth-lanes (17)  2ff4ed9   synthesis    -               -              -       
 place-lanes32     046cd7c   placement    -3.854          -310.0         +0.062       6,472     -      916,620 um2
 place-lanes17     a607bff   placement    -1.361          -71.6          +0.054       2,670     -      779,435 um2
 place-grt         78df2a6   placement    -0.401          -2.7           +0.054       2,665     -      780,283 um2
+place-run1        e9ae21d   placement    -0.271          -2.8           +0.057       830       -      790,872 um2
+place-run2        bfcfdb4   placement    -0.812          -14.0          +0.086       142       -      800,735 um2
+cts-tree (run2)   bfcfdb4   clock tree   +0.011          0.0            +0.054       -         -      849,138 um2
+route-clk-layers  21b62d0   global rte   -0.745          -26.1          -0.251       134       -      849,138 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 Records:
@@ -30,4 +36,11 @@ Records:
   and without repair on global-route parasitics (runs place-lanes17 and
   place-grt).
 - cts-trial.rst: stock and spine clock tree trials.
+- place-routability.rst: a wider frame buffer gap and routability-driven
+  placement (runs place-run1 and place-run2).
+- cts-tree.rst: the clock trees from the controllers, and how they met their
+  insertion targets.
+- route-clock-layers.rst: clock nets kept to met3 and met4 at global route.
+- route-repair.rst: repair at global route that did not finish, and its
+  removal.
 - checks.rst: the project's own checks, each seen to fail on a bad input.

@@ -11,43 +11,54 @@ lanes, configured over AHB-Lite.
 
 ![Placed tpk](runs/place.png)
 
-The picture shows the placed block of run place-grt (2,860 x 1,915 um die):
+The picture shows the placed block of run place-run2 (2,860 x 1,915 um die):
 the four histogram macros in the northeast, the frame buffers west of them, the
 output FIFO in the southeast corner, and the met5 straps.
 
 ## Status
 
-The block is not signed off. It has reached detailed placement with a clock
-tree trial, and the first full pass to GDS is the next step. The table gives
-the specification's targets against what has been measured so far, with the
-run that measured each figure (records in [runs/](runs/)).
+The block is not signed off. The first pass to GDS has reached global routing
+with stitched scan chains and the clock trees, and its detailed routing had
+not finished when this status was written, so the sign-off checks that need
+the routed database have not run. The table gives the specification's targets
+against what has been measured so far, with the run that measured each figure
+(records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | bench, test=workload |
-| Search time | at most 32,768 cycles | 31,257 cycles | bench, test=search |
-| Corrector latency | at most 9 cycles | 9 cycles by the RTL's stage count, not seen at the ports; tag to record 23 core cycles | bench, test=latency |
-| Size | about 35,000 instances, 70,000 limit | 55,290 cells after synthesis | synth-lanes |
-| Starting utilization | 46% | 46.0% (51.0% after repair) | place-grt |
-| Core setup WNS, ss (placed) | 0 at sign-off; -0.63 ns at placement | -0.401 ns | place-grt |
-| TDC setup WNS, ss (placed) | 0 at sign-off; -0.50 ns at placement | +2.536 ns | place-grt |
-| hclk setup WNS, ss (placed) | 0 at sign-off; -1.25 ns at placement | +8.063 ns | place-grt |
-| Hold WNS, ff (placed, ideal clocks) | 0 | +0.054 ns | place-grt |
-| Global-route overflow | 0 before detailed routing | 2,665 | place-grt |
-| Core insertion / skew | 3.8 / 0.7 ns | 6.70 / 2.15 ns (spine trial), 7.70 / 2.59 ns (stock trial) | cts-trial |
-| TDC insertion / skew | 3.0 / 0.5 ns | 3.07 / 0.66 ns (spine trial), 3.87 / 0.16 ns (stock trial) | cts-trial |
-| hclk insertion / skew | 4.0 / 0.8 ns | 2.31 / 0.02 ns (spine trial) | cts-trial |
-| Controller pulses | exactly two per request | 0 misses in 7,200 requests (zero delay) | tests/occ |
+| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | signoff bench, test=workload |
+| Search time | at most 32,768 cycles | 31,257 cycles | signoff bench, test=search |
+| Corrector latency | at most 9 cycles | 9 cycles by the RTL's stage count, not seen at the ports; tag to record 23 core cycles | signoff bench, test=latency |
+| Size | about 35,000 instances, 70,000 limit | 55,165 cells after synthesis | signoff size |
+| Starting utilization | 46% | 46.0% (51.4% after placement repair, 52.3% after the trees) | place-run2 |
+| Core setup WNS, ss | 0 at sign-off | +0.011 ns after the tree (placement RC); -0.745 ns at the first global route | cts-tree, route-clock-layers |
+| TDC setup WNS, ss | 0 at sign-off | +2.531 ns after the tree; +2.162 ns at global route | cts-tree, route-clock-layers |
+| hclk setup WNS, ss | 0 at sign-off | +8.540 ns after the tree; +8.275 ns at global route | cts-tree, route-clock-layers |
+| Hold WNS, ff | 0 | +0.054 ns after the tree; -0.251 ns at global route | cts-tree, route-clock-layers |
+| Global-route overflow | 0 before detailed routing | 142 placed, 134 after the trees | place-run2, route-clock-layers |
+| Core insertion / skew, ss | 3.8 / 0.7 ns | 3.861 / 0.313 ns (placement RC) | cts-tree |
+| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.455 / 0.232 ns (placement RC) | cts-tree |
+| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.438 / 0.137 ns (placement RC) | cts-tree |
+| Scan chains | eight, balanced | eight of 1,320 flops, two lockup latches; shift simulation passes on the clock tree netlist | place-run2 |
+| Controller pulses | exactly two per request | 0 misses in 7,200 requests (zero delay); SDF delays of a routed database not run | tests/occ |
 | Line and branch coverage | 90% | 100% / 100% | signoff coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants |
 | Static IR drop | 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-The RTL and testbench figures come from commit d4a30ad, whose RTL is the one
-placed, and the placement figures from run place-grt with the flow of commit
-78df2a6. Timing figures of placed runs use estimated parasitics
-and ideal clocks, and every figure through an SRAM rests on the macros'
-typical-only view with a 10% derate, so it is an estimate.
+The function figures come from a `signoff run --only
+lock,design,bench,coverage,mutants,size` on commit 21b62d0, all six checks
+passing. The placement, tree and global-route figures come from the runs
+named, with the flow of commits bfcfdb4 and 21b62d0. The clock tree netlist of
+run place-run2 also passed equiv, rtl, structure, crossings and gatesim in
+`--only` runs and the project's scan shift and capture clocking checks.
+Timing figures before detailed routing use estimated parasitics, and every
+figure through an SRAM rests on the macros' typical-only view with a 10%
+derate, so it is an estimate.
+
+RTL freeze: the RTL is frozen at commit a607bff, the last commit that changed
+rtl/. From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Open items stand in [signoff/pending](signoff/pending). Known weaknesses,
 found by the runs and by reading the design:
@@ -60,15 +71,27 @@ found by the runs and by reading the design:
 - Not tested by the bench: count saturation at 0xFFFFFFFF, 32-bit counter
   wrap, LOCK_COUNT above 2, and scan_clk clocking the AHB domain in test mode
   (scan_clk is not toggled in the bench).
-- The controller simulation has no cell or wire delays yet, and scan_en rising
-  before a capture window ends, or scan_clk held high, are not simulated.
-- The histogram's read-modify-write into hist_b1 is the worst core path
-  (dout1 and din0 lie on opposite macro edges), and the resizer finds no
-  buffering for one net inside its increment (RSZ-2021).
-- The corrector's tracking loop has paths of about 8.7 ns of logic from the
-  coefficient set select, which placement repair covers but which leave little
-  margin. Flat timing across a
-hierarchy does not apply, because the block is placed flat.
+- The flow has no repair on global-route or routed parasitics (run
+  route-repair), so the setup and hold misses of the first global route stand.
+- The histogram's read-modify-write is the worst core path (dout1 and din0 lie
+  on opposite macro edges). It is launched on the falling edge of the SRAM
+  clock, and the tree pads rising edges only.
+- The crossings check does not judge the controllers' func_busy into the scan
+  gate once chains exist (pending row occ_busy_crossing). The specification
+  does not state how long scan_en must stay low after a capture window, and
+  scan_clk held high during capture is not simulated.
+- The Gray reject and overflow counts are reset by the TDC reset while their
+  synchronizers use the core reset, so a host read in the cycle of a TDC-only
+  reset can see a wrong count.
+- The four link reset synchronizers inside the tag FIFO and the bridge are
+  scanned; only the three domain reset synchronizers are kept out of the
+  chains.
+- The scan shift simulation runs with zero-delay combinational cells, so it
+  checks connection and order, not the lockup latches' margin against skew.
+- The capture clocking check is structural: it cannot tell a TDC flop wrongly
+  placed on the core tree.
+- Flat timing across a hierarchy does not apply, because the block is placed
+  flat.
 
 ## Use
 
