@@ -12,8 +12,8 @@ set_thread_count $route_threads
 # ============================================================================
 # Detailed routing
 # ============================================================================
-set route_arguments [list -bottom_routing_layer $signal_bottom -top_routing_layer $signal_top \
-    -droute_end_iter $route_iterations -verbose 1 \
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
+set route_arguments [list -droute_end_iter $route_iterations -verbose 1 \
     -output_drc $report_dir/8_route_drc.rpt -output_maze $build_dir/8_route_maze.log]
 detailed_route {*}$route_arguments
 

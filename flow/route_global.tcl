@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_global.tcl    Global routing and antenna diodes
+# route_global.tcl    Global routing of the clock tree database
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -41,37 +41,18 @@ stage_report $report_dir/8_route_global_first.txt $first_overflow
 # without finishing, so setup and hold misses go to the routed database.
 
 # ============================================================================
-# Antenna diodes
+# Checks
 # ============================================================================
-# The macros' run-time LEF copies carry gate area on their inputs, so nets
-# into them are repaired here too.
-repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-check_placement -verbose
-
-# ============================================================================
-# Reports
-# ============================================================================
-# The final route decides whether detailed routing may start: any overflow
-# left here stops the flow.
-file delete -force $report_dir/8_route_global_final.rpt
-tee -variable route_log [list global_route -start_incremental]
-tee -variable route_log [list global_route -end_incremental \
-    -congestion_report_file $report_dir/8_route_global_final.rpt]
-estimate_parasitics -global_routing
-set overflow 0
-if {[file exists $report_dir/8_route_global_final.rpt]} {
-    set overflow [route_overflow $route_log $report_dir/8_route_global_final.rpt]
-}
-stage_report $report_dir/8_route_global.txt $overflow
-
+# Antenna diodes are added after detailed routing. Added here, 3,513 diodes
+# left an incremental route running for over 40 minutes (run route-repair).
 write_db $build_dir/8_route_global.odb
 
 # Overflow stops the flow here unless ALLOW_OVERFLOW is set, for a first
 # pass whose routing violations are then counted and listed
-if {[file exists $report_dir/8_route_global_final.rpt] && [file size $report_dir/8_route_global_final.rpt] > 0} {
+if {[file exists $report_dir/8_route_global_congestion.rpt] && [file size $report_dir/8_route_global_congestion.rpt] > 0} {
     if {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) eq "1"} {
-        puts "route_global: overflow remains ($overflow), going on as ALLOW_OVERFLOW asks"
+        puts "route_global: overflow remains ($first_overflow), going on as ALLOW_OVERFLOW asks"
     } else {
-        error "route_global: overflow remains ($overflow), see $report_dir/8_route_global_final.rpt"
+        error "route_global: overflow remains ($first_overflow), see $report_dir/8_route_global_congestion.rpt"
     }
 }

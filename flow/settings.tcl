@@ -196,11 +196,11 @@ set clock_targets {
 set clock_bottom   met3
 set clock_top      met4
 
-# Detailed routing runs on eight threads, the other stages on four
-set route_threads  8
+# Detailed routing runs on twelve threads, the other stages on four
+set route_threads  12
 set diode_cell     sky130_fd_sc_hd__diode_2
 set antenna_margin 30
-set antenna_rounds 3
+set antenna_rounds 1
 set route_iterations 64
 set fill_cells     {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
                     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -35,8 +35,22 @@ Two runs, both on four threads, with ALLOW_OVERFLOW set:
             0 |     +0.0% |       0 |       0 |             0 |     81608
 
 Every change inside the incremental route reroutes its nets, and at about
-82,000 nets that did not finish in the time this pass had. route_global.tcl
-now routes, adds antenna diodes and routes the diodes in, with no repair.
+82,000 nets that did not finish in the time this pass had.
+
+A third run, route-grt-antenna, routed with no repair and then ran
+repair_antennas with five iterations. It found and mended violations and
+then sat in the incremental route of its diodes for over 40 minutes on one
+thread before it was stopped:
+
+::
+
+    [INFO GRT-0012] Found 1405 antenna violations.
+    [INFO GRT-0012] Found 1047 antenna violations.
+    [INFO GRT-0015] Inserted 3513 diodes.
+
+route_global.tcl now routes and writes the database, with no repair and no
+diodes (run route-grt, 16 minutes), and route.tcl adds diodes after detailed
+routing.
 The setup and hold misses of the first route go to the routed database,
 where the flow has no repair stage yet. Placement and the clock tree stage
 repair on placement parasitics and did reach +0.011 ns setup and +0.054 ns
