@@ -20,7 +20,6 @@ check_placement
 # ============================================================================
 set ::clock_tree_built 1
 read_constraints $sdc_file
-unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
 # One extraction a rule file, each written before the next replaces it

@@ -50,7 +50,7 @@ define openroad_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan scan pdn place_global place cts route_global route final image cts-clocks flow-clean FORCE
+.PHONY: flow synth floorplan scan pdn place_global place cts route_global route final image picture cts-clocks flow-clean FORCE
 FORCE:
 
 flow: $(PLACED_DB) $(REPORTS)/6_place.png
@@ -151,6 +151,9 @@ $(REPORTS)/6_place.png: $(FLOW_BUILD)/6_place.odb flow/image.py
 	    -rd lefs="$(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT)/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(wildcard $(FLOW_BUILD)/views/*.lef)" \
 	    -rd png=$@ -r flow/image.py
 
+$(REPORTS)/9_final.png: $(FLOW_BUILD)/9_final.odb flow/picture.py
+	klayout -zz -rd gds=$(FLOW_BUILD)/9_final.gds -rd png=$@ -r flow/picture.py
+
 # ============================================================================
 # Clock trial checks
 # ============================================================================
@@ -178,6 +181,7 @@ route_global: $(FLOW_BUILD)/8_route_global.odb
 route:        $(FLOW_BUILD)/8_route.odb
 final:        $(FLOW_BUILD)/9_final.odb
 image:        $(REPORTS)/6_place.png
+picture:      $(REPORTS)/9_final.png
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
