@@ -25,6 +25,7 @@ place-run1        e9ae21d   placement    -0.271          -2.8           +0.057  
 place-run2        bfcfdb4   placement    -0.812          -14.0          +0.086       142       -      800,735 um2
 cts-tree (run2)   bfcfdb4   clock tree   +0.011          0.0            +0.054       -         -      849,138 um2
 route-clk-layers  21b62d0   global rte   -0.745          -26.1          -0.251       134       -      849,138 um2
+signoff-first     07e0b6e   routed, GDS  -0.507          -2.7           -0.027       134       1,216  859,431 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 Records:
@@ -43,4 +44,8 @@ Records:
 - route-clock-layers.rst: clock nets kept to met3 and met4 at global route.
 - route-repair.rst: repair at global route that did not finish, and its
   removal.
+- signoff-first.rst: the first routed database, its GDS and the whole
+  sign-off run on it. Its DRC column is the sign-off routing check's count
+  (the detailed router itself ended with none), and its timing figures are
+  func mode with extracted parasitics.
 - checks.rst: the project's own checks, each seen to fail on a bad input.

@@ -46,7 +46,7 @@ lef  = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # The macros' Liberty limits address and mask slew to 0.04 ns, which no cell meets
 [[timing.macro_pin]]
-name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
+name = ["*.u_macro/addr0*", "*.u_macro/addr1*", "*.u_macro/wmask0*"]
 reason = "typical-only OpenRAM view with a 0.04 ns slew limit that no sky130_fd_sc_hd driver meets; held to the SDC's max transition"
 
 # ============================================================================

@@ -9,52 +9,52 @@ and sends time-ordered, frame-indexed 64-bit records to a DMA engine. It is one
 flat block in sky130hd at 80 MHz, with eight OpenRAM macros and 17 correlator
 lanes, configured over AHB-Lite.
 
-![Placed tpk](runs/place.png)
+![Routed tpk](runs/route.png)
 
-The picture shows the placed block of run place-run2 (2,860 x 1,915 um die):
-the four histogram macros in the northeast, the frame buffers west of them, the
-output FIFO in the southeast corner, and the met5 straps.
+The picture shows the routed block of run signoff-first (2,860 x 1,915 um
+die), drawn from its GDS: the block's own wires on met2 to met4 and the met5
+straps, with the four histogram macros in the northeast, the frame buffers
+west of them and the output FIFO in the southeast corner as boxes. The placed
+block is in [runs/place.png](runs/place.png).
 
 ## Status
 
-The block is not signed off. The first pass to GDS has reached global routing
-with stitched scan chains and the clock trees, and its detailed routing had
-not finished when this status was written, so the sign-off checks that need
-the routed database have not run. The table gives the specification's targets
-against what has been measured so far, with the run that measured each figure
-(records in [runs/](runs/)).
+The block is not signed off. The first pass has gone through to a routed
+database and GDS with stitched scan chains and the clock trees, and the
+whole sign-off run has been made on it (run signoff-first). Its misses are
+listed in [signoff/pending](signoff/pending) and below. The table gives the
+specification's targets against the measured figures, with the run that
+measured each (records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | signoff bench, test=workload |
-| Search time | at most 32,768 cycles | 31,257 cycles | signoff bench, test=search |
-| Corrector latency | at most 9 cycles | 9 cycles by the RTL's stage count, not seen at the ports; tag to record 23 core cycles | signoff bench, test=latency |
-| Size | about 35,000 instances, 70,000 limit | 55,165 cells after synthesis | signoff size |
-| Starting utilization | 46% | 46.0% (51.4% after placement repair, 52.3% after the trees) | place-run2 |
-| Core setup WNS, ss | 0 at sign-off | +0.011 ns after the tree (placement RC); -0.745 ns at the first global route | cts-tree, route-clock-layers |
-| TDC setup WNS, ss | 0 at sign-off | +2.531 ns after the tree; +2.162 ns at global route | cts-tree, route-clock-layers |
-| hclk setup WNS, ss | 0 at sign-off | +8.540 ns after the tree; +8.275 ns at global route | cts-tree, route-clock-layers |
-| Hold WNS, ff | 0 | +0.054 ns after the tree; -0.251 ns at global route | cts-tree, route-clock-layers |
-| Global-route overflow | 0 before detailed routing | 142 placed, 134 after the trees | place-run2, route-clock-layers |
-| Core insertion / skew, ss | 3.8 / 0.7 ns | 3.861 / 0.313 ns (placement RC) | cts-tree |
-| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.455 / 0.232 ns (placement RC) | cts-tree |
-| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.438 / 0.137 ns (placement RC) | cts-tree |
-| Scan chains | eight, balanced | eight of 1,320 flops, two lockup latches; shift simulation passes on the clock tree netlist | place-run2 |
-| Controller pulses | exactly two per request | 0 misses in 7,200 requests (zero delay); SDF delays of a routed database not run | tests/occ |
-| Line and branch coverage | 90% | 100% / 100% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | signoff-first, bench |
+| Search time | at most 32,768 cycles | 31,257 cycles | signoff-first, bench |
+| Corrector latency | at most 9 cycles | 9 cycles by the RTL's stage count, not seen at the ports; tag to record 23 core cycles | signoff-first, bench |
+| Size | about 35,000 instances, 70,000 limit | 55,165 cells after synthesis; 81,990 cells routed, with 4,113 diodes | signoff-first |
+| Starting utilization | 46% | 45.97% (52.5% routed) | signoff-first, check-utilization |
+| Core setup WNS, ss | 0 | -0.507 ns (TNS -2.7 ns) in func; -3.00 ns in shift; -11.8 ns in capture | signoff-first |
+| TDC / hclk setup WNS, ss | 0 | +2.591 / +8.669 ns in func | signoff-first |
+| Hold WNS | 0 | -0.027 ns at ff in func; -1.13 ns at ss in shift; -0.158 ns at ss in capture | signoff-first |
+| Global-route overflow | 0 before detailed routing | 134 (detailed routing then ended with 0 violations) | route-clock-layers, signoff-first |
+| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.013 / 0.672 ns | signoff-first, check-clocks |
+| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.333 / 0.272 ns | signoff-first, check-clocks |
+| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.340 / 0.178 ns | signoff-first, check-clocks |
+| Scan chains | eight, balanced | eight of 1,320 flops, two lockup latches; shift simulation passes on the final netlist | signoff-first, scan-shift |
+| Controller pulses | exactly two per request | ff passes; at ss 280 of 6,400 TDC and 350 of 8,000 core requests miss the scan pulse count | signoff-first, check-occ-delays |
+| Capture clocking | only through the controllers | 10,584 sinks, 0 offenders | signoff-first, check-capture-clocking |
+| Line and branch coverage | 90% | 100% / 100% | signoff-first, coverage |
+| Mutants caught | 26 of 30, 14 of 20 | passes (2 of 2 items) | signoff-first, mutants |
+| Static IR drop | 2% per rail | passes | signoff-first, ir |
+| LVS | clean | passes | signoff-first, lvs |
+| Antennas | clean | 33 nets over the rule | signoff-first, antenna |
+| Routing rules | clean | 1,216 met3 minimum-area violations | signoff-first, routing |
+| DRC deck | clean | not finished when this was written | signoff-first, drc |
 
-The function figures come from a `signoff run --only
-lock,design,bench,coverage,mutants,size` on commit 21b62d0, all six checks
-passing. The placement, tree and global-route figures come from the runs
-named, with the flow of commits bfcfdb4 and 21b62d0. The clock tree netlist of
-run place-run2 also passed equiv, rtl, structure, crossings and gatesim in
-`--only` runs and the project's scan shift and capture clocking checks.
-Timing figures before detailed routing use estimated parasitics, and every
-figure through an SRAM rests on the macros' typical-only view with a 10%
-derate, so it is an estimate.
+The figures come from the flow of commits c1e2103 and 07e0b6e and the
+sign-off configuration of the same commits, run with `signoff run
+signoff/tpk.toml --record`. Every figure through an SRAM rests on the
+macros' typical-only view with a 10% derate, so it is an estimate.
 
 RTL freeze: the RTL is frozen at commit a607bff, the last commit that changed
 rtl/. From here on an RTL change needs a reason from a report, a review or a
@@ -72,7 +72,13 @@ found by the runs and by reading the design:
   wrap, LOCK_COUNT above 2, and scan_clk clocking the AHB domain in test mode
   (scan_clk is not toggled in the bench).
 - The flow has no repair on global-route or routed parasitics (run
-  route-repair), so the setup and hold misses of the first global route stand.
+  route-repair), so the routed setup and hold misses stand until an ECO
+  stage repairs them.
+- The capture-mode SDC leaves the scan_in to SCD paths timed, and the func
+  SDC gives scan_out no output delay; both show as sign-off misses.
+- The controller simulation with routed delays misses the expected scan
+  pulse count at ss when scan_en falls near a scan_clk edge; whether the
+  controller or the check's expectation is at fault is not yet settled.
 - The histogram's read-modify-write is the worst core path (dout1 and din0 lie
   on opposite macro edges). It is launched on the falling edge of the SRAM
   clock, and the tree pads rising edges only.
