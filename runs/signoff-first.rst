@@ -78,7 +78,10 @@ removed since). It failed or left open:
 - constrained and exceptions: scan_out has no output delay in func mode, so
   its false path matches nothing.
 - electrical: stopped on a [[timing.macro_pin]] pattern that named the
-  macros with a slash (corrected, not run again).
+  macros with a slash. Run again alone with the pattern corrected, it found
+  slew over the SDC's 0.5 ns on 2,096 pins at ss (worst 5.81 ns, in a
+  correlator lane), SRAM dout pins over their 27.6 fF limit (up to 71 fF)
+  and the scan_in ports over theirs in shift.
 - drc had not finished when this record was written.
 
 These are the next work: repair on the routed database by a scripted ECO
