@@ -96,6 +96,15 @@ found by the runs and by reading the design:
   checks connection and order, not the lockup latches' margin against skew.
 - The capture clocking check is structural: it cannot tell a TDC flop wrongly
   placed on the core tree.
+- The controller delay simulation watches one leaf per controller, reached
+  through buffers only, allows phases 1.0 ns below half a period, and has no
+  setup or hold checks in the cells, so near-coincident edges are settled by
+  event order.
+- The scan shift simulation compares about 257 bits a chain, not a second
+  full chain length.
+- The clock tree pads rising edges only, its padding cells were sized from
+  light-load figures with a load term, and its 999 clock gate copies share
+  their enables, so the enables rely on repair_design after the tree.
 - Flat timing across a hierarchy does not apply, because the block is placed
   flat.
 
