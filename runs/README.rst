@@ -28,6 +28,10 @@ route-clk-layers  21b62d0   global rte   -0.745          -26.1          -0.251  
 signoff-first     07e0b6e   routed, GDS  -0.507          -2.7           -0.027       134       1,216  859,431 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
+signoff.csv holds the figures of the last whole sign-off run, written by
+`signoff run signoff/tpk.toml --record` (run signoff-first), against which
+the record check compares the next run.
+
 Records:
 
 - synth-lanes.rst: first synthesis at 32 and 17 lanes, and the choice of 17.

@@ -57,11 +57,10 @@ Every own check was also run on its bad input (the -bad make targets) and
 rejected it, except check-occ-delays-bad, which was not
 run on this database.
 
-The sign-off run (signoff run signoff/tpk.toml --record, twelve cores)
-passed lock, design, size, bench, coverage, mutants, gatesim, equiv, rtl,
-structure, crossings, placement, macros, grid, power, ir, corners,
-parasitics, sdc and lvs (each failing only on its stale pending row,
-removed since). It failed or left open:
+The sign-off run (signoff run signoff/tpk.toml --record, twelve cores) found
+nothing wrong in lock, design, size, bench, coverage, mutants, gatesim,
+equiv, rtl, structure, crossings, placement, macros, grid, power, ir,
+corners, parasitics, sdc, lvs and goals. It failed or left open:
 
 - slack, in every mode: func setup -0.507 ns at ss on 34 endpoints (SRAM read
   data into host_read_data) and hold -0.027 ns at ff; shift setup -3.00 ns on
@@ -82,7 +81,22 @@ removed since). It failed or left open:
   slew over the SDC's 0.5 ns on 2,096 pins at ss (worst 5.81 ns, in a
   correlator lane), SRAM dout pins over their 27.6 fF limit (up to 71 fF)
   and the scan_in ports over theirs in shift.
-- drc had not finished when this record was written.
+- drc (47 minutes): 1,216 m3.6 met3 minimum-area violations, the same as
+  the routing check's, and 12 npc.2 spacing violations, likely the conb_1
+  abutments that the routing stages' legalization did not pad.
+
+The run's last line:
+
+::
+
+    SIGNOFF FAIL tpk (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure,
+    crossings, placement, macros, grid, power, ir, lvs, corners, parasitics, sdc, record;
+    open: routing, antenna, drc, slack, clocks, electrical, constrained, exceptions;
+    not applicable: frozen, rebuilt, levels, faults
+
+The fifteen failed checks failed only on pending rows under which nothing
+failed, which have since been removed; runs/signoff.csv holds the run's
+figures (power 123.9 mW, wire length 4.13 m).
 
 These are the next work: repair on the routed database by a scripted ECO
 stage, the capture and func SDC fixes, clock slew at the leaves, and the

@@ -21,8 +21,8 @@ block is in [runs/place.png](runs/place.png).
 
 The block is not signed off. The first pass has gone through to a routed
 database and GDS with stitched scan chains and the clock trees, and the
-whole sign-off run has been made on it (run signoff-first). Its misses are
-listed in [signoff/pending](signoff/pending) and below. The table gives the
+whole sign-off run has been made on it (run signoff-first, verdict SIGNOFF
+FAIL). Its misses are listed in [signoff/pending](signoff/pending) and below. The table gives the
 specification's targets against the measured figures, with the run that
 measured each (records in [runs/](runs/)).
 
@@ -49,7 +49,7 @@ measured each (records in [runs/](runs/)).
 | LVS | clean | passes | signoff-first, lvs |
 | Antennas | clean | 33 nets over the rule | signoff-first, antenna |
 | Routing rules | clean | 1,216 met3 minimum-area violations | signoff-first, routing |
-| DRC deck | clean | not finished when this was written | signoff-first, drc |
+| DRC deck | clean | 1,216 m3.6 (met3 minimum area) and 12 npc.2 | signoff-first, drc |
 
 The figures come from the flow of commits c1e2103 and 07e0b6e and the
 sign-off configuration of the same commits, run with `signoff run
