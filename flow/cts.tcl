@@ -17,7 +17,7 @@ set unit  [expr {double([dbu])}]
 set start [clock seconds]
 
 # ============================================================================
-# Helpers
+# Procedures
 # ============================================================================
 proc master {name} {
     set found [[ord::get_db] findMaster $name]
