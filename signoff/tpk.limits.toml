@@ -109,3 +109,9 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_tags_per_us"
 min = 30.0
+
+# Outline at the 46% starting utilization, fixed at RTL freeze:
+# die 2,860.28 x 1,914.88 um = 5,477,090 um2
+[[goal]]
+figure = "die_area_um2"
+max = 5480000.0
