@@ -111,7 +111,7 @@ Transfer                                               Wait states (hclk)
 Register read                                          4
 Register write                                         5
 PATTERN read                                           5
-HIST read                                              6
+HIST read                                              6 or 7
 ERROR decided in the AHB domain (size, alignment)      1
 ERROR decided in the core domain, read or write        5 or 6
 IDLE or BUSY                                           0
@@ -260,8 +260,8 @@ domains see it. The table gives what a reset of one domain alone does.
 Reset         Effect
 ============  ================================================================================
 tdc_rst_n     Tag input and tag FIFO write side cleared. The FIFO read side is emptied too,
-              so tags still in the FIFO are lost. CHANNEL_REJECTS and FIFO_OVERFLOWS read 0.
-              The core, its registers and the AHB side keep running.
+              so tags still in the FIFO are lost. CHANNEL_REJECTS and FIFO_OVERFLOWS read 0
+              as given below. The core, its other registers and the AHB side keep running.
 core_rst_n    Every core register returns to its reset value, the tag FIFO is emptied from
               both sides, the output FIFO, frame buffers, sorter and packer queue are emptied,
               and rec_valid is 0. After release, all four histogram macros are cleared
@@ -277,6 +277,14 @@ hresetn       The AHB slave and the hclk end of the bridge are cleared, and the 
 The first access in the first hclk cycle after either reset ends gets ERROR if
 the bridge is not yet clear, and is otherwise served normally. No access is
 replayed after a reset.
+
+CHANNEL_REJECTS and FIFO_OVERFLOWS are cleared with the read side of the tag
+FIFO, which tdc_rst_n resets asynchronously. The register file takes the data
+of a read at one core_clk rising edge during the transfer. A read whose data is
+taken at any core_clk rising edge after tdc_rst_n falls returns 0 in both
+registers. This holds for a transfer that was already in flight when the reset
+began. After tdc_rst_n rises, both registers read 0 until a tag is rejected
+or lost, and they then follow the new counts.
 
 5 Ordering and shared resources
 ===============================

@@ -15,11 +15,11 @@ detector channels and a beacon channel, maps each tag into the sender's slot
 time with a second-order Doppler and range polynomial, finds the sender's frame
 offset by correlating a slot histogram with the known frame pattern, and sends
 time-ordered, frame-indexed records to a DMA engine. It is one flat level,
-``tpk``, in sky130hd at 80 MHz, with eight OpenRAM macros and about 35,000
-instances. Ports, registers and record formats are in the Ugrandite-TPK
-Interface. The sizing parameter is LANES, the number of correlator lanes,
-which the design accepts from 17 to 48. It is built with 17 lanes, the value
-that comes nearest the planned size (section 9).
+``tpk``, in sky130hd at 80 MHz, with eight OpenRAM macros and about 55,300
+cells after synthesis. Ports, registers and record formats are in the
+Ugrandite-TPK Interface. The sizing parameter is LANES, the number of
+correlator lanes, which the design accepts from 17 to 48. It is built with the
+smallest value, 17 lanes, to keep the size down (section 9).
 
 2 Data flow
 ===========
@@ -509,8 +509,22 @@ At 16 lanes a search would take 32,768 read cycles plus the pipeline and miss.
 9 Size
 ======
 
-Each correlator lane costs about 735 cells after synthesis, and the rest of
-the block about 42,800 including the eight macros. The first flat synthesis
-gave 66,323 cells at 32 lanes. Every value from 17 to 48 lies above the
-planned 35,000, so the block is built with the smallest, 17 lanes, which gives
-55,290 cells. The search then takes 31,257 of its 32,768 cycles.
+The block is planned at 55,290 cells after synthesis with 17 lanes, the count
+of the first synthesis at that width. It replaces the early estimate of about
+35,000 instances, which no lane count from 17 to 48 meets. The table gives the
+main parts at 17 lanes, rounded to the nearest hundred cells.
+
+======================================  =======
+Part                                    Cells
+======================================  =======
+Correlator lanes (17 x 735)             12,500
+Corrector multipliers                   11,500
+Sorter                                  5,600
+Rest of the block, with eight macros    25,700
+Total                                   55,290
+======================================  =======
+
+Each further lane adds about 735 cells, and the first flat synthesis gave
+66,323 cells at 32 lanes. The block is therefore built with the smallest
+accepted width, 17 lanes, and the search then takes 31,257 of its 32,768
+cycles.

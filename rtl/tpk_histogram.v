@@ -163,22 +163,27 @@ module tpk_histogram (
     reg        host_request;
     reg        host_issue;
     reg        host_capture;
+    reg        host_select;
     reg [9:0]  host_request_bin;
     reg [9:0]  host_issue_bin;
     reg [1:0]  host_capture_macro;
+    reg [1:0]  host_select_macro;
     wire       host_data_clk;
+    wire       host_select_clk;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             host_request   <= 1'b0;
             host_issue     <= 1'b0;
             host_capture   <= 1'b0;
+            host_select    <= 1'b0;
             host_read_done <= 1'b0;
         end else begin
             host_request   <= host_read;
             host_issue     <= host_request;
             host_capture   <= host_issue;
-            host_read_done <= host_capture;
+            host_select    <= host_capture;
+            host_read_done <= host_select;
         end
     end
 
@@ -186,6 +191,7 @@ module tpk_histogram (
         host_request_bin   <= host_read_bin;
         host_issue_bin     <= host_request_bin;
         host_capture_macro <= {~write_bank, host_issue_bin[9]};
+        host_select_macro  <= host_capture_macro;
     end
 
     // ------------------------------------------------------------------------
@@ -307,6 +313,12 @@ module tpk_histogram (
     // ------------------------------------------------------------------------
     // Host read data
     // ------------------------------------------------------------------------
+    // Port 0 read data leaves the macros on the falling clock edge. Each macro
+    // has its own capture register beside its pins, so that only half a cycle
+    // of wire is needed there and the select between the four macros gets a
+    // full cycle.
+    reg [32*4-1:0] host_macro_data;
+
     tpk_clock_gate u_host_data_gate (
         .clk         (clk),
         .enable      (host_capture),
@@ -314,11 +326,22 @@ module tpk_histogram (
         .gated_clk   (host_data_clk)
     );
 
-    always @(posedge host_data_clk or negedge rst_n) begin
+    always @(posedge host_data_clk) begin
+        host_macro_data <= port0_rdata;
+    end
+
+    tpk_clock_gate u_host_select_gate (
+        .clk         (clk),
+        .enable      (host_select),
+        .test_enable (scan_en),
+        .gated_clk   (host_select_clk)
+    );
+
+    always @(posedge host_select_clk or negedge rst_n) begin
         if (!rst_n)
             host_read_data <= 32'd0;
         else
-            host_read_data <= port0_rdata[32*host_capture_macro +: 32];
+            host_read_data <= host_macro_data[32*host_select_macro +: 32];
     end
 
 endmodule

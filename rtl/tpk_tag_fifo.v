@@ -164,12 +164,15 @@ module tpk_tag_fifo (
     // Counter readout
     // ------------------------------------------------------------------------
 
+    // Clear both synchronizers with the read side's link reset, which falls
+    // with a TDC reset just as the Gray counts do. The core reset alone would
+    // let them sample a half-cleared code or hold a stale count.
     tpk_sync #(
         .WIDTH       (16),
         .RESET_VALUE (0)
     ) u_reject_sync (
         .clk   (read_clk),
-        .rst_n (read_rst_n),
+        .rst_n (read_link_rst_n),
         .d     (reject_count_gray),
         .q     (reject_gray_synced)
     );
@@ -179,7 +182,7 @@ module tpk_tag_fifo (
         .RESET_VALUE (0)
     ) u_overflow_sync (
         .clk   (read_clk),
-        .rst_n (read_rst_n),
+        .rst_n (read_link_rst_n),
         .d     (overflow_count_gray),
         .q     (overflow_gray_synced)
     );
