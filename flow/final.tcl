@@ -16,20 +16,11 @@ global_connect
 check_placement
 
 # ============================================================================
-# Extraction
+# Constraints
 # ============================================================================
 set ::clock_tree_built 1
 read_constraints $sdc_file
 set_propagated_clock [all_clocks]
-
-# One extraction a rule file, each written before the next replaces it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rc_rules_max
-write_spef $build_dir/9_final_ss.spef
-extract_parasitics -ext_model_file $rc_rules_min
-write_spef $build_dir/9_final_ff.spef
-read_spef -corner ss $build_dir/9_final_ss.spef
-read_spef -corner ff $build_dir/9_final_ff.spef
 
 # ============================================================================
 # Views
@@ -40,6 +31,21 @@ write_verilog $build_dir/9_final.v
 write_verilog -include_pwr_gnd $build_dir/9_final_supplies.v
 write_sdc     $build_dir/9_final.sdc
 write_abstract_lef -bloat_occupied_layers $build_dir/9_final.lef
+
+# ============================================================================
+# Extraction
+# ============================================================================
+# Extraction rewrites the nets' wires and drops the router's minimum-area
+# patches (1,216 met3 violations in run signoff-first), so it comes after the
+# database and the views are written.
+# One extraction a rule file, each written before the next replaces it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rc_rules_max
+write_spef $build_dir/9_final_ss.spef
+extract_parasitics -ext_model_file $rc_rules_min
+write_spef $build_dir/9_final_ff.spef
+read_spef -corner ss $build_dir/9_final_ss.spef
+read_spef -corner ff $build_dir/9_final_ff.spef
 
 # ============================================================================
 # Reports

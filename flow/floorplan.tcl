@@ -44,9 +44,14 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width  [expr {[$site getWidth] / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 
-set core_area   [expr {($cell_area + $scan_area + $macro_area) / $target_util}]
-set core_width  [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+# Outline
+# The outline is fixed, so a new synthesis cannot move it. It was sized from
+# the first full synthesis at 46% starting utilization and 1.5:1 (run
+# floorplan-outline): (503,045 + 66,220 + 1,901,004) um2 / 0.46 = 5,370,150 um2
+# of core, 2,838.17 um wide rounded up to 6,170 sites, and a third narrower
+# rounded up to 696 rows.
+set core_width  2838.20
+set core_height 1893.12
 set margin_x    [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]

@@ -30,7 +30,8 @@ RC_RULES    := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 FLOW_COMMON := flow/libraries.tcl flow/procedures.tcl flow/parasitics.tcl
 SETTINGS    := flow/settings.tcl
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# The stages read the func constraints and the files that they source
+CONSTRAINTS := $(SDC_FILE) constraints/tpk_environment.sdc constraints/tpk_crossings.sdc
 
 PLACED_DB   := $(FLOW_BUILD)/6_place.odb
 STAMPS      := $(FLOW_BUILD)/stamps

@@ -28,6 +28,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     if {$violations == 0} {
         break
     }
+    set_placement_padding -masters $tie_cell -left 1 -right 1
     repair_antennas $diode_cell -ratio_margin $antenna_margin
     detailed_route {*}$route_arguments
 }
