@@ -25,6 +25,84 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use
 
 # ============================================================================
+# Controller scan enable
+# ============================================================================
+# The clock controllers take scan_en from a buffer of their own on the port's
+# net, ahead of the enable tree of about 10,500 scan flops. Through that tree
+# scan_en reached the controllers 11.7 ns after the port at ss (run
+# signoff-first), a third of the shift period.
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {$x / double([dbu])}] [expr {$y / double([dbu])}]]
+}
+
+set scan_en_port [[$block findBTerm scan_en] getNet]
+set controller_pins {}
+foreach port_load [$scan_en_port getITerms] {
+    foreach output [[$port_load getInst] getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[regexp {^u_(tdc|core)_occ\.} [[$load getInst] getName]] && [$load isInputSignal]} {
+                lappend controller_pins $load
+            }
+        }
+    }
+}
+if {[llength $controller_pins] == 0} {
+    error "place: no clock controller pin found on scan_en"
+}
+
+set points [lmap iterm $controller_pins {pin_point $iterm}]
+set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] scan_en_controller_buffer]
+set branch [odb::dbNet_create $block scan_en_controllers]
+$branch setSigType SIGNAL
+[$buffer findITerm A] connect $scan_en_port
+[$buffer findITerm X] connect $branch
+foreach iterm $controller_pins {
+    $iterm disconnect
+    $iterm connect $branch
+}
+$buffer setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
+$buffer setPlacementStatus PLACED
+$branch setDoNotTouch 1
+puts "place: [llength $controller_pins] controller pins on their own scan_en buffer"
+
+# ============================================================================
+# SRAM read data
+# ============================================================================
+# Each read data pin drives one buffer placed beside it, because the macros'
+# outputs are limited to 27.6 fF and a word fans out across the block.
+set dout_buffer        sky130_fd_sc_hd__buf_4
+set dout_buffer_offset 3.0
+set dout_buffers       0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set macro [inst_box $inst]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match dout* [[$iterm getMTerm] getName]] || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+            continue
+        }
+        lassign [pin_point $iterm] x y
+        if {$y - [lindex $macro 1] < [lindex $macro 3] - $y} {
+            set y [expr {[lindex $macro 1] - $halo - $dout_buffer_offset}]
+        } else {
+            set y [expr {[lindex $macro 3] + $halo + $dout_buffer_offset}]
+        }
+        insert_buffer -net [$net getName] -buffer_cell $dout_buffer -location [list $x $y] \
+            -buffer_name [string map {. _ / _ [ _ ] _} "[$inst getName]_[[$iterm getMTerm] getName]_buffer"]
+        incr dout_buffers
+    }
+}
+puts "place: $dout_buffers SRAM read data pins buffered"
+
+# ============================================================================
 # Repair on placement parasitics
 # ============================================================================
 repair_tie_fanout -separation 5 $tie_cell/HI
