@@ -473,6 +473,14 @@ def case_search():
             case.send(batch, 0 if index % 16 else 14, tag)
         case.flush()
 
+    def frame_batch_at(name, frame, k):
+        batch = case.new_batch()
+        case.value(name, batch)
+        tags = frame_tags(case, frame * BINS + k, pattern, copies=1, noise=10)
+        for index, tag in enumerate(tags):
+            case.send(batch, 0 if index % 16 else 14, tag)
+        case.flush()
+
     frame_batch("S1B_", 1, 2, 60)
     check_scores(case, case.banks[0], pattern, lock, "R1")
     case.swap()
@@ -505,6 +513,7 @@ def case_search():
     assert lock.locked and lock.offset == k1
     case.value("OFS1", k1)
 
+    case.swap()
     batch = case.new_batch()
     case.value("S5B_", batch)
     case.offset = k1
@@ -512,6 +521,28 @@ def case_search():
     for index, slot in enumerate(slots):
         case.send(batch, 9, tag_at_slot(case, slot, index & 3, 20 * index + 7))
     case.flush()
+
+    # LOCK_COUNT = 5 at k2, one frame a dwell. OFFSET keeps k1 through the
+    # third and fourth equal result. Each batch is sent in the dwell before
+    # its search, so its records leave with the lock state of the search
+    # before.
+    k2 = 205
+    threshold = 400
+    case.value("THR2", threshold)
+    case.value("OFS2", k2)
+    lock.threshold = threshold
+    lock.lock_count = 5
+    searches = 5
+    frame_batch_at("L1B_", 21, k2)
+    for search in range(searches):
+        case.swap()
+        if search + 1 < searches:
+            frame_batch_at("L%dB_" % (search + 2), 22 + search, k2)
+        k, score, above = check_scores(case, case.banks[1 - case.filling], pattern, lock,
+                                       "M%d" % (search + 1))
+        assert above and k == k2, (search, k, score)
+        assert lock.locked and lock.offset == (k2 if search == searches - 1 else k1)
+        case.offset = lock.offset
     case.counters("X.")
     return case
 
@@ -845,6 +876,11 @@ def case_backpressure():
     for frame in range(20, 22):
         slots += [frame * BINS + s for s in sorted(rng.sample(range(BINS), 300))]
     slot_batch("B4B_", slots)
+
+    # records lost to a core reset in capture mode: those before it form a prefix
+    slots = [24 * BINS + s for s in sorted(rng.sample(range(BINS), 120))]
+    slot_batch("B5B_", slots, flags=OPTIONAL | PREFIX)
+    case.value("B5N_", len(slots))
     return case
 
 
@@ -922,6 +958,15 @@ def case_reset(domain):
         slot += 200
 
     if domain == "tdc":
+        # Bursts with CTRL.enable at 0, so only the reject and overflow counts
+        # move. Twelve tags with rejected channels come first, and the rest
+        # overrun the tag FIFO.
+        for round_index in range(16):
+            batch = case.new_batch()
+            case.value("V%xB_" % round_index, batch)
+            for index in range(180):
+                channel = 5 + index % 3 if index < 12 else index & 3
+                case.send(batch, 0, make_tag(channel, 0x1000 + index, 11), model=False)
         case.counters("X.")
         return case
 
@@ -938,6 +983,60 @@ def case_reset(domain):
 
 
 # ----------------------------------------------------------------------------
+# Histogram counts near 2^32
+# ----------------------------------------------------------------------------
+
+def case_saturation():
+    case = Case("saturation", 24)
+    rng = case.random
+    coef = Coefficients(a0=(7 << 32), a1=RATE_SLOT_PER_PERIOD, a2=0,
+                        epoch_coarse=0x3_0000_0000, epoch_fine=0)
+    case.front.coef = coef.copy()
+    case.coefficients("0", coef)
+
+    # In each macro: a single zero at every bit position under ones, all
+    # ones, and values from 0xFFF80000 up with random low bits. The bench
+    # writes them into the macros before the tags of their bank.
+    def preload_bank(bank, key):
+        preload = [0] * BINS
+        for half in range(2):
+            starts = [MASK32 ^ (1 << bit) for bit in range(32)]
+            starts += [MASK32, MASK32, MASK32, 0xFFFF_FFFD, 0xFFFF_FFFE, 0x7FFF_FFFF, 0xFFF8_0000]
+            starts += [0xFFF8_0000 | rng.randrange(1 << 19) for _ in range(8)]
+            rng.shuffle(starts)
+            bins = rng.sample(range(half * 512, half * 512 + 512), len(starts))
+            for bin_index, start in zip(bins, starts):
+                preload[bin_index] = start
+        case.block(key, preload)
+        case.banks[bank] = list(preload)
+        return [index for index in range(BINS) if preload[index]]
+
+    # one tag, or a group of two to five back to back into one bin
+    def bin_batch(key, bins, frame):
+        batch = case.new_batch()
+        case.value(key, batch)
+        for index, bin_index in enumerate(bins):
+            count = 1 + index % 5
+            for member in range(count):
+                tag = tag_at_slot(case, frame * BINS + bin_index, rng.randrange(4), 40 + 30 * member)
+                case.send(batch, 6 if member == 0 else 0, tag)
+        case.flush()
+
+    bins = preload_bank(0, "P1A_")
+    bin_batch("SAB_", bins, 2)
+    case.block("H1A_", case.banks[0])
+    assert case.banks[0].count(MASK32) >= 10
+
+    case.swap()
+    bins = preload_bank(1, "P2B_")
+    bin_batch("SBB_", bins, 4)
+    case.block("H2B_", case.banks[1])
+    assert case.banks[1].count(MASK32) >= 10
+    case.counters("X.")
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -945,7 +1044,7 @@ def build_all(workload_frames):
     sizes = [257, 300, 351] * workload_frames
     return [case_workload(sizes), case_latency(), case_forward(), case_hold(), case_search(),
             case_wrap(), case_tracking(), case_sorter(), case_backpressure(),
-            case_reset("tdc"), case_reset("core"), case_reset("host")]
+            case_reset("tdc"), case_reset("core"), case_reset("host"), case_saturation()]
 
 
 def main():

@@ -165,6 +165,9 @@ module tpk_tb;
 
     `include "tpk_tb_tasks.svh"
     `include "tpk_tb_tests.svh"
+`ifdef TPK_PROBES
+    `include "tpk_tb_probes.svh"
+`endif
 
     // ------------------------------------------------------------------------
     // Run selection
@@ -181,6 +184,9 @@ module tpk_tb;
         test_selected = 1'b1;
         wait (test_done);
         finish_records();
+`ifdef TPK_PROBES
+        report_corrector_latency();
+`endif
         $display("FIGURE cycles %0d", core_cycles);
         $display("%0t test %s done: %0d records checked", $time, test_name, records_received);
         $display("BENCH PASS");
@@ -209,12 +215,19 @@ module tpk_tb;
     `TPK_TEST(reset_tdc)
     `TPK_TEST(reset_core)
     `TPK_TEST(reset_host)
+`ifdef TPK_PROBES
+    `TPK_TEST(saturation)
+`endif
 
     initial begin
         wait (test_selected);
         #1;
         if (!(test_name inside {"workload", "latency", "forward", "hold", "search", "wrap", "tracking",
-                                "sorter", "backpressure", "reset_tdc", "reset_core", "reset_host"}))
+                                "sorter", "backpressure", "reset_tdc", "reset_core", "reset_host"
+`ifdef TPK_PROBES
+                                , "saturation"
+`endif
+                                }))
             fail($sformatf("unknown test %s", test_name));
     end
 

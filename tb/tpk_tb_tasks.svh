@@ -312,6 +312,7 @@ endtask
 // ----------------------------------------------------------------------------
 
 real ahb_last_return = -1.0;
+real ahb_address_time = 0.0;
 int  bridge_transfers = 0;
 bit  ahb_aborted = 1'b0;
 
@@ -347,6 +348,7 @@ task automatic ahb_execute();
     hwrite = ahb_command_write;
     hsize = ahb_command_size;
     htrans = ahb_command_trans;
+    ahb_address_time = $realtime + hclk_period / 2.0;
     @(negedge hclk);
     hsel = 1'b0;
     htrans = 2'b00;

@@ -568,7 +568,7 @@ task automatic test_search();
     longint swap1;
     longint swap2;
     logic [31:0] cycles;
-    watchdog_us = 2000.0;
+    watchdog_us = 4000.0;
 
     start_up();
     write_pattern();
@@ -621,6 +621,27 @@ task automatic test_search();
     check_lock("R3", "after search 3 with LOCK_COUNT 1");
     send_named("S5B_");
     wait_named("S5B_");
+
+    // LOCK_COUNT 5: OFFSET moves only at the fifth equal result
+    reg_write(THRESHOLD_ADDR, value("THR2")[31:0]);
+    reg_write(LOCK_COUNT_ADDR, 32'h5);
+    send_named("L1B_");
+    wait_named("L1B_");
+    reg_write(CTRL_ADDR, CTRL_ENABLE | CTRL_SEARCH);
+    for (int search = 1; search <= 5; search++) begin
+        wait_swap(3 + search, swap2);
+        if (search < 5) begin
+            send_named($sformatf("L%0dB_", search + 1));
+            wait_named($sformatf("L%0dB_", search + 1));
+        end
+        wait_idle_state(IDLE_CLEAR, $sformatf("end of search %0d", 3 + search), 500.0);
+        check_model_result($sformatf("M%0d", search), $sformatf("search %0d", 3 + search));
+        check_lock($sformatf("M%0d", search),
+                   $sformatf("after %0d equal results with LOCK_COUNT 5", search));
+    end
+    reg_write(CTRL_ADDR, CTRL_ENABLE);
+    reg_expect(OFFSET_ADDR, 32'(value("OFS2")), "OFFSET after five equal results");
+
     check_counters("X.");
     reg_expect(PACK_DROPS_ADDR, 32'h0, "PACK_DROPS");
     check_records_out(record_count, "at the end");
@@ -890,8 +911,49 @@ task automatic test_backpressure();
     ready_mode = READY_HIGH;
     total_records += batch_matched[int'(value("B4B_"))];
     check_records_out(total_records, "at the end");
-    check_records_out(record_count - dropped, "against the model");
+    check_records_out(record_count - int'(value("B5N_")) - dropped, "against the model");
     reg_expect(PACK_DROPS_ADDR, 32'(dropped), "PACK_DROPS at the end");
+
+    capture_reset_draining();
+endtask
+
+// In capture mode the reset synchronizers pass core_rst_n straight through,
+// so a reset can begin and end between two core pulses. It is applied while
+// the output FIFO drains, with a word read in every cycle, and no record may
+// follow it.
+task automatic capture_reset_draining();
+    ready_mode = READY_LOW;
+    send_named("B5B_");
+    wait_us(4.0);
+    if (rec_valid !== 1'b1)
+        fail("no record waiting before the capture reset");
+    ready_mode = READY_HIGH;
+    wait_core(8);
+    wait_clocks_low();
+    test_mode = 1'b1;
+    ready_mode = READY_LOW;
+    #20.0;
+    core_rst_n = 1'b0;
+    #20.0;
+    if (rec_valid !== 1'b0)
+        fail("rec_valid high during a core reset in capture mode");
+    core_rst_n = 1'b1;
+    for (int window = 0; window < 2; window++) begin
+        capture_pulses();
+        if (rec_valid !== 1'b0)
+            fail($sformatf("record after a core reset in capture mode, capture window %0d", window));
+    end
+    wait_clocks_low();
+    test_mode = 1'b0;
+    ahb_last_return = -1.0;
+    ready_mode = READY_HIGH;
+
+    wait_bridge();
+    wait_status(STATUS_READY, 1'b1, "STATUS.ready after the core reset in capture mode", 30.0);
+    wait_us(2.0);
+    check_records_out(0, "after the core reset in capture mode");
+    $display("capture reset: %0d of %0d records of the draining batch delivered",
+             batch_matched[int'(value("B5B_"))], value("B5N_"));
 endtask
 
 // ----------------------------------------------------------------------------
@@ -940,6 +1002,7 @@ task automatic test_reset_tdc();
         expect_tdc_counter(CHANNEL_REJECTS_ADDR, 0, "CHANNEL_REJECTS after the TDC reset");
         expect_tdc_counter(FIFO_OVERFLOWS_ADDR, 0, "FIFO_OVERFLOWS after the TDC reset");
     end
+    reset_window_reads();
     taken = 0;
     for (int batch = 0; batch < 256; batch++)
         taken += batch_matched[batch];
@@ -947,6 +1010,118 @@ task automatic test_reset_tdc();
     check_records_out(taken, "at the end");
     reg_expect(THRESHOLD_ADDR, 32'h5A5A, "THRESHOLD kept through the TDC resets");
     check_capture_mode();
+endtask
+
+// ----------------------------------------------------------------------------
+// Count reads around a TDC reset
+// ----------------------------------------------------------------------------
+
+// Reads of CHANNEL_REJECTS and FIFO_OVERFLOWS run back to back while a burst
+// is cut by tdc_rst_n. Each round moves the fall by 9.7 ns, so over 16 rounds
+// it sweeps one whole transfer. A read whose address phase is at or after the
+// fall must return 0. So must a read in flight when the fall comes less than
+// one core period after its address phase, because its request only reaches
+// the register file through a two-stage synchronizer on core_clk.
+int window_zero_reads = 0;
+int window_flight_reads = 0;
+int window_early_reads = 0;
+
+logic [31:0] window_count [0:1];
+real         window_fall;
+real         window_rise;
+bit          window_released;
+
+task automatic window_read(input int round_index, input int read_index);
+    logic [31:0] data;
+    logic [15:0] address;
+    string       name;
+    bit          error;
+    real         fall;
+    real         address_edge;
+    real         data_edge;
+    int          which;
+
+    which = read_index % 2;
+    address = which ? FIFO_OVERFLOWS_ADDR : CHANNEL_REJECTS_ADDR;
+    name = which ? "FIFO_OVERFLOWS" : "CHANNEL_REJECTS";
+    ahb_read(address, data, error);
+    fall = window_fall;
+    address_edge = ahb_address_time;
+    data_edge = ahb_last_return + hclk_period / 2.0;
+    if (error)
+        fail($sformatf("%s read %0.1f ns after the TDC reset fall got ERROR", name, address_edge - fall));
+    if (data[31:16] != 16'h0)
+        fail($sformatf("%s read %08h", name, data));
+
+    if (fall == 0.0 || data_edge < fall) begin
+        if (data < window_count[which])
+            fail($sformatf("round %0d: %s fell from %0d to %0d before the TDC reset", round_index,
+                           name, window_count[which], data));
+        window_count[which] = data;
+    end else if (address_edge >= fall) begin
+        window_zero_reads++;
+        if (data != 32'h0)
+            fail($sformatf("round %0d: %s read %0d, address phase %0.1f ns after the TDC reset fall%s",
+                           round_index, name, data, address_edge - fall,
+                           window_released ? ", after the release" : ""));
+    end else begin
+        window_flight_reads++;
+        if (fall - address_edge < core_period) begin
+            window_early_reads++;
+            if (data != 32'h0)
+                fail($sformatf("round %0d: %s read %0d, TDC reset fall %0.1f ns after the address phase",
+                               round_index, name, data, fall - address_edge));
+        end else if (data != 32'h0 && data < window_count[which]) begin
+            fail($sformatf("round %0d: %s read %0d in flight at the TDC reset, last count %0d",
+                           round_index, name, data, window_count[which]));
+        end
+    end
+endtask
+
+task automatic reset_window_reads();
+    int          batch;
+    int          read_index;
+
+    reg_write(CTRL_ADDR, 32'h0);
+    for (int round_index = 0; round_index < 16; round_index++) begin
+        batch = int'(value($sformatf("V%0hB_", round_index)));
+        window_fall = 0.0;
+        window_rise = 0.0;
+        window_released = 1'b0;
+        window_count = '{32'h0, 32'h0};
+        read_index = 0;
+        fork
+            send_batch(batch);
+            begin
+                wait_batch_started(batch);
+                #(1400.0 + 9.7 * round_index);
+                tdc_rst_n = 1'b0;
+                window_fall = $realtime;
+                #600.0;
+                tdc_rst_n = 1'b1;
+                window_rise = $realtime;
+                window_released = 1'b1;
+            end
+            begin
+                wait_batch_started(batch);
+                #900.0;
+                while (!window_released || $realtime < window_rise + 1000.0) begin
+                    window_read(round_index, read_index);
+                    read_index++;
+                end
+            end
+        join
+        if (window_count[0] == 0 || window_count[1] == 0)
+            fail($sformatf("round %0d: counts %0d and %0d before the TDC reset, so the window tests nothing",
+                           round_index, window_count[0], window_count[1]));
+    end
+    $display("TDC reset window: %0d reads after the fall, %0d in flight, %0d of them within a core period",
+             window_zero_reads, window_flight_reads, window_early_reads);
+    if (window_early_reads == 0 || window_flight_reads < 8)
+        fail("the reads did not straddle the TDC reset fall");
+    expect_tdc_counter(CHANNEL_REJECTS_ADDR, 0, "CHANNEL_REJECTS after the window rounds");
+    expect_tdc_counter(FIFO_OVERFLOWS_ADDR, 0, "FIFO_OVERFLOWS after the window rounds");
+    reg_write(CTRL_ADDR, CTRL_ENABLE);
 endtask
 
 // ----------------------------------------------------------------------------
