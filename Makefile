@@ -40,6 +40,20 @@ coverage:
 occ:
 	bash tests/occ/run.sh
 
+.PHONY: probes probes-bad
+
+probes: CHECK_BUILD := build/probes
+probes:
+	$(call run_check,probes,bash tests/probes/run.sh,600)
+
+# The corrector held to 8 cycles by the bench, then by the figure alone,
+# then the tag FIFO's count synchronizers cleared by the core reset alone
+probes-bad: CHECK_BUILD := build/probes
+probes-bad:
+	$(call expect_failure,probes-bad-bound,bash tests/probes/run.sh --bad=bound,^FAIL saturation: .*corrector took 9 cycles,600)
+	$(call expect_failure,probes-bad-figure,bash tests/probes/run.sh --bad=figure,^FAIL saturation: corrector latency 9 cycles$(comma) limit 8,600)
+	$(call expect_failure,probes-bad-fifo,bash tests/probes/run.sh --bad=fifo,^FAIL reset_tdc: .* taken as [1-9][0-9]* at core edge,600)
+
 # ----------------------------------------------------------------------------
 # Constraint and floorplan checks on the placed database
 # ----------------------------------------------------------------------------
@@ -54,7 +68,7 @@ check-floorplan: place_global
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-CI_STEPS := function coverage occ check-reset-x place_global early check-floorplan
+CI_STEPS := function coverage occ probes check-reset-x place_global early check-floorplan
 
 # Every step runs, and the closing line counts them
 ci:

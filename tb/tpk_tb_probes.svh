@@ -12,6 +12,8 @@
 
 localparam int CORRECTOR_BOUND = 9;
 
+// A lower limit from +corrector_bound shows that the check can fail
+int     corrector_bound = CORRECTOR_BOUND;
 longint corrector_cycle = 0;
 longint corrector_reads [$];
 int     corrector_latency_max = 0;
@@ -35,12 +37,17 @@ always @(posedge dut.u_corrector.clk or negedge dut.u_corrector.rst_n) begin
             corrector_tags++;
             if (latency > corrector_latency_max)
                 corrector_latency_max = int'(latency);
-            if (latency > CORRECTOR_BOUND)
+            if (latency > corrector_bound)
                 fail($sformatf("corrector took %0d cycles from the FIFO read to slot_valid", latency));
         end
         if (dut.u_corrector.fifo_read && dut.u_corrector.enable)
             corrector_reads.push_back(corrector_cycle);
     end
+end
+
+initial begin
+    if ($value$plusargs("corrector_bound=%d", corrector_bound))
+        $display("corrector: limit set to %0d cycles", corrector_bound);
 end
 
 task automatic report_corrector_latency();
@@ -105,3 +112,61 @@ task automatic test_saturation();
     reg_write(CTRL_ADDR, CTRL_ENABLE);
     check_counters("X.");
 endtask
+
+// ----------------------------------------------------------------------------
+// Count reads after a TDC reset
+// ----------------------------------------------------------------------------
+
+real   tdc_fall_time = -1.0;
+bit    tdc_counts_clear = 1'b0;
+int    tdc_edges_after_fall = 0;
+int    tdc_zero_captures = 0;
+int    tdc_early_captures = 0;
+bit    tdc_capture_pending = 1'b0;
+int    tdc_capture_edge = 0;
+string tdc_capture_name = "";
+
+always @(negedge tdc_rst_n) begin
+    tdc_fall_time = $realtime;
+    tdc_counts_clear = 1'b1;
+    tdc_edges_after_fall = 0;
+end
+
+// The register file loads access_rdata at the core edge where access_valid
+// is high, and the bench sees the value only after the bridge returns it.
+// From the fall of tdc_rst_n until a tag is rejected or lost after its rise,
+// a CHANNEL_REJECTS or FIFO_OVERFLOWS read taken at such an edge must be 0.
+// An edge at the same instant as the fall is not after it and is skipped.
+always @(posedge dut.u_registers.clk) begin
+    if (tdc_rst_n === 1'b1 && (dut.u_tag_fifo.reject_count_gray != 16'h0
+                               || dut.u_tag_fifo.overflow_count_gray != 16'h0))
+        tdc_counts_clear = 1'b0;
+    if (tdc_counts_clear && $realtime > tdc_fall_time) begin
+        tdc_edges_after_fall++;
+        if (dut.u_registers.rst_n && dut.u_registers.access_valid && !dut.u_registers.write
+            && dut.u_registers.address inside {CHANNEL_REJECTS_ADDR[15:2], FIFO_OVERFLOWS_ADDR[15:2]}) begin
+            tdc_capture_pending = 1'b1;
+            tdc_capture_edge = tdc_edges_after_fall;
+            tdc_capture_name = dut.u_registers.address == CHANNEL_REJECTS_ADDR[15:2]
+                             ? "CHANNEL_REJECTS" : "FIFO_OVERFLOWS";
+        end
+    end
+end
+
+// Taken value, read after the edge
+always @(negedge dut.u_registers.clk) begin
+    if (tdc_capture_pending) begin
+        tdc_capture_pending = 1'b0;
+        tdc_zero_captures++;
+        if (tdc_capture_edge <= 2)
+            tdc_early_captures++;
+        if (dut.u_registers.access_rdata !== 32'h0)
+            fail($sformatf("%s taken as %0d at core edge %0d after the TDC reset fall (%0.1f ns)",
+                           tdc_capture_name, dut.u_registers.access_rdata, tdc_capture_edge,
+                           $realtime - tdc_fall_time));
+    end
+end
+
+final
+    $display("tdc reset: %0d count reads taken after the fall, %0d of them at the first or second core edge",
+             tdc_zero_captures, tdc_early_captures);
