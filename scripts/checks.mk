@@ -7,6 +7,8 @@ FINAL_DB     := $(FLOW_BUILD)/9_final.odb
 FINAL_NET    := $(FLOW_BUILD)/9_final.v
 FLOORPLAN_DB := $(FLOW_BUILD)/2_floorplan.odb
 
+comma        := ,
+
 export FLOW_BUILD
 
 .PHONY: check-utilization check-occ-delays check-capture-clocking check-reset-x \
@@ -55,12 +57,15 @@ check-utilization-bad:
 # Controller delay simulation
 # ============================================================================
 check-occ-delays:
-	$(call run_check,occ-delays,bash tests/occ/delays.sh $(FINAL_NET) $(FINAL_DB),7200)
+	$(call run_check,occ-delays,env OCC_BUILD=$(CHECK_BUILD)/occ-delays bash tests/occ/delays.sh $(FINAL_NET) $(FINAL_DB),7200)
 
-# Output mux selected by scan_en, then a join gate 3 ns slow to rise
+# Functional gate bypassed at the join, a join gate 3 ns slow to rise, then
+# scan_en edges swept up to 30 ns after the scan_clk edge. Each must fail by
+# a kind of miss that the good netlist does not show.
 check-occ-delays-bad:
-	$(call expect_failure,occ-delays-bad-select,env OCC_BUILD=$(CHECK_BUILD)/occ-delays-bad bash tests/occ/delays.sh --bad=select $(FINAL_NET) $(FINAL_DB),^FAIL controller delay simulation: 1 of 1 runs failed,7200)
-	$(call expect_failure,occ-delays-bad-delay,env OCC_BUILD=$(CHECK_BUILD)/occ-delays-bad bash tests/occ/delays.sh --bad=delay $(FINAL_NET) $(FINAL_DB),^FAIL controller delay simulation: 1 of 1 runs failed,7200)
+	$(call expect_failure,occ-delays-bad-bypass,env OCC_BUILD=$(CHECK_BUILD)/occ-delays-bad bash tests/occ/delays.sh --bad=bypass $(FINAL_NET) $(FINAL_DB),^FAIL controller delay simulation: 1 of 1 runs failed$(comma) fault bypass$(comma) [0-9]* requests with functional pulse count,7200)
+	$(call expect_failure,occ-delays-bad-delay,env OCC_BUILD=$(CHECK_BUILD)/occ-delays-bad bash tests/occ/delays.sh --bad=delay $(FINAL_NET) $(FINAL_DB),^FAIL controller delay simulation: 1 of 1 runs failed$(comma) fault delay$(comma) [0-9]* requests with high phase too short,7200)
+	$(call expect_failure,occ-delays-bad-budget,env OCC_BUILD=$(CHECK_BUILD)/occ-delays-bad bash tests/occ/delays.sh --bad=budget $(FINAL_NET) $(FINAL_DB),^FAIL controller delay simulation: 1 of 1 runs failed$(comma) fault budget$(comma) [0-9]* requests with setup$(comma) hold or width,7200)
 
 # ============================================================================
 # Capture-mode clocking

@@ -16,9 +16,11 @@ import netlist as reader  # noqa: E402
 # Controller boundary
 # ============================================================================
 FUNC_PORTS = {"u_tdc_occ": "tdc_clk", "u_core_occ": "core_clk"}
-OUTPUT = ("u_select", "X")
+OUTPUT = ("u_join", "X")
 JOIN = "u_join"
 JOIN_FAULT = 3.0
+MAX_LEAVES = 4
+SYNCHRONIZER = "open_stage1_reg"
 SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_]*$")
 
 
@@ -85,34 +87,46 @@ def select(design, controller):
     if ports != expected:
         fail(f"{controller} reaches ports {sorted(ports)}, expected {sorted(expected)}")
 
-    # Deepest leaf through buffers and inverters only
+    return chosen, ports
+
+
+# Tree cells from a leaf clock pin back to the controller output. Buffers
+# and inverters pass the clock, and a clock gate on the way is held open
+# (enable high, test enable low), so the leaf sees every pulse of its tree.
+def trace_leaf(design, controller, leaf, chosen, rewires):
+    instance_name, _, pin_name = leaf.rpartition("/")
+    if instance_name not in design.netlist.instances or pin_name != "CLK":
+        fail(f"leaf {leaf} is not a CLK pin in the netlist")
     output_net = design.net_of(f"{controller}.{OUTPUT[0]}", OUTPUT[1])
     if output_net is None:
         fail(f"{controller}.{OUTPUT[0]} is missing")
-    best = None
-    stack = [(output_net, [])]
-    seen = set()
-    while stack:
-        net, path = stack.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        for name, pin in design.loads.get(net, []):
-            cell = design.cells[design.netlist.instances[name].cell]
-            if cell.flop_clock is not None:
-                candidate = (len(path), name, pin, path)
-                if best is None or (candidate[0], candidate[1]) > (best[0], best[1]):
-                    best = candidate
-            elif not cell.sequential() and not cell.clock_gate and len(cell.outputs()) == 1:
-                output = cell.outputs()[0].name
-                if design.copied_input(name, output) == pin:
-                    stack.append((design.net_of(name, output), path + [name]))
-    if best is None:
-        fail(f"no flop hangs on {controller} through buffers alone")
-    depth, leaf, leaf_pin, path = best
+    path = []
+    net = design.net_of(instance_name, pin_name)
+    while net != output_net:
+        driver = design.drivers.get(net)
+        if driver is None or driver[0] == "port" or len(path) > 64:
+            fail(f"leaf {leaf} does not hang on {controller}")
+        name, output = driver[1], driver[2]
+        cell = design.cells[design.netlist.instances[name].cell]
+        if cell.clock_gate:
+            clock = [pin.name for pin in cell.inputs() if pin.gate_clock]
+            if len(clock) != 1:
+                fail(f"clock gate {name} has no single clock pin")
+            for pin in cell.inputs():
+                if pin.gate_enable:
+                    rewires[(name, pin.name)] = ["1'b1"]
+                elif not pin.gate_clock:
+                    rewires[(name, pin.name)] = ["1'b0"]
+            source = clock[0]
+        else:
+            source = design.copied_input(name, output)
+            if source is None:
+                fail(f"leaf {leaf} is reached through {name}, neither a buffer nor a clock gate")
+        path.append(name)
+        net = design.net_of(name, source)
     chosen.update(path)
-    chosen.add(leaf)
-    return sorted(chosen), ports, leaf, leaf_pin, depth
+    chosen.add(instance_name)
+    return len(path)
 
 
 # ============================================================================
@@ -158,6 +172,7 @@ def write_module(design, chosen, ports, rewires, path):
 # SDF cells of the chosen instances and the wires between them
 def filter_sdf(source, target, chosen, ports, slow_join, rewired):
     keep = set(chosen)
+    checks = []
     moved = {f"{plain(name)}/{pin}" for name, pin in rewired}
 
     def endpoint(text):
@@ -193,6 +208,11 @@ def filter_sdf(source, target, chosen, ports, slow_join, rewired):
             out.append("\n".join(lines))
         elif instance in keep:
             block = block.replace(match.group(0), f"(INSTANCE {plain(instance)})")
+            section = re.search(r"\n\s*\(TIMINGCHECK\n(.*?)\n\s*\)(?=\n\s*\)\s*$)", block, re.DOTALL)
+            if section is not None:
+                for line in section.group(1).split("\n"):
+                    checks.append(timing_check(source, plain(instance), line))
+                block = block[:section.start()] + block[section.end():]
             if instance == slow_join:
                 block = re.sub(r"(\(IOPATH \S+ \S+ )\(([-0-9.]+)::([-0-9.]+)\)",
                                lambda rise: f"{rise.group(1)}({float(rise.group(2)) + JOIN_FAULT:.3f}::"
@@ -208,7 +228,64 @@ def filter_sdf(source, target, chosen, ports, slow_join, rewired):
         fail(f"{source} has an empty value that Icarus cannot read")
     with open(target, "w") as handle:
         handle.write(text)
-    return kept_cells
+    return kept_cells, checks
+
+
+# ============================================================================
+# Timing checks
+# ============================================================================
+# Icarus reads no TIMINGCHECK, so the checks leave the SDF and become
+# checker instances in the bench. Each limit is the larger value of its
+# triple, never looser than either analysis.
+CHECK_LINE = re.compile(r"\s*\((SETUP|HOLD|RECOVERY|REMOVAL)\s+\((posedge|negedge) (\w+)\)\s+"
+                        r"\((posedge) (\w+)\)\s+\(([-0-9.]+)::([-0-9.]+)\)\)\s*$")
+WIDTH_LINE = re.compile(r"\s*\(WIDTH\s+\((posedge|negedge) (\w+)\)\s+\(([-0-9.]+)::([-0-9.]+)\)\)\s*$")
+WINDOW_SIDE = {"SETUP": 0, "HOLD": 1, "RECOVERY": 0, "REMOVAL": 1}
+
+
+def timing_check(source, instance, line):
+    match = CHECK_LINE.match(line)
+    if match:
+        kind, edge, data, _, reference, low, high = match.groups()
+        return (instance, kind, edge, data, reference, max(float(low), float(high)))
+    match = WIDTH_LINE.match(line)
+    if match:
+        edge, pin, low, high = match.groups()
+        return (instance, "WIDTH", edge, pin, None, max(float(low), float(high)))
+    fail(f"{source}: unreadable timing check in {instance}: {line.strip()}")
+
+
+def write_checks(checks, path, synchronizer):
+    windows = {}
+    widths = []
+    for instance, kind, edge, pin, reference, limit in checks:
+        if kind == "WIDTH":
+            widths.append((instance, edge, pin, limit))
+            continue
+        recovery = kind in ("RECOVERY", "REMOVAL")
+        key = (instance, edge, pin, reference, recovery)
+        windows.setdefault(key, [0.0, 0.0])[WINDOW_SIDE[kind]] = limit
+    lines = ["module tpk_occ_timing;"]
+    count = 0
+    for (instance, edge, pin, reference, recovery), (before, after) in sorted(windows.items()):
+        name = f"{instance} {edge} {pin} to {reference} {'recovery/removal' if recovery else 'setup/hold'}"
+        counted = int(not (instance == synchronizer and pin == "D"))
+        lines.append(f"    occ_window #(.SETUP({before:.3f}), .HOLD({after:.3f}), .RISE({int(edge == 'posedge')}), "
+                     f".COUNTED({counted}), .NAME(\"{name}\")) check_{count} (")
+        lines.append(f"        .reference(tpk_occ_delay_tb.dut.{instance}.{reference}), "
+                     f".data(tpk_occ_delay_tb.dut.{instance}.{pin}));")
+        count += 1
+    for instance, edge, pin, limit in sorted(widths):
+        name = f"{instance} {pin} {'high' if edge == 'posedge' else 'low'} width"
+        lines.append(f"    occ_width #(.LIMIT({limit:.3f}), .HIGH({int(edge == 'posedge')}), "
+                     f".NAME(\"{name}\")) check_{count} (")
+        lines.append(f"        .signal(tpk_occ_delay_tb.dut.{instance}.{pin}));")
+        count += 1
+    lines.append(f"    initial tpk_occ_delay_tb.timing_checks = {count};")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return count
 
 
 # ============================================================================
@@ -221,8 +298,10 @@ def main():
     parser.add_argument("output", help="Verilog module to write")
     parser.add_argument("--sdf", nargs=2, action="append", default=[], metavar=("SOURCE", "TARGET"))
     parser.add_argument("--defines", help="iverilog command file for the testbench macros")
-    parser.add_argument("--fault", choices=["none", "select", "delay"], default="none",
-                        help=f"select: the output mux is selected by scan_en; "
+    parser.add_argument("--leaf", action="append", required=True, metavar="INSTANCE/PIN",
+                        help="register clock pin to observe, traced back to the controller")
+    parser.add_argument("--fault", choices=["none", "bypass", "delay"], default="none",
+                        help=f"bypass: the join takes the raw functional clock; "
                              f"delay: the join gate rises {JOIN_FAULT} ns later")
     arguments = parser.parse_args()
 
@@ -245,28 +324,43 @@ def main():
         design = Design(netlist, cells)
     except reader.NetlistError as error:
         fail(str(error))
-    chosen, ports, leaf, leaf_pin, depth = select(design, arguments.controller)
+    if len(arguments.leaf) > MAX_LEAVES:
+        fail(f"at most {MAX_LEAVES} leaves can be observed")
+    chosen, ports = select(design, arguments.controller)
+    rewires = {}
+    depths = [trace_leaf(design, arguments.controller, leaf, chosen, rewires) for leaf in arguments.leaf]
+    chosen = sorted(chosen)
     if len({plain(name) for name in chosen}) != len(chosen):
         fail("two extracted instances share a plain name")
+    busy = f"{arguments.controller}.func_busy_reg"
+    if busy not in design.netlist.instances:
+        fail(f"{busy} is not in the netlist")
 
-    rewires = {}
-    if arguments.fault == "select":
-        rewires[(f"{arguments.controller}.{OUTPUT[0]}", "S")] = ["scan_en"]
+    if arguments.fault == "bypass":
+        rewires[(f"{arguments.controller}.{JOIN}", "B")] = [FUNC_PORTS[arguments.controller]]
     write_module(design, chosen, ports, rewires, arguments.output)
 
     slow_join = f"{arguments.controller}.{JOIN}" if arguments.fault == "delay" else None
     for source, target in arguments.sdf:
-        annotated = filter_sdf(source, target, chosen, ports, slow_join, rewires)
+        annotated, checks = filter_sdf(source, target, chosen, ports, slow_join, rewires)
         if annotated != len(chosen):
             fail(f"{source} times {annotated} of the {len(chosen)} extracted cells")
+        count = write_checks(checks, re.sub(r"\.sdf$", "", target) + "_checks.v",
+                             plain(f"{arguments.controller}.{SYNCHRONIZER}"))
+        if count == 0:
+            fail(f"{source} holds no timing check for the extracted cells")
 
     if arguments.defines:
         with open(arguments.defines, "w") as handle:
             handle.write(f"+define+FUNC_PORT={FUNC_PORTS[arguments.controller]}\n")
             handle.write(f"+define+ROOT={plain(arguments.controller + '.' + OUTPUT[0])}\n")
-            handle.write(f"+define+LEAF={plain(leaf)}\n")
-    print(f"extract {arguments.controller}: {len(chosen)} cells, leaf {leaf}/{leaf_pin} "
-          f"after {depth} tree cells, fault {arguments.fault}")
+            handle.write(f"+define+BUSY={plain(busy)}\n")
+            handle.write(f"+define+LEAVES={len(arguments.leaf)}\n")
+            for index, leaf in enumerate(arguments.leaf):
+                handle.write(f"+define+LEAF{index}={plain(leaf.rpartition('/')[0])}\n")
+    print(f"extract {arguments.controller}: {len(chosen)} cells, fault {arguments.fault}")
+    for index, (leaf, depth) in enumerate(zip(arguments.leaf, depths)):
+        print(f"extract {arguments.controller}: leaf {index + 1} {leaf} after {depth} tree cells")
 
 
 if __name__ == "__main__":

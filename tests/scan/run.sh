@@ -6,7 +6,7 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here="$root/tests/scan"
-build="$root/build/scan"
+build="${SCAN_BUILD:-$root/build/scan}"
 
 mode=normal
 if [ "${1:-}" = "--bad" ]; then

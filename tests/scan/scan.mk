@@ -2,6 +2,9 @@
 # scan.mk    Gate-level scan shift simulation targets
 # ----------------------------------------------------------------------------
 FLOW_BUILD ?= build/flow
+SCAN_BUILD ?= build/scan
+
+export SCAN_BUILD
 
 .PHONY: scan-shift scan-shift-bad
 

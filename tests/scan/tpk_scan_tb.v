@@ -105,8 +105,9 @@ module tpk_scan_tb;
         for (chain = 0; chain < CHAINS; chain = chain + 1)
             if (length[chain] > longest)
                 longest = length[chain];
+        // Two full lengths, so every bit of the second length is compared
         if (!$value$plusargs("flush_bits=%d", flush_bits))
-            flush_bits = 256;
+            flush_bits = longest;
         cycles = longest + flush_bits;
 
         // Shift mode, scan_clk low
@@ -161,8 +162,8 @@ module tpk_scan_tb;
         for (chain = 0; chain < CHAINS; chain = chain + 1) begin
             $display("chain %0d length %0d compared %0d mismatches %0d unknown %0d %s", chain,
                      length[chain], compared[chain], mismatches[chain], unknowns[chain],
-                     (mismatches[chain] == 0 && unknowns[chain] == 0 && compared[chain] > 0) ? "PASS" : "FAIL");
-            if (mismatches[chain] != 0 || unknowns[chain] != 0 || compared[chain] == 0)
+                     (mismatches[chain] == 0 && unknowns[chain] == 0 && compared[chain] >= length[chain]) ? "PASS" : "FAIL");
+            if (mismatches[chain] != 0 || unknowns[chain] != 0 || compared[chain] < length[chain])
                 failed = 1;
         end
         if (failed)
