@@ -22,10 +22,15 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 # ============================================================================
 # Mode
 # ============================================================================
-# Functional operation: every tree takes its raw clock through the controller
-# mux, and no scan flop shifts
+# Functional operation: every tree takes its raw clock through the open
+# functional gate of its controller or the hclk mux, and no scan flop shifts
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+
+# OpenSTA passes a clock through a dlclkp whatever its enable. test_mode low
+# closes the controllers' scan gates, so their outputs are held low to keep
+# scan_clk off the tdc_clk and core_clk trees.
+set_case_analysis 0 [get_pins {u_tdc_occ.u_scan_gate/GCLK u_core_occ.u_scan_gate/GCLK}]
 
 # OpenSTA passes no constant through a latch. With scan_en low each
 # controller's scan latch holds 0, so its output is held too.
@@ -87,14 +92,21 @@ set_max_delay 10.0 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins
 set_false_path -hold -from [get_ports hresetn] -to [get_pins u_hclk_reset.stage*/RESET_B]
 
 # ============================================================================
-# Scan outputs
+# scan_clk
 # ============================================================================
+# Scan outputs, 40% of the shift period
+set scan_outputs [get_ports scan_out*]
+set outside [at_mean_arrival scan_clk]
+set_output_delay {*}$outside -min 0.0  $scan_outputs
+set_output_delay {*}$outside -max 16.0 $scan_outputs
+
 # Chains exist once the flow has replaced the flops with scan flops
 set scan_flops [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]
 if {[llength $scan_flops]} {
-    # The chain ends drive scan_out in every mode, but nothing samples
-    # scan_out outside test
-    set_false_path -to [get_ports scan_out*]
+    # The chain tails are functional flops, so scan_out follows their data
+    # in this mode. Only the tester samples scan_out, and only in shift, so
+    # the paths from the functional clocks to it are not timed here.
+    set_false_path -from [get_clocks {tdc_clk core_clk hclk}] -to $scan_outputs
 }
 
 # ============================================================================

@@ -12,8 +12,8 @@ module tpk_occ (
     wire scan_enable;
     wire scan_open;
     wire scan_gated_clk;
+    wire func_enable;
     wire func_gated_clk;
-    wire test_clk;
     wire capture_start;
     wire capture_window;
 
@@ -30,8 +30,9 @@ module tpk_occ (
     // ------------------------------------------------------------------------
     // The gate latches its enable while scan_clk is low, so a scan_en edge in
     // a high phase never cuts or adds a pulse. func_busy keeps it closed
-    // while a capture window runs.
-    assign scan_enable = scan_en & ~func_busy;
+    // while a capture window runs, and test_mode low keeps it closed in
+    // functional mode.
+    assign scan_enable = scan_en & test_mode & ~func_busy;
 
     sky130_fd_sc_hd__dlclkp_2 u_scan_gate (
         .CLK  (scan_clk),
@@ -75,26 +76,26 @@ module tpk_occ (
         func_busy     <= (armed & ~open_stage2) | capture_window;
     end
 
+    // The functional clock always takes this gate, held open by test_mode
+    // low in functional mode. Free-running cycles and capture pulses then
+    // pass the same cells and leave them with the same high and low times,
+    // which a separate mux input for the free-running clock did not (0.49 ns
+    // shorter low between the capture pulses at ss).
+    assign func_enable = capture_window | ~test_mode;
+
     sky130_fd_sc_hd__dlclkp_2 u_func_gate (
         .CLK  (func_clk),
-        .GATE (capture_window),
+        .GATE (func_enable),
         .GCLK (func_gated_clk)
     );
 
     // ------------------------------------------------------------------------
-    // Test clock and mode select
+    // Clock join
     // ------------------------------------------------------------------------
     sky130_fd_sc_hd__or2_2 u_join (
         .A (scan_gated_clk),
         .B (func_gated_clk),
-        .X (test_clk)
-    );
-
-    sky130_fd_sc_hd__mux2_2 u_select (
-        .A0 (func_clk),
-        .A1 (test_clk),
-        .S  (test_mode),
-        .X  (clk_out)
+        .X (clk_out)
     );
 
 endmodule
