@@ -86,6 +86,17 @@ set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
 # Chains exist once the flow has replaced the flops with scan flops
 set scan_flops [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]
 if {[llength $scan_flops]} {
+    # No scan flop selects SCD while scan_en is held at 0, but the SCD setup
+    # and hold checks of the sdf cells have no condition on SCE, so the timer
+    # keeps them and times scan_in and the chain hops at the capture period.
+    # The checks are disabled instead of cutting paths, so that no crossing
+    # from scan_in is left without a bound.
+    set scan_cells {}
+    foreach flop $scan_flops {
+        lappend scan_cells */[get_property $flop ref_name]
+    }
+    set_disable_timing -from CLK -to SCD [get_lib_cells [lsort -unique $scan_cells]]
+
     # A chain that ends in a fast domain presents its last captured bit on
     # scan_out, and the tester strobes it only after scan_en has risen
     # again, several shift periods after the capture pulses

@@ -59,11 +59,25 @@ set_output_delay {*}$outside -max 16.0 $functional_outputs
 # The tester masks the functional outputs while the chains shift
 set_false_path -to $functional_outputs
 
+# Chains exist once the flow has replaced the flops with scan flops
+set scan_flops [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdf*" *]
+if {[llength $scan_flops]} {
+    # scan_en stays free here to time SCE, so the timer also times the D
+    # inputs, which no shift edge selects. The tdc_clk and core_clk trees get
+    # scan_clk only through the controllers' scan gates, which pass no edge
+    # while scan_en is low, and the tester holds scan_clk low whenever
+    # scan_en is low. Every shift edge therefore finds SCE high and takes SCD.
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+}
+
 # ============================================================================
 # Controller crossings
 # ============================================================================
 # Scan side state from u_scan_latch into open_stage1 of each controller, a
-# two-stage synchronizer on the raw fast clock
+# two-stage synchronizer on the raw fast clock. The latch is transparent while
+# scan_clk is low, and scan_en reaches the pin as late as the falling edge
+# within its port budget, so this bound also carries the scan_en delay from
+# the pin to the controller.
 set occ_syncs [get_pins {u_tdc_occ.open_stage1*/D u_core_occ.open_stage1*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks scan_clk] -to $occ_syncs
 set_false_path -hold -from [get_clocks scan_clk] -to $occ_syncs

@@ -360,13 +360,16 @@ the controller included.
 
 tdc_clk and core_clk each pass an on-chip clock controller built from library
 cells. scan_clk passes its own sky130_fd_sc_hd__dlclkp whose enable is scan_en.
-The functional clock passes a second dlclkp whose enable is a two-pulse window,
-made by flops on the raw clock from a synchronized copy of scan_en and held low
-while scan_en is high. Each side opens only after the other is seen closed. An
-OR gate joins the two gated clocks into the test clock, and a mux selected by
-test_mode alone chooses between the raw clock and the test clock, so a scan_en
-edge during a high phase takes effect only after the falling edge and no pulse
-is cut or added. After each falling edge of scan_en the controller gives
+The functional clock passes a second dlclkp. In functional mode test_mode
+holds it open, and in test mode its enable is a two-pulse window, made by flops
+on the raw clock from a synchronized copy of scan_en and held low while scan_en
+is high. The scan gate's enable is also held low while test_mode is low. Each
+side opens only after the other is seen closed. An OR gate joins the two gated
+clocks into the tree, so free-running cycles and capture pulses pass the same
+cells and reach every leaf with the same high and low times. Both gates latch
+their enables while their clock is low, so a scan_en edge during a high phase
+takes effect only after the falling edge and no pulse is cut or added. After
+each falling edge of scan_en the controller gives
 exactly two pulses at the functional period, and none until scan_en has risen
 and fallen again. hclk passes a mux selected by test_mode that chooses scan_clk
 in both test modes. The controllers' own flops run on the raw clocks and are
@@ -381,7 +384,7 @@ main mode.
 =========  =========  =======  ============================================================
 Mode       test_mode  scan_en  Clocking
 =========  =========  =======  ============================================================
-func       0          0        raw clocks through the controllers' muxes
+func       0          0        raw clocks through the controllers' open functional gates
 shift      1          free     scan_clk on every tree; scan_en timed with its port budget
 capture    1          0        two functional pulses in each fast domain; hclk on scan_clk
 =========  =========  =======  ============================================================
@@ -398,6 +401,73 @@ Each domain's reset is released through a two-stage synchronizer clocked by
 the domain's own tree after its controller. These three synchronizers are not scanned,
 and with test_mode at 1 they pass the reset pin straight through. What a reset
 of one domain alone does is given in the Ugrandite-TPK Interface, section 4.
+
+5.5 Timing exceptions
+---------------------
+
+Each mode holds the test pins by case analysis, bounds every crossing without
+a hold check, and cuts only paths that the mode never exercises. The table
+lists every exception with its reason. A false path between two registers of
+one clock also gives the proof that it is never exercised.
+
+==============  =======================================  ===================================================  ===================================================
+Modes           Exception                                Reason                                               Proof within one clock
+==============  =======================================  ===================================================  ===================================================
+func            Case test_mode 0, scan_en 0              Functional operation (section 5.3)
+shift           Case test_mode 1                         scan_clk on every tree, with scan_en left free so
+                                                         that SCE and the scan gates are timed
+capture         Case test_mode 1, scan_en 0              Two functional pulses in each fast domain
+func, capture   Case 0 on u_scan_latch/Q of each         The timer passes no constant through a latch, and
+                controller                               the latch holds 0 while scan_en is low
+func            Case scan_in 0                           The chain inputs are held low outside test
+shift           Case 0 on u_func_gate/GCLK of each       The timer passes a clock through a dlclkp whatever
+                controller                               its enable, and the functional gates open only in
+                                                         capture
+func, capture   Case 0 on u_scan_gate/GCLK of each       The timer passes a clock through a dlclkp whatever
+                controller                               its enable, and the scan gates are closed while
+                                                         test_mode or scan_en is low
+shift, capture  Case tdc_rst_n, core_rst_n, hresetn 1    The tester holds every reset inactive, and the
+                                                         reset synchronizers are bypassed
+shift           Case tag bus, AHB inputs, rec_ready 0    The tester holds the functional inputs steady
+func            10 ns, no hold, from each reset pin to   Asynchronous pin whose release is resynchronized
+                its reset synchronizer
+func, capture   10 ns, no hold, tdc_clk to core_clk      Gray write pointer and counts into synchronizers,
+                                                         link reset, and FIFO words that are read only once
+                                                         the synchronized pointer shows them written
+func, capture   10 ns, no hold, core_clk to tdc_clk      Gray read pointer and clear done into
+                                                         synchronizers, and link reset
+func, capture   10 ns, no hold, hclk domain to core_clk  Request toggle into a synchronizer, link reset, and
+                                                         request words held until the acknowledge returns
+                                                         (the hclk domain runs on scan_clk in capture)
+func, capture   10 ns, no hold, core_clk to hclk domain  Acknowledge toggle and out-of-reset flag into
+                                                         synchronizers, link reset, and read data held until
+                                                         the next request
+shift           10 ns, no hold, scan_clk to open_stage1  Scan side state into the controller's two-stage
+                of each controller                       synchronizer. The bound includes the scan_en delay
+                                                         from the pin, because the latch is transparent
+                                                         while scan_clk is low.
+shift           10 ns, no hold, tdc_clk and core_clk to  func_busy changes only while scan_en is low, when
+                u_scan_gate/GATE                         the scan gate is closed anyway
+func            False path from tdc_clk, core_clk and    Only the tester samples scan_out, and never in
+                hclk to scan_out                         functional operation
+shift           False path to hreadyout, hresp, hrdata,  The tester masks the functional outputs while the    The test program compares only scan_out during
+                rec_valid, rec_data                      chains shift                                         shift.
+shift           False path to the D pin of every scan    scan_en is left free to time SCE, so the timer also  Every shift edge finds SCE high. The fast trees
+                flop                                     times D, which no shift edge selects                 take scan_clk only through the scan gates, and the
+                                                                                                              controller simulation fails on any scan pulse while
+                                                                                                              scan_en is low. SCE setup and hold are timed in
+                                                                                                              shift, and the tester holds scan_clk low while
+                                                                                                              scan_en is low (Ugrandite-TPK Integration Notes,
+                                                                                                              section 4).
+capture         SCD setup and hold checks of every scan  No scan flop selects SCD while scan_en is held at    A scan flop takes SCD only with SCE high, and case
+                flop disabled                            0, but the Liberty SCD checks carry no condition on  analysis holds every SCE at 0 through the scan_en
+                                                         SCE, so the held scan_en does not remove them.       net.
+                                                         Disabled checks leave no crossing from scan_in
+                                                         without a bound, as a false path would.
+capture         False path from tdc_clk and core_clk to  The tester strobes scan_out only after scan_en has
+                scan_out                                 risen again, several shift periods after the
+                                                         capture pulses
+==============  =======================================  ===================================================  ===================================================
 
 6 Floorplan
 ===========

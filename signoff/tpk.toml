@@ -146,7 +146,7 @@ reason = "scan side state, latched on scan_clk, into open_stage1 and open_stage2
 # Scan outputs
 [[crossing]]
 scheme = "other"
-modes  = ["capture"]
+modes  = ["func", "capture"]
 from   = ["*_reg"]
 to     = ["scan_out"]
-reason = "in capture mode the chain tails, flops of the fast domains, drive scan_out through no synchronizer. The tester strobes scan_out only in shift, after scan_en has risen again and scan_clk has taken over every tree."
+reason = "the chain tails are functional flops and drive scan_out through no synchronizer. In func mode nothing samples scan_out, and in capture mode the tester strobes it only after scan_en has risen again and scan_clk has taken over every tree."
