@@ -14,6 +14,8 @@ module tpk_occ (
     wire scan_gated_clk;
     wire func_enable;
     wire func_gated_clk;
+    wire scan_gated_clk_n;
+    wire func_gated_clk_n;
     wire capture_start;
     wire capture_window;
 
@@ -92,10 +94,24 @@ module tpk_occ (
     // ------------------------------------------------------------------------
     // Clock join
     // ------------------------------------------------------------------------
-    sky130_fd_sc_hd__or2_2 u_join (
+    // The gated clocks are joined as a NAND of their inverses. An or2 delays
+    // its falling edge about 0.45 ns more than its rising edge at ss, which
+    // lengthened every high phase and cost the macros' half-cycle read paths
+    // as much. Clock inverters and a nand2 have nearly equal edges.
+    sky130_fd_sc_hd__clkinv_2 u_scan_invert (
         .A (scan_gated_clk),
-        .B (func_gated_clk),
-        .X (clk_out)
+        .Y (scan_gated_clk_n)
+    );
+
+    sky130_fd_sc_hd__clkinv_2 u_func_invert (
+        .A (func_gated_clk),
+        .Y (func_gated_clk_n)
+    );
+
+    sky130_fd_sc_hd__nand2_4 u_join (
+        .A (scan_gated_clk_n),
+        .B (func_gated_clk_n),
+        .Y (clk_out)
     );
 
 endmodule

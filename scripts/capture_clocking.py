@@ -16,8 +16,8 @@ import netlist as reader  # noqa: E402
 # Each tree root is the controller's output cell, by its RTL instance name
 CONTROLLERS = [
     # name         root        pin  fast
-    ("u_tdc_occ",  "u_join",   "X", True),
-    ("u_core_occ", "u_join",   "X", True),
+    ("u_tdc_occ",  "u_join",   "Y", True),
+    ("u_core_occ", "u_join",   "Y", True),
     ("u_hclk_mux", "u_select", "X", False),
 ]
 CLOCK_PORTS = ["tdc_clk", "core_clk", "hclk", "scan_clk"]

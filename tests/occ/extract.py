@@ -16,7 +16,7 @@ import netlist as reader  # noqa: E402
 # Controller boundary
 # ============================================================================
 FUNC_PORTS = {"u_tdc_occ": "tdc_clk", "u_core_occ": "core_clk"}
-OUTPUT = ("u_join", "X")
+OUTPUT = ("u_join", "Y")
 JOIN = "u_join"
 JOIN_FAULT = 3.0
 MAX_LEAVES = 4
