@@ -106,23 +106,47 @@ proc add_cell {master_name name x y} {
     return $inst
 }
 
+# Input capacitance of a pin in pF, the worst over the corners
+set pin_caps [dict create]
+proc pin_cap {iterm} {
+    global pin_caps
+    set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $pin_caps $key]} {
+        dict set pin_caps $key [tcl::mathfunc::max {*}[lmap port [get_lib_pins */$key] {get_property $port capacitance}]]
+    }
+    return [dict get $pin_caps $key]
+}
+
+# Load of a group of pins driven from its centroid: pin capacitance and a
+# wire of half perimeter plus a spread term for the points inside the box
+proc group_load {pins points width height} {
+    global wire_load
+    set load 0.0
+    foreach pin $pins {
+        set load [expr {$load + [pin_cap $pin]}]
+    }
+    set length [expr {$width + $height + 0.5 * sqrt([llength $pins] * $width * $height)}]
+    return [expr {$load + $wire_load * $length}]
+}
+
 # Items split at the middle of the longer side until each group fits in
-# count and, where a span is given, in half perimeter. The where command
-# gives an item's point, a pin's by default.
-proc split_group {members limit {span 0} {where position}} {
+# count and, where a load in pF is given, in estimated load. The where
+# command gives an item's point, a pin's by default.
+proc split_group {members limit {load 0} {where position}} {
     set points [lmap item $members {{*}$where $item}]
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $members] <= $limit && ($span <= 0 || $width + $height <= $span || [llength $members] < 2)} {
+    if {[llength $members] <= $limit && ($load <= 0 || [llength $members] < 2 ||
+                                          [group_load $members $points $width $height] <= $load)} {
         return [list $members]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
     set ordered [lsort -real -index 1 [lmap item $members point $points {list $item [lindex $point $axis]}]]
     set half [expr {[llength $ordered] / 2}]
-    return [concat [split_group [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}] $limit $span $where] \
-                   [split_group [lmap item [lrange $ordered $half end] {lindex $item 0}] $limit $span $where]]
+    return [concat [split_group [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}] $limit $load $where] \
+                   [split_group [lmap item [lrange $ordered $half end] {lindex $item 0}] $limit $load $where]]
 }
 
 proc parent_of {inst} {
@@ -140,16 +164,54 @@ proc output_net {inst} {
 
 # Delay cell between a pin and its driving net
 set pad_count 0
-proc pad_pin {iterm master_name} {
+proc pad_pin {iterm master_name {prefix clock_pad}} {
     global pad_count
     set net [$iterm getNet]
     lassign [position $iterm] x y
-    set pad [add_cell $master_name clock_pad_$pad_count $x [expr {$y + 3}]]
+    set pad [add_cell $master_name ${prefix}_$pad_count $x [expr {$y + 3}]]
     incr pad_count
     [$pad findITerm A] connect $net
     $iterm disconnect
     $iterm connect [output_net $pad]
     return $pad
+}
+
+# Copy of a clock gate that shares its enables and its clock feed, driving
+# a group of pins
+proc add_gate_copy {gate name pins} {
+    global gate_master
+    set copy [add_cell $gate_master $name {*}[centroid [lmap iterm $pins {position $iterm}]]]
+    foreach pin {GATE SCE CLK} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect [output_net $copy]
+    }
+    return $copy
+}
+
+# Cell moved to the centroid of a group of pins. Hand-placed cells are firm
+# once legalized, so the cell is released for the last legalization.
+proc move_to {inst pins} {
+    global unit
+    $inst setPlacementStatus PLACED
+    $inst setLocation {*}[lmap value [centroid [lmap iterm $pins {position $iterm}]] {expr {round($value * $unit)}}]
+}
+
+# Leaf buffer for a group of pins, fed from a net
+proc add_leaf {name feed pins {master_name ""}} {
+    global leaf_master
+    if {$master_name eq ""} {
+        set master_name $leaf_master
+    }
+    set leaf [add_cell $master_name $name {*}[centroid [lmap iterm $pins {position $iterm}]]]
+    [$leaf findITerm A] connect $feed
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect [output_net $leaf]
+    }
+    return $leaf
 }
 
 # ============================================================================
@@ -164,6 +226,33 @@ foreach inst [$block getInsts] {
 }
 
 set hand_cells {}
+
+# ----------------------------------------------------------------------------
+# Controller branches
+# ----------------------------------------------------------------------------
+# Each controller's flops get a leaf of their own on the raw clock, and the
+# two scan latches share one on scan_clk. The latches take scan_en, so their
+# branch is delayed later to the scan flops' shift arrival.
+foreach {port pattern} {tdc_clk {^u_tdc_occ[./]} core_clk {^u_core_occ[./]} scan_clk {^u_(tdc|core)_occ[./]}} {
+    set port_net [[$block findBTerm $port] getNet]
+    set pins {}
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]
+            && ![is_gate $inst]} {
+            lappend pins $iterm
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "cts: no controller registers on $port"
+    }
+    set leaf [add_leaf ${port}_controller_leaf $port_net $pins $controller_master]
+    lappend hand_cells $leaf
+    if {$port eq "scan_clk"} {
+        set latch_leaf $leaf
+    }
+}
+
 set tap_nets {}
 set spine_nets {}
 set sram_pins {}
@@ -232,21 +321,29 @@ foreach tree [dict keys $clock_spines] {
     # ------------------------------------------------------------------------
     # Spine
     # ------------------------------------------------------------------------
-    # The controller's mux drives one root buffer beside it. Spine inverters
-    # sit at even steps of at most the spine pitch along each leg's
+    # The controller's output drives one root buffer beside it for each leg
+    # that starts there, so that no root drives two long legs. Spine
+    # inverters sit at even steps of at most the spine pitch along each leg's
     # waypoints, and a leg starts from the spine stop nearest its first
-    # point. Inverters are used from here down because a clkbuf_16 costs
-    # 0.5 to 0.8 ns a stage at ss, a clkinv_16 0.2 to 0.5 ns. Each stop's
-    # output sense is kept for the branches below.
-    set root_buffer [add_cell $root_master ${tree}_root [expr {[lindex $root 0] + 5}] [lindex $root 1]]
-    [$root_buffer findITerm A] connect $root_net
-    lappend hand_cells $root_buffer
-    lappend spine_nets [$root_net getName] [[output_net $root_buffer] getName]
-    set sense [dict create $root_buffer [inverting $root_master]]
-    set stops [dict create $root_buffer $root]
+    # point. Inverters are used from here down because a clkbuf_16 costs 0.5
+    # to 0.8 ns a stage at ss, a clkinv_16 0.2 to 0.5 ns. Each stop's output
+    # sense is kept for the branches below.
+    lappend spine_nets [$root_net getName]
+    set sense [dict create]
+    set stops [dict create]
+    set roots {}
     set index 0
     foreach leg [dict get $clock_spines $tree] {
-        set parent [nearest [lrange $leg 0 1] [dict keys $stops] [dict values $stops]]
+        set parent [nearest [lrange $leg 0 1] [concat [dict keys $stops] controller] [concat [dict values $stops] [list $root]]]
+        if {$parent eq "controller" || $parent in $roots} {
+            set parent [add_cell $root_master ${tree}_root_[llength $roots] [expr {[lindex $root 0] + 5}] [lindex $root 1]]
+            [$parent findITerm A] connect $root_net
+            lappend roots $parent
+            lappend hand_cells $parent
+            lappend spine_nets [[output_net $parent] getName]
+            dict set sense $parent [inverting $root_master]
+            dict set stops $parent $root
+        }
         set here [dict get $stops $parent]
         foreach {x y} [lrange $leg 2 end] {
             set length [distance $here [list $x $y]]
@@ -301,6 +398,7 @@ foreach tree [dict keys $clock_spines] {
             set hub [add_cell $spine_master [$stop getName]_hub [expr {$x + 6}] $y]
             [$hub findITerm A] connect $feed
             lappend hand_cells $hub
+            lappend spine_nets [[output_net $hub] getName]
             set feed [output_net $hub]
         }
         set count 0
@@ -308,6 +406,7 @@ foreach tree [dict keys $clock_spines] {
             set branch [add_cell $spine_master [$stop getName]_branch_$count [expr {$x + 12 * ($count + 1)}] $y]
             [$branch findITerm A] connect $feed
             lappend hand_cells $branch
+            lappend spine_nets [[output_net $branch] getName]
             foreach cell $group {
                 dict set feeds $cell [output_net $branch]
             }
@@ -340,11 +439,11 @@ foreach tree [dict keys $clock_spines] {
     # ------------------------------------------------------------------------
     # Clock gates
     # ------------------------------------------------------------------------
-    # Each gate is copied once for every group of at most gate_group
-    # registers that lie under one tap, split at the middle of the longer
-    # side until they fit within gate_span. Every copy then drives its
-    # registers without a tree of its own. The copies share the enable and
-    # test enable nets.
+    # Each gate is copied once for every group of registers that lie under
+    # one tap, split at the middle of the longer side until the estimated
+    # load fits gate_load. A sdlclkp_4 rises slowly, so this keeps its clock
+    # pins within the slew limit without a leaf buffer and the delay that it
+    # adds. The copies share the enable and test enable nets.
     set copies 0
     foreach gate $gates {
         set by_tap [dict create]
@@ -353,12 +452,10 @@ foreach tree [dict keys $clock_spines] {
                 dict lappend by_tap [dict get $region $iterm] $iterm
             }
         }
-        set enable      [[$gate findITerm GATE] getNet]
-        set test_enable [[$gate findITerm SCE] getNet]
         set first 1
         dict for {cell members} $by_tap {
             set tap [dict get $tap_insts $cell]
-            foreach group [split_group $members $gate_group $gate_span] {
+            foreach group [split_group $members $gate_group $gate_load] {
                 lassign [centroid [lmap iterm $group {position $iterm}]] x y
                 if {$first} {
                     set copy $gate
@@ -366,15 +463,8 @@ foreach tree [dict keys $clock_spines] {
                     $copy setLocation [expr {round($x * $unit)}] [expr {round($y * $unit)}]
                     set first 0
                 } else {
-                    set copy [add_cell $gate_master clock_gate_copy_$clone_count $x $y]
+                    set copy [add_gate_copy $gate clock_gate_copy_$clone_count $group]
                     incr clone_count
-                    [$copy findITerm GATE] connect $enable
-                    [$copy findITerm SCE] connect $test_enable
-                    set net [output_net $copy]
-                    foreach iterm $group {
-                        $iterm disconnect
-                        $iterm connect $net
-                    }
                 }
                 [$copy findITerm CLK] disconnect
                 [$copy findITerm CLK] connect [output_net $tap]
@@ -391,7 +481,7 @@ foreach tree [dict keys $clock_spines] {
     # nearer the root. More than tap_gates of them are split under leaf
     # buffers of at most leaf_group. Registers that share a tap with gate
     # copies always get leaf buffers of their own, so that they can be padded
-    # to the later gated registers.
+    # to the later gated registers. Register leaves are split by load.
     set leaves 0
     dict for {cell tap} $tap_insts {
         set net [output_net $tap]
@@ -410,19 +500,15 @@ foreach tree [dict keys $clock_spines] {
         if {[llength $gate_pins] > $tap_gates} {
             lappend groups {*}[split_group $gate_pins $leaf_group]
         }
-        if {[llength $register_pins] > 0 && ([llength $gate_pins] > 0 || [llength $register_pins] > $leaf_group)} {
-            lappend groups {*}[split_group $register_pins $leaf_group]
+        if {[llength $register_pins] > 0} {
+            set register_groups [split_group $register_pins $leaf_group $leaf_load]
+            if {[llength $gate_pins] > 0 || [llength $register_groups] > 1} {
+                lappend groups {*}$register_groups
+            }
         }
         foreach group $groups {
-            set leaf [add_cell $leaf_master [$tap getName]_leaf_$leaves \
-                {*}[centroid [lmap iterm $group {position $iterm}]]]
+            lappend hand_cells [add_leaf [$tap getName]_leaf_$leaves $net $group]
             incr leaves
-            [$leaf findITerm A] connect $net
-            lappend hand_cells $leaf
-            foreach iterm $group {
-                $iterm disconnect
-                $iterm connect [output_net $leaf]
-            }
         }
     }
     dict set tree_taps $tree [dict values $tap_insts]
@@ -434,6 +520,8 @@ foreach tree [dict keys $clock_spines] {
 # ============================================================================
 # Legal placement of the hand-placed cells
 # ============================================================================
+# Every net from the controller's output down to the tap inputs, hubs and
+# branches included, is routed at double width and spacing
 create_ndr -name spine_rule -width {met3:met4 *2} -spacing {met3:met4 *2}
 foreach net_name [lsort -unique $spine_nets] {
     assign_ndr -ndr spine_rule -net $net_name
@@ -512,40 +600,116 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
+# Clock pin slew
+# ============================================================================
+# Every register and SRAM clock pin must stay within leaf_slew at ss, which
+# leaves margin under the 150 ps sign-off limit at tt once routed. A gate
+# copy that misses it is split into sibling copies on the same feed, and
+# one that drives a single register gets a leaf buffer behind it. A leaf
+# buffer under a gate adds 0.3 ns to the tree's latest sink, and every
+# other sink is then padded to it, so splitting comes first. Any other leaf
+# is split into siblings on the same feed.
+set controller_pins {^u_(tdc|core)_occ[./]|^u_hclk_mux[./]}
+set split_count 0
+for {set round 0} {$round < 3} {incr round} {
+    set slow [dict create]
+    foreach pin [concat [all_registers -clock_pins] [get_pins -quiet *u_macro/clk*]] {
+        if {[regexp $controller_pins [get_full_name $pin]]} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $leaf_slew} {
+            set iterm [sta::sta_to_db_pin $pin]
+            set driver [output_of [$iterm getNet]]
+            if {$driver ne ""} {
+                dict lappend slow [$driver getInst] $iterm
+            }
+        }
+    }
+    puts "cts: slew round $round, [dict size $slow] drivers over $leaf_slew ns"
+    if {[dict size $slow] == 0} {
+        break
+    }
+    dict for {inst pins} $slow {
+        set net [output_net $inst]
+        set loads [lmap iterm [$net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+        set half [expr {max(1, [llength $loads] / 2)}]
+        if {[is_gate $inst] && [llength $loads] == 1} {
+            lappend hand_cells [add_leaf [$inst getName]_leaf $net $loads]
+            incr split_count
+            continue
+        } elseif {[is_gate $inst]} {
+            set groups [split_group $loads $half $gate_load]
+        } elseif {[[$inst getMaster] getName] eq $leaf_master && [llength $loads] > 1} {
+            set groups [split_group $loads $half $leaf_load]
+        } else {
+            continue
+        }
+        set first [lindex $groups 0]
+        move_to $inst $first
+        foreach group [lrange $groups 1 end] {
+            if {[is_gate $inst]} {
+                lappend gate_cells [add_gate_copy $inst clock_gate_copy_$clone_count $group]
+                incr clone_count
+            } else {
+                lappend hand_cells [add_leaf [$inst getName]_split_$split_count [[clock_input $inst] getNet] $group]
+            }
+            incr split_count
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "cts: $split_count gate copies and leaf buffers added for slew"
+
+# ============================================================================
 # Padding
 # ============================================================================
 # Every cell from the taps down is padded with delay cells ahead of its
 # clock input until the latest register under it lies within the smallest
 # delay cell of the tree's latest register. Cells whose parent is still
 # early wait for the next round, so that delay is added as high up as it can
-# go.
-proc sink_arrivals {clock} {
-    set arrivals {}
-    foreach pin [concat [all_registers -clock $clock -clock_pins] [get_pins -quiet *u_macro/clk*]] {
-        set name [get_full_name $pin]
-        if {[regexp {^u_(tdc|core)_occ[./]|^u_hclk_mux[./]} $name]} {
-            continue
-        }
-        if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} {
-            continue
-        }
-        set arrival [get_property $pin arrival_max_rise]
-        if {[string is double -strict $arrival]} {
-            lappend arrivals [sta::sta_to_db_pin $pin] $arrival
+# go. An SRAM pin whose port's read data is used counts at the later of its
+# rising edge and its falling edge less half a period, because reads launch
+# on the falling edge (the histogram's read-modify-write among them).
+proc reads_on_fall {pin} {
+    set port [string index [get_property $pin lib_pin_name] end]
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        if {[string match dout$port* [get_property $output lib_pin_name]]} {
+            set net [get_nets -quiet -of_objects $output]
+            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+                return 1
+            }
         }
     }
-    return $arrivals
+    return 0
 }
 
-# Input capacitance of a cell's clock pin, the worst over the corners
-set pin_loads [dict create]
-proc pin_load {inst} {
-    global pin_loads
-    set key [[$inst getMaster] getName]/[[[clock_input $inst] getMTerm] getName]
-    if {![dict exists $pin_loads $key]} {
-        dict set pin_loads $key [tcl::mathfunc::max {*}[lmap port [get_lib_pins */$key] {get_property $port capacitance}]]
+proc sink_pins {clock} {
+    global controller_pins
+    set pins {}
+    foreach pin [concat [all_registers -clock $clock -clock_pins] [get_pins -quiet *u_macro/clk*]] {
+        if {![regexp $controller_pins [get_full_name $pin]] &&
+            $clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
+            lappend pins $pin
+        }
     }
-    return [dict get $pin_loads $key]
+    return $pins
+}
+
+proc sink_arrivals {clock} {
+    set arrivals {}
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    foreach pin [sink_pins $clock] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        if {$::balance_read_falls && [string match *u_macro/clk* [get_full_name $pin]] && [reads_on_fall $pin]} {
+            set arrival [expr {max($arrival, [get_property $pin arrival_max_fall] - $half)}]
+        }
+        lappend arrivals [sta::sta_to_db_pin $pin] $arrival
+    }
+    return $arrivals
 }
 
 # A cell is padded with the slowest delay cell that fits its lateness within
@@ -605,11 +769,11 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
         set parent [parent_of $inst]
         if {![dict exists $tap_names $inst] && $parent ne "" && [dict exists $latest $parent]} {
             lassign [dict get $latest $parent] parent_arrival parent_target
-            if {[pad_cell [expr {$parent_target - $parent_arrival}] [pin_load $parent]] ne ""} {
+            if {[pad_cell [expr {$parent_target - $parent_arrival}] [pin_cap [clock_input $parent]]] ne ""} {
                 continue
             }
         }
-        set cell [pad_cell $early [pin_load $inst]]
+        set cell [pad_cell $early [pin_cap [clock_input $inst]]]
         if {$cell ne ""} {
             pad_pin [clock_input $inst] $cell
             incr padded
@@ -622,6 +786,88 @@ for {set round 0} {$round < $pad_rounds} {incr round} {
     estimate_parasitics -placement
 }
 puts "cts: $pad_count delay cells, targets $targets"
+
+# ============================================================================
+# Scan clock
+# ============================================================================
+# In shift mode scan_clk reaches each tree through its controller or test
+# mux, so the trees arrive as far apart as their functional insertion, and
+# the scan latches straight from the port. Delay cells ahead of each tree's
+# scan entry, the scan gate of a controller and the hclk mux's scan input,
+# bring every tree to the latest one's mean arrival. The latch branch is
+# brought to the same arrival, since the latches take scan_en. Functional
+# insertion is left as it is. Shift is viewed as in the shift constraints,
+# with test_mode at 1, the functional gates' outputs held low and the scan
+# gates' outputs free.
+set tree_sinks [dict create]
+dict for {tree clock} $tree_clocks {
+    dict set tree_sinks $tree [sink_pins $clock]
+}
+dict set tree_sinks latches [get_pins {u_tdc_occ.u_scan_latch/GATE_N u_core_occ.u_scan_latch/GATE_N}]
+set scan_entries [dict create \
+    tdc_clk_tree  [[$block findInst u_tdc_occ.u_scan_gate] findITerm CLK] \
+    core_clk_tree [[$block findInst u_core_occ.u_scan_gate] findITerm CLK] \
+    hclk_tree     [[$block findInst u_hclk_mux.u_select] findITerm A1] \
+    latches       [$latch_leaf findITerm A]]
+set functional_gates [get_pins {u_tdc_occ.u_func_gate/GCLK u_core_occ.u_func_gate/GCLK}]
+set scan_gates       [get_pins {u_tdc_occ.u_scan_gate/GCLK u_core_occ.u_scan_gate/GCLK}]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 $functional_gates
+unset_case_analysis $scan_gates
+estimate_parasitics -placement
+
+proc shift_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            error "cts: no shift arrival at [get_full_name $pin]"
+        }
+        set total [expr {$total + $arrival}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+set scan_count 0
+for {set round 0} {$round < 3} {incr round} {
+    set means [dict create]
+    dict for {tree pins} $tree_sinks {
+        dict set means $tree [shift_arrival $pins]
+    }
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    puts "cts: shift round $round, mean arrivals [dict map {key value} $means {format %.3f $value}]"
+
+    # Delay cells in a chain, largest first, at the load of the entry pin
+    set added 0
+    dict for {entry early_arrival} $means {
+        set iterm [dict get $scan_entries $entry]
+        set early [expr {$target - $early_arrival}]
+        set load [pin_cap $iterm]
+        for {set length 0} {$length < 8 && [set cell [pad_cell $early $load]] ne ""} {incr length} {
+            set pad [pad_pin $iterm $cell scan_clk_delay]
+            lappend hand_cells $pad
+            foreach {name delay slope} $pad_cells {
+                if {$name eq $cell} {
+                    set early [expr {$early - $delay - $slope * max(0.0, $load - $pad_load)}]
+                }
+            }
+            set load [pin_cap [$pad findITerm A]]
+            set iterm [$pad findITerm A]
+            incr added
+            incr scan_count
+        }
+    }
+    if {$added == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+puts "cts: $scan_count delay cells on the scan clock branches"
+
+set_case_analysis 0 [get_ports test_mode]
+unset_case_analysis $functional_gates
+set_case_analysis 0 $scan_gates
+estimate_parasitics -placement
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

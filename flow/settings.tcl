@@ -142,17 +142,38 @@ set spine_master   sky130_fd_sc_hd__clkinv_16
 set tap_master     sky130_fd_sc_hd__clkinv_16
 set leaf_master    sky130_fd_sc_hd__clkbuf_16
 set gate_master    sky130_fd_sc_hd__sdlclkp_4
+set controller_master sky130_fd_sc_hd__clkbuf_4
 
-# Spine step and grouping
+# Spine step and grouping. Taps are halved until they hold tap_group
+# registers or fewer, so a count just over a power of two times it doubles
+# the taps and the branches. The core tree's 9,700 registers need at least
+# 152 for 64 taps.
 set spine_pitch    1750.0
-set tap_group      150
+set tap_group      170
 set branch_limit   2
 set branch_group   3
 set gate_group     24
-set gate_span      200.0
-set tap_gates      48
+set tap_gates      64
 set leaf_group     24
 set cts_repair_tns 50
+
+# Leaf loads in pF at ss, and the clock pin slew at ss that the tree must
+# meet. Sign-off allows 150 ps at tt, and ss slews are 1.5 to 1.8 times
+# those at tt, so 0.17 ns at ss leaves about 20% for routing. A sdlclkp_4
+# reaches that at 0.03 pF, a clkbuf_16 at 0.09 pF, and the tree script
+# splits any copy or leaf that still misses it. Clock wires on met3 and
+# met4 add 0.19 fF/um.
+set gate_load      0.034
+set leaf_load      0.085
+set leaf_slew      0.17
+set wire_load      0.00019
+
+# SRAM reads launch on the falling edge. With this set, the padding brings
+# each read port's falling edge, less half a period, to the latest rising
+# edge, so that the read paths keep their full half period. Any difference
+# between the tree's rising and falling delays then adds to every core
+# sink's insertion (0.45 ns with an or2 as the controller's join).
+set balance_read_falls 1
 
 # Spine legs of each tree from its controller, as waypoints in um. A leg
 # starts at the spine stop nearest its first point, the earlier one of two
@@ -201,9 +222,41 @@ set clock_top      met4
 set route_threads  12
 set diode_cell     sky130_fd_sc_hd__diode_2
 set antenna_margin 30
-set antenna_rounds 1
+# One round left 33 of 813 nets over the rule (run signoff-first)
+set antenna_rounds 2
 set route_iterations 64
 set fill_cells     {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
                     sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set rc_rules_max   $pdk/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set rc_rules_min   $pdk/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+# ============================================================================
+# Eco
+# ============================================================================
+# Repair passes on the routed database, one session and one SDC each. The
+# last func pass undoes what the test-mode passes cost func.
+set eco_passes       {func shift capture func}
+set eco_constraints  [dict create func $sdc_file shift constraints/tpk_shift.sdc capture constraints/tpk_capture.sdc]
+set eco_threads      [expr {[info exists ::env(ECO_THREADS)] && $::env(ECO_THREADS) ne "" ? $::env(ECO_THREADS) : $route_threads}]
+
+# Repair estimates its new nets from Steiner trees, which fall short of
+# the routed wires near the macros, so slew and load are repaired with
+# margin and nets over 400 um are buffered.
+set eco_slew_margin  10
+set eco_cap_margin   10
+set eco_wire_length  400
+set eco_setup_margin 0.05
+set eco_hold_margin  0.05
+
+# Buffers beside input ports and SRAM outputs over their limits, in um
+# outside the macro halo
+set port_buffer      sky130_fd_sc_hd__buf_8
+set dout_buffer      sky130_fd_sc_hd__buf_4
+set dout_offset      1.0
+
+# Delay cells at hold endpoints that repair leaves, where the setup slack
+# at ss exceeds hold_cell_setup (ns)
+set hold_cell        sky130_fd_sc_hd__dlygate4sd3_1
+set hold_cell_limit  200
+set hold_cell_setup  1.5
+set eco_antennas     3

@@ -1,15 +1,18 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl    Clock insertion delay and skew at ss
+# clock_report.tcl    Clock insertion, skew, slew and shift arrival
 # ----------------------------------------------------------------------------
 # openroad -exit -no_init scripts/clock_report.tcl
 # CLOCK_DB names the database (default: the tree trial's), CLOCK_SPEF its
 # slow-corner parasitics if it is routed, CLOCK_TARGETS
 # overrides targets as "clock insertion skew ..." in ns, CLOCK_REPORT names
-# a copy of the output.
+# a copy of the output. The clock pin slew at tt and the shift-mode scan_clk
+# arrivals are measured in sessions of their own, which the script starts
+# with CLOCK_PASS set to slew or shift.
 source flow/settings.tcl
 source flow/procedures.tcl
 
 set clock_db [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/7_cts.odb"}]
+set session  [expr {[info exists ::env(CLOCK_PASS)] ? $::env(CLOCK_PASS) : "insertion"}]
 set targets [dict create]
 foreach {clock insertion skew} $clock_targets {
     dict set targets $clock [list $insertion $skew]
@@ -20,16 +23,22 @@ if {[info exists ::env(CLOCK_TARGETS)]} {
     }
 }
 
+# Sign-off limits: clock pin slew at tt, and the spread of scan_clk arrivals
+# at the scan port registers in shift, 3% of the 40 ns period with macros
+set slew_limit      0.150
+set shift_sdc       constraints/tpk_shift.sdc
+set shift_port_skew 1.2
+
 set lines {}
 proc say {line} {
-    global lines
+    global lines session
     lappend lines $line
-    puts $line
+    puts [expr {$session eq "insertion" ? $line : "clock_report| $line"}]
 }
 
 proc finish {code} {
-    global lines
-    if {[info exists ::env(CLOCK_REPORT)]} {
+    global lines session
+    if {$session eq "insertion" && [info exists ::env(CLOCK_REPORT)]} {
         set file [open $::env(CLOCK_REPORT) w]
         puts $file [join $lines "\n"]
         close $file
@@ -43,30 +52,37 @@ if {![file exists $clock_db]} {
 }
 
 # ============================================================================
-# Slow corner alone
+# One corner
 # ============================================================================
 # One corner in the session, so that the early arrivals are those of ss and
-# not of the fast corner
+# not of the fast corner. The slew pass runs at tt on the slow corner's wire
+# RC or SPEF, because the flow has no typical RC. Its slews read slightly
+# high.
 set_thread_count $threads
-define_corners ss
-read_liberty -corner ss $slow_lib
+set corner [expr {$session eq "slew" ? "tt" : "ss"}]
+define_corners $corner
+if {$corner eq "tt"} {
+    read_liberty -corner tt $cell_dir/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+} else {
+    read_liberty -corner ss $slow_lib
+}
 foreach lib $sram_libs_ss {
-    read_liberty -corner ss $lib
+    read_liberty -corner $corner $lib
 }
 read_db $clock_db
 
 set rc_file [open $view_dir/layer_rc.tcl]
 foreach line [split [read $rc_file] "\n"] {
     if {[string match "set_layer_rc -corner ss *" $line]} {
-        eval $line
+        eval [string map [list "-corner ss" "-corner $corner"] $line]
     }
 }
 close $rc_file
-set_wire_rc -corner ss -signal -layers {met2 met3}
-set_wire_rc -corner ss -clock  -layers {met3 met4}
+set_wire_rc -corner $corner -signal -layers {met2 met3}
+set_wire_rc -corner $corner -clock  -layers {met3 met4}
 
 set ::clock_tree_built 1
-read_constraints $sdc_file
+read_constraints [expr {$session eq "shift" ? $shift_sdc : $sdc_file}]
 set_propagated_clock [all_clocks]
 
 # A routed database is timed with its extracted parasitics (CLOCK_SPEF)
@@ -75,7 +91,7 @@ if {[info exists ::env(CLOCK_SPEF)]} {
         say "FAIL clock report: $::env(CLOCK_SPEF) is missing"
         finish 1
     }
-    read_spef -corner ss $::env(CLOCK_SPEF)
+    read_spef -corner $corner $::env(CLOCK_SPEF)
 } else {
     estimate_parasitics -placement
 }
@@ -130,6 +146,20 @@ proc clock_network {port_name} {
     return [list $sinks $data_pins]
 }
 
+# Whether an SRAM clock pin's port has read data in use
+proc reads_on_fall {pin} {
+    set port [string index [get_property $pin lib_pin_name] end]
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+        if {[string match dout$port* [get_property $output lib_pin_name]]} {
+            set net [get_nets -quiet -of_objects $output]
+            if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 # report_clock_latency's rise figures at ss: earliest and latest
 proc tool_latency {clock} {
     tee -quiet -variable text [list report_clock_latency -clocks $clock -digits 3]
@@ -141,11 +171,142 @@ proc tool_latency {clock} {
 }
 
 # ============================================================================
+# Clock pin slew at tt
+# ============================================================================
+# Every sink of the four clock networks, controller flops and SRAM clock
+# pins included
+if {$session eq "slew"} {
+    set sinks [dict create]
+    foreach port {tdc_clk core_clk hclk scan_clk} {
+        if {[get_ports -quiet $port] eq ""} {
+            say "FAIL slew: no clock port $port"
+            finish 1
+        }
+        foreach pin [lindex [clock_network $port] 0] {
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+    set count 0
+    set over 0
+    set worst 0.0
+    set worst_pin ""
+    dict for {name pin} $sinks {
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            say "FAIL slew: no slew at $name"
+            finish 1
+        }
+        incr count
+        if {$slew > $slew_limit} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    if {$count == 0} {
+        say "FAIL slew: no clock pins found"
+        finish 1
+    }
+    set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
+    say [format "%s slew at tt: worst %.0f ps at %s, %d of %d clock pins over %.0f ps" \
+        $verdict [expr {$worst * 1000}] $worst_pin $over $count [expr {$slew_limit * 1000}]]
+    finish [expr {$over > 0}]
+}
+
+# ============================================================================
+# Shift-mode scan_clk arrival
+# ============================================================================
+# The registers on the scan port paths are those in the logic fanout of
+# scan_en and scan_in that scan_clk clocks, which includes every scan flop
+# and both scan latches. Clock gates end the search without counting. Each
+# register must lie within the port skew limit of their mean arrival.
+if {$session eq "shift"} {
+    set register_clocks [dict create]
+    foreach pin [all_registers -clock scan_clk -clock_pins] {
+        dict set register_clocks [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
+    }
+    set block [ord::get_db_block]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        if {[regexp {^(scan_en|scan_in.*)$} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    set seen [dict create]
+    set clock_pins [dict create]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    if {[dict exists $register_clocks [$inst getName]]} {
+                        dict set clock_pins [$inst getName] [dict get $register_clocks [$inst getName]]
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    set arrivals {}
+    set total 0.0
+    dict for {name pin} $clock_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            say "FAIL shift: no scan_clk arrival at $name"
+            finish 1
+        }
+        lappend arrivals [list $arrival $name]
+        set total [expr {$total + $arrival}]
+    }
+    if {[llength $arrivals] == 0} {
+        say "FAIL shift: no registers on the scan port paths"
+        finish 1
+    }
+    set mean [expr {$total / [llength $arrivals]}]
+    set ordered [lsort -real -index 0 $arrivals]
+    lassign [lindex $ordered 0] earliest earliest_pin
+    lassign [lindex $ordered end] latest latest_pin
+    set over 0
+    foreach item $arrivals {
+        if {abs([lindex $item 0] - $mean) > $shift_port_skew} {
+            incr over
+        }
+    }
+    set spread [expr {max($latest - $mean, $mean - $earliest)}]
+    set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
+    say [format "%s shift at ss: scan_clk at %d port registers %.3f to %.3f ns, mean %.3f, worst %.3f ns from it (limit %.1f), %d over" \
+        $verdict [llength $arrivals] $earliest $latest $mean $spread $shift_port_skew $over]
+    say [format "      earliest %s, latest %s" $earliest_pin $latest_pin]
+    say [format "      worst shift hold slack %.3f ns" [sta::worst_slack -min]]
+    finish [expr {$over > 0}]
+}
+
+# ============================================================================
 # Insertion delay and skew
 # ============================================================================
-# Figures are rise arrivals at ss with the late derate. The controllers' own
-# flops run on the raw clock ahead of the controller's mux and are listed
-# apart, outside the figures.
+# Figures are rise arrivals at ss with the late derate. An SRAM clock pin
+# whose port's read data is used counts at the later of its rise and its
+# fall less half a period, since reads launch on the falling edge (the
+# histogram's read-modify-write among them). The controllers' own flops
+# are clocked on a branch of their own ahead of the controller and are
+# listed apart, outside the figures.
 set controller_cells {^u_(tdc|core)_occ[./]}
 set failures 0
 say [format "%-9s %6s %9s %7s %9s %9s %7s %-5s %s" clock sinks insertion target earliest skew target "" "cross-check"]
@@ -165,6 +326,8 @@ dict for {clock target} $targets {
     set raw_late {}
     set other_clock 0
     set macros 0
+    set falls {}
+    set half [expr {[get_property [get_clocks $clock] period] / 2.0}]
     set traced [dict create]
     foreach pin $pins {
         set clocks [lmap item [get_property $pin clocks] {get_name $item}]
@@ -184,12 +347,18 @@ dict for {clock target} $targets {
         if {[regexp $controller_cells $name]} {
             lappend raw_late $latest
         } else {
-            lappend late $latest
-            lappend early $earliest
-            lappend late_pins [list $latest $name]
+            set effective $latest
             if {[[[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]] isBlock]} {
                 incr macros
+                if {[reads_on_fall $pin]} {
+                    set fall [expr {[get_property $pin arrival_max_fall] - $half}]
+                    lappend falls $fall
+                    set effective [expr {max($latest, $fall)}]
+                }
             }
+            lappend late $effective
+            lappend early $earliest
+            lappend late_pins [list $effective $name]
         }
         lappend all_late($clock) $latest
         lappend all_early($clock) $earliest
@@ -234,6 +403,10 @@ dict for {clock target} $targets {
     say [format "%-9s latest %s, earliest %s" "" [lindex $ordered end 1] [lindex $ordered 0 1]]
     set detail [format "%-9s %d SRAM clock pins, %d clock pins used as data, %d sinks clocked by another clock only" \
         "" $macros $data_pins $other_clock]
+    if {[llength $falls] > 0} {
+        append detail [format ", %d SRAM read falls at %.3f to %.3f ns less half a period" [llength $falls] \
+            [tcl::mathfunc::min {*}$falls] [tcl::mathfunc::max {*}$falls]]
+    }
     if {[llength $raw_late] > 0} {
         append detail [format ", %d controller flops at %.3f to %.3f ns" [llength $raw_late] \
             [tcl::mathfunc::min {*}$raw_late] [tcl::mathfunc::max {*}$raw_late]]
@@ -241,8 +414,33 @@ dict for {clock target} $targets {
     say $detail
 }
 
+# ============================================================================
+# Slew and shift sessions
+# ============================================================================
+# A session that stops, times out or prints no verdict fails
+foreach child {slew shift} {
+    set ::env(CLOCK_PASS) $child
+    set status [catch {exec timeout 1800 openroad -no_init -exit [info script] 2>@1} output]
+    unset ::env(CLOCK_PASS)
+    set found 0
+    foreach line [split $output "\n"] {
+        if {[regsub {^clock_report\| } $line {} text]} {
+            say $text
+            if {[regexp {^(PASS|FAIL) } $text]} {
+                set found 1
+            }
+        }
+    }
+    if {$status != 0 || !$found} {
+        if {!$found} {
+            say "FAIL $child: the session ended without a verdict"
+        }
+        incr failures
+    }
+}
+
 if {$failures > 0} {
-    say "clock_report: $failures clocks failed on $clock_db"
+    say "clock_report: $failures checks failed on $clock_db"
     finish 1
 }
 say "clock_report: every clock passed on $clock_db"
