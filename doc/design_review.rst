@@ -24,10 +24,10 @@ The table lists each finding with its severity, its fix and what covers it.
 ======  =========  ============================================  ============================================  ============================================
 ID      Severity   Failing case                                  Fix                                           Covered by
 ======  =========  ============================================  ============================================  ============================================
-DR-1    high       A mux on test_mode and scan_en cuts the last  Each clock passes its own dlclkp, joined by   Controller simulation sweeping scan_en edges
-                   shift pulse to 16 ns when scan_en falls       an OR; the tree mux is selected by test_mode  at both functional periods (zero delay).
-                   while scan_clk is high, and a rise in a high  alone. Each mode's SDC sets case analysis 0   Routed-delay runs at ss and ff come with the
-                   phase adds a 4 ns edge.                       on the unused gate.                           first pass to GDS.
+DR-1    high       A mux on test_mode and scan_en cuts the last  Each clock passes its own dlclkp and the two  Controller simulation sweeping scan_en edges
+                   shift pulse to 16 ns when scan_en falls       gated clocks are joined, so no select moves   at both functional periods (zero delay), and
+                   while scan_clk is high, and a rise in a high  while a clock is high. Each mode's SDC sets   check-occ-delays with routed delays at ss and
+                   phase adds a 4 ns edge.                       case analysis 0 on the unused gate.           ff (see DR-18).
 DR-2    high       A readback after the search, with the hold    The clear is its own 512-cycle sweep after    test=hold
                    set, returns zeros because the last pass      the search and waits while the hold is
                    cleared the bank.                             granted.
@@ -76,4 +76,10 @@ DR-16   medium     Sparse tags of consecutive frames released    A 16-entry queu
 DR-17   medium     A hold that arrives during the clear returns  A hold is granted only between a swap and     test=hold
                    a partly erased histogram with OKAY.          the start of the clear; HIST reads without a
                                                                  grant get ERROR.
+DR-18   high       With the free-running clock on a mux input    The free-running clock takes the functional   check-occ-delays, which compares every
+                   of its own, capture pulses passed the gate,   gate, held open by test_mode low, and the     capture high and low time with the free-
+                   an or2 and the other input, so the low        scan gate is closed by test_mode low. The     running clock's own at the controller and at
+                   between the two pulses was 0.49 ns shorter    gated clocks are joined by a nand2 of clock   the earliest and latest leaf of each tree,
+                   than the clock's own at ss, and the or2 took  inverters, whose edges are nearly equal.      with no allowance.
+                   0.45 ns from every half-cycle SRAM read.
 ======  =========  ============================================  ============================================  ============================================

@@ -364,16 +364,18 @@ The functional clock passes a second dlclkp. In functional mode test_mode
 holds it open, and in test mode its enable is a two-pulse window, made by flops
 on the raw clock from a synchronized copy of scan_en and held low while scan_en
 is high. The scan gate's enable is also held low while test_mode is low. Each
-side opens only after the other is seen closed. An OR gate joins the two gated
-clocks into the tree, so free-running cycles and capture pulses pass the same
-cells and reach every leaf with the same high and low times. Both gates latch
+side opens only after the other is seen closed. The two gated clocks are
+inverted and joined by a nand2 into the tree, so free-running cycles and
+capture pulses pass the same cells and reach every leaf with the same high
+and low times. Clock inverters and the nand2 have nearly equal rising and
+falling delays, which keeps the macros' half-cycle read paths whole. Both gates latch
 their enables while their clock is low, so a scan_en edge during a high phase
 takes effect only after the falling edge and no pulse is cut or added. After
 each falling edge of scan_en the controller gives
 exactly two pulses at the functional period, and none until scan_en has risen
 and fallen again. hclk passes a mux selected by test_mode that chooses scan_clk
-in both test modes. The controllers' own flops run on the raw clocks and are
-not scanned.
+in both test modes. The controllers' own flops run on a branch of their own from the raw clocks
+and are not scanned.
 
 5.3 Modes
 ---------
