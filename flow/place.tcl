@@ -36,17 +36,26 @@ proc pin_point {iterm} {
     return [list [expr {$x / double([dbu])}] [expr {$y / double([dbu])}]]
 }
 
+# scan_en reaches the controllers on the port's net itself or behind the
+# port buffer that buffer_ports added. Only pins on those two nets move, so
+# that a controller cell driven from scan_en keeps its own output net.
 set scan_en_port [[$block findBTerm scan_en] getNet]
-set controller_pins {}
+set scan_en_nets [list $scan_en_port]
 foreach port_load [$scan_en_port getITerms] {
+    if {![string match sky130_fd_sc_hd__buf_* [[[$port_load getInst] getMaster] getName]]} {
+        continue
+    }
     foreach output [[$port_load getInst] getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-            continue
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend scan_en_nets [$output getNet]
         }
-        foreach load [[$output getNet] getITerms] {
-            if {[regexp {^u_(tdc|core)_occ\.} [[$load getInst] getName]] && [$load isInputSignal]} {
-                lappend controller_pins $load
-            }
+    }
+}
+set controller_pins {}
+foreach net $scan_en_nets {
+    foreach load [$net getITerms] {
+        if {[regexp {^u_(tdc|core)_occ\.} [[$load getInst] getName]] && [$load isInputSignal]} {
+            lappend controller_pins $load
         }
     }
 }
