@@ -20,6 +20,7 @@ CONTROLLERS = [
     ("u_core_occ", "u_join",   "Y", True),
     ("u_hclk_mux", "u_select", "X", False),
 ]
+FUNCTION_GATE = "u_func_gate"
 CLOCK_PORTS = ["tdc_clk", "core_clk", "hclk", "scan_clk"]
 TEST_MODE   = "test_mode"
 
@@ -181,6 +182,8 @@ def main():
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--bad", action="store_true",
                         help="move one core flop's clock pin onto the core_clk port first")
+    parser.add_argument("--bad-gate", action="store_true",
+                        help="tie the core controller's functional gate enable high first")
     arguments = parser.parse_args()
 
     pdk = os.environ.get("PDK_ROOT")
@@ -212,15 +215,31 @@ def main():
         design = Design(netlist, cells)
     except reader.NetlistError as error:
         fail(str(error))
+    if arguments.bad_gate:
+        gate = netlist.instances.get(f"u_core_occ.{FUNCTION_GATE}")
+        if gate is None:
+            fail(f"bad input: u_core_occ.{FUNCTION_GATE} is not in the netlist")
+        gate.pins["GATE"] = ["1'b1"]
+        try:
+            design = Design(netlist, cells)
+        except reader.NetlistError as error:
+            fail(str(error))
+        print(f"bad input: u_core_occ.{FUNCTION_GATE}/GATE tied high")
     design.propagate()
     tracer = Tracer(design)
 
-    # Select of each root mux under test_mode = 1
+    # Roots under test_mode = 1: the hclk mux selects scan_clk, and no
+    # controller's functional gate is held open
     offenders = []
-    for controller, instance, _, _ in CONTROLLERS:
-        select = design.net_of(f"{controller}.{instance}", "S")
-        if design.constant.get(select) is not True:
-            offenders.append(f"{controller}.{instance}/S is not held at 1 by test_mode")
+    for controller, instance, _, fast in CONTROLLERS:
+        if fast:
+            enable = design.net_of(f"{controller}.{FUNCTION_GATE}", "GATE")
+            if design.constant.get(enable) is True:
+                offenders.append(f"{controller}.{FUNCTION_GATE}/GATE is held open with test_mode at 1")
+        else:
+            select = design.net_of(f"{controller}.{instance}", "S")
+            if design.constant.get(select) is not True:
+                offenders.append(f"{controller}.{instance}/S is not held at 1 by test_mode")
 
     # Sinks
     sinks = []

@@ -73,9 +73,11 @@ check-occ-delays-bad:
 check-capture-clocking:
 	$(call run_check,capture-clocking,python3 scripts/capture_clocking.py $(FINAL_NET),900)
 
-# One core flop moved onto the core_clk port
+# One core flop moved onto the core_clk port, then the core controller's
+# functional gate held open
 check-capture-clocking-bad:
 	$(call expect_failure,capture-clocking-bad,python3 scripts/capture_clocking.py --bad $(FINAL_NET),^FAIL capture clocking: .* 1 offender$$,900)
+	$(call expect_failure,capture-clocking-bad-gate,python3 scripts/capture_clocking.py --bad-gate $(FINAL_NET),^FAIL capture clocking: .* 1 offender$$,900)
 
 # ============================================================================
 # Four-state reset simulation
