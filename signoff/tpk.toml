@@ -83,6 +83,15 @@ reason = "scan lockup latches (sky130_fd_sc_hd__dlxtn_1) that scan stitching ins
 # net, so u_bridge.hold_address appears as core_address and the tag FIFO's
 # write_gray as u_tag_fifo.u_write_pointer_sync.d.
 
+# Scan outputs
+# Listed first, so that a chain tail that is also a held word is taken here
+[[crossing]]
+scheme = "other"
+modes  = ["func", "capture"]
+from   = ["*_reg"]
+to     = ["scan_out"]
+reason = "the chain tails are functional flops and drive scan_out through no synchronizer. In func mode nothing samples scan_out, and in capture mode the tester strobes it only after scan_en has risen again and scan_clk has taken over every tree."
+
 # Tag FIFO pointers
 [[crossing]]
 scheme = "synchroniser"
@@ -142,11 +151,3 @@ reason = "each domain's reset also holds the far end of the tag FIFO or the host
 scheme = "synchroniser"
 from   = ["u_tdc_occ.u_scan_latch", "u_core_occ.u_scan_latch"]
 reason = "scan side state, latched on scan_clk, into open_stage1 and open_stage2 of its controller on the raw fast clock"
-
-# Scan outputs
-[[crossing]]
-scheme = "other"
-modes  = ["func", "capture"]
-from   = ["*_reg"]
-to     = ["scan_out"]
-reason = "the chain tails are functional flops and drive scan_out through no synchronizer. In func mode nothing samples scan_out, and in capture mode the tester strobes it only after scan_en has risen again and scan_clk has taken over every tree."

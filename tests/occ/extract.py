@@ -354,6 +354,7 @@ def main():
         with open(arguments.defines, "w") as handle:
             handle.write(f"+define+FUNC_PORT={FUNC_PORTS[arguments.controller]}\n")
             handle.write(f"+define+ROOT={plain(arguments.controller + '.' + OUTPUT[0])}\n")
+            handle.write(f"+define+ROOT_PIN={OUTPUT[1]}\n")
             handle.write(f"+define+BUSY={plain(busy)}\n")
             handle.write(f"+define+LEAVES={len(arguments.leaf)}\n")
             for index, leaf in enumerate(arguments.leaf):

@@ -95,7 +95,7 @@ module tpk_occ_delay_tb;
     // ------------------------------------------------------------------------
     // Device
     // ------------------------------------------------------------------------
-    // FUNC_PORT, ROOT, BUSY, LEAVES and LEAF0 to LEAF3 come from the run
+    // FUNC_PORT, ROOT, ROOT_PIN, BUSY, LEAVES and LEAF0 to LEAF3 come from the run
     // script, which extracts the controller and the tree paths to the leaves.
     tpk dut (
         .`FUNC_PORT (func_clk),
@@ -105,7 +105,7 @@ module tpk_occ_delay_tb;
     );
 
     wire [OBSERVERS-1:0] observed;
-    assign observed[0] = dut.`ROOT.X;
+    assign observed[0] = dut.`ROOT.`ROOT_PIN;
     assign observed[1] = dut.`LEAF0.CLK;
 `ifdef LEAF1
     assign observed[2] = dut.`LEAF1.CLK;
