@@ -32,8 +32,11 @@ set sram_libs_ff   [lmap master $sram_masters {string cat $view_dir/${master}_TT
 # Cells
 # ============================================================================
 # Probes and lpflow cells are not for a single-supply block. Enable flops are
-# kept out because their scan twin (sedfxtp) costs about 0.4 ns at ss.
+# kept out because their scan twin (sedfxtp) costs about 0.4 ns at ss. and2_0
+# breaks the kit's npc.2 spacing beside decap_12 fill and o21ai cells (9
+# places in run signoff-pass4).
 set dont_use {
+    sky130_fd_sc_hd__and2_0
     sky130_fd_sc_hd__probe_p_*
     sky130_fd_sc_hd__probec_p_*
     sky130_fd_sc_hd__lpflow_*
@@ -241,10 +244,12 @@ set eco_threads      [expr {[info exists ::env(ECO_THREADS)] && $::env(ECO_THREA
 
 # Repair estimates its new nets from Steiner trees, which fall short of
 # the routed wires near the macros, so slew and load are repaired with
-# margin and nets over 400 um are buffered.
+# margin. Long nets are not split (eco_wire_length 0): splitting those over
+# 400 um added 1,200 buffers, mostly in the macro channels, and the router
+# still had 2,100 violations after ten iterations.
 set eco_slew_margin  10
 set eco_cap_margin   10
-set eco_wire_length  400
+set eco_wire_length  0
 set eco_setup_margin 0.05
 set eco_hold_margin  0.05
 
@@ -259,4 +264,7 @@ set dout_offset      1.0
 set hold_cell        sky130_fd_sc_hd__dlygate4sd3_1
 set hold_cell_limit  200
 set hold_cell_setup  1.5
+
+# Antenna repair rounds of the last pass, and the router's iteration limit
 set eco_antennas     3
+set eco_route_iterations 30
