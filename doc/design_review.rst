@@ -26,8 +26,8 @@ ID      Severity   Failing case                                  Fix            
 ======  =========  ============================================  ============================================  ============================================
 DR-1    high       A mux on test_mode and scan_en cuts the last  Each clock passes its own dlclkp and the two  Controller simulation sweeping scan_en edges
                    shift pulse to 16 ns when scan_en falls       gated clocks are joined, so no select moves   at both functional periods (zero delay), and
-                   while scan_clk is high, and a rise in a high  while a clock is high. Each mode's SDC sets   check-occ-delays with routed delays at ss and
-                   phase adds a 4 ns edge.                       case analysis 0 on the unused gate.           ff (see DR-18).
+                   while scan_clk is high, and a rise in a high  while a clock is high. Each mode's SDC sets   check-occ-delays with routed delays at ss
+                   phase adds a 4 ns edge.                       case analysis 0 on the unused gate.           and ff (see DR-18).
 DR-2    high       A readback after the search, with the hold    The clear is its own 512-cycle sweep after    test=hold
                    set, returns zeros because the last pass      the search and waits while the hold is
                    cleared the bank.                             granted.
@@ -37,12 +37,12 @@ DR-3    high       Frame buffers that drain only after they      The drain follo
 DR-4    high       With the epoch just below the coarse wrap,    d is taken modulo 2^36 and read as signed     test=wrap
                    every tag after the wrap is out of range and  before the multiply by 418.
                    the loop stops.
-DR-5    high       A trunk to the load centroid with branches    Tree rooted at the controller with a          Run cts-trial (core target missed, listed as
-                   back to regions A to C needs 4.1 to 5.6 ns,   northeast spine and a padded near branch,     open); the full tree comes with the first
-                   over the 3.8 ns target.                       clock pins of macros turned toward the root.  pass to GDS.
+DR-5    high       A trunk to the load centroid with branches    Tree rooted at the controller with a          Runs cts-tree and cts-slew; check-clocks on
+                   back to regions A to C needs 4.1 to 5.6 ns,   northeast spine and a padded near branch,     run signoff-pass4 gives core 3.963 ns,
+                   over the 3.8 ns target.                       clock pins of macros turned toward the root.  listed open.
 DR-6    high       The histogram is never cleared after reset,   All four macros are cleared after core reset  test=reset_core, test=hold; the bench also
                    so an all-ones start ties all scores and X    before the tag port accepts a tag.            passes from random and all-ones starts. Gate
-                   spreads.                                                                                    simulation comes with the first pass to GDS.
+                   spreads.                                                                                    simulation passes on run signoff-pass4.
 DR-7    medium     Regions D, E and F were narrower than their   Regions redrawn with 60 um channels on every  CI floorplan check; global-route overflow in
                    macros plus channels on all pin-carrying      pin-carrying edge.                            runs place-lanes17 and later.
                    edges.
@@ -57,8 +57,8 @@ DR-10   medium     A phase window that also drops beacons        The window appl
 DR-11   medium     A reset of one side leaves the bridge         Both ends are cleared by either reset         test=reset_core, test=reset_host
                    toggles out of step, so a write is replayed   through synchronized handshakes; ERROR until
                    or a read returns stale data.                 both are out of reset.
-DR-12   medium     Reset synchronizers on raw clocks see         Each synchronizer is a leaf of its own tree   Capture-mode clocking check and removal
-                   capture pulses outside the controllers and    after its controller, bypassed in test mode.  slack with the first pass to GDS.
+DR-12   medium     Reset synchronizers on raw clocks see         Each synchronizer is a leaf of its own tree   check-capture-clocking (0 offenders) and
+                   capture pulses outside the controllers and    after its controller, bypassed in test mode.  removal slack (met) on run signoff-pass4.
                    miss removal by 1.5 ns.
 DR-13   high       The score sum h[i] p[(i + k)] peaks at -k0,   The score is defined as sum h[i] p[(i - k)],  test=search with the frame starting at slot
                    so the packer's slot - OFFSET gives wrong     so it peaks at the frame start k0.            100
@@ -67,9 +67,9 @@ DR-13   high       The score sum h[i] p[(i + k)] peaks at -k0,   The score is de
 DR-14   high       A pause longer than tau's range (0.8 ms)      An out-of-range tag starts repeated maximum-  test=wrap (pauses beyond the range of tau)
                    drops every later tag, beacons too, for up    step rebases; epoch_auto loads the epoch
                    to 687 s.                                     from the first tag.
-DR-15   medium     With scan_en held constant in every mode,     The shift mode leaves scan_en free with its   Shift-mode timing at ss and ff once the
-                   its setup and hold at scan flops and scan     0 to 16 ns budget.                            chains are stitched, with the first pass to
-                   clock gates are never timed.                                                                GDS.
+DR-15   medium     With scan_en held constant in every mode,     The shift mode leaves scan_en free with its   Shift-mode timing at ss and ff on run
+                   its setup and hold at scan flops and scan     0 to 16 ns budget.                            signoff-pass4: SCE hold misses by 0.040 ns
+                   clock gates are never timed.                                                                at ff on three pins, listed open.
 DR-16   medium     Sparse tags of consecutive frames released    A 16-entry queue before the packer waits      test=sorter
                    together close both buffers and the third     while a closed buffer drains; drops only
                    tag is lost with the output FIFO empty.       when the queue is full.

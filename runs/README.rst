@@ -26,10 +26,17 @@ place-run2        bfcfdb4   placement    -0.812          -14.0          +0.086  
 cts-tree (run2)   bfcfdb4   clock tree   +0.011          0.0            +0.054       -         -      849,138 um2
 route-clk-layers  21b62d0   global rte   -0.745          -26.1          -0.251       134       -      849,138 um2
 signoff-first     07e0b6e   routed, GDS  -0.507          -2.7           -0.027       134       1,216  859,431 um2
+pass3-place       30059f1   placement    -0.960          -16.0          +0.058       174       -      795,031 um2
+pass3-cts         30059f1   clock tree   -0.003          -0.003         +0.052       -         -      882,176 um2
+pass3-grt         30059f1   global rte   -2.314          -76.5          -0.280       226       -      882,176 um2
+pass4-place       7c5e041   placement    -0.498          -6.4           +0.057       98        -      800,564 um2
+pass4-cts         7c5e041   clock tree   +0.093          0.0            +0.054       -         -      887,639 um2
+pass4-grt         7c5e041   global rte   -0.880          -15.8          +0.045       129       -      887,639 um2
+signoff-pass4     7c5e041   routed, GDS  -0.409          -3.6           +0.007       129       9      899,418 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 signoff.csv holds the figures of the last whole sign-off run, written by
-`signoff run signoff/tpk.toml --record` (run signoff-first), against which
+`signoff run signoff/tpk.toml --record` (run signoff-pass4), against which
 the record check compares the next run.
 
 Records:
@@ -53,3 +60,17 @@ Records:
   (the detailed router itself ended with none), and its timing figures are
   func mode with extracted parasitics.
 - checks.rst: the project's own checks, each seen to fail on a bad input.
+- floorplan-outline.rst: the outline fixed in the floorplan script, with its
+  46% derivation.
+- route-min-area.rst: the met3 minimum-area violations of run signoff-first,
+  router patches dropped by extraction before the final database was
+  written.
+- occ-routed.rst: the controller simulation with routed delays, judged as
+  the specification writes it, which led to the controller change.
+- cts-slew.rst: clock leaves sized by slew, the controllers' own branches,
+  balanced SRAM read falls and scan_clk entries (first placement, pass3 and
+  pass4 at the tree stage).
+- signoff-pass4.rst: the second routed database (run pass4) and the whole
+  sign-off run on it. Pass3 carried the or2 join and was stopped after
+  global routing; its global-route figures are from a routing without repair
+  on a congested tree and were not carried further.

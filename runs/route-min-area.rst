@@ -40,5 +40,6 @@ session brought the count of RECT patches from 6,776 to 232, the same as in
 
 Fix: final.tcl writes the database, DEF, netlists, SDC and abstract before it
 extracts, and the SPEF comes from the extraction that follows. Any stage that
-writes a database must not extract in the same session beforehand. Not yet
-checked on a new final database.
+writes a database must not extract in the same session beforehand. On the
+final database of run signoff-pass4, written so, the sign-off routing check
+passes with no minimum-area violation.

@@ -11,100 +11,99 @@ lanes, configured over AHB-Lite.
 
 ![Routed tpk](runs/route.png)
 
-The picture shows the routed block of run signoff-first (2,860 x 1,915 um
+The picture shows the routed block of run signoff-pass4 (2,860 x 1,915 um
 die), drawn from its GDS: the block's own wires on met2 to met4 and the met5
 straps, with the four histogram macros in the northeast, the frame buffers
 west of them and the output FIFO in the southeast corner as boxes. The placed
-block is in [runs/place.png](runs/place.png).
+block of the first pass is in [runs/place.png](runs/place.png).
 
 ## Status
 
-The block is not signed off. The first pass has gone through to a routed
-database and GDS with stitched scan chains and the clock trees, and the
-whole sign-off run has been made on it (run signoff-first, verdict SIGNOFF
-FAIL). Its misses are listed in [signoff/pending](signoff/pending) and below. The table gives the
-specification's targets against the measured figures, with the run that
+The block is not signed off. The second full pass (run signoff-pass4) was
+built through make, stage by stage, from the RTL and flow of commit 7c5e041
+to a routed database and GDS, and the whole sign-off run was made on it
+(verdict SIGNOFF FAIL). No ECO stage ran on it, and `make signoff` has not
+yet been run end to end from a clean checkout. Its placement stage wired the
+clock controllers' scan enables wrongly (fixed in commit 9e638f1, not yet
+rebuilt), which fails equivalence, crossings, shift timing, the scan shift
+simulation and the controller delay simulation on this database. The misses
+are listed in [signoff/pending](signoff/pending) and below. The table gives
+the specification's targets against the measured figures, with the run that
 measured each (records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | signoff-first, bench |
-| Search time | at most 32,768 cycles | 31,257 cycles | signoff-first, bench |
-| Corrector latency | at most 9 cycles | 9 cycles by the RTL's stage count, not seen at the ports; tag to record 23 core cycles | signoff-first, bench |
-| Size | about 35,000 instances, 70,000 limit | 55,165 cells after synthesis; 81,990 cells routed, with 4,113 diodes | signoff-first |
-| Starting utilization | 46% | 45.97% (52.5% routed) | signoff-first, check-utilization |
-| Core setup WNS, ss | 0 | -0.507 ns (TNS -2.7 ns) in func; -3.00 ns in shift; -11.8 ns in capture | signoff-first |
-| TDC / hclk setup WNS, ss | 0 | +2.591 / +8.669 ns in func | signoff-first |
-| Hold WNS | 0 | -0.027 ns at ff in func; -1.13 ns at ss in shift; -0.158 ns at ss in capture | signoff-first |
-| Global-route overflow | 0 before detailed routing | 134 (detailed routing then ended with 0 violations) | route-clock-layers, signoff-first |
-| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.013 / 0.672 ns | signoff-first, check-clocks |
-| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.333 / 0.272 ns | signoff-first, check-clocks |
-| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.340 / 0.178 ns | signoff-first, check-clocks |
-| Scan chains | eight, balanced | eight of 1,320 flops, two lockup latches; shift simulation passes on the final netlist | signoff-first, scan-shift |
-| Controller pulses | exactly two per request | ff passes; at ss 280 of 6,400 TDC and 350 of 8,000 core requests miss the scan pulse count | signoff-first, check-occ-delays |
-| Capture clocking | only through the controllers | 10,584 sinks, 0 offenders | signoff-first, check-capture-clocking |
-| Line and branch coverage | 90% | 100% / 100% | signoff-first, coverage |
-| Mutants caught | 26 of 30, 14 of 20 | passes (2 of 2 items) | signoff-first, mutants |
-| Static IR drop | 2% per rail | passes | signoff-first, ir |
-| LVS | clean | passes | signoff-first, lvs |
-| Antennas | clean | 33 nets over the rule | signoff-first, antenna |
-| Routing rules | clean | 1,216 met3 minimum-area violations | signoff-first, routing |
-| DRC deck | clean | 1,216 m3.6 (met3 minimum area) and 12 npc.2 | signoff-first, drc |
+| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | signoff-pass4, bench |
+| Search time | at most 32,768 cycles | 31,257 cycles | signoff-pass4, bench |
+| Corrector latency | at most 9 cycles | 9 cycles, measured at the corrector's handshake on every tag (`make probes`) | probes |
+| Size | about 35,000 instances (estimate), 70,000 limit | 55,388 cells after synthesis; 85,198 cells routed, with 4,707 diodes | signoff-pass4 |
+| Starting utilization | 46% | 45.97% in the fixed outline (52.1% routed) | signoff-pass4, check-utilization |
+| Core setup WNS, ss | 0 | -0.409 ns (TNS -3.6 ns) in func and capture; -24.97 ns in shift (controller wiring) | signoff-pass4 |
+| TDC / hclk setup WNS, ss | 0 | +0.666 / +8.243 ns in func | signoff-pass4 |
+| Hold WNS | 0 | met in func and capture; -0.040 ns at ff in shift (three SCE pins) | signoff-pass4 |
+| Global-route overflow | 0 before detailed routing | 129 (detailed routing then ended with 0 violations) | signoff-pass4 |
+| Core insertion / skew, ss | 3.8 / 0.7 ns | 3.963 / 0.528 ns | signoff-pass4, check-clocks |
+| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.558 / 0.321 ns | signoff-pass4, check-clocks |
+| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.854 / 0.453 ns | signoff-pass4, check-clocks |
+| Clock pin slew, tt | 150 ps | 113 ps worst; sign-off clocks check passes | signoff-pass4 |
+| Scan chains | eight, balanced | eight of 1,335 or 1,336 flops; shift simulation fails on this database (controller wiring) | signoff-pass4, scan-shift |
+| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes; with routed delays no scan pulse on this database (controller wiring) | occ-routed, signoff-pass4 |
+| Capture clocking | only through the controllers | 10,715 sinks, 0 offenders | signoff-pass4, check-capture-clocking |
+| Line and branch coverage | 90% | 100% / 100% | signoff-pass4, coverage |
+| Mutants | caught | passes (2 of 2 items); the two saturation mutants are killed only by `make probes` | signoff-pass4, probes |
+| Static IR drop | 2% per rail | passes | signoff-pass4, ir |
+| LVS | clean | passes | signoff-pass4, lvs |
+| Antennas | clean | 4 nets over the rule (worst ratio 610) | signoff-pass4, antenna |
+| Routing rules | clean | passes | signoff-pass4, routing |
+| DRC deck | clean | 9 npc.2 (and2_0 beside fill), no m3.6 | signoff-pass4, drc |
 
-The figures come from the flow of commits c1e2103 and 07e0b6e and the
-sign-off configuration of the same commits, run with `signoff run
+The figures come from commit 7c5e041 (flow, RTL and constraints) and the
+sign-off configuration of commit 1848c5d, run with `signoff run
 signoff/tpk.toml --record`. Every figure through an SRAM rests on the
 macros' typical-only view with a 10% derate, so it is an estimate.
 
-RTL freeze: the RTL is frozen at commit a607bff, the last commit that changed
-rtl/. From here on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+RTL freeze: the RTL was frozen at commit a607bff. Since then it changed with
+reasons from reports: the histogram's per-macro read registers (func setup
+miss of run signoff-first), the count synchronizers' reset (a read in a
+TDC-only reset cycle), and the clock controller's functional gate and nand2
+join (the controller delay simulation, review finding DR-18).
 
 Open items stand in [signoff/pending](signoff/pending). Known weaknesses,
 found by the runs and by reading the design:
 
-- Four mutants survive: two registers (`read_pending` in the output FIFO,
-  `pattern_pending` in the register file) whose missing reset has no effect
-  because their inputs are 0 while the domain is held in reset, and two in the
-  histogram's saturation logic, which only acts on counts of 0xFFF80000 and
-  more that no short test reaches.
-- Not tested by the bench: count saturation at 0xFFFFFFFF, 32-bit counter
-  wrap, LOCK_COUNT above 2, and scan_clk clocking the AHB domain in test mode
-  (scan_clk is not toggled in the bench).
-- The flow has no repair on global-route or routed parasitics (run
-  route-repair), so the routed setup and hold misses stand until an ECO
-  stage repairs them.
-- The capture-mode SDC leaves the scan_in to SCD paths timed, and the func
-  SDC gives scan_out no output delay; both show as sign-off misses.
-- The controller simulation with routed delays misses the expected scan
-  pulse count at ss when scan_en falls near a scan_clk edge; whether the
-  controller or the check's expectation is at fault is not yet settled.
-- The histogram's read-modify-write is the worst core path (dout1 and din0 lie
-  on opposite macro edges). It is launched on the falling edge of the SRAM
-  clock, and the tree pads rising edges only.
-- The crossings check does not judge the controllers' func_busy into the scan
-  gate once chains exist (pending row occ_busy_crossing). The specification
-  does not state how long scan_en must stay low after a capture window, and
-  scan_clk held high during capture is not simulated.
-- The Gray reject and overflow counts are reset by the TDC reset while their
-  synchronizers use the core reset, so a host read in the cycle of a TDC-only
-  reset can see a wrong count.
-- The four link reset synchronizers inside the tag FIFO and the bridge are
-  scanned; only the three domain reset synchronizers are kept out of the
-  chains.
+- No ECO stage repairs the routed database yet. A scripted stage is written
+  but its incremental detailed routing did not converge in this session, so
+  slew misses (2,832 pins over 0.5 ns at ss), the remaining setup miss on the
+  histogram's half-cycle read-modify-write and the shift hold misses at SCE
+  pins stand.
+- Global routing keeps an overflow of about 130, in the channel between the
+  histogram banks, over the east edge of bank A and above bank B. Detailed
+  routing has cleared it in both passes.
+- Core insertion misses 3.8 ns by 0.16 ns on the routed database. Five
+  different tree changes were tried (run cts-slew).
+- The rtl check finds the two controllers' scan gates differing between the
+  RTL and the synthesized netlist with scan_en and test_mode at 0, although
+  both give nor2(func_busy, nand2(test_mode, scan_en)). Not diagnosed.
+- The scan_in ports are not buffered, since buffer_ports skips inputs under
+  case analysis; scan_in[6] drives 577 fF in shift.
+- The probe build reaches inside the design, so the saturation test and the
+  corrector latency figure run in `make probes`, outside sign-off's bench.
+  The corrector latency is exactly 9 cycles, the limit. The register
+  pattern_pending survives its missing-reset mutant, which reading shows to
+  be equivalent in functional mode.
+- scan_clk is not toggled in the bench, so the AHB domain clocked by scan_clk
+  in test mode is not simulated at the ports.
+- The controller crossing runs cut a capture window and see GATE setup misses
+  at ss when scan_en rises again while func_busy is high, which needs scan_en
+  low for less than the 160 ns that the integration notes require.
+- The shift SDC leaves D pins untimed because the tester holds scan_clk low
+  while scan_en is low; no testbench asserts that tester rule.
 - The scan shift simulation runs with zero-delay combinational cells, so it
   checks connection and order, not the lockup latches' margin against skew.
 - The capture clocking check is structural: it cannot tell a TDC flop wrongly
   placed on the core tree.
-- The controller delay simulation watches one leaf per controller, reached
-  through buffers only, allows phases 1.0 ns below half a period, and has no
-  setup or hold checks in the cells, so near-coincident edges are settled by
-  event order.
-- The scan shift simulation compares about 257 bits a chain, not a second
-  full chain length.
-- The clock tree pads rising edges only, its padding cells were sized from
-  light-load figures with a load term, and its 999 clock gate copies share
-  their enables, so the enables rely on repair_design after the tree.
+- The clock tree's gate copies share their enables, so the enables rely on
+  repair after the tree.
 - Flat timing across a hierarchy does not apply, because the block is placed
   flat.
 
@@ -117,10 +116,11 @@ kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants, coverage, controller simulation, four-state reset simulation, flow through global placement, early sign-off and floorplan check |
+| `make ci` | the test command: function checks with mutants, coverage, controller simulation, probe build, four-state reset simulation, flow through global placement, early sign-off and floorplan check |
 | `make function` | `signoff run signoff/tpk.toml --only lock,design,bench,mutants` |
 | `make coverage` | sign-off coverage of the RTL |
 | `make occ` | zero-delay clock controller simulation; `bash tests/occ/run.sh --bad` shows it failing |
+| `make probes` | the bench's probe build in Verilator: saturation with preloaded macros, the corrector latency at its handshake, and the count registers after a TDC reset; `make probes-bad` shows it failing |
 | `make place`, `make cts` | synthesis to detailed placement, then the clock trees, one database per stage under build/flow |
 | `make route_global`, `make route` | global routing with repair and antenna diodes (stops on overflow unless `ALLOW_OVERFLOW=1`), then detailed routing |
 | `make final` | fill, extraction at both corners, database, netlists, DEF, SPEF, LEF abstract and GDS |
@@ -131,11 +131,11 @@ target that shows it failing on a bad input:
 
 | Target | Check |
 |---|---|
-| `check-clocks` | insertion delay and skew of each clock at ss, controller included, on the extracted final database |
+| `check-clocks` | insertion delay and skew of each clock at ss, controller included, on the extracted final database, with clock pin slew at tt and the scan_clk spread in shift |
 | `check-utilization` | 46% utilization at the floorplan, and cell density of the final database at most 70% |
-| `check-occ-delays` | both controllers simulated with SDF delays of the routed database at ss and ff, sweeping scan_en edges: exactly two pulses at the functional period per capture request, none shorter than half a period |
+| `check-occ-delays` | both controllers simulated with SDF delays and timing checks of the routed database at ss and ff, sweeping scan_en edges inside their port budget: exactly two pulses at the functional period per capture request, with every high and low time at the controller and at the earliest and latest leaf no shorter than the free-running clock's own there |
 | `check-capture-clocking` | with test_mode at 1, every fast-domain flop and SRAM clock pin of the final netlist is clocked only through its controller |
-| `scan-shift` | gate-level shift of a pattern through all eight chains of the final netlist |
+| `scan-shift` | gate-level shift of a pattern through all eight chains of the final netlist, two chain lengths, every bit of the second compared |
 | `check-reset-x` | four-state Icarus simulation of the RTL: no control output unknown after reset |
 
 `build/` may be a link to a folder outside the checkout. Every result is made
