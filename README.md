@@ -36,7 +36,7 @@ measured each (records in [runs/](runs/)).
 | Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | signoff-pass4, bench |
 | Search time | at most 32,768 cycles | 31,257 cycles | signoff-pass4, bench |
 | Corrector latency | at most 9 cycles | 9 cycles, measured at the corrector's handshake on every tag (`make probes`) | probes |
-| Size | about 35,000 instances (estimate), 70,000 limit | 55,388 cells after synthesis; 85,198 cells routed, with 4,707 diodes | signoff-pass4 |
+| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 55,388 cells after synthesis; 85,198 cells routed, with 4,707 diodes | signoff-pass4 |
 | Starting utilization | 46% | 45.97% in the fixed outline (52.1% routed) | signoff-pass4, check-utilization |
 | Core setup WNS, ss | 0 | -0.409 ns (TNS -3.6 ns) in func and capture; -24.97 ns in shift (controller wiring) | signoff-pass4 |
 | TDC / hclk setup WNS, ss | 0 | +0.666 / +8.243 ns in func | signoff-pass4 |
