@@ -21,7 +21,16 @@ detailed_route {*}$route_arguments
 # Antennas
 # ============================================================================
 # Each round adds diodes where check_antennas still finds a violation and
-# routes again around them.
+# routes again around them. The clock nets' non-default rules come off
+# first: with them, the antenna repair's incremental global route stopped on
+# GRT-0183 (heap underflow) in pass5, after detailed routing had ended clean.
+# The routed clock wires keep their width and spacing.
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     set violations [check_antennas -report_file $report_dir/8_route_antenna_$round.rpt]
     puts "route: antenna round $round, $violations violating nets"
