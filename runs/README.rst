@@ -33,6 +33,7 @@ pass4-place       7c5e041   placement    -0.498          -6.4           +0.057  
 pass4-cts         7c5e041   clock tree   +0.093          0.0            +0.054       -         -      887,639 um2
 pass4-grt         7c5e041   global rte   -0.880          -15.8          +0.045       129       -      887,639 um2
 signoff-pass4     7c5e041   routed, GDS  -0.409          -3.6           +0.007       129       9      899,418 um2
+pass5-grt         9e638f1   global rte   -0.641          -18.7          -0.195       113       -      887,656 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 signoff.csv holds the figures of the last whole sign-off run, written by
@@ -74,3 +75,5 @@ Records:
   sign-off run on it. Pass3 carried the or2 join and was stopped after
   global routing; its global-route figures are from a routing without repair
   on a congested tree and were not carried further.
+- pass5-route.rst: pass4's placement again with the controller wiring fix,
+  whose antenna repair stopped on GRT-0183 after a clean detailed route.
