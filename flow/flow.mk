@@ -51,7 +51,7 @@ define openroad_stage
 endef
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan scan pdn place_global place cts route_global route final image picture cts-clocks flow-clean FORCE
+.PHONY: flow synth floorplan scan pdn place_global place cts route_global route eco final image picture cts-clocks flow-clean FORCE
 FORCE:
 
 flow: $(PLACED_DB) $(REPORTS)/6_place.png
@@ -91,7 +91,13 @@ $(STAMPS)/route_global.sha: $(STAMPS)/cts.sha FORCE
 $(STAMPS)/route.sha: $(STAMPS)/route_global.sha FORCE
 	@python3 flow/stamp.py $@ $< flow/route.tcl $(SETTINGS) $(FLOW_COMMON) $(CONSTRAINTS)
 
-$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+# The repair passes read every mode's constraints
+ECO_CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/eco.tcl $(SETTINGS) $(FLOW_COMMON) $(ECO_CONSTRAINTS)
+
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
 	@python3 flow/stamp.py $@ $< flow/final.tcl flow/gds.py $(SETTINGS) $(FLOW_COMMON) $(CONSTRAINTS)
 
 
@@ -138,8 +144,35 @@ $(FLOW_BUILD)/8_route_global.odb: $(STAMPS)/route_global.sha | $(FLOW_BUILD)/7_c
 $(FLOW_BUILD)/8_route.odb: $(STAMPS)/route.sha | $(FLOW_BUILD)/8_route_global.odb
 	$(call openroad_stage,route)
 
+# Each repair pass gets a session that extracts its input and one that
+# repairs, until the last writes 8_eco.odb. Each test mode then gets a
+# report session before and after, since a session reads one SDC.
+ECO_REPORT_MODES := shift capture
+
+define eco_session
+echo "flow: eco $(2)"; start=$$(date +%s); \
+if $(1) openroad -no_init -exit flow/eco.tcl > $(LOGS)/eco_$(2).log 2>&1; then \
+    echo "eco_$(2) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtime.txt; \
+else \
+    tail -n 20 $(LOGS)/eco_$(2).log; echo "flow: eco $(2) failed, see $(LOGS)/eco_$(2).log"; exit 1; \
+fi
+endef
+
+$(FLOW_BUILD)/8_eco.odb: $(STAMPS)/eco.sha | $(FLOW_BUILD)/8_route.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	@rm -f $@ $(FLOW_BUILD)/8_eco_*.odb $(REPORTS)/8_eco_*.rows
+	@pass=1; while [ ! -f $@ ] && [ $$pass -le 9 ]; do \
+	    $(call eco_session,ECO_PASS=$$pass ECO_EXTRACT=1,extract_$$pass); \
+	    $(call eco_session,ECO_PASS=$$pass,pass_$$pass); \
+	    pass=$$((pass + 1)); \
+	done; test -f $@
+	@for mode in $(ECO_REPORT_MODES); do for state in before after; do \
+	    $(call eco_session,ECO_REPORT=$$state ECO_MODE=$$mode,$${state}_$$mode); \
+	done; done
+	@cat $(REPORTS)/8_eco.txt
+
 # The database, netlist and DEF come from OpenROAD, the GDS from KLayout
-$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/8_route.odb
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/8_eco.odb
 	$(call openroad_stage,final)
 	@echo "flow: gds"
 	@klayout -zz -rd def=$(FLOW_BUILD)/9_final.def -rd gds=$(FLOW_BUILD)/9_final.gds \
@@ -180,6 +213,7 @@ place:        $(FLOW_BUILD)/6_place.odb
 cts:          $(FLOW_BUILD)/7_cts.odb
 route_global: $(FLOW_BUILD)/8_route_global.odb
 route:        $(FLOW_BUILD)/8_route.odb
+eco:          $(FLOW_BUILD)/8_eco.odb
 final:        $(FLOW_BUILD)/9_final.odb
 image:        $(REPORTS)/6_place.png
 picture:      $(REPORTS)/9_final.png

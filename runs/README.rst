@@ -77,3 +77,6 @@ Records:
   on a congested tree and were not carried further.
 - pass5-route.rst: pass4's placement again with the controller wiring fix,
   whose antenna repair stopped on GRT-0183 after a clean detailed route.
+- eco-first.rst: the ECO stage on the routed database of run
+  signoff-first: func and shift setup and hold met, capture -0.465 ns, 589
+  slew pins and 535 router violations left.

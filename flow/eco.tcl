@@ -1,0 +1,623 @@
+# ----------------------------------------------------------------------------
+# eco.tcl    Routed-database repair, one mode a session
+# ----------------------------------------------------------------------------
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/procedures.tcl
+
+# A repair pass gives ECO_PASS, and ECO_EXTRACT for the session that
+# extracts its input first. A report session gives ECO_REPORT (before or
+# after) and ECO_MODE. Each session reads exactly one SDC.
+set pass    [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : ""}]
+set report  [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : ""}]
+set extract [expr {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT) eq "1"}]
+if {$pass ne ""} {
+    set mode [lindex $eco_passes [expr {$pass - 1}]]
+    if {$mode eq ""} {
+        error "eco: no pass $pass in eco_passes ($eco_passes)"
+    }
+    set last   [expr {$pass == [llength $eco_passes]}]
+    set input  [expr {$pass == 1 ? "$build_dir/8_route.odb" : "$build_dir/8_eco_[expr {$pass - 1}].odb"}]
+    set output [expr {$last ? "$build_dir/8_eco.odb" : "$build_dir/8_eco_$pass.odb"}]
+} elseif {$report in {before after}} {
+    set mode $::env(ECO_MODE)
+    set input [expr {$report eq "before" ? "$build_dir/8_route.odb" : "$build_dir/8_eco.odb"}]
+} else {
+    error "eco: set ECO_PASS, or ECO_REPORT to before or after with ECO_MODE"
+}
+if {![dict exists $eco_constraints $mode]} {
+    error "eco: no constraints for mode '$mode'"
+}
+
+set start [clock seconds]
+proc step_done {label} {
+    global start
+    puts [format "eco: %-24s %6d s" $label [expr {[clock seconds] - $start}]]
+}
+
+# ============================================================================
+# Procedures
+# ============================================================================
+# Setup and hold at each corner as rows of mode, corner, check, WNS, TNS and
+# failing endpoints, with the slew, capacitance and fanout violations at ss
+proc slack_rows {mode state} {
+    set rows {}
+    foreach corner {ss ff} {
+        foreach {check delay} {setup max hold min} {
+            set worst [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
+            set wns -
+            if {[llength $worst] > 0} {
+                set wns [format %.3f [get_property [lindex $worst 0] slack]]
+            }
+            set tns 0.0
+            set count 0
+            foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max 0.0] {
+                set slack [get_property $path slack]
+                if {$slack < 0.0} {
+                    set tns [expr {$tns + $slack}]
+                    incr count
+                }
+            }
+            lappend rows [list $mode $state $corner $check $wns [format %.3f $tns] $count]
+        }
+    }
+    set electrical [electrical_violations ss]
+    foreach check {slew capacitance fanout} {
+        lappend rows [list $mode $state ss $check - - [dict get $electrical $check]]
+    }
+    return $rows
+}
+
+# Pins over each limit, counted from the checker's own report
+proc electrical_violations {corner} {
+    global report_dir
+    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators \
+        > $report_dir/8_eco_electrical.txt
+    set text [exec cat $report_dir/8_eco_electrical.txt]
+    set counts [dict create slew 0 capacitance 0 fanout 0]
+    set section ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} {
+            continue
+        }
+        if {$section ne "" && [string match *VIOLATED* $line]} {
+            dict incr counts $section
+        }
+    }
+    return $counts
+}
+
+# Row files of every session are gathered into one table after each session
+proc write_rows {mode state rows} {
+    global report_dir
+    set file [open $report_dir/8_eco_${state}_$mode.rows w]
+    foreach row $rows {
+        puts $file $row
+    }
+    close $file
+
+    set table [open $report_dir/8_eco.txt w]
+    puts $table [format "%-8s %-6s %-12s %10s %10s %11s %11s %12s %12s" \
+        mode corner check "WNS before" "WNS after" "TNS before" "TNS after" "fails before" "fails after"]
+    foreach table_mode {func shift capture} {
+        set found [dict create]
+        foreach state {before after} {
+            set name $report_dir/8_eco_${state}_$table_mode.rows
+            if {![file exists $name]} {
+                continue
+            }
+            set rows_file [open $name]
+            foreach row [split [string trim [read $rows_file]] "\n"] {
+                lassign $row row_mode row_state corner check wns tns count
+                dict set found "$corner $check" $state [list $wns $tns $count]
+            }
+            close $rows_file
+        }
+        dict for {key states} $found {
+            lassign $key corner check
+            lassign [expr {[dict exists $states before] ? [dict get $states before] : {- - -}}] wns_0 tns_0 count_0
+            lassign [expr {[dict exists $states after]  ? [dict get $states after]  : {- - -}}] wns_1 tns_1 count_1
+            puts $table [format "%-8s %-6s %-12s %10s %10s %11s %11s %12s %12s" \
+                $table_mode $corner $check $wns_0 $wns_1 $tns_0 $tns_1 $count_0 $count_1]
+        }
+    }
+    close $table
+}
+
+# Extraction of both corners. It rewrites wires in a form that the detailed
+# router of the same session misreads (over 580,000 violations in its first
+# iteration), so no session routes after it.
+proc extract_corners {prefix} {
+    global rc_rules_max rc_rules_min
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rc_rules_max
+    write_spef ${prefix}_ss.spef
+    extract_parasitics -ext_model_file $rc_rules_min
+    write_spef ${prefix}_ff.spef
+}
+
+proc read_corners {prefix} {
+    read_spef -corner ss ${prefix}_ss.spef
+    read_spef -corner ff ${prefix}_ff.spef
+}
+
+# Terminals of every signal net, to find the nets that repair rewired
+proc net_terminals {} {
+    set terminals [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        dict set terminals [$net getName] [lsort $names]
+    }
+    return $terminals
+}
+
+# Signal nets with two or more terminals and no wire
+proc pending_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# The incremental global route gives no guides to some nets that
+# repair_timing made, and the detailed router leaves those open. Each gets
+# a guide over the gcells around its pins on every signal layer. Where that
+# box crosses an SRAM the router can still run the net through the macro,
+# which leaves shorts.
+proc guide_leftovers {} {
+    global signal_bottom signal_top
+    set tech   [ord::get_db_tech]
+    set bottom [[$tech findLayer $signal_bottom] getRoutingLevel]
+    set top    [[$tech findLayer $signal_top] getRoutingLevel]
+    set layers {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getRoutingLevel] >= $bottom && [$layer getRoutingLevel] <= $top} {
+            lappend layers $layer
+        }
+    }
+    set grid_x [[[ord::get_db_block] getGCellGrid] getGridX]
+    set gcell  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set guided 0
+    foreach net [pending_nets] {
+        if {[llength [$net getGuides]] > 0} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        set box [odb::new_Rect [expr {[tcl::mathfunc::min {*}$xs] / $gcell * $gcell}] \
+                               [expr {[tcl::mathfunc::min {*}$ys] / $gcell * $gcell}] \
+                               [expr {([tcl::mathfunc::max {*}$xs] / $gcell + 1) * $gcell}] \
+                               [expr {([tcl::mathfunc::max {*}$ys] / $gcell + 1) * $gcell}]]
+        # A NULL via layer crashes dbGuide_create
+        foreach layer $layers {
+            odb::dbGuide_create $net $layer $layer $box 0
+        }
+        incr guided
+    }
+    puts "eco: $guided nets without guides given one"
+}
+
+# Detailed routing. Where the router stops on a pin without access
+# (DRT-1231), which it does on untouched nets too, or on a wire that it
+# reads as non-orthogonal (DRT-1010), the named nets lose their wires and it
+# runs again.
+proc route_changes {drc_report} {
+    global eco_route_iterations
+    set arguments [list -droute_end_iter $eco_route_iterations -verbose 1 -output_drc $drc_report]
+    set block [ord::get_db_block]
+
+    # The router misreads the paths with extended points that it wrote in
+    # an earlier session. Left in place, they stopped it (DRT-1010,
+    # DRT-1231) or left 9,270 shorts that it could not repair, so on its
+    # first run in a session every net with such a point is routed again
+    # along its old guides (31 shorts left).
+    if {![info exists ::router_started]} {
+        set ::router_started 1
+        set decoder [odb::dbWireDecoder]
+        set extended 0
+        foreach net [$block getNets] {
+            set wire [$net getWire]
+            if {$wire eq "NULL"} {
+                continue
+            }
+            $decoder begin $wire
+            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+                if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                    odb::dbWire_destroy $wire
+                    incr extended
+                    break
+                }
+            }
+        }
+        puts "eco: $extended wires with extended points destroyed"
+    }
+
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        set ::route_log ""
+        if {![catch {tee -variable ::route_log [list detailed_route {*}$arguments]} message]} {
+            return
+        }
+        set text "$::route_log\n$message"
+        if {![regexp {DRT-(1231|1010)} $text]} {
+            error $message
+        }
+        set names {}
+        foreach line [regexp -all -inline -line {^.*DRT-1010.*$} $text] {
+            if {[regexp {on net (\S+)\s*$} $line -> name]} {
+                lappend names $name
+            }
+        }
+        foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $text] {
+            foreach word [regexp -all -inline {[^\s,()]+} $line] {
+                lappend names $word
+            }
+        }
+        set destroyed 0
+        foreach name [lsort -unique $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set iterm [$block findITerm $name]
+                set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            }
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr destroyed
+            }
+        }
+        puts "eco: router stopped, $destroyed more nets unrouted, routing again"
+        if {$destroyed == 0} {
+            error $message
+        }
+    }
+    error "eco: detailed routing failed after $attempt attempts"
+}
+
+# ============================================================================
+# Database and parasitics
+# ============================================================================
+read_db $input
+set block [ord::get_db_block]
+set_thread_count $eco_threads
+step_done "read $mode"
+
+# Each pass reads what its extraction session wrote, a report session what
+# the first or the last pass used
+if {$extract} {
+    extract_corners $build_dir/8_eco_$pass
+    step_done extraction
+    exit
+}
+if {$report eq "before"} {
+    read_corners $build_dir/8_eco_1
+} elseif {$report eq "after"} {
+    read_corners $build_dir/8_eco
+} else {
+    read_corners $build_dir/8_eco_$pass
+}
+step_done parasitics
+
+# ============================================================================
+# Constraints
+# ============================================================================
+set ::clock_tree_built 1
+read_constraints [dict get $eco_constraints $mode]
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+step_done constraints
+
+if {$report ne ""} {
+    write_rows $mode $report [slack_rows $mode $report]
+    puts [exec cat $report_dir/8_eco.txt]
+    exit
+}
+if {$pass == 1} {
+    write_rows $mode before [slack_rows $mode before]
+}
+step_done "slack before"
+
+# ============================================================================
+# Repair
+# ============================================================================
+# Nets that repair leaves alone keep their extracted parasitics. With the
+# source set to placement, the nets that it changes are estimated from their
+# Steiner trees, where without it they would carry no wire at all. Nets that
+# an earlier pass left unrouted carry no wire here, which flatters the paths
+# through them until the last pass has routed and extracted them.
+source flow/parasitics.tcl
+est::set_parasitics_src placement
+puts "eco: [llength [pending_nets]] nets left unrouted by earlier passes"
+
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
+foreach {layer adjustment} $layer_adjust {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+remove_fillers
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+}
+set terminals_before [net_terminals]
+set unit [expr {double([dbu])}]
+step_done "repair setup"
+
+# Input ports
+# Repair does not buffer an input port under case analysis, so every input
+# port whose net breaks the slew limit gets a buffer beside its pin first.
+set port_buffers 0
+report_check_types -scenes ss -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_eco_limits.txt
+set limits_text [exec cat $report_dir/8_eco_limits.txt]
+foreach line [split $limits_text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    set bterm [expr {$net eq "" ? "NULL" : [[sta::sta_to_db_net $net] get1stBTerm]}]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [info exists port_done([$bterm getName])]} {
+        continue
+    }
+    set port_done([$bterm getName]) 1
+    set box [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2000), [$core xMax] - 2000) / $unit}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2000), [$core yMax] - 2000) / $unit}]
+    insert_buffer -buffer_cell $port_buffer -net [get_full_name $net] -location [list $x $y] \
+        -buffer_name eco_port_ -net_name eco_port_net_
+    incr port_buffers
+}
+puts "eco: $port_buffers input ports buffered"
+
+# SRAM outputs
+# A dout pin over its load or fanout limit gets a buffer just outside the
+# macro edge that the pin lies on, ahead of the whole fanout.
+set dout_buffers 0
+foreach pin_name [lsort -unique [regexp -all -inline -line {^\S+u_macro/dout[0-9]+\[[0-9]+\]} $limits_text]] {
+    set pin [get_pins -quiet $pin_name]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set pin_box   [$iterm getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set offset [expr {round(($halo + $dout_offset) * $unit)}]
+    set gaps [list [expr {$x - [$macro_box xMin]}] west [expr {[$macro_box xMax] - $x}] east \
+                   [expr {$y - [$macro_box yMin]}] south [expr {[$macro_box yMax] - $y}] north]
+    set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+    switch $side {
+        west  { set x [expr {[$macro_box xMin] - $offset}] }
+        east  { set x [expr {[$macro_box xMax] + $offset}] }
+        south { set y [expr {[$macro_box yMin] - $offset}] }
+        north { set y [expr {[$macro_box yMax] + $offset}] }
+    }
+    insert_buffer -buffer_cell $dout_buffer -net [get_full_name $net] \
+        -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name eco_dout_ -net_name eco_dout_net_
+    incr dout_buffers
+}
+puts "eco: $dout_buffers SRAM outputs buffered"
+step_done "port and dout buffers"
+
+# Slew, capacitance and fanout
+set design_arguments [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]
+if {$eco_wire_length > 0} {
+    lappend design_arguments -max_wire_length $eco_wire_length
+}
+repair_design {*}$design_arguments
+step_done repair_design
+
+# Setup and hold
+repair_timing -setup -setup_margin $eco_setup_margin
+step_done "repair_timing setup"
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+step_done "repair_timing hold"
+
+# Hold endpoints that repair left (RSZ-0064) get a delay cell in front of
+# the endpoint pin, where the setup slack there can take its delay
+set hold_cells 0
+foreach corner {ff ss} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set pin [get_property $path endpoint]
+        if {[get_property $path slack] >= 0.0 || [$pin is_top_level_port] || $hold_cells >= $hold_cell_limit} {
+            continue
+        }
+        set setup [find_timing_paths -to $pin -path_delay max -scenes ss]
+        if {[llength $setup] && [get_property [lindex $setup 0] slack] < $hold_cell_setup} {
+            puts "eco: hold at [get_full_name $pin] left, setup slack too small"
+            continue
+        }
+        insert_buffer -buffer_cell $hold_cell -load_pins [list [get_full_name $pin]] \
+            -buffer_name eco_hold_ -net_name eco_hold_net_
+        incr hold_cells
+    }
+}
+puts "eco: $hold_cells delay cells at hold endpoints"
+step_done "hold endpoints"
+
+# ============================================================================
+# Legalization
+# ============================================================================
+# Only new and resized cells move. Every other placed cell is locked for the
+# legalizer and freed again after it.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [$inst getMaster]} {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] new or resized cells"
+
+set terminals_after [net_terminals]
+set rewired {}
+dict for {name terminals} $terminals_after {
+    if {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne $terminals} {
+        lappend rewired $name
+    }
+}
+puts "eco: [llength $rewired] nets rewired"
+
+# The first pass, which changes most, and the last pass route. The passes
+# between leave their nets unrouted for the last one, because each routing
+# costs about half an hour.
+set route_now [expr {$pass == 1 || $last}]
+set routed_again 0
+if {[llength $changed] > 0 || [llength $rewired] > 0} {
+    # The incremental global route starts only now, because repair_timing
+    # stops with GRT-0703 on the stale routes of nets that repair_design
+    # changed while it runs
+    if {$route_now} {
+        global_route -start_incremental -allow_congestion
+    }
+
+    # Tie cells stay free as well, because some of the routed ones break
+    # their padding (DPL-0011) and the legalizer must move those
+    set changed_names [dict create]
+    foreach inst $changed {
+        dict set changed_names [$inst getName] 1
+    }
+    set locations [dict create]
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set locations [$inst getName] [$inst getLocation]
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]
+            && [[$inst getMaster] getName] ne $tie_cell} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $tie_cell -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+    global_connect
+
+    set moved 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $changed_names $name] && [dict get $locations $name] ne [$inst getLocation]} {
+            lappend changed $inst
+            incr moved
+        }
+    }
+    puts "eco: $moved unchanged cells moved"
+    step_done legalization
+
+    # A net is routed again where its terminals changed or one of its cells
+    # was resized or moved
+    foreach name $rewired {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+# Every signal net without a wire is routed, from this pass or the ones
+# before. Each is connected afresh so that the global router takes it as
+# changed.
+set pending [pending_nets]
+puts "eco: [llength $pending] nets to route"
+if {$route_now && [llength $pending] > 0} {
+    if {[llength $changed] == 0 && [llength $rewired] == 0} {
+        global_route -start_incremental -allow_congestion
+    }
+    foreach net $pending {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    guide_leftovers
+    step_done "global route"
+
+    route_changes $report_dir/8_eco_${pass}_drc.rpt
+    set routed_again 1
+    step_done "detailed route"
+}
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# Rerouted nets can break the antenna rule again. The last pass repairs it
+# whatever the earlier ones changed.
+if {$last} {
+    for {set round 1} {$round <= $eco_antennas} {incr round} {
+        set violations [check_antennas -report_file $report_dir/8_eco_antenna_$round.rpt]
+        puts "eco: antenna round $round, $violations violating nets"
+        if {$violations == 0} {
+            break
+        }
+        repair_antennas $diode_cell -ratio_margin $antenna_margin
+        route_changes $report_dir/8_eco_${pass}_drc.rpt
+        set routed_again 1
+        step_done "antenna round $round"
+    }
+    check_antennas -report_file $report_dir/8_eco_antenna.rpt
+}
+
+write_db $output
+step_done "write"
+
+# ============================================================================
+# Reports
+# ============================================================================
+set drc_count 0
+if {$routed_again && [file exists $report_dir/8_eco_${pass}_drc.rpt]} {
+    set drc_count [regexp -all -line {^violation type:} [exec cat $report_dir/8_eco_${pass}_drc.rpt]]
+}
+puts "eco: pass $pass ($mode), $drc_count routing violations left"
+
+if {$last} {
+    if {$routed_again} {
+        extract_corners $build_dir/8_eco
+        read_corners $build_dir/8_eco
+    } else {
+        file copy -force $build_dir/8_eco_${pass}_ss.spef $build_dir/8_eco_ss.spef
+        file copy -force $build_dir/8_eco_${pass}_ff.spef $build_dir/8_eco_ff.spef
+    }
+    write_rows $mode after [slack_rows $mode after]
+    puts [exec cat $report_dir/8_eco.txt]
+    step_done "slack after"
+}

@@ -71,11 +71,11 @@ join (the controller delay simulation, review finding DR-18).
 Open items stand in [signoff/pending](signoff/pending). Known weaknesses,
 found by the runs and by reading the design:
 
-- No ECO stage repairs the routed database yet. A scripted stage is written
-  but its incremental detailed routing did not converge in this session, so
-  slew misses (2,832 pins over 0.5 ns at ss), the remaining setup miss on the
-  histogram's half-cycle read-modify-write and the shift hold misses at SCE
-  pins stand.
+- The ECO stage (flow/eco.tcl, `make eco`, between routing and final) was
+  run only on the routed database of run signoff-first (run eco-first): func
+  and shift met, capture setup -0.465 ns, but its router ended with 535
+  violations and 589 pins stay over the slew limit. Run signoff-pass4 was
+  finished without it.
 - Global routing keeps an overflow of about 130, in the channel between the
   histogram banks, over the east edge of bank A and above bank B. Detailed
   routing has cleared it in both passes.
@@ -123,6 +123,7 @@ kit under `$PDK_ROOT`.
 | `make probes` | the bench's probe build in Verilator: saturation with preloaded macros, the corrector latency at its handshake, and the count registers after a TDC reset; `make probes-bad` shows it failing |
 | `make place`, `make cts` | synthesis to detailed placement, then the clock trees, one database per stage under build/flow |
 | `make route_global`, `make route` | global routing with repair and antenna diodes (stops on overflow unless `ALLOW_OVERFLOW=1`), then detailed routing |
+| `make eco` | repair of the routed database in func, shift, capture and func passes, each on its own extraction, then incremental routing |
 | `make final` | fill, extraction at both corners, database, netlists, DEF, SPEF, LEF abstract and GDS |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/tpk.toml` and the project's own checks below, and counts the failures |
 
