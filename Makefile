@@ -18,6 +18,7 @@ all: place
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 include tests/scan/scan.mk
 

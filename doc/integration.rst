@@ -9,69 +9,371 @@ Ugrandite-TPK Integration Notes
 1 Block
 =======
 
-tpk is a flat hard block with eight OpenRAM macros inside. It has one supply
-pair (VPWR and VGND) on met5 pins along its west and east edges, and its signal
-pins are on met2 and met3. Signals inside the block use met1 to met4, so met5
-above the block is free of signals but carries the block's own straps. Ports,
-registers and record formats are in the Ugrandite-TPK Interface, and the
-internal design in the Ugrandite-TPK Specification.
+tpk is a flat hard block in sky130hd with eight OpenRAM macros, one supply
+pair (VPWR and VGND) and 230 signal pins. Its die is 2,860.28 x 1,914.88 um
+(5.477 mm2), and its core 2,838.20 x 1,893.12 um from (11.04, 10.88), as the
+floorplan fixes them (run signoff-pass4). Coordinates are in um from the die's
+southwest corner. Ports, registers and record formats are given in the
+Ugrandite-TPK Interface and the internal design in the Ugrandite-TPK
+Specification.
 
-2 Pin placement
-===============
+1.1 Pins
+--------
 
-The pins sit on the edges that face their partners.
+VPWR and VGND are horizontal met5 straps, 1.6 um wide, that cross the block
+and alternate every 50 um. Each ends in a 4.0 x 1.6 um met5 pin on the west
+edge and another on the east edge. The signal pins are 0.8 um deep by 0.3 um
+wide on met3 and 0.485 um deep by 0.14 um wide on met2. The table gives every
+pin group as placed in the final database of run signoff-pass4.
 
-==============  ==========================================  =========================================
-Interface       Edge                                        Partner
-==============  ==========================================  =========================================
-Clocks, resets  west, within 150 um of the southwest        TDC macro and the clock generator
-                corner (scan_clk on the south edge)
-Tag bus         west, lowest 600 um                         TDC macro
-AHB-Lite        north, west half                            system fabric
-Record stream   east, south half                            DMA engine across the die
-Scan            south                                       test pads
-==============  ==========================================  =========================================
+=======================================  ==========  =====  ================================
+Ports                                    Edge        Layer  Span
+=======================================  ==========  =====  ================================
+VGND, 19 pins per edge                   west, east  met5   y 60.08 to 1,861.68
+VPWR, 18 pins per edge                   west, east  met5   y 110.08 to 1,811.68
+tdc_clk, core_clk, hclk                  west        met3   y 128.71 to 133.09, in order
+tdc_rst_n, core_rst_n, hresetn           west        met3   y 134.83 to 139.21, in order
+tag_valid, tag_data                      west        met3   y 491.83 to 590.05
+AHB-Lite (hsel to hrdata, without hclk)  north       met2   x 1,214.56 to 1,419.40
+rec_valid, rec_data, rec_ready           east        met3   y 814.15 to 947.05
+scan_clk                                 south       met2   x 138.16 to 138.30
+scan_in[7:0]                             south       met2   x 140.46 to 156.70
+scan_out[7:0]                            south       met2   x 683.26 to 699.50
+scan_en, test_mode                       south       met2   x 1,416.96 to 1,419.40
+=======================================  ==========  =====  ================================
 
-3 Clocks and resets
-===================
+The block's IR drop (section 6) is computed with every supply pin at the
+supply, so the chip's grid must connect to all of them on both edges.
 
-Each clock port must be driven by a cell no weaker than sky130_fd_sc_hd__clkbuf_8.
-The block's clock trees start at its own controllers next to the clock pins, so
-the chip's tree ends at the pin. The record outputs are timed from the core_clk
-pin with the block's insertion delay included, so rec_valid and rec_data are
-valid 5.5 ns after the core_clk edge at the pin.
+1.2 Macros and obstructions
+---------------------------
 
-The three resets are asynchronous and independent. Each must be held low for
-at least 100 ns. hresetn must be released at least two hclk cycles before the
-first AHB transfer, because a transfer on the first two edges after its
-release is ignored (Interface, section 1.4). A chip reset that releases
-core_rst_n last leaves the tag port closed until the histogram clear has
-finished, 512 core cycles later.
+The table gives the eight SRAM macros as placed in run signoff-pass4. Each
+keeps a 2 um placement halo.
 
-4 Test
+=================================  =================================  ======  ==================  ==================
+Instance                           Macro                              Orient  Lower left          Upper right
+=================================  =================================  ======  ==================  ==================
+u_histogram.hist_a0.u_macro        sky130_sram_2kbyte_1rw1r_32x512_8  R0      1,322.50, 784.86    2,005.60, 1,201.40
+u_histogram.hist_a1.u_macro        sky130_sram_2kbyte_1rw1r_32x512_8  R0      2,105.88, 784.86    2,788.98, 1,201.40
+u_histogram.hist_b0.u_macro        sky130_sram_2kbyte_1rw1r_32x512_8  MX      1,322.50, 1,426.56  2,005.60, 1,843.10
+u_histogram.hist_b1.u_macro        sky130_sram_2kbyte_1rw1r_32x512_8  MX      2,105.88, 1,426.56  2,788.98, 1,843.10
+u_packer.frame_buf0.u_macro        sky130_sram_1kbyte_1rw1r_32x256_8  R0      682.64, 886.70      1,162.42, 1,284.20
+u_packer.frame_buf1.u_macro        sky130_sram_1kbyte_1rw1r_32x256_8  R0      682.64, 1,445.60    1,162.42, 1,843.10
+u_output_fifo.out_fifo_lo.u_macro  sky130_sram_1kbyte_1rw1r_32x256_8  R0      1,769.16, 72.50     2,248.94, 470.00
+u_output_fifo.out_fifo_hi.u_macro  sky130_sram_1kbyte_1rw1r_32x256_8  R0      2,309.20, 72.50     2,788.98, 470.00
+=================================  =================================  ======  ==================  ==================
+
+Signals inside the block use met1 to met4, and met5 carries only the VPWR and
+VGND straps, 48.4 um apart except beside a few short ones along the south and
+north core edges. The abstract obstructs li1 to met5 over the whole outline,
+however, so the chip can route nothing over the block until an abstract that
+obstructs only the met5 straps is written.
+
+2 Clocks
+========
+
+The block is timed with sky130_fd_sc_hd__clkbuf_8 driving each clock port, so
+each port must be driven by that cell or a stronger clock buffer. The block's
+trees start at its own clock controllers beside the pins, and the chip's tree
+ends at the pin. The table gives the load at each pin and the block's trees
+at ss_100C_1v60, controller included, from the clock check of run
+signoff-pass4.
+
+=========  =======  =================  =================  ========
+Clock      Period   Pin load, max RC   Latest insertion   Skew
+=========  =======  =================  =================  ========
+tdc_clk    10 ns    32.4 fF            2.558 ns           0.321 ns
+core_clk   12.5 ns  29.3 fF            3.963 ns           0.528 ns
+hclk       25 ns    17.3 fF            2.854 ns           0.453 ns
+scan_clk   40 ns    32.6 fF            3.954 ns, shift    0.619 ns
+=========  =======  =================  =================  ========
+
+.. table generated by scripts/integration_tables.py: clocks
+
+The table is generated by scripts/integration_tables.py from the sign-off
+report of run signoff-pass4. It gives the mean insertion delay in ns from each
+clock pin to the registers on the block's port paths, by mode and corner. The
+port budgets of section 3 count from these figures, so they are the latencies
+that the chip's tree must balance.
+
+========  =======  ============  ============  ============
+Clock     Mode     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+========  =======  ============  ============  ============
+tdc_clk   func     2.255         1.250         0.840
+tdc_clk   shift    0.379         0.212         0.141
+tdc_clk   capture  2.255         1.250         0.840
+core_clk  func     3.453         1.934         1.300
+core_clk  shift    0.371         0.207         0.138
+core_clk  capture  3.453         1.934         1.300
+hclk      func     2.385         1.352         0.909
+scan_clk  func     3.412         1.858         1.220
+scan_clk  shift    3.434         1.922         1.293
+scan_clk  capture  3.310         1.865         1.250
+========  =======  ============  ============  ============
+
+.. end of generated table
+
+In shift every tree carries scan_clk, and tdc_clk and core_clk reach only
+their controllers' own flops. hclk is not used in either test mode. In func,
+scan_clk clocks only the controllers' scan latches and scan gates, and its
+figure is the reference of the scan_out budget.
+
+3 Port budgets
+==============
+
+Every budget counts from the mean insertion of section 2, except the record
+outputs', which count from the core_clk edge at the pin, so that the block's
+insertion falls in its own share. Every input is timed with a
+sky130_fd_sc_hd__buf_4 driver, and every output with 20 fF (50 fF on rec_valid
+and rec_data).
+
+The table gives each budget from the sign-off limits and the block's share
+after the setup uncertainty, with the worst port paths of run signoff-pass4 in
+func mode (shift for the scan ports). The block uses its share less the setup
+slack.
+
+==============================  ========  =============  ===========  ===============  ==========  ==============
+Ports                           Clock     Chip, min/max  Block share  Setup slack, ss  Block uses  Hold slack, ff
+==============================  ========  =============  ===========  ===============  ==========  ==============
+tag_valid, tag_data (in)        tdc_clk   0.0 / 4.0 ns   5.70 ns      +3.181 ns        2.52 ns     +0.061 ns
+hsel to hwdata (in)             hclk      0.0 / 11.0 ns  13.25 ns     +8.278 ns        4.97 ns     +0.091 ns
+hreadyout, hresp, hrdata (out)  hclk      0.0 / 10.0 ns  14.25 ns     +11.947 ns       2.30 ns     +0.256 ns
+rec_ready (in)                  core_clk  0.0 / 5.0 ns   7.10 ns      +0.266 ns        6.83 ns     +0.263 ns
+rec_valid, rec_data (out)       core_clk  0.0 / 5.5 ns   6.60 ns      +0.895 ns        5.71 ns     +1.566 ns
+scan_en (in)                    scan_clk  0.0 / 16.0 ns  23.00 ns     +1.710 ns        21.29 ns    -0.040 ns
+scan_in (in)                    scan_clk  0.0 / 16.0 ns  23.00 ns     +18.555 ns       4.45 ns     +0.071 ns
+scan_out (out)                  scan_clk  0.0 / 16.0 ns  23.00 ns     +20.013 ns       2.99 ns     +0.326 ns
+==============================  ========  =============  ===========  ===============  ==========  ==============
+
+The record outputs are therefore valid 5.71 ns after the core_clk edge at the
+pin at ss. scan_en uses most of its share because its buffer chain to the
+farthest scan enable takes about 20 ns at ss. Its setup into the controllers'
+open_stage1 and its hold at ff are open (section 9). The same budgets hold in
+capture, with the AHB ports timed on scan_clk. The reset pins have no budget,
+and each is bounded to 10 ns from the pin to its synchronizer without a hold
+check.
+
+4 Resets
+========
+
+The three resets are asynchronous, active low and independent, and each is
+released through a two-stage synchronizer on its own tree. The chip resets the
+block as follows:
+
+1. Run tdc_clk, core_clk and hclk, and hold test_mode, scan_en and scan_in at 0.
+2. Pull the three resets low in any order, and hold each low for at least
+   100 ns (four hclk cycles), so that the other domains see it.
+3. Release them in any order.
+4. Start AHB transfers from the third hclk rising edge after hresetn rises. A
+   transfer on the first two edges is ignored with a zero-wait OKAY, and one
+   gets ERROR until the core side is out of reset and the bridge has cleared.
+5. Poll STATUS.ready, which rises when the histogram clear has finished, about
+   512 core_clk cycles after core_rst_n rises. Tags are discarded until then.
+
+A reset of one domain alone has the effects below (Ugrandite-TPK Interface,
+section 4).
+
+==========  ========================================================================
+Reset       Effect at the ports
+==========  ========================================================================
+tdc_rst_n   Tags in the tag FIFO are lost and new tags are discarded. CHANNEL_REJECTS
+            and FIFO_OVERFLOWS read 0 from the first core_clk edge after the fall
+            until a tag is rejected or lost again. Records and AHB go on.
+core_rst_n  rec_valid falls, queued records are lost, every core register is reset
+            and AHB transfers get ERROR. After release the histogram clear of step
+            5 runs.
+hresetn     hreadyout is 1 and hresp 0 while it is low. A transfer in flight is
+            dropped, and a write takes effect once if it had reached the core.
+==========  ========================================================================
+
+5 Test
 ======
 
-test_mode selects the test clocks and bypasses the reset synchronizers, and
-must be static during a test session. Shift uses scan_clk on every tree with
-scan_en high. For at-speed capture, scan_en falls and each fast domain's
-controller gives two functional pulses after it. scan_en must then stay low for
-at least 160 ns before it rises again. The tester must hold scan_clk low
-during capture, because with scan_clk high the scan side of each controller
-stays open after scan_en falls and the test clock sticks high. The hclk domain
-is clocked by scan_clk in both test modes.
+The scan stage of run signoff-pass4 stitched 10,683 scan flops into eight
+chains from scan_in[i] to scan_out[i], ordered by placement. The table gives
+each chain from the stage's chain report, with its trees in shift order.
 
-The flow stitches eight chains of 1,320 scan flops each, scan_in[i] to
-scan_out[i]. Two of them pass from one clock tree to another through a
-lockup latch, so every chain shifts in exactly 1,320 scan_clk cycles. The
-clock controllers' flops and the three reset synchronizers are not scanned.
+=======  =====  =====================  ==============
+Chain    Flops  Trees, scan_in first   Lockup latches
+=======  =====  =====================  ==============
+0        1,336  tdc_clk, core_clk      1
+1 and 2  1,336  core_clk               0
+3 to 6   1,335  core_clk               0
+7        1,335  core_clk, hclk         1
+=======  =====  =====================  ==============
 
-5 Views
+Each lockup latch (sky130_fd_sc_hd__dlxtn_1) is open while the launching
+tree's clock is low, so it adds no shift cycle. A full load takes 1,336
+scan_clk cycles, and the 1,335-flop chains take one pad bit. The clock
+controllers and all reset synchronizers are not scanned.
+
+The table gives what the tester must hold at each port in each mode.
+
+==============================  ==========  ============  ========================
+Ports                           Functional  Shift         Capture
+==============================  ==========  ============  ========================
+test_mode                       0           1, static     1, static
+scan_en                         0           1             0 for at least 160 ns
+scan_clk                        may run     40 ns period  held low
+tdc_clk, core_clk               running     running       running
+tdc_rst_n, core_rst_n, hresetn  section 4   1             1
+scan_in                         0           chain data    any
+tag bus, AHB inputs, rec_ready  functional  held steady   within their budgets
+scan_out                        not used    strobed       not strobed
+==============================  ==========  ============  ========================
+
+A capture starts when scan_en falls within its budget after a scan_clk edge.
+Each fast domain's controller then gives exactly two pulses of its own clock at
+the functional period, and none more until scan_en has risen and fallen
+again. scan_en must stay low for at least 160 ns, because a rise during a
+capture window can cut it. scan_clk must stay low while scan_en is low,
+because the shift constraints leave the scan flops' D inputs untimed on that
+basis. The hclk domain runs on scan_clk in both test modes, so it takes no
+capture pulse. tdc_clk and core_clk must run in both test modes, because each
+controller samples scan_en on its own raw clock and opens its scan side only
+after it has seen the functional side closed.
+
+Sign-off timing counts the scan_en budget of 0 to 16 ns from the mean scan_clk
+insertion in shift (section 2), while the controller delay simulation sweeps
+scan_en edges 0 to 16 ns after the scan_clk edge at the pin. The chip must
+therefore move scan_en no earlier than that mean insertion and no later than
+16 ns after the scan_clk edge at the pin, which is the window that both checks
+cover.
+
+6 Power
 =======
 
-The final stage writes the routed database, the GDS, a gate netlist with and
-without supply pins, a DEF, an abstract LEF and SPEF extracted with the
-kit's maximum and minimum RC rules. Liberty views at ss_100C_1v60,
-tt_025C_1v80 and ff_n40C_1v95 are not written yet, and each will be written
-in a session with one corner loaded. The SRAM macros have a typical view
-only, so paths through them carry a 10% derate and their figures are
-estimates.
+.. table generated by scripts/integration_tables.py: power
+
+The table is generated by scripts/integration_tables.py from the sign-off
+report of run signoff-pass4, with the activity of the test=workload run in
+func mode at tt_025C_1v80. The total is drawn from VPWR and returned on VGND,
+75.0 mA at 1.80 V.
+
+===================  ==========
+Part                 Power (mW)
+===================  ==========
+Clock network        38.2
+Registers            21.5
+Combinational logic  11.1
+SRAM macros          64.1
+Total                134.9
+===================  ==========
+
+.. end of generated table
+
+The SRAM figure adds the limits' 5.0 mW for each 512x32 macro and 3.5 mW for
+each 256x32 macro (34.0 mW for the eight) to the power of the macros' typical
+Liberty view. The activity comes from a zero-delay simulation, so glitch power
+is left out and the figures are estimates.
+
+The static IR drop budget is 2% on each rail, from the supply to the cells.
+The drops of the chip's grid and of the block add, so the chip's grid must
+keep within what the block leaves, up to the block's pins and at the current
+above.
+
+.. table generated by scripts/integration_tables.py: ir
+
+The table is generated by scripts/integration_tables.py from the sign-off
+report of run signoff-pass4. It gives the static drop inside the block on each
+rail at 1.80 V, its budget, and what is left for the chip's grid.
+
+====  ================  ==============  ======================  ==================
+Rail  Block drop        Budget          Left for the chip grid  Worst point (um)
+====  ================  ==============  ======================  ==================
+VPWR  0.962% (17.3 mV)  2.0% (36.0 mV)  1.038% (18.7 mV)        1,651.86, 1,210.40
+VGND  0.986% (17.8 mV)  2.0% (36.0 mV)  1.014% (18.2 mV)        1,629.78, 1,207.68
+====  ================  ==============  ======================  ==================
+
+.. end of generated table
+
+7 Corners and parasitics
+========================
+
+Every mode is timed at the three corners below, with 5% derates, early and
+late, on cells and nets. The parasitics are extracted with OpenRCX and the
+kit's rule files.
+
+============  ===========================  =====  =================================  ================================
+Corner        Standard cells               RC     Rule file                          Used for
+============  ===========================  =====  =================================  ================================
+ss_100C_1v60  sky130_fd_sc_hd, ss, 1.60 V  max    rules.openrcx.sky130A.max.calibre  setup, recovery, insertion, slew
+tt_025C_1v80  sky130_fd_sc_hd, tt, 1.80 V  nom    rules.openrcx.sky130A.nom.calibre  power, IR drop, clock pin slew
+ff_n40C_1v95  sky130_fd_sc_hd, ff, 1.95 V  min    rules.openrcx.sky130A.min.calibre  hold, removal
+============  ===========================  =====  =================================  ================================
+
+The SRAM macros have a typical view only (TT_1p8V_25C), which is used at every
+corner with a 10% derate, so every figure through a macro is an estimate.
+
+8 Views
+=======
+
+The table gives the views handed over and where each comes from. The abstract
+and the three Liberty models are committed in views/, and `make views` builds
+them again from the routed database together with the rest, under
+build/flow/handoff. Netlists, GDS and SPEF are built, not committed, and the
+views target writes their SHA-256 checksums beside them (tpk.sha256).
+
+===========================  =====================================  ==========  =========
+View                         File                                   Made by     Committed
+===========================  =====================================  ==========  =========
+GDS                          tpk.gds                                make final  no
+Abstract LEF                 views/tpk.lef                          make views  yes
+Liberty at ss, tt and ff     views/tpk_<corner>.lib                 make views  yes
+Gate netlist                 tpk.v                                  make final  no
+Netlist with supply pins     tpk_supplies.v                         make final  no
+SPEF, max, nominal, min RC   tpk_ss.spef, tpk_tt.spef, tpk_ff.spef  make views  no
+SDC of func, shift, capture  constraints/, one file a mode          committed   yes
+===========================  =====================================  ==========  =========
+
+The abstract carries antenna gate and diffusion areas on every signal pin,
+counted from the cells on the pin's own net. Each Liberty model is written in
+an OpenROAD session with one corner loaded, because with several corners
+loaded the fast model takes the slow corner's clock-to-output. The models are
+written with an ideal edge at each clock pin, so the chip's clock driver is
+counted once, in the chip's own timing. write_timing_model leaves the SDC's
+5% timing derates out, so the models are nominal: the chip must add the
+block's derate margin, up to 432 ps of setup and 226 ps of hold at ss (run
+views-pass4). The models agree with the routed database's own nominal port
+timing within 1% or 0.5 ps on every record, tag and AHB arc (`make
+check-views`). The SDC files source the sign-off tool's helpers
+(/opt/signoff/sdc.tcl) for the mean clock arrival, so a session that reads
+them needs that file.
+
+9 Open items
+============
+
+The table gives every open item of the sign-off pending list that matters to
+integration, with its figure and run.
+
+====================  ===============================================  ========================================
+Item                  Figure and run                                   Effect on the chip
+====================  ===============================================  ========================================
+clock_insertion_core  core_clk insertion 3.963 ns against 3.8 ns at    The core_clk latency of section 2 can
+                      ss (signoff-pass4)                               still change with the tree.
+tpk:slack             func and capture setup -0.409 ns at ss on 29     The block does not yet meet 80 MHz at
+                      endpoints, shift setup -24.97 ns into            ss, and scan_en misses hold at ff
+                      open_stage1, shift hold -0.040 ns at ff on       inside its budget.
+                      three SCE pins (signoff-pass4)
+tpk:equiv             the placement stage wired the controllers'       The pass4 netlist and GDS cannot shift.
+                      scan_en wrongly, which also fails tpk:crossings  The fix (commit 9e638f1) is not yet
+                      and scan_shift and 12 of 12 occ_routed_delays    rebuilt.
+                      runs (signoff-pass4)
+occ_busy_crossing     GATE setup misses and cut capture windows with   The 160 ns minimum low of scan_en.
+                      scan_en low for less than 160 ns (occ-routed)
+tpk:rtl               both controllers' scan gates differ between the  Not diagnosed. The test-mode gates are
+                      RTL and the netlist (signoff-pass4)              not proved equal to the RTL.
+tpk:electrical        2,832 pins over the 0.5 ns slew limit at ss,     The chip's driver of scan_in[6] sees
+                      scan_in[6] 577 fF in shift (signoff-pass4)       577 fF.
+tpk:antenna           4 nets over the rule, worst ratio 610 on met3    The GDS is not antenna clean.
+                      (signoff-pass4)
+tpk:drc               9 npc.2 violations (signoff-pass4)               The GDS is not DRC clean.
+====================  ===============================================  ========================================
+
+Four further limits of the handover are not on the pending list. The abstract
+obstructs met5 over the whole block (section 1.2). The Liberty models are
+nominal, without the block's derates (section 8). No ECO stage ran on that
+run, so its slew and slack figures are before repair on routed parasitics. The
+hclk domain takes no capture pulse, and since the bench does not toggle
+scan_clk, it has not been simulated in test mode at the ports.

@@ -80,3 +80,6 @@ Records:
 - eco-first.rst: the ECO stage on the routed database of run
   signoff-first: func and shift setup and hold met, capture -0.465 ns, 589
   slew pins and 535 router violations left.
+- views-pass4.rst: the hand-off abstract and the three Liberty models from
+  the routed database of run signoff-pass4, checked against its own port
+  timing at each corner.

@@ -151,3 +151,24 @@ reason = "each domain's reset also holds the far end of the tag FIFO or the host
 scheme = "synchroniser"
 from   = ["u_tdc_occ.u_scan_latch", "u_core_occ.u_scan_latch"]
 reason = "scan side state, latched on scan_clk, into open_stage1 and open_stage2 of its controller on the raw fast clock"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Abstract and timing models as make views writes them from the routed
+# database, committed for chip integration
+[[rebuilt]]
+committed = "views/tpk.lef"
+built     = "build/flow/handoff/tpk.lef"
+
+[[rebuilt]]
+committed = "views/tpk_ss_100C_1v60.lib"
+built     = "build/flow/handoff/tpk_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/tpk_tt_025C_1v80.lib"
+built     = "build/flow/handoff/tpk_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/tpk_ff_n40C_1v95.lib"
+built     = "build/flow/handoff/tpk_ff_n40C_1v95.lib"
