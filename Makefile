@@ -97,7 +97,7 @@ check-clocks-bad: final
 	    echo "PASS check-clocks-bad: the impossible target was rejected"; \
 	fi
 
-signoff: final
+signoff: final views
 	@failed=0; \
 	echo "=== signoff run"; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/full -j $(THREADS) || failed=$$((failed + 1)); \

@@ -172,11 +172,33 @@ proc pending_nets {} {
 
 # The incremental global route gives no guides to some nets that
 # repair_timing made, and the detailed router leaves those open. Each gets
-# a guide over the gcells around its pins on every signal layer. Where that
-# box crosses an SRAM the router can still run the net through the macro,
-# which leaves shorts.
+# a guide over the gcells around its pins, on the top signal layer over the
+# whole box and on the layers below only outside the SRAMs. A box guide on
+# every layer let the router run seven such nets through the macros' own
+# met1 to met3 (over 500 shorts in run eco-first). The macros' edge gcells
+# stay in the lower guides for their pins.
+proc box_minus {boxes cut} {
+    lassign $cut cx0 cy0 cx1 cy1
+    set pieces {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+            lappend pieces $box
+            continue
+        }
+        if {$x0 < $cx0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
+        if {$cx1 < $x1} { lappend pieces [list $cx1 $y0 $x1 $y1] }
+        set mx0 [expr {max($x0, $cx0)}]
+        set mx1 [expr {min($x1, $cx1)}]
+        if {$y0 < $cy0} { lappend pieces [list $mx0 $y0 $mx1 $cy0] }
+        if {$cy1 < $y1} { lappend pieces [list $mx0 $cy1 $mx1 $y1] }
+    }
+    return $pieces
+}
+
 proc guide_leftovers {} {
     global signal_bottom signal_top
+    set block  [ord::get_db_block]
     set tech   [ord::get_db_tech]
     set bottom [[$tech findLayer $signal_bottom] getRoutingLevel]
     set top    [[$tech findLayer $signal_top] getRoutingLevel]
@@ -186,9 +208,20 @@ proc guide_leftovers {} {
             lappend layers $layer
         }
     }
-    set grid_x [[[ord::get_db_block] getGCellGrid] getGridX]
+    set grid_x [[$block getGCellGrid] getGridX]
     set gcell  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+
+    # Macro boxes less one gcell each side, on the gcell grid
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {([$box xMin] / $gcell + 1) * $gcell}]                                  [expr {([$box yMin] / $gcell + 1) * $gcell}]                                  [expr {([$box xMax] / $gcell - 1) * $gcell}]                                  [expr {([$box yMax] / $gcell - 1) * $gcell}]]
+        }
+    }
+
     set guided 0
+    set clipped 0
     foreach net [pending_nets] {
         if {[llength [$net getGuides]] > 0} {
             continue
@@ -205,17 +238,27 @@ proc guide_leftovers {} {
             lappend xs [$box xMin]
             lappend ys [$box yMin]
         }
-        set box [odb::new_Rect [expr {[tcl::mathfunc::min {*}$xs] / $gcell * $gcell}] \
-                               [expr {[tcl::mathfunc::min {*}$ys] / $gcell * $gcell}] \
-                               [expr {([tcl::mathfunc::max {*}$xs] / $gcell + 1) * $gcell}] \
-                               [expr {([tcl::mathfunc::max {*}$ys] / $gcell + 1) * $gcell}]]
+        set box [list [expr {[tcl::mathfunc::min {*}$xs] / $gcell * $gcell}] \
+                      [expr {[tcl::mathfunc::min {*}$ys] / $gcell * $gcell}] \
+                      [expr {([tcl::mathfunc::max {*}$xs] / $gcell + 1) * $gcell}] \
+                      [expr {([tcl::mathfunc::max {*}$ys] / $gcell + 1) * $gcell}]]
+        set lower [list $box]
+        foreach macro $macros {
+            set lower [box_minus $lower $macro]
+        }
+        if {$lower ne [list $box]} {
+            incr clipped
+        }
         # A NULL via layer crashes dbGuide_create
         foreach layer $layers {
-            odb::dbGuide_create $net $layer $layer $box 0
+            set pieces [expr {[$layer getRoutingLevel] == $top ? [list $box] : $lower}]
+            foreach piece $pieces {
+                odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$piece] 0
+            }
         }
         incr guided
     }
-    puts "eco: $guided nets without guides given one"
+    puts "eco: $guided nets without guides given one, $clipped of them clipped at SRAMs"
 }
 
 # Detailed routing. Where the router stops on a pin without access
