@@ -175,8 +175,9 @@ proc pending_nets {} {
 # a guide over the gcells around its pins, on the top signal layer over the
 # whole box and on the layers below only outside the SRAMs. A box guide on
 # every layer let the router run seven such nets through the macros' own
-# met1 to met3 (over 500 shorts in run eco-first). The macros' edge gcells
-# stay in the lower guides for their pins.
+# met1 to met3 (over 500 shorts in run eco-first). A macro's edge gcells
+# stay in the lower guides of its own nets only, for their pins. Two nets
+# through other macros' edge gcells left 26 shorts in run eco-pass4.
 proc box_minus {boxes cut} {
     lassign $cut cx0 cy0 cx1 cy1
     set pieces {}
@@ -211,12 +212,17 @@ proc guide_leftovers {} {
     set grid_x [[$block getGCellGrid] getGridX]
     set gcell  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
 
-    # Macro boxes less one gcell each side, on the gcell grid
+    # Macro boxes on the gcell grid: every gcell that the macro touches, and
+    # for the macro's own nets the same less one gcell each side
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend macros [list [expr {([$box xMin] / $gcell + 1) * $gcell}]                                  [expr {([$box yMin] / $gcell + 1) * $gcell}]                                  [expr {([$box xMax] / $gcell - 1) * $gcell}]                                  [expr {([$box yMax] / $gcell - 1) * $gcell}]]
+            lappend macros $inst \
+                [list [expr {[$box xMin] / $gcell * $gcell}] [expr {[$box yMin] / $gcell * $gcell}] \
+                      [expr {([$box xMax] / $gcell + 1) * $gcell}] [expr {([$box yMax] / $gcell + 1) * $gcell}]] \
+                [list [expr {([$box xMin] / $gcell + 1) * $gcell}] [expr {([$box yMin] / $gcell + 1) * $gcell}] \
+                      [expr {([$box xMax] / $gcell - 1) * $gcell}] [expr {([$box yMax] / $gcell - 1) * $gcell}]]
         }
     }
 
@@ -243,11 +249,22 @@ proc guide_leftovers {} {
                       [expr {([tcl::mathfunc::max {*}$xs] / $gcell + 1) * $gcell}] \
                       [expr {([tcl::mathfunc::max {*}$ys] / $gcell + 1) * $gcell}]]
         set lower [list $box]
-        foreach macro $macros {
-            set lower [box_minus $lower $macro]
+        foreach {macro whole edged} $macros {
+            set own 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getInst] eq $macro} {
+                    set own 1
+                }
+            }
+            set lower [box_minus $lower [expr {$own ? $edged : $whole}]]
         }
         if {$lower ne [list $box]} {
             incr clipped
+        }
+        # Every pin keeps its own gcell
+        foreach x $xs y $ys {
+            lappend lower [list [expr {$x / $gcell * $gcell}] [expr {$y / $gcell * $gcell}] \
+                                [expr {($x / $gcell + 1) * $gcell}] [expr {($y / $gcell + 1) * $gcell}]]
         }
         # A NULL via layer crashes dbGuide_create
         foreach layer $layers {

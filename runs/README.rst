@@ -83,3 +83,6 @@ Records:
 - views-pass4.rst: the hand-off abstract and the three Liberty models from
   the routed database of run signoff-pass4, checked against its own port
   timing at each corner.
+- eco-pass4.rst: the ECO's guides for nets left without them, kept off the
+  SRAMs' lower layers, tried in pass 1 on the pass4 database (26 router
+  violations on two nets, against 149).
