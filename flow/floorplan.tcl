@@ -212,6 +212,56 @@ for {set i 0} {$i < [llength $names]} {incr i} {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell
 
+# Each macro's top edge lies 0.8 um above a gcell boundary, and the global
+# router gives that partial gcell row almost no vertical capacity. Cells
+# placed in it overflowed it with their own pins (all 119 overflowed gcells
+# of run pass6-grt), so the rows above each top edge, up to the next gcell
+# boundary, are blocked between their taps. A blockage over a tap fails the
+# legalizer's row check.
+set strips 0
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        set box [$inst getBBox]
+        dict lappend taps [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+dict for {name plan} $macros {
+    lassign [inst_box [dict get $plan inst]] x0 y0 x1 y1
+    set strip_top [expr {(floor($y1 / $macro_top_grid + 1e-6) + 1) * $macro_top_grid}]
+    if {$strip_top > $core_y1} {
+        continue
+    }
+    set left  [expr {round($x0 * $dbu)}]
+    set right [expr {round($x1 * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set low  [expr {max([$box yMin], round($y1 * $dbu))}]
+        set high [expr {min([$box yMax], round($strip_top * $dbu))}]
+        if {$high <= $low || [$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set from $left
+        set row_taps [expr {[dict exists $taps [$box yMin]] ? [dict get $taps [$box yMin]] : {}}]
+        foreach tap [lsort -integer -index 0 $row_taps] {
+            lassign $tap tap_left tap_right
+            if {$tap_right <= $left || $tap_left >= $right} {
+                continue
+            }
+            if {$tap_left > $from} {
+                odb::dbBlockage_create $block $from $low $tap_left $high
+                incr strips
+            }
+            set from [expr {max($from, $tap_right)}]
+        }
+        if {$from < $right} {
+            odb::dbBlockage_create $block $from $low $right $high
+            incr strips
+        }
+    }
+    puts [format "floorplan: %-12s rows blocked from %.2f to %.2f um" $name $y1 $strip_top]
+}
+
 # ============================================================================
 # Pins
 # ============================================================================
@@ -248,6 +298,7 @@ puts $report [format "%-24s %10.1f %%"  "utilization"        [expr {100.0 * ($ce
 puts $report [format "%-24s %10d"       "instances"          [llength [$block getInsts]]]
 puts $report [format "%-24s %10d"       "hard blockages"     $blocked]
 puts $report [format "%-24s %10d"       "soft blockages"     $softened]
+puts $report [format "%-24s %10d"       "top row blockages"  $strips]
 dict for {name plan} $macros {
     set inst [dict get $plan inst]
     lassign [inst_box $inst] x0 y0 x1 y1

@@ -301,8 +301,9 @@ proc route_overflow {route_log report_file} {
     if {[regexp -line {^Total\s.*\s(\d+\s*/\s*\d+\s*/\s*\d+)\s*$} $route_log -> overflow]} {
         return [regsub -all {\s+} $overflow " "]
     }
+    # The router writes no report when it ends without congestion
     if {![file exists $report_file]} {
-        return unknown
+        return [expr {[string match *GRT-0115* $route_log] ? "unknown" : 0}]
     }
     set file [open $report_file]
     set text [read $file]

@@ -49,7 +49,7 @@ write_db $build_dir/8_route_global.odb
 
 # Overflow stops the flow here unless ALLOW_OVERFLOW is set, for a first
 # pass whose routing violations are then counted and listed
-if {[file exists $report_dir/8_route_global_congestion.rpt] && [file size $report_dir/8_route_global_congestion.rpt] > 0} {
+if {$first_overflow ne "0"} {
     if {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) eq "1"} {
         puts "route_global: overflow remains ($first_overflow), going on as ALLOW_OVERFLOW asks"
     } else {

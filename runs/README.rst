@@ -86,3 +86,6 @@ Records:
 - eco-pass4.rst: the ECO's guides for nets left without them, kept off the
   SRAMs' lower layers, tried in pass 1 on the pass4 database (26 router
   violations on two nets, against 149).
+- grt-overflow.rst: the global-route overflow at the macros' top edges,
+  three router settings that did not clear it, and the blocked rows that did
+  (runs pass6-grt and pass7-grt).
