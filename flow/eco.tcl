@@ -172,12 +172,14 @@ proc pending_nets {} {
 
 # The incremental global route gives no guides to some nets that
 # repair_timing made, and the detailed router leaves those open. Each gets
-# a guide over the gcells around its pins, on the top signal layer over the
-# whole box and on the layers below only outside the SRAMs. A box guide on
-# every layer let the router run seven such nets through the macros' own
-# met1 to met3 (over 500 shorts in run eco-first). A macro's edge gcells
-# stay in the lower guides of its own nets only, for their pins. Two nets
-# through other macros' edge gcells left 26 shorts in run eco-pass4.
+# a guide over the gcells around its pins. Where that box crosses an SRAM,
+# it grows to take in the macro with two gcells all round, and the macro
+# itself is left out on every layer, so that the router goes round it.
+# Boxes over the macros let the router run nets through the macros' own
+# obstructions: over 500 shorts in run eco-first with the box on every
+# layer, and 151 in pass 1 of run pass6 with the box kept on met4, where
+# the SRAMs' met4 obstructions leave only narrow gaps. Every pin keeps its
+# own gcell for access.
 proc box_minus {boxes cut} {
     lassign $cut cx0 cy0 cx1 cy1
     set pieces {}
@@ -211,23 +213,25 @@ proc guide_leftovers {} {
     }
     set grid_x [[$block getGCellGrid] getGridX]
     set gcell  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set die    [$block getDieArea]
 
-    # Macro boxes on the gcell grid: every gcell that the macro touches, and
-    # for the macro's own nets the same less one gcell each side
+    # Macro boxes on the gcell grid, and the same with two gcells round them
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            lappend macros $inst \
-                [list [expr {[$box xMin] / $gcell * $gcell}] [expr {[$box yMin] / $gcell * $gcell}] \
-                      [expr {([$box xMax] / $gcell + 1) * $gcell}] [expr {([$box yMax] / $gcell + 1) * $gcell}]] \
-                [list [expr {([$box xMin] / $gcell + 1) * $gcell}] [expr {([$box yMin] / $gcell + 1) * $gcell}] \
-                      [expr {([$box xMax] / $gcell - 1) * $gcell}] [expr {([$box yMax] / $gcell - 1) * $gcell}]]
+            set x0 [expr {[$box xMin] / $gcell * $gcell}]
+            set y0 [expr {[$box yMin] / $gcell * $gcell}]
+            set x1 [expr {([$box xMax] / $gcell + 1) * $gcell}]
+            set y1 [expr {([$box yMax] / $gcell + 1) * $gcell}]
+            lappend macros [list $x0 $y0 $x1 $y1] \
+                [list [expr {max($x0 - 2 * $gcell, [$die xMin])}] [expr {max($y0 - 2 * $gcell, [$die yMin])}] \
+                      [expr {min($x1 + 2 * $gcell, [$die xMax])}] [expr {min($y1 + 2 * $gcell, [$die yMax])}]]
         }
     }
 
     set guided 0
-    set clipped 0
+    set detoured 0
     foreach net [pending_nets] {
         if {[llength [$net getGuides]] > 0} {
             continue
@@ -248,34 +252,46 @@ proc guide_leftovers {} {
                       [expr {[tcl::mathfunc::min {*}$ys] / $gcell * $gcell}] \
                       [expr {([tcl::mathfunc::max {*}$xs] / $gcell + 1) * $gcell}] \
                       [expr {([tcl::mathfunc::max {*}$ys] / $gcell + 1) * $gcell}]]
-        set lower [list $box]
-        foreach {macro whole edged} $macros {
-            set own 0
-            foreach iterm [$net getITerms] {
-                if {[$iterm getInst] eq $macro} {
-                    set own 1
+
+        # Grow round every macro that the box crosses
+        set grown 1
+        set crossed 0
+        while {$grown} {
+            set grown 0
+            foreach {macro ring} $macros {
+                lassign $box x0 y0 x1 y1
+                lassign $macro mx0 my0 mx1 my1
+                lassign $ring rx0 ry0 rx1 ry1
+                if {$mx0 >= $x1 || $mx1 <= $x0 || $my0 >= $y1 || $my1 <= $y0} {
+                    continue
+                }
+                set crossed 1
+                if {$rx0 < $x0 || $ry0 < $y0 || $rx1 > $x1 || $ry1 > $y1} {
+                    set box [list [expr {min($x0, $rx0)}] [expr {min($y0, $ry0)}] \
+                                  [expr {max($x1, $rx1)}] [expr {max($y1, $ry1)}]]
+                    set grown 1
                 }
             }
-            set lower [box_minus $lower [expr {$own ? $edged : $whole}]]
         }
-        if {$lower ne [list $box]} {
-            incr clipped
+        set pieces [list $box]
+        foreach {macro ring} $macros {
+            set pieces [box_minus $pieces $macro]
         }
-        # Every pin keeps its own gcell
+        incr detoured $crossed
         foreach x $xs y $ys {
-            lappend lower [list [expr {$x / $gcell * $gcell}] [expr {$y / $gcell * $gcell}] \
-                                [expr {($x / $gcell + 1) * $gcell}] [expr {($y / $gcell + 1) * $gcell}]]
+            lappend pieces [list [expr {$x / $gcell * $gcell}] [expr {$y / $gcell * $gcell}] \
+                                 [expr {($x / $gcell + 1) * $gcell}] [expr {($y / $gcell + 1) * $gcell}]]
         }
+
         # A NULL via layer crashes dbGuide_create
         foreach layer $layers {
-            set pieces [expr {[$layer getRoutingLevel] == $top ? [list $box] : $lower}]
             foreach piece $pieces {
                 odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$piece] 0
             }
         }
         incr guided
     }
-    puts "eco: $guided nets without guides given one, $clipped of them clipped at SRAMs"
+    puts "eco: $guided nets without guides given one, $detoured of them round SRAMs"
 }
 
 # Detailed routing. Where the router stops on a pin without access
