@@ -294,6 +294,33 @@ proc guide_leftovers {} {
     puts "eco: $guided nets without guides given one, $detoured of them round SRAMs"
 }
 
+# Nets that the router left shorted to an SRAM, from its violation report
+proc macro_shorts {drc_report} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $drc_report]] {
+        set macro 0
+        set nets {}
+        foreach {source kind name} [regexp -all -inline {(inst|net):(\S+)} $sources] {
+            if {$kind eq "inst"} {
+                set inst [$block findInst $name]
+                if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+                    set macro 1
+                }
+            } else {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend nets $name
+                }
+            }
+        }
+        if {$macro} {
+            lappend names {*}$nets
+        }
+    }
+    return [lsort -unique $names]
+}
+
 # Detailed routing. Where the router stops on a pin without access
 # (DRT-1231), which it does on untouched nets too, or on a wire that it
 # reads as non-orthogonal (DRT-1010), the named nets lose their wires and it
@@ -671,6 +698,39 @@ if {$last} {
         step_done "antenna round $round"
     }
     check_antennas -report_file $report_dir/8_eco_antenna.rpt
+}
+
+# ============================================================================
+# Shorts to the SRAMs
+# ============================================================================
+# Nets that the router ran into an SRAM lose their wires and guides, and
+# are guided round the macro as leftover nets are. In pass 4 of run pass6,
+# seven such nets held all 466 violations. A rerouted net can break the
+# antenna rule again, so the check follows.
+if {$last && $routed_again} {
+    set shorted [macro_shorts $report_dir/8_eco_${pass}_drc.rpt]
+    puts "eco: [llength $shorted] nets shorted to SRAMs"
+    if {[llength $shorted] > 0} {
+        foreach name $shorted {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            foreach guide [$net getGuides] {
+                odb::dbGuide_destroy $guide
+            }
+        }
+        guide_leftovers
+        route_changes $report_dir/8_eco_${pass}_drc.rpt
+        set violations [check_antennas -report_file $report_dir/8_eco_antenna.rpt]
+        puts "eco: $violations nets break the antenna rule after the SRAM shorts"
+        if {$violations > 0} {
+            repair_antennas $diode_cell -ratio_margin $antenna_margin
+            route_changes $report_dir/8_eco_${pass}_drc.rpt
+            check_antennas -report_file $report_dir/8_eco_antenna.rpt
+        }
+        step_done "SRAM shorts"
+    }
 }
 
 write_db $output
