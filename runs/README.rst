@@ -34,11 +34,16 @@ pass4-cts         7c5e041   clock tree   +0.093          0.0            +0.054  
 pass4-grt         7c5e041   global rte   -0.880          -15.8          +0.045       129       -      887,639 um2
 signoff-pass4     7c5e041   routed, GDS  -0.409          -3.6           +0.007       129       9      899,418 um2
 pass5-grt         9e638f1   global rte   -0.641          -18.7          -0.195       113       -      887,656 um2
+pass6-grt         94a29a8   global rte   -0.439          -13.4          +0.011       119       -      892,696 um2
+signoff-pass6     cb99337   routed, ECO  -0.259          -0.79          +0.041       119       -      915,377 um2
+pass7-grt         4d2560a   global rte   -0.492          -4.6           +0.055       0         -      888,661 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 signoff.csv holds the figures of the last whole sign-off run, written by
-`signoff run signoff/tpk.toml --record` (run signoff-pass4), against which
-the record check compares the next run.
+`signoff run signoff/tpk.toml --record` (run signoff-pass6), against which
+the record check compares the next run. The DRC column of run signoff-pass6
+has a dash because its deck result was lost with its machine before it was
+read.
 
 Records:
 
@@ -89,3 +94,6 @@ Records:
 - grt-overflow.rst: the global-route overflow at the macros' top edges,
   three router settings that did not clear it, and the blocked rows that did
   (runs pass6-grt and pass7-grt).
+- signoff-pass6.rst: the third routed database, repaired by the ECO stage,
+  and the sign-off run on it; func and capture setup -0.259 ns at the
+  histogram's read-modify-write, 509 slew pins, shift and hold met.

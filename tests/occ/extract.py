@@ -53,6 +53,16 @@ class Design(reader.Connectivity):
         return None if copy is None else copy[0]
 
 
+    # A cell with no state: no flop or latch clock, no clock gate, and a
+    # function on every output
+    def combinational(self, name):
+        cell = self.cells[self.netlist.instances[name].cell]
+        if cell.flop_clock or cell.latch_enable or cell.clock_gate:
+            return False
+        outputs = [pin for pin in cell.pins.values() if pin.direction == "output"]
+        return bool(outputs) and all(pin.function for pin in outputs)
+
+
 # ============================================================================
 # Selection
 # ============================================================================
@@ -63,26 +73,38 @@ def select(design, controller):
         fail(f"no instance of {controller} in the netlist")
     chosen = set(kept)
 
-    # Input buffers back to the ports
+    # Input cells back to the ports: buffers and inverters, and the
+    # combinational gates that synthesis shares between both controllers
+    # (one nand2 of test_mode and scan_en feeds both scan gates), each kept
+    # with every input traced further
     ports = set()
+    pending = []
     for name in kept:
         cell = design.cells[design.netlist.instances[name].cell]
-        for pin in cell.inputs():
-            net = design.net_of(name, pin.name)
-            while net is not None:
-                driver = design.drivers.get(net)
-                if driver is None:
-                    fail(f"{name}/{pin.name} is undriven")
-                if driver[0] == "port":
-                    ports.add(driver[1])
-                    break
-                if driver[1] in chosen:
-                    break
-                source = design.copied_input(driver[1], driver[2])
-                if source is None:
-                    fail(f"{name}/{pin.name} is driven through {driver[1]}, not a buffer")
-                chosen.add(driver[1])
-                net = design.net_of(driver[1], source)
+        pending.extend((name, pin.name) for pin in cell.inputs())
+    while pending:
+        name, pin = pending.pop()
+        net = design.net_of(name, pin)
+        if net is None:
+            continue
+        driver = design.drivers.get(net)
+        if driver is None:
+            fail(f"{name}/{pin} is undriven")
+        if driver[0] == "port":
+            ports.add(driver[1])
+            continue
+        if driver[1] in chosen:
+            continue
+        source = design.copied_input(driver[1], driver[2])
+        if source is not None:
+            chosen.add(driver[1])
+            pending.append((driver[1], source))
+            continue
+        if not design.combinational(driver[1]):
+            fail(f"{name}/{pin} is driven through {driver[1]}, neither a buffer nor a combinational gate")
+        chosen.add(driver[1])
+        cell = design.cells[design.netlist.instances[driver[1]].cell]
+        pending.extend((driver[1], pin.name) for pin in cell.inputs())
     expected = {FUNC_PORTS[controller], "scan_clk", "scan_en", "test_mode"}
     if ports != expected:
         fail(f"{controller} reaches ports {sorted(ports)}, expected {sorted(expected)}")

@@ -11,54 +11,56 @@ lanes, configured over AHB-Lite.
 
 ![Routed tpk](runs/route.png)
 
-The picture shows the routed block of run signoff-pass4 (2,860 x 1,915 um
-die), drawn from its GDS: the block's own wires on met2 to met4 and the met5
-straps, with the four histogram macros in the northeast, the frame buffers
-west of them and the output FIFO in the southeast corner as boxes. The placed
-block of the first pass is in [runs/place.png](runs/place.png).
+The picture shows the routed block of run signoff-pass6 (2,860 x 1,915 um
+die) after its ECO stage, drawn from its final database: the block's own
+wires on met2 to met4 and the met5 straps, with the four histogram macros in
+the northeast, the frame buffers west of them and the output FIFO in the
+southeast corner as boxes. The placed block of the first pass is in
+[runs/place.png](runs/place.png).
 
 ## Status
 
-The block is not signed off. The second full pass (run signoff-pass4) was
-built through make, stage by stage, from the RTL and flow of commit 7c5e041
-to a routed database and GDS, and the whole sign-off run was made on it
-(verdict SIGNOFF FAIL). No ECO stage ran on it, and `make signoff` has not
-yet been run end to end from a clean checkout. Its placement stage wired the
-clock controllers' scan enables wrongly (fixed in commit 9e638f1, not yet
-rebuilt), which fails equivalence, crossings, shift timing, the scan shift
-simulation and the controller delay simulation on this database. The misses
-are listed in [signoff/pending](signoff/pending) and below. The table gives
-the specification's targets against the measured figures, with the run that
-measured each (records in [runs/](runs/)).
+The block is not signed off. The third full pass (run signoff-pass6) was
+built from the RTL, constraints and flow of commit 94a29a8 to a routed
+database, repaired on the routed database by the ECO stage of commit
+4d2560a with the SRAM cleanup of commit cb99337, and the sign-off run was
+made on it. Its machine was replaced before the whole report was read, so
+its verdict, its DRC deck count and the checks levels, goals, faults and
+record were not seen (run record [runs/signoff-pass6.rst](runs/signoff-pass6.rst)).
+`make signoff` has not yet been run end to end from a clean checkout. The
+misses are listed in [signoff/pending](signoff/pending) and below. The table
+gives the specification's targets against the measured figures, with the run
+that measured each (records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | signoff-pass4, bench |
-| Search time | at most 32,768 cycles | 31,257 cycles | signoff-pass4, bench |
+| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | signoff-pass6, bench |
+| Search time | at most 32,768 cycles | 31,257 cycles | signoff-pass6, bench |
 | Corrector latency | at most 9 cycles | 9 cycles, measured at the corrector's handshake on every tag (`make probes`) | probes |
-| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 55,388 cells after synthesis; 85,198 cells routed, with 4,707 diodes | signoff-pass4 |
-| Starting utilization | 46% | 45.97% in the fixed outline (52.1% routed) | signoff-pass4, check-utilization |
-| Core setup WNS, ss | 0 | -0.409 ns (TNS -3.6 ns) in func and capture; -24.97 ns in shift (controller wiring) | signoff-pass4 |
-| TDC / hclk setup WNS, ss | 0 | +0.666 / +8.243 ns in func | signoff-pass4 |
-| Hold WNS | 0 | met in func and capture; -0.040 ns at ff in shift (three SCE pins) | signoff-pass4 |
-| Global-route overflow | 0 before detailed routing | 129 (detailed routing then ended with 0 violations) | signoff-pass4 |
-| Core insertion / skew, ss | 3.8 / 0.7 ns | 3.963 / 0.528 ns | signoff-pass4, check-clocks |
-| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.558 / 0.321 ns | signoff-pass4, check-clocks |
-| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.854 / 0.453 ns | signoff-pass4, check-clocks |
-| Clock pin slew, tt | 150 ps | 113 ps worst; sign-off clocks check passes | signoff-pass4 |
-| Scan chains | eight, balanced | eight of 1,335 or 1,336 flops; shift simulation fails on this database (controller wiring) | signoff-pass4, scan-shift |
-| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes; with routed delays no scan pulse on this database (controller wiring) | occ-routed, signoff-pass4 |
-| Capture clocking | only through the controllers | 10,715 sinks, 0 offenders | signoff-pass4, check-capture-clocking |
-| Line and branch coverage | 90% | 100% / 100% | signoff-pass4, coverage |
-| Mutants | caught | passes (2 of 2 items); the two saturation mutants are killed only by `make probes` | signoff-pass4, probes |
-| Static IR drop | 2% per rail | passes | signoff-pass4, ir |
-| LVS | clean | passes | signoff-pass4, lvs |
-| Antennas | clean | 4 nets over the rule (worst ratio 610) | signoff-pass4, antenna |
-| Routing rules | clean | passes | signoff-pass4, routing |
-| DRC deck | clean | 9 npc.2 (and2_0 beside fill), no m3.6 | signoff-pass4, drc |
+| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 55,329 cells after synthesis (size check passes); the routed count was not read | signoff-pass6 |
+| Starting utilization | 46% | 46.03% in the fixed outline (52.4% routed) | signoff-pass6, check-utilization |
+| Core setup WNS, ss | 0 | -0.259 ns (TNS -0.79 ns, 8 endpoints at hist_b1) in func and capture; met in shift | signoff-pass6 |
+| TDC / hclk setup, ss | 0 | met; the 8 failing endpoints are all core | signoff-pass6 |
+| Hold WNS | 0 | met at every corner in every mode (+0.041 ns) | signoff-pass6 |
+| Global-route overflow | 0 before detailed routing | 119 in pass6, all in the part rows above the macros' top edges; 0 in pass7 with those rows blocked | pass6-grt, pass7-grt |
+| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.112 / 0.584 ns | signoff-pass6, check-clocks |
+| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.497 / 0.297 ns | signoff-pass6, check-clocks |
+| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.603 / 0.133 ns | signoff-pass6, check-clocks |
+| Clock pin slew, tt | 150 ps | 151.9 ps on 2 of 10,715 pins (u_packer.u_queue); the clocks check fails | signoff-pass6 |
+| Slew and capacitance | SDC limits | 509 pins over 0.5 ns slew at ss (worst 4.5 ns, test_mode net); capacitance met | signoff-pass6, electrical |
+| Scan chains | eight, balanced | eight of 1,335 or 1,336 flops; shift simulation passes over two chain lengths | signoff-pass6, scan-shift |
+| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes; with routed delays the 160 ns runs pass and the crossing runs miss 1,897 of 7,800 TDC requests at ff | signoff-pass6, check-occ-delays |
+| Capture clocking | only through the controllers | 10,715 sinks, 0 offenders | signoff-pass6, check-capture-clocking |
+| Line and branch coverage | 90% | passes | signoff-pass6, coverage |
+| Mutants | caught | passes; the two saturation mutants are killed only by `make probes` | signoff-pass6, probes |
+| Static IR drop | 2% per rail | passes | signoff-pass6, ir |
+| LVS | clean | passes | signoff-pass6, lvs |
+| Antennas | clean | passes | signoff-pass6, antenna |
+| Routing rules | clean | passes | signoff-pass6, routing |
+| DRC deck | clean | not read (run signoff-pass4: 9 npc.2 at and2_0 beside fill, since kept out) | signoff-pass6, drc |
 
-The figures come from commit 7c5e041 (flow, RTL and constraints) and the
-sign-off configuration of commit 1848c5d, run with `signoff run
+The figures come from the run signoff-pass6 described above, with the
+sign-off configuration of commit dec6eec, run with `signoff run
 signoff/tpk.toml --record`. Every figure through an SRAM rests on the
 macros' typical-only view with a 10% derate, so it is an estimate.
 
@@ -71,21 +73,19 @@ join (the controller delay simulation, review finding DR-18).
 Open items stand in [signoff/pending](signoff/pending). Known weaknesses,
 found by the runs and by reading the design:
 
-- The ECO stage (flow/eco.tcl, `make eco`, between routing and final) was
-  run only on the routed database of run signoff-first (run eco-first): func
-  and shift met, capture setup -0.465 ns, but its router ended with 535
-  violations and 589 pins stay over the slew limit. Run signoff-pass4 was
-  finished without it.
-- Global routing keeps an overflow of about 130, in the channel between the
-  histogram banks, over the east edge of bank A and above bank B. Detailed
-  routing has cleared it in both passes.
-- Core insertion misses 3.8 ns by 0.16 ns on the routed database. Five
+- The ECO stage (flow/eco.tcl, `make eco`) ran on pass6, but its setup
+  repair did not close the histogram's half-cycle read-modify-write
+  (-0.259 ns), and 509 pins stay over the slew limit, the worst on the
+  test_mode net into the reset bypass muxes and on nets that the router
+  detoured round macros.
+- Core insertion misses 3.8 ns by 0.31 ns on the routed database. Five
   different tree changes were tried (run cts-slew).
-- The rtl check finds the two controllers' scan gates differing between the
-  RTL and the synthesized netlist with scan_en and test_mode at 0, although
-  both give nor2(func_busy, nand2(test_mode, scan_en)). Not diagnosed.
+- The Liberty models are written without the SDC's timing derates, which
+  the model writer ignores, and the abstract obstructs all of met5 over the
+  block.
 - The scan_in ports are not buffered, since buffer_ports skips inputs under
-  case analysis; scan_in[6] drives 577 fF in shift.
+  case analysis; scan_in[6] drove 577 fF in shift before the ECO stage, whose
+  repair meets every capacitance limit on pass6.
 - The probe build reaches inside the design, so the saturation test and the
   corrector latency figure run in `make probes`, outside sign-off's bench.
   The corrector latency is exactly 9 cycles, the limit. The register
