@@ -48,7 +48,7 @@ DR-7    medium     Regions D, E and F were narrower than their   Regions redrawn
                    edges.
 DR-8    medium     One word a cycle at 32 lanes uses all 32,768  Both macros read each cycle, 512-cycle        test=search prints search_cycles (31,257 at
                    cycles and leaves none for the pipeline.      passes, a shadow register a lane.             17 lanes) and asserts at most 32,768.
-DR-9    medium     The last increment of a dwell and the first   Search, clear and host access start two       test=forward
+DR-9    medium     The last increment of a dwell and the first   Search, clear and host access start three     test=forward
                    search read meet on A[0]; a forward on the    cycles after the swap; the forward compare
                    bin alone adds into the wrong bank.           includes the bank; the wrapper asserts on a
                                                                  same-word meeting.

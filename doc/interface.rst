@@ -103,7 +103,9 @@ edge on.
 
 The table gives the wait states with hclk and core_clk at their nominal
 periods. One more wait state can occur, depending on the phase between the two
-clocks.
+clocks. A HIST read holds one core cycle longer than it did before the
+histogram's read data register; its figures are derived from that added cycle
+and are not counted by the bench.
 
 =====================================================  ==================
 Transfer                                               Wait states (hclk)
@@ -111,7 +113,7 @@ Transfer                                               Wait states (hclk)
 Register read                                          4
 Register write                                         5
 PATTERN read                                           5
-HIST read                                              6 or 7
+HIST read                                              6 to 8
 ERROR decided in the AHB domain (size, alignment)      1
 ERROR decided in the core domain, read or write        5 or 6
 IDLE or BUSY                                           0

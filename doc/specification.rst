@@ -181,13 +181,18 @@ The histogram has 1,024 bins of saturating 32-bit counts in two banks, A
 in macro 0 and bins 512 to 1023 in macro 1, at address bin mod 512. An
 accepted detector tag adds one to bin (slot mod 1024) of the filling bank.
 
-The read-modify-write uses both ports of the filling macro. The old count is
-read on port 1 in one cycle and the new count written on port 0 in the next.
-The compare, select and 32-bit increment between dout1 and din0 take one cycle
-by construction. When two consecutive tags hit one bin of one bank, the second
-tag's read is suppressed and its increment takes the first tag's new count
-from a register (forwarding), so a port-0 write and a port-1 read never meet on
-one word. The forward compare includes the bank.
+The read-modify-write uses both ports of the filling macro in three stages:
+the old count's address goes to port 1 (read), the macro reads and its data
+leaves dout1 after the falling edge (fetch), and the data is held in a
+register beside dout1 while the new count is written on port 0 (write). The
+compare, select and 32-bit increment between that register and din0 take one
+cycle by construction. The register was added because the increment could
+not meet the half cycle from dout1 to din0 across the macro's height (run
+signoff-pass6: -0.259 ns at ss at hist_b1 after the routed-database repair).
+When a tag hits the bin of one of the two tags ahead of it in the same bank,
+its read is suppressed and its increment takes that tag's new count from a
+register (forwarding), the nearer tag's first, so a port-0 write and a
+port-1 read never meet on one word. The forward compares include the bank.
 
 The idle bank goes through these states:
 
@@ -202,8 +207,8 @@ ready       cleared; waits for the end of the dwell
 
 While CTRL.search_enable is 1, the banks swap when the dwell (DWELL core cycles
 since the last swap) has run out and the idle bank is ready. The search, clear
-and host access of the new idle bank start two cycles after the swap, when the
-last read-modify-write of the old filling bank has finished.
+and host access of the new idle bank start three cycles after the swap, when
+the last read-modify-write of the old filling bank has finished.
 
 The host hold is granted at a swap when CTRL.hold_request is 1, or at once when
 it is requested during a search. A request made during a clear, or while the
@@ -538,8 +543,9 @@ SRAMs.
 =================================  ==========================================  ===========================================
 Path                               Budget                                      Plan
 =================================  ==========================================  ===========================================
-Histogram read-modify-write        12.5 - 6.25 - 0.58 - 0.4 - 0.1 = 5.2 ns     increment beside the macro, clock pins and
-                                   from dout1 to din0                          registers on one branch
+Histogram read-modify-write        12.5 - 0.58 - 0.4 - 0.1 = 11.4 ns from the  increment beside the macro, clock pins and
+                                   read data register to din0; dout1 to the    registers on one branch
+                                   register as SRAM read to flop below
 Corrector                          9 cycles, one tag a cycle                   three multipliers in stages (section 3.3)
 Correlator broadcast               one cycle to LANES lanes and the ring       words registered beside the macros, one
                                                                                copy for each 8 lanes

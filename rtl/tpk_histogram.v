@@ -51,6 +51,7 @@ module tpk_histogram (
     wire        clear_end;
     wire        swap_go;
     wire        restart_dwell;
+    reg         swap_delay;
 
     assign clearing      = (idle_state == STATE_CLEAR);
     assign clear_end     = clearing & (&clear_addr);
@@ -63,13 +64,15 @@ module tpk_histogram (
             ready                  <= 1'b0;
             filling_bank           <= 1'b0;
             swap_pulse             <= 1'b0;
+            swap_delay             <= 1'b0;
             histogram_search_start <= 1'b0;
             hold_granted           <= 1'b0;
             clear_addr             <= 9'd0;
             dwell_count            <= 32'd0;
         end else begin
             swap_pulse             <= swap_go;
-            histogram_search_start <= swap_pulse;
+            swap_delay             <= swap_pulse;
+            histogram_search_start <= swap_delay;
 
             if (swap_go)
                 filling_bank <= ~filling_bank;
@@ -116,55 +119,87 @@ module tpk_histogram (
     // ------------------------------------------------------------------------
     // Read-modify-write pipeline
     // ------------------------------------------------------------------------
-    // Read stage: old count read on port 1, or forwarded when the previous tag
-    // hit the same bin of the same bank. Write stage: new count on port 0.
+    // Read stage: the old count's address on port 1. Fetch stage: the macro
+    // reads, and its data leaves dout1 after the falling edge. Write stage:
+    // the data sits in a register beside dout1 and the new count is written
+    // on port 0, so the compare, select and increment have a whole cycle
+    // from that register to din0. A tag's read is sampled on the edge that
+    // writes the tag two ahead and before the tag one ahead is written, so a
+    // tag that hits the bin of either in the same bank takes that tag's new
+    // count from a register (forwarding), the nearer one first, and its read
+    // is suppressed. The forward compares include the bank.
     reg        read_valid;
-    reg        read_forward;
+    reg        read_near;
+    reg        read_far;
     reg        read_bank;
     reg [9:0]  read_bin;
+    reg        fetch_valid;
+    reg        fetch_near;
+    reg        fetch_far;
+    reg        fetch_bank;
+    reg [9:0]  fetch_bin;
     reg        write_valid;
     reg  [3:0] write_forward;
+    reg  [3:0] write_near;
     reg        write_bank;
     reg [9:0]  write_bin;
     wire       tag_accept;
+    wire [3:0] fetch_macro;
 
-    assign tag_accept = slot_valid & ready;
+    assign tag_accept  = slot_valid & ready;
+    assign fetch_macro = {fetch_bank & fetch_bin[9], fetch_bank & ~fetch_bin[9],
+                          ~fetch_bank & fetch_bin[9], ~fetch_bank & ~fetch_bin[9]};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_valid    <= 1'b0;
-            read_forward  <= 1'b0;
+            read_near     <= 1'b0;
+            read_far      <= 1'b0;
             read_bank     <= 1'b0;
+            fetch_valid   <= 1'b0;
+            fetch_near    <= 1'b0;
+            fetch_far     <= 1'b0;
+            fetch_bank    <= 1'b0;
             write_valid   <= 1'b0;
             write_forward <= 4'd0;
+            write_near    <= 4'd0;
             write_bank    <= 1'b0;
         end else begin
             read_valid    <= tag_accept;
-            read_forward  <= tag_accept & read_valid & (slot_bin == read_bin) & (filling_bank == read_bank);
+            read_near     <= tag_accept & read_valid & (slot_bin == read_bin) & (filling_bank == read_bank);
+            read_far      <= tag_accept & fetch_valid & (slot_bin == fetch_bin) & (filling_bank == fetch_bank);
             read_bank     <= filling_bank;
-            write_valid   <= read_valid;
-            // One forward select per macro, each loading only its own 32 muxes
-            write_forward <= {4{read_forward}} & {read_bank & read_bin[9], read_bank & ~read_bin[9],
-                                                  ~read_bank & read_bin[9], ~read_bank & ~read_bin[9]};
-            write_bank    <= read_bank;
+            fetch_valid   <= read_valid;
+            fetch_near    <= read_near;
+            fetch_far     <= read_far;
+            fetch_bank    <= read_bank;
+            write_valid   <= fetch_valid;
+            // One forward select and one source select per macro, each
+            // loading only its own 32 muxes
+            write_forward <= {4{fetch_near | fetch_far}} & fetch_macro;
+            write_near    <= {4{fetch_near}} & fetch_macro;
+            write_bank    <= fetch_bank;
         end
     end
 
     always @(posedge clk) begin
         read_bin  <= slot_bin;
-        write_bin <= read_bin;
+        fetch_bin <= read_bin;
+        write_bin <= fetch_bin;
     end
 
     // ------------------------------------------------------------------------
     // Host read pipeline
     // ------------------------------------------------------------------------
-    // The port-0 read is issued two cycles after the request, so a request in
-    // the swap cycle still misses the last write of the old filling bank.
+    // The port-0 read is issued three cycles after the request, so a request
+    // in the swap cycle still misses the last write of the old filling bank.
     reg        host_request;
+    reg        host_wait;
     reg        host_issue;
     reg        host_capture;
     reg        host_select;
     reg [9:0]  host_request_bin;
+    reg [9:0]  host_wait_bin;
     reg [9:0]  host_issue_bin;
     reg [1:0]  host_capture_macro;
     reg [1:0]  host_select_macro;
@@ -174,13 +209,15 @@ module tpk_histogram (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             host_request   <= 1'b0;
+            host_wait      <= 1'b0;
             host_issue     <= 1'b0;
             host_capture   <= 1'b0;
             host_select    <= 1'b0;
             host_read_done <= 1'b0;
         end else begin
             host_request   <= host_read;
-            host_issue     <= host_request;
+            host_wait      <= host_request;
+            host_issue     <= host_wait;
             host_capture   <= host_issue;
             host_select    <= host_capture;
             host_read_done <= host_select;
@@ -189,7 +226,8 @@ module tpk_histogram (
 
     always @(posedge clk) begin
         host_request_bin   <= host_read_bin;
-        host_issue_bin     <= host_request_bin;
+        host_wait_bin      <= host_request_bin;
+        host_issue_bin     <= host_wait_bin;
         host_capture_macro <= {~write_bank, host_issue_bin[9]};
         host_select_macro  <= host_capture_macro;
     end
@@ -211,6 +249,8 @@ module tpk_histogram (
     wire [32*4-1:0] port1_rdata;
     wire [32*4-1:0] increment_out;
     reg  [32*4-1:0] forward_count;
+    reg  [32*4-1:0] forward_far_count;
+    reg  [32*4-1:0] rmw_data;
 
     genvar macro;
     generate
@@ -223,7 +263,7 @@ module tpk_histogram (
             assign port1_rmw = (read_bank == BANK);
             assign port0_rmw = ready & (write_bank == BANK);
 
-            assign port1_en[macro] = port1_rmw ? (read_valid & ~read_forward & (read_bin[9] == HALF))
+            assign port1_en[macro] = port1_rmw ? (read_valid & ~read_near & ~read_far & (read_bin[9] == HALF))
                                                : correlator_read;
             assign port1_addr[9*macro +: 9] = port1_rmw ? read_bin[8:0] : correlator_read_addr;
 
@@ -233,10 +273,15 @@ module tpk_histogram (
             assign port0_addr[9*macro +: 9] = port0_rmw ? write_bin[8:0]
                                             : (clearing ? clear_addr : host_issue_bin[8:0]);
 
-            // Increment beside the macro
+            // Read data register beside dout1, increment beside the macro
+            always @(posedge clk) begin
+                rmw_data[32*macro +: 32] <= port1_rdata[32*macro +: 32];
+            end
+
             tpk_saturating_increment u_increment (
-                .read_data    (port1_rdata[32*macro +: 32]),
-                .forward_data (forward_count[32*macro +: 32]),
+                .read_data    (rmw_data[32*macro +: 32]),
+                .forward_data (write_near[macro] ? forward_count[32*macro +: 32]
+                                                 : forward_far_count[32*macro +: 32]),
                 .forward      (write_forward[macro]),
                 .clear        (~port0_rmw),
                 .result       (increment_out[32*macro +: 32])
@@ -245,7 +290,8 @@ module tpk_histogram (
             assign port0_wdata[32*macro +: 32] = increment_out[32*macro +: 32];
 
             always @(posedge clk) begin
-                forward_count[32*macro +: 32] <= increment_out[32*macro +: 32];
+                forward_count[32*macro +: 32]     <= increment_out[32*macro +: 32];
+                forward_far_count[32*macro +: 32] <= forward_count[32*macro +: 32];
             end
         end
     endgenerate

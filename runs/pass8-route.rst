@@ -1,0 +1,42 @@
+.. ----------------------------------------------------------------------------
+.. pass8-route.rst    Clean-checkout build of commit dec6eec to detailed routing
+.. ----------------------------------------------------------------------------
+
+=========================================================
+Run pass8: a clean checkout built through make to routing
+=========================================================
+
+Pass8 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` started in a fresh
+clone of commit dec6eec with an empty build folder, the first build of the
+whole flow through make in one go: synthesis, floorplan with the blocked part
+rows above the macros' top edges (commit 5632a7c), scan, power grid,
+placement, clock trees, global routing without ALLOW_OVERFLOW, detailed
+routing and the ECO stage. Figures from the stage reports (``reports/*.txt``);
+setup at ss_100C_1v60, hold at ff_n40C_1v95, func mode.
+
+=====================  ============  ============  ===========  ========  ============
+Stage                  Setup WNS     Setup TNS     Hold WNS     Overflow  Cell area
+=====================  ============  ============  ===========  ========  ============
+place (GRT estimate)   -0.332 ns     -0.77 ns      +0.058 ns    0         801,063 um2
+clock tree             +0.152 ns     0.0           +0.066 ns    -         888,661 um2
+global route           -0.492 ns     -4.63 ns      +0.055 ns    0         888,661 um2
+routed, extracted      -0.046 ns     -0.05 ns      +0.057 ns    -         -
+=====================  ============  ============  ===========  ========  ============
+
+The global-route figures equal those of run pass7-grt (the same flow and
+floorplan rebuilt by hand), so the stages repeat at a fixed thread count.
+Global routing took 166 s against 1,414 s in pass4, since it no longer
+iterates on overflow. Detailed routing ended with 0 violations (4,843 s on
+twelve threads); its antenna repair inserted 5,355 diodes for 1,290
+violations in round one and 152 for 87 in round two. The routed database's
+first extraction (the ECO stage's pass-1 report) gives func setup -0.046 ns
+on 2 endpoints at ss and 2,616 pins over the slew limit, against -0.256 ns
+and 2,725 pins on pass6 before its ECO.
+
+Core clock tree at the tree stage (placement parasitics, ss): latest rising
+sink 3.927 ns (u_histogram.host_macro_data), latest falling 4.029 ns
+(u_corrector multiplier), so the falling edge still arrives 0.10 ns after
+the rising one.
+
+The RTL of this run is that of commit dec6eec; the histogram's read data
+register of the commit that adds this record is not in it.

@@ -67,8 +67,11 @@ macros' typical-only view with a 10% derate, so it is an estimate.
 RTL freeze: the RTL was frozen at commit a607bff. Since then it changed with
 reasons from reports: the histogram's per-macro read registers (func setup
 miss of run signoff-first), the count synchronizers' reset (a read in a
-TDC-only reset cycle), and the clock controller's functional gate and nand2
-join (the controller delay simulation, review finding DR-18).
+TDC-only reset cycle), the clock controller's functional gate and nand2
+join (the controller delay simulation, review finding DR-18), and the
+histogram's read data register at dout1 with forwarding over two updates in
+flight (func and capture setup -0.259 ns at hist_b1 in run signoff-pass6).
+That last change is not yet in any routed database.
 
 Open items stand in [signoff/pending](signoff/pending). Known weaknesses,
 found by the runs and by reading the design:
@@ -88,9 +91,11 @@ found by the runs and by reading the design:
   repair meets every capacitance limit on pass6.
 - The probe build reaches inside the design, so the saturation test and the
   corrector latency figure run in `make probes`, outside sign-off's bench.
-  The corrector latency is exactly 9 cycles, the limit. The register
-  pattern_pending survives its missing-reset mutant, which reading shows to
-  be equivalent in functional mode.
+  The corrector latency is exactly 9 cycles, the limit. The registers
+  pattern_pending and the histogram's read_near survive their missing-reset
+  mutants, which reading shows to be equivalent in functional mode (read_near
+  is loaded from an accepted tag, and no tag is accepted until the clear
+  after reset has run 512 cycles).
 - scan_clk is not toggled in the bench, so the AHB domain clocked by scan_clk
   in test mode is not simulated at the ports.
 - The controller crossing runs cut a capture window and see GATE setup misses
