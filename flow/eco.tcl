@@ -532,7 +532,14 @@ set design_arguments [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_ma
 if {$eco_wire_length > 0} {
     lappend design_arguments -max_wire_length $eco_wire_length
 }
+# test_mode is held constant by case analysis in every mode, so repair
+# would never see its net, which runs from its port buffer across the die to
+# every reset bypass mux (4.5 ns slew at ss in run signoff-pass6). Repair
+# sees it live, and the mode's value returns after.
+set test_mode_value [dict get {func 0 shift 1 capture 1} $mode]
+unset_case_analysis [get_ports test_mode]
 repair_design {*}$design_arguments
+set_case_analysis $test_mode_value [get_ports test_mode]
 step_done repair_design
 
 # Setup and hold

@@ -80,7 +80,9 @@ found by the runs and by reading the design:
   repair did not close the histogram's half-cycle read-modify-write
   (-0.259 ns), and 509 pins stay over the slew limit, the worst on the
   test_mode net into the reset bypass muxes and on nets that the router
-  detoured round macros.
+  detoured round macros. test_mode is under case analysis in every mode, so
+  repair never saw its net; the ECO now lifts that case analysis for its
+  repair_design alone, not yet run on a database.
 - Core insertion misses 3.8 ns by 0.31 ns on the routed database. Five
   different tree changes were tried (run cts-slew).
 - The Liberty models are written without the SDC's timing derates, which
