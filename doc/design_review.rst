@@ -38,7 +38,7 @@ DR-4    high       With the epoch just below the coarse wrap,    d is taken modu
                    every tag after the wrap is out of range and  before the multiply by 418.
                    the loop stops.
 DR-5    high       A trunk to the load centroid with branches    Tree rooted at the controller with a          Runs cts-tree and cts-slew; check-clocks on
-                   back to regions A to C needs 4.1 to 5.6 ns,   northeast spine and a padded near branch,     run signoff-pass4 gives core 3.963 ns,
+                   back to regions A to C needs 4.1 to 5.6 ns,   northeast spine and a padded near branch,     run signoff-pass6 gives core 4.112 ns,
                    over the 3.8 ns target.                       clock pins of macros turned toward the root.  listed open.
 DR-6    high       The histogram is never cleared after reset,   All four macros are cleared after core reset  test=reset_core, test=hold; the bench also
                    so an all-ones start ties all scores and X    before the tag port accepts a tag.            passes from random and all-ones starts. Gate
@@ -68,8 +68,8 @@ DR-14   high       A pause longer than tau's range (0.8 ms)      An out-of-range
                    drops every later tag, beacons too, for up    step rebases; epoch_auto loads the epoch
                    to 687 s.                                     from the first tag.
 DR-15   medium     With scan_en held constant in every mode,     The shift mode leaves scan_en free with its   Shift-mode timing at ss and ff on run
-                   its setup and hold at scan flops and scan     0 to 16 ns budget.                            signoff-pass4: SCE hold misses by 0.040 ns
-                   clock gates are never timed.                                                                at ff on three pins, listed open.
+                   its setup and hold at scan flops and scan     0 to 16 ns budget.                            signoff-pass6: met after the ECO stage;
+                   clock gates are never timed.                                                                pass4 missed SCE hold by 0.040 ns.
 DR-16   medium     Sparse tags of consecutive frames released    A 16-entry queue before the packer waits      test=sorter
                    together close both buffers and the third     while a closed buffer drains; drops only
                    tag is lost with the output FIFO empty.       when the queue is full.

@@ -17,6 +17,13 @@ southwest corner. Ports, registers and record formats are given in the
 Ugrandite-TPK Interface and the internal design in the Ugrandite-TPK
 Specification.
 
+The figures of these notes come from the sign-off report of run
+signoff-pass4. The views in the views folder were written from the database
+of run signoff-pass6, which keeps pass4's outline, pins and macro places;
+its timing, clock and power figures were not carried into these notes, since
+that run's report was lost before it was read in full. The open items of
+section 9 are those of run signoff-pass6.
+
 1.1 Pins
 --------
 
@@ -350,30 +357,26 @@ integration, with its figure and run.
 ====================  ===============================================  ========================================
 Item                  Figure and run                                   Effect on the chip
 ====================  ===============================================  ========================================
-clock_insertion_core  core_clk insertion 3.963 ns against 3.8 ns at    The core_clk latency of section 2 can
-                      ss (signoff-pass4)                               still change with the tree.
-tpk:slack             func and capture setup -0.409 ns at ss on 29     The block does not yet meet 80 MHz at
-                      endpoints, shift setup -24.97 ns into            ss, and scan_en misses hold at ff
-                      open_stage1, shift hold -0.040 ns at ff on       inside its budget.
-                      three SCE pins (signoff-pass4)
-tpk:equiv             the placement stage wired the controllers'       The pass4 netlist and GDS cannot shift.
-                      scan_en wrongly, which also fails tpk:crossings  The fix (commit 9e638f1) is not yet
-                      and scan_shift and 12 of 12 occ_routed_delays    rebuilt.
-                      runs (signoff-pass4)
-occ_busy_crossing     GATE setup misses and cut capture windows with   The 160 ns minimum low of scan_en.
-                      scan_en low for less than 160 ns (occ-routed)
-tpk:rtl               both controllers' scan gates differ between the  Not diagnosed. The test-mode gates are
-                      RTL and the netlist (signoff-pass4)              not proved equal to the RTL.
-tpk:electrical        2,832 pins over the 0.5 ns slew limit at ss,     The chip's driver of scan_in[6] sees
-                      scan_in[6] 577 fF in shift (signoff-pass4)       577 fF.
-tpk:antenna           4 nets over the rule, worst ratio 610 on met3    The GDS is not antenna clean.
-                      (signoff-pass4)
-tpk:drc               9 npc.2 violations (signoff-pass4)               The GDS is not DRC clean.
+clock_insertion_core  core_clk insertion 4.112 ns against 3.8 ns at    The core_clk latency of section 2 can
+                      ss (signoff-pass6)                               still change with the tree.
+tpk:slack             func and capture setup -0.259 ns at ss on 8      The block does not yet meet 80 MHz at
+                      endpoints at hist_b1's read-modify-write;        ss. The histogram's read data register
+                      shift and hold met (signoff-pass6)               that answers it is not yet routed.
+tpk:electrical        509 pins over the 0.5 ns slew limit at ss,       Internal slews only; no port over its
+                      worst 4.5 ns on the test_mode net                capacitance limit.
+                      (signoff-pass6)
+tpk:clocks            clock pin slew 151.9 ps against 150 ps at tt     None at the pins.
+                      on 2 of 10,715 pins (signoff-pass6)
+tpk:drc               the deck's result on pass6 was not read;         The GDS is not known to be DRC clean.
+                      pass4 had 9 npc.2 (signoff-pass4)
+occ_routed_delays     crossing runs miss the pulse count in 1,897 of   The 160 ns minimum low of scan_en.
+                      7,800 TDC requests at ff (signoff-pass6)
+occ_busy_crossing     cut capture windows with scan_en low for less    The 160 ns minimum low of scan_en.
+                      than 160 ns (occ-routed, signoff-pass6)
 ====================  ===============================================  ========================================
 
 Four further limits of the handover are not on the pending list. The abstract
 obstructs met5 over the whole block (section 1.2). The Liberty models are
-nominal, without the block's derates (section 8). No ECO stage ran on that
-run, so its slew and slack figures are before repair on routed parasitics. The
+nominal, without the block's derates (section 8). The
 hclk domain takes no capture pulse, and since the bench does not toggle
 scan_clk, it has not been simulated in test mode at the ports.
