@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. pass8-route.rst    Clean-checkout build of commit dec6eec to detailed routing
+.. pass8-route.rst    Clean-checkout build of commit dec6eec to the ECO stage
 .. ----------------------------------------------------------------------------
 
-=========================================================
-Run pass8: a clean checkout built through make to routing
-=========================================================
+===========================================================
+Run pass8: a clean checkout built through make to the ECO
+===========================================================
 
 Pass8 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` started in a fresh
 clone of commit dec6eec with an empty build folder, the first build of the
@@ -40,3 +40,24 @@ the rising one.
 
 The RTL of this run is that of commit dec6eec; the histogram's read data
 register of the commit that adds this record is not in it.
+
+The ECO stage's four passes (func, shift, capture, func) each ended with 0
+router violations; the last pass needed three antenna rounds (3,461 s in
+all, pass 1 807 s). Its stage report (reports/8_eco.txt), on the extracted
+routed database before and after:
+
+=======  ===================  ==================  ===============  ===========
+Mode     Setup WNS, ss (ns)   Hold WNS, ff (ns)   Slew pins, ss    Cap pins
+=======  ===================  ==================  ===============  ===========
+func     -0.046 to -0.062     +0.057 to +0.043    2,616 to 546     0 to 0
+shift    -2.373 to met        -0.009 to +0.043    2,616 to 546     4 to 0
+capture  -0.046 to -0.062     +0.019 to +0.051    2,616 to 546     4 to 0
+=======  ===================  ==================  ===============  ===========
+
+Func and capture setup end with one failing endpoint (two before).
+The last setup repair names a din0 pin of hist_b1 as its worst endpoint
+(din0[7], on its own estimate), the same half-cycle read-modify-write as in
+run signoff-pass6, which the histogram's read data register of commit
+ce1ffdb removes. The 546 slew pins include the test_mode
+net, which the ECO change of commit 71431b5 lets repair see; neither change
+is in this run.
