@@ -18,11 +18,11 @@ Ugrandite-TPK Interface and the internal design in the Ugrandite-TPK
 Specification.
 
 The figures of these notes come from the sign-off report of run
-signoff-pass4. The views in the views folder were written from the database
-of run signoff-pass6, which keeps pass4's outline, pins and macro places;
-its timing, clock and power figures were not carried into these notes, since
-that run's report was lost before it was read in full. The open items of
-section 9 are those of run signoff-pass6.
+signoff-pass4. The views in the views folder are those of run pass8, the
+first build from a clean checkout, which keeps pass4's outline, pins and
+macro places. The timing, clock and power figures of pass8 were not carried
+into these notes' tables. The open items of section 9 are those of run
+pass8.
 
 1.1 Pins
 --------
@@ -357,20 +357,15 @@ integration, with its figure and run.
 ====================  ===============================================  ========================================
 Item                  Figure and run                                   Effect on the chip
 ====================  ===============================================  ========================================
-clock_insertion_core  core_clk insertion 4.112 ns against 3.8 ns at    The core_clk latency of section 2 can
-                      ss (signoff-pass6)                               still change with the tree.
-tpk:slack             func and capture setup -0.259 ns at ss on 8      The block does not yet meet 80 MHz at
-                      endpoints at hist_b1's read-modify-write;        ss. The histogram's read data register
-                      shift and hold met (signoff-pass6)               that answers it is not yet routed.
-tpk:electrical        509 pins over the 0.5 ns slew limit at ss,       Internal slews only; no port over its
-                      worst 4.5 ns on the test_mode net                capacitance limit.
-                      (signoff-pass6)
-tpk:clocks            clock pin slew 151.9 ps against 150 ps at tt     None at the pins.
-                      on 2 of 10,715 pins (signoff-pass6)
-tpk:drc               the deck's result on pass6 was not read;         The GDS is not known to be DRC clean.
-                      pass4 had 9 npc.2 (signoff-pass4)
-occ_routed_delays     crossing runs miss the pulse count in 1,897 of   The 160 ns minimum low of scan_en.
-                      7,800 TDC requests at ff (signoff-pass6)
+clock_insertion_core  core_clk insertion 4.044 ns against 3.8 ns at    The core_clk latency of section 2 can
+                      ss (pass8)                                       still change with the tree.
+tpk:slack             func and capture setup -0.062 ns at ss on 1      The block does not yet meet 80 MHz at
+                      endpoint at hist_b1's read-modify-write;         ss. The histogram's read data register
+                      shift and hold met (pass8)                       that answers it is not yet routed.
+tpk:electrical        546 pins over the 0.5 ns slew limit at ss,       Internal slews only; no port over its
+                      worst 3.124 ns on the test_mode net (pass8)      capacitance limit.
+occ_routed_delays     crossing runs miss the pulse count in 1,934 of   The 160 ns minimum low of scan_en.
+                      7,800 TDC requests at ff (pass8)
 occ_busy_crossing     cut capture windows with scan_en low for less    The 160 ns minimum low of scan_en.
                       than 160 ns (occ-routed, signoff-pass6)
 ====================  ===============================================  ========================================

@@ -37,11 +37,11 @@ pass5-grt         9e638f1   global rte   -0.641          -18.7          -0.195  
 pass6-grt         94a29a8   global rte   -0.439          -13.4          +0.011       119       -      892,696 um2
 signoff-pass6     cb99337   routed, ECO  -0.259          -0.79          +0.041       119       -      915,377 um2
 pass7-grt         4d2560a   global rte   -0.492          -4.6           +0.055       0         -      888,661 um2
-pass8             dec6eec   routed, ECO  -0.062          -0.06          +0.043       0         0      888,661 um2
+pass8             dec6eec   routed, GDS  -0.062          -0.06          +0.043       0         0      911,359 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 signoff.csv holds the figures of the last whole sign-off run, written by
-`signoff run signoff/tpk.toml --record` (run signoff-pass6), against which
+`signoff run signoff/tpk.toml --record` (run pass8), against which
 the record check compares the next run. The DRC column of run signoff-pass6
 has a dash because its deck result was lost with its machine before it was
 read.
@@ -101,6 +101,6 @@ Records:
 - pass8-route.rst: the first build through make from a clean checkout,
   through detailed routing and the ECO stage: global-route overflow 0, func
   setup -0.046 ns on the first extraction of the routed database and
-  -0.062 ns on one endpoint after the ECO, shift and hold met, 546 slew pins
-  (its DRC column is the detailed router's count, its area the tree
-  stage's).
+  -0.062 ns on one endpoint after the ECO, shift and hold met, 546 slew pins,
+  and the whole sign-off run on it with the project's own checks (its DRC
+  column is the detailed router's count; the kit's deck also found none).

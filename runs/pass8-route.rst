@@ -61,3 +61,60 @@ run signoff-pass6, which the histogram's read data register of commit
 ce1ffdb removes. The 546 slew pins include the test_mode
 net, which the ECO change of commit 71431b5 lets repair see; neither change
 is in this run.
+
+Sign-off
+========
+
+The make target then built the views and ran `signoff run signoff/tpk.toml
+--record` in the same clone (1,792 s for the slowest check, drc): SIGNOFF
+FAIL. By check:
+
+===========================  ==============================================
+Check                        Result on pass8
+===========================  ==============================================
+design, size, structure,     pass
+coverage, bench, placement,
+grid, parasitics, corners,
+constrained, clocks, sdc,
+exceptions, macros, power,
+lvs, routing, ir, gatesim,
+mutants, goals
+slack                        open: func and capture setup -0.062 ns at ss,
+                             1 endpoint, hist_b1 dout1[22] to din0[20];
+                             shift met; hold met (+0.043 ns)
+electrical                   open: 546 slew pins at ss, 85 at tt, 42 at ff;
+                             worst 3.124 ns at u_hclk_reset.u_bypass/S, the
+                             test_mode net; capacitance met
+equiv, rtl, crossings,       fail only on stale rows of commit dec6eec's
+antenna, drc                 pending list: nothing fails under them; the
+                             kit's DRC deck finds no violation
+rebuilt                      fail: the committed views were pass6's
+===========================  ==============================================
+
+The figures that `--record` wrote are in runs/signoff.csv (setup -0.0617 ns,
+hold +0.0428 ns, 911,359 um2 of cells, 135.7 mW). The committed views and the
+picture runs/route.png were then taken from this run's build (make views;
+the picture by flow/picture.py from its GDS).
+
+The project's own checks, run on the same final database with the scripts of
+commit ce1ffdb (check-occ-delays with the extraction that keeps gates shared
+between the controllers):
+
+=======================  ====================================================
+Check                    Result on pass8
+=======================  ====================================================
+check-utilization        pass: 46.03% at the floorplan, 52.34% final
+check-capture-clocking   pass: 10,715 sinks, 0 offenders
+scan-shift               pass: eight chains of 1,335 or 1,336 flops
+check-clocks             fail: core_clk insertion 4.044 ns against 3.8 ns,
+                         skew 0.571 ns; tdc_clk 2.596 / 0.309 ns and hclk
+                         2.537 / 0.073 ns pass; clock pin slew at tt 139 ps
+                         worst, none over 150 ps; shift spread 0.370 ns
+check-occ-delays         fail: 8 of 12 runs pass (both controllers, 160 ns
+                         runs, ss and ff); the four crossing runs (scan_en
+                         low one to three periods while func_busy is high)
+                         miss 1,216 and 1,934 of 7,800 TDC requests and
+                         2,940 and 3,229 of 9,750 core requests at ss and ff
+=======================  ====================================================
+
+check-reset-x is an RTL simulation and passed on commit ce1ffdb.

@@ -11,58 +11,62 @@ lanes, configured over AHB-Lite.
 
 ![Routed tpk](runs/route.png)
 
-The picture shows the routed block of run signoff-pass6 (2,860 x 1,915 um
-die) after its ECO stage, drawn from its final database: the block's own
-wires on met2 to met4 and the met5 straps, with the four histogram macros in
-the northeast, the frame buffers west of them and the output FIFO in the
-southeast corner as boxes. The placed block of the first pass is in
+The picture shows the routed block of run pass8 (2,860 x 1,915 um die)
+after its ECO stage, drawn from its GDS: the block's own wires on met2 to
+met4 and the met5 straps, with the four histogram macros in the northeast,
+the frame buffers west of them and the output FIFO in the southeast corner
+as boxes. The placed block of the first pass is in
 [runs/place.png](runs/place.png).
 
 ## Status
 
-The block is not signed off. The third full pass (run signoff-pass6) was
-built from the RTL, constraints and flow of commit 94a29a8 to a routed
-database, repaired on the routed database by the ECO stage of commit
-4d2560a with the SRAM cleanup of commit cb99337, and the sign-off run was
-made on it. Its machine was replaced before the whole report was read, so
-its verdict, its DRC deck count and the checks levels, goals, faults and
-record were not seen (run record [runs/signoff-pass6.rst](runs/signoff-pass6.rst)).
-`make signoff` has not yet been run end to end from a clean checkout. The
-misses are listed in [signoff/pending](signoff/pending) and below. The table
-gives the specification's targets against the measured figures, with the run
-that measured each (records in [runs/](runs/)).
+The block is not signed off. Run pass8 was the first build through
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout, of commit
+dec6eec: synthesis to a routed, repaired database, its views and the whole
+sign-off run (record [runs/pass8-route.rst](runs/pass8-route.rst)). The
+verdict was SIGNOFF FAIL with two open classes, slack (one endpoint,
+-0.062 ns) and electrical (slew); the other failing checks failed only on
+rows of that commit's pending list that nothing failed under any more, and on
+the committed views, which were from an earlier run and have since been
+replaced by this run's. Two fixes made after that commit are not yet in any
+routed database: the histogram's read data register (commit ce1ffdb), for
+the one setup miss, and the ECO's repair of the test_mode net (commit
+71431b5), for the worst slew. The misses are listed in
+[signoff/pending](signoff/pending) and below. The table gives the
+specification's targets against the measured figures, with the run that
+measured each (records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | signoff-pass6, bench |
-| Search time | at most 32,768 cycles | 31,257 cycles | signoff-pass6, bench |
+| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | pass8, bench |
+| Search time | at most 32,768 cycles | 31,257 cycles | pass8, bench |
 | Corrector latency | at most 9 cycles | 9 cycles, measured at the corrector's handshake on every tag (`make probes`) | probes |
-| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 55,329 cells after synthesis (size check passes); the routed count was not read | signoff-pass6 |
-| Starting utilization | 46% | 46.03% in the fixed outline (52.4% routed) | signoff-pass6, check-utilization |
-| Core setup WNS, ss | 0 | -0.259 ns (TNS -0.79 ns, 8 endpoints at hist_b1) in func and capture; met in shift | signoff-pass6 |
-| TDC / hclk setup, ss | 0 | met; the 8 failing endpoints are all core | signoff-pass6 |
-| Hold WNS | 0 | met at every corner in every mode (+0.041 ns) | signoff-pass6 |
-| Global-route overflow | 0 before detailed routing | 119 in pass6, all in the part rows above the macros' top edges; 0 in pass7 with those rows blocked | pass6-grt, pass7-grt |
-| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.112 / 0.584 ns | signoff-pass6, check-clocks |
-| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.497 / 0.297 ns | signoff-pass6, check-clocks |
-| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.603 / 0.133 ns | signoff-pass6, check-clocks |
-| Clock pin slew, tt | 150 ps | 151.9 ps on 2 of 10,715 pins (u_packer.u_queue); the clocks check fails | signoff-pass6 |
-| Slew and capacitance | SDC limits | 509 pins over 0.5 ns slew at ss (worst 4.5 ns, test_mode net); capacitance met | signoff-pass6, electrical |
-| Scan chains | eight, balanced | eight of 1,335 or 1,336 flops; shift simulation passes over two chain lengths | signoff-pass6, scan-shift |
-| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes; with routed delays the 160 ns runs pass and the crossing runs miss 1,897 of 7,800 TDC requests at ff | signoff-pass6, check-occ-delays |
-| Capture clocking | only through the controllers | 10,715 sinks, 0 offenders | signoff-pass6, check-capture-clocking |
-| Line and branch coverage | 90% | passes | signoff-pass6, coverage |
-| Mutants | caught | passes; the two saturation mutants are killed only by `make probes` | signoff-pass6, probes |
-| Static IR drop | 2% per rail | passes | signoff-pass6, ir |
-| LVS | clean | passes | signoff-pass6, lvs |
-| Antennas | clean | passes | signoff-pass6, antenna |
-| Routing rules | clean | passes | signoff-pass6, routing |
-| DRC deck | clean | not read (run signoff-pass4: 9 npc.2 at and2_0 beside fill, since kept out) | signoff-pass6, drc |
+| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 55,329 cells after synthesis (size check passes) | pass8 |
+| Starting utilization | 46% | 46.03% in the fixed outline (52.34% routed) | pass8, check-utilization |
+| Core setup WNS, ss | 0 | -0.062 ns on 1 endpoint (hist_b1 dout1 to din0) in func and capture; met in shift | pass8 |
+| TDC / hclk setup, ss | 0 | met | pass8 |
+| Hold WNS | 0 | met at every corner in every mode (+0.043 ns) | pass8 |
+| Global-route overflow | 0 before detailed routing | 0 | pass8 |
+| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.044 / 0.571 ns | pass8, check-clocks |
+| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.596 / 0.309 ns | pass8, check-clocks |
+| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.537 / 0.073 ns | pass8, check-clocks |
+| Clock pin slew, tt | 150 ps | 139 ps worst; sign-off clocks check passes | pass8 |
+| Slew and capacitance | SDC limits | 546 pins over 0.5 ns slew at ss (worst 3.124 ns, test_mode net); capacitance met | pass8, electrical |
+| Scan chains | eight, balanced | eight of 1,335 or 1,336 flops; shift simulation passes over two chain lengths | pass8, scan-shift |
+| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes; with routed delays the 160 ns runs of both controllers pass and the four crossing runs fail | pass8, check-occ-delays |
+| Capture clocking | only through the controllers | 10,715 sinks, 0 offenders | pass8, check-capture-clocking |
+| Line and branch coverage | 90% | passes | pass8, coverage |
+| Mutants | caught | passes; the two saturation mutants are killed only by `make probes` | pass8, probes |
+| Static IR drop | 2% per rail | passes | pass8, ir |
+| LVS | clean | passes | pass8, lvs |
+| Antennas | clean | clean | pass8, antenna |
+| Routing rules | clean | passes | pass8, routing |
+| DRC deck | clean | clean (macros as black boxes, density not checked) | pass8, drc |
 
-The figures come from the run signoff-pass6 described above, with the
-sign-off configuration of commit dec6eec, run with `signoff run
-signoff/tpk.toml --record`. Every figure through an SRAM rests on the
-macros' typical-only view with a 10% derate, so it is an estimate.
+The figures come from run pass8 (commit dec6eec, `signoff run
+signoff/tpk.toml --record` by `make signoff`); runs/signoff.csv holds what
+`--record` wrote. Every figure through an SRAM rests on the macros'
+typical-only view with a 10% derate, so it is an estimate.
 
 RTL freeze: the RTL was frozen at commit a607bff. Since then it changed with
 reasons from reports: the histogram's per-macro read registers (func setup
@@ -76,21 +80,21 @@ That last change is not yet in any routed database.
 Open items stand in [signoff/pending](signoff/pending). Known weaknesses,
 found by the runs and by reading the design:
 
-- The ECO stage (flow/eco.tcl, `make eco`) ran on pass6, but its setup
+- The ECO stage (flow/eco.tcl, `make eco`) ran on pass8, but its setup
   repair did not close the histogram's half-cycle read-modify-write
-  (-0.259 ns), and 509 pins stay over the slew limit, the worst on the
+  (-0.062 ns), and 546 pins stay over the slew limit, the worst on the
   test_mode net into the reset bypass muxes and on nets that the router
   detoured round macros. test_mode is under case analysis in every mode, so
   repair never saw its net; the ECO now lifts that case analysis for its
   repair_design alone, not yet run on a database.
-- Core insertion misses 3.8 ns by 0.31 ns on the routed database. Five
+- Core insertion misses 3.8 ns by 0.24 ns on the routed database. Five
   different tree changes were tried (run cts-slew).
 - The Liberty models are written without the SDC's timing derates, which
   the model writer ignores, and the abstract obstructs all of met5 over the
   block.
 - The scan_in ports are not buffered, since buffer_ports skips inputs under
   case analysis; scan_in[6] drove 577 fF in shift before the ECO stage, whose
-  repair meets every capacitance limit on pass6.
+  repair meets every capacitance limit on pass6 and pass8.
 - The probe build reaches inside the design, so the saturation test and the
   corrector latency figure run in `make probes`, outside sign-off's bench.
   The corrector latency is exactly 9 cycles, the limit. The registers
@@ -100,9 +104,10 @@ found by the runs and by reading the design:
   after reset has run 512 cycles).
 - scan_clk is not toggled in the bench, so the AHB domain clocked by scan_clk
   in test mode is not simulated at the ports.
-- The controller crossing runs cut a capture window and see GATE setup misses
-  at ss when scan_en rises again while func_busy is high, which needs scan_en
-  low for less than the 160 ns that the integration notes require.
+- The controller crossing runs cut capture windows when scan_en rises again
+  while func_busy is high (four of twelve runs of check-occ-delays fail on
+  pass8), which needs scan_en low for less than the 160 ns that the
+  integration notes require.
 - The shift SDC leaves D pins untimed because the tester holds scan_clk low
   while scan_en is low; no testbench asserts that tester rule.
 - The scan shift simulation runs with zero-delay combinational cells, so it
