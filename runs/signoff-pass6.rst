@@ -35,7 +35,8 @@ macro). The cleanup took those nets' wires and guides off, guided them round
 the macros and routed again: 0 violations, and one antenna violation
 repaired in one round.
 
-Sign-off (build/signoff/full, figures in runs/signoff.csv) against run
+Sign-off (build/signoff/full, figures in runs/signoff.csv of commit
+b18cf8e) against run
 signoff-pass4:
 
 ==========================  =======================  =========================
@@ -64,8 +65,9 @@ extraction does not expect; the 160 ns runs of the TDC controller pass.
 
 Not seen: the machine that held the run was replaced before the rest of its
 report was read, and its build folder went with it. The figures above were
-read from the report while the run went on; runs/signoff.csv is what
-`--record` wrote at the run's end. The verdict, the kit's DRC deck (drc)
+read from the report while the run went on; what `--record` wrote at the
+run's end is runs/signoff.csv as of commit b18cf8e (it now holds run
+pass8's figures). The verdict, the kit's DRC deck (drc)
 and the checks levels, goals, faults and record were not read, so nothing
 here says that they passed.
 
