@@ -82,8 +82,19 @@ set occ_syncs [get_pins {u_tdc_occ.open_stage1*/D u_core_occ.open_stage1*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks scan_clk] -to $occ_syncs
 set_false_path -hold -from [get_clocks scan_clk] -to $occ_syncs
 
-# func_busy holds a controller's scan gate closed while its capture window
-# runs. It changes only while scan_en is low, when the gate is closed anyway.
+# func_busy closes a controller's scan gate while a capture is pending or
+# running. It rises two or three fast cycles after the scan side closed, at
+# least 18 ns ahead of the gate's next latching edge. Its fall reaches the
+# gate only while scan_en is low, when the gate is closed anyway, because
+# with scan_en high func_busy has cleared scan_free.
 set occ_scan_gates [get_pins {u_tdc_occ.u_scan_gate/GATE u_core_occ.u_scan_gate/GATE}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {tdc_clk core_clk}] -to $occ_scan_gates
 set_false_path -hold -from [get_clocks {tdc_clk core_clk}] -to $occ_scan_gates
+
+# func_busy with scan_en high clears u_busy_latch at any time against
+# scan_clk. The latch sets again only while scan_clk is high, so a release
+# close to its closing edge has the low phase after it, half a scan period,
+# to settle before the scan gate latches.
+set occ_busy_resets [get_pins {u_tdc_occ.u_busy_latch/RESET_B u_core_occ.u_busy_latch/RESET_B}]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {tdc_clk core_clk}] -to $occ_busy_resets
+set_false_path -hold -from [get_clocks {tdc_clk core_clk}] -to $occ_busy_resets

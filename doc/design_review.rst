@@ -82,4 +82,11 @@ DR-18   high       With the free-running clock on a mux input    The free-runnin
                    between the two pulses was 0.49 ns shorter    gated clocks are joined by a nand2 of clock   the earliest and latest leaf of each tree,
                    than the clock's own at ss, and the or2 took  inverters, whose edges are nearly equal.      with no allowance.
                    0.45 ns from every half-cycle SRAM read.
+DR-19   high       scan_en low for one to three scan periods,    The window, once open, gives both pulses      Zero-delay controller simulation with
+                   both edges inside the port budget, rose       whatever scan_en does, and opens on the       scan_en low one to three periods (the old
+                   while a capture ran. The window was cut to    first sample that sees the scan side closed.  window fails it), and the crossing runs of
+                   0 or 1 pulse, and func_busy fell 0.245 ns     u_busy_latch, cleared by func_busy while      check-occ-delays on a routed database (not
+                   before the scan gate's clock edge at ss       scan_en is high and set in a scan_clk high    yet run on this controller).
+                   (run pass8 crossing runs, 27 GATE setup       phase, reopens the scan side half a scan
+                   misses in run occ-routed).                    period before the gate latches.
 ======  =========  ============================================  ============================================  ============================================

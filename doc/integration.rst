@@ -233,8 +233,10 @@ scan_out                        not used    strobed       not strobed
 A capture starts when scan_en falls within its budget after a scan_clk edge.
 Each fast domain's controller then gives exactly two pulses of its own clock at
 the functional period, and none more until scan_en has risen and fallen
-again. scan_en must stay low for at least 160 ns, because a rise during a
-capture window can cut it. scan_clk must stay low while scan_en is low,
+again. scan_en must stay low for at least 160 ns. A shorter capture still
+gives both pulses, but the controller then keeps its scan side closed until a
+scan_clk high phase after the pulses, so the first one or two shift pulses
+after it are lost. scan_clk must stay low while scan_en is low,
 because the shift constraints leave the scan flops' D inputs untimed on that
 basis. The hclk domain runs on scan_clk in both test modes, so it takes no
 capture pulse. tdc_clk and core_clk must run in both test modes, because each

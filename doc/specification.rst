@@ -367,9 +367,11 @@ tdc_clk and core_clk each pass an on-chip clock controller built from library
 cells. scan_clk passes its own sky130_fd_sc_hd__dlclkp whose enable is scan_en.
 The functional clock passes a second dlclkp. In functional mode test_mode
 holds it open, and in test mode its enable is a two-pulse window, made by flops
-on the raw clock from a synchronized copy of scan_en and held low while scan_en
-is high. The scan gate's enable is also held low while test_mode is low. Each
-side opens only after the other is seen closed. The two gated clocks are
+on the raw clock from a synchronized copy of scan_en. The window opens on the
+first functional edge that sees the scan side closed and always gives both
+pulses. The scan gate's enable is held low while test_mode is low and while a
+capture is pending or running (func_busy). Each side opens only after the
+other is seen closed. The two gated clocks are
 inverted and joined by a nand2 into the tree, so free-running cycles and
 capture pulses pass the same cells and reach every leaf with the same high
 and low times. Clock inverters and the nand2 have nearly equal rising and
@@ -378,7 +380,13 @@ their enables while their clock is low, so a scan_en edge during a high phase
 takes effect only after the falling edge and no pulse is cut or added. After
 each falling edge of scan_en the controller gives
 exactly two pulses at the functional period, and none until scan_en has risen
-and fallen again. hclk passes a mux selected by test_mode that chooses scan_clk
+and fallen again. If scan_en rises while the capture still runs, because the
+tester held it low for less than the Ugrandite-TPK Integration Notes ask
+(section 5), the capture completes and the scan side stays closed. A latch on
+scan_clk (u_busy_latch) is cleared by func_busy while scan_en is high and is
+set again only in a scan_clk high phase after the capture, so the scan gate's
+enable rises half a scan period ahead of its latching edge. Scan pulses may
+then be lost, never added or cut. hclk passes a mux selected by test_mode that chooses scan_clk
 in both test modes. The controllers' own flops run on a branch of their own from the raw clocks
 and are not scanned.
 
@@ -453,8 +461,12 @@ shift           10 ns, no hold, scan_clk to open_stage1  Scan side state into th
                 of each controller                       synchronizer. The bound includes the scan_en delay
                                                          from the pin, because the latch is transparent
                                                          while scan_clk is low.
-shift           10 ns, no hold, tdc_clk and core_clk to  func_busy changes only while scan_en is low, when
-                u_scan_gate/GATE                         the scan gate is closed anyway
+shift           10 ns, no hold, tdc_clk and core_clk to  func_busy rises at least 18 ns before the gate's
+                u_scan_gate/GATE                         next latching edge, and its fall reaches the gate
+                                                         only while scan_en is low, when the gate is closed
+shift           10 ns, no hold, tdc_clk and core_clk to  The latch sets again only while scan_clk is high, so
+                u_busy_latch/RESET_B                     a release near its closing edge settles in the low
+                                                         phase after it, before the scan gate latches
 func            False path from tdc_clk, core_clk and    Only the tester samples scan_out, and never in
                 hclk to scan_out                         functional operation
 shift           False path to hreadyout, hresp, hrdata,  The tester masks the functional outputs while the    The test program compares only scan_out during

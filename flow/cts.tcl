@@ -231,8 +231,10 @@ set hand_cells {}
 # Controller branches
 # ----------------------------------------------------------------------------
 # Each controller's flops get a leaf of their own on the raw clock, and the
-# two scan latches share one on scan_clk. The latches take scan_en, so their
-# branch is delayed later to the scan flops' shift arrival.
+# scan and busy latches of both controllers share one on scan_clk. The scan
+# latches take scan_en, so their branch is delayed later to the scan flops'
+# shift arrival. The busy latches then open after the scan gates close,
+# which keeps their hold at the gates.
 foreach {port pattern} {tdc_clk {^u_tdc_occ[./]} core_clk {^u_core_occ[./]} scan_clk {^u_(tdc|core)_occ[./]}} {
     set port_net [[$block findBTerm $port] getNet]
     set pins {}

@@ -11,6 +11,8 @@ module tpk_occ (
 
     wire scan_enable;
     wire scan_open;
+    wire busy_reset_n;
+    wire scan_free;
     wire scan_gated_clk;
     wire func_enable;
     wire func_gated_clk;
@@ -21,7 +23,6 @@ module tpk_occ (
 
     reg  open_stage1;
     reg  open_stage2;
-    reg  closed_before;
     reg  armed;
     reg  pulse_first;
     reg  pulse_second;
@@ -31,10 +32,25 @@ module tpk_occ (
     // Scan side
     // ------------------------------------------------------------------------
     // The gate latches its enable while scan_clk is low, so a scan_en edge in
-    // a high phase never cuts or adds a pulse. func_busy keeps it closed
+    // a high phase never cuts or adds a pulse. func_busy closes it at once
     // while a capture window runs, and test_mode low keeps it closed in
     // functional mode.
-    assign scan_enable = scan_en & test_mode & ~func_busy;
+    //
+    // func_busy can still be high when scan_en rises, if the tester holds
+    // scan_en low for less than a capture takes. u_busy_latch then clears
+    // scan_free and sets it again only in a scan_clk high phase after
+    // func_busy has fallen, so the scan side reopens half a scan period
+    // ahead of the gate's next latching edge and never on an edge that the
+    // tester resumes close to the end of the window.
+    assign scan_enable  = scan_en & test_mode & ~func_busy & scan_free;
+    assign busy_reset_n = ~(func_busy & scan_en);
+
+    sky130_fd_sc_hd__dlrtp_1 u_busy_latch (
+        .D       (test_mode),
+        .GATE    (scan_clk),
+        .RESET_B (busy_reset_n),
+        .Q       (scan_free)
+    );
 
     sky130_fd_sc_hd__dlclkp_2 u_scan_gate (
         .CLK  (scan_clk),
@@ -61,20 +77,20 @@ module tpk_occ (
     // follows a scan load that holds scan_en high far longer. In functional
     // mode the window is not selected.
     //
-    // The window opens after the scan side has been seen closed on two
-    // successive edges. A scan pulse that is still running lasts half a scan
-    // period, longer than one functional period, so it cannot fall between
-    // the two samples.
-    assign capture_start  = armed & ~open_stage2 & closed_before;
-    assign capture_window = (pulse_first | pulse_second) & ~open_stage2;
+    // The window opens on the first sample that shows the scan side closed.
+    // With scan_clk held low the scan latch is transparent, so a request can
+    // show as little as 20 ns of scan_en low, which one sample of the core
+    // clock still sees. Once open, the window gives both pulses even if
+    // scan_en rises meanwhile, and the scan side waits for it.
+    assign capture_start  = armed & ~open_stage2;
+    assign capture_window = pulse_first | pulse_second;
 
     always @(posedge func_clk) begin
         open_stage1   <= scan_open;
         open_stage2   <= open_stage1;
-        closed_before <= ~open_stage2;
         armed         <= open_stage2 | (armed & ~capture_start);
         pulse_first   <= capture_start;
-        pulse_second  <= pulse_first & ~open_stage2;
+        pulse_second  <= pulse_first;
         func_busy     <= (armed & ~open_stage2) | capture_window;
     end
 

@@ -67,6 +67,11 @@ names  = ["u_tdc_occ.u_scan_latch", "u_core_occ.u_scan_latch"]
 reason = "each clock controller samples scan_en in the scan gate's own phase to see whether the scan side is open"
 
 [[allow]]
+what   = "latch"
+names  = ["u_tdc_occ.u_busy_latch", "u_core_occ.u_busy_latch"]
+reason = "each clock controller holds its scan side closed after a capture that scan_en cut short, until a scan_clk high phase after the capture ends"
+
+[[allow]]
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "the AHB slave treats SEQ and NONSEQ transfers alike, so only htrans[1], which marks a transfer, is read"

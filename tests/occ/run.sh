@@ -28,10 +28,11 @@ iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s tpk_occ_tb -o "$build/occ.vvp" \
     "$cells/primitives.v" \
     "$cells/sky130_fd_sc_hd.v"
 
-# One run: functional period, scan clock running (1) or quiet (0), fault
+# One run: functional period, scan clock running (1) or quiet (0), fault,
+# scan_en low one to three periods (1) or four (0)
 simulate() {
-    local log="$build/occ_$1_$2_$3.log"
-    vvp -n "$build/occ.vvp" +func_period="$1" +scan_running="$2" +fault="$3" >"$log" 2>&1 || true
+    local log="$build/occ_$1_$2_$3_$4.log"
+    vvp -n "$build/occ.vvp" +func_period="$1" +scan_running="$2" +fault="$3" +crossing="$4" >"$log" 2>&1 || true
     grep '^MISS' "$log" | head -n 3 || true
     grep '^OCC' "$log" || echo "FAIL no summary in $log"
     grep -qx PASS "$log"
@@ -42,7 +43,9 @@ if [ "$mode" = normal ]; then
     failed=0
     for period in 10 12.5; do
         for running in 1 0; do
-            simulate "$period" "$running" none || failed=1
+            for crossing in 0 1; do
+                simulate "$period" "$running" none "$crossing" || failed=1
+            done
         done
     done
     if [ "$failed" -ne 0 ]; then
@@ -55,8 +58,9 @@ fi
 
 # Injected faults must be caught
 missed=0
-for fault in mux window3; do
-    if simulate 12.5 1 "$fault"; then
+for run in mux:1:0 window3:1:0 cut:0:1; do
+    IFS=: read -r fault running crossing <<< "$run"
+    if simulate 12.5 "$running" "$fault" "$crossing"; then
         echo "FAIL fault $fault was not detected"
         missed=1
     else

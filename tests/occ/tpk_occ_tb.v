@@ -12,6 +12,8 @@ module tpk_occ_tb;
     localparam real STEP          = 0.5;
     localparam real TOLERANCE     = 0.001;
     localparam integer SHIFT_LEAD = 3;
+    localparam real BUDGET        = 16.0;
+    localparam real BUDGET_STEP   = 2.0;
 
     // ------------------------------------------------------------------------
     // Bench state
@@ -19,6 +21,8 @@ module tpk_occ_tb;
     real          func_period;
     real          latency;
     integer       scan_running;
+    integer       crossing;
+    integer       low_cycles;
     reg [8*8-1:0] fault;
 
     reg           func_clk;
@@ -57,6 +61,7 @@ module tpk_occ_tb;
     integer       phase_steps;
     integer       phase_step;
     integer       fall_step;
+    integer       rise_step;
 
     // ------------------------------------------------------------------------
     // Device
@@ -76,14 +81,17 @@ module tpk_occ_tb;
     // ------------------------------------------------------------------------
     // mux: a plain clock mux selected by scan_en
     // window3: a capture window one cycle too long
+    // cut: a capture window closed as soon as scan_en is seen high again
     wire fault_mux_clk;
     wire fault_window;
+    wire fault_cut_window;
 
-    assign fault_mux_clk = scan_en ? scan_clk : func_clk;
-    assign fault_window  = (dut.pulse_first | dut.pulse_second | pulse_third) & ~dut.open_stage2;
+    assign fault_mux_clk    = scan_en ? scan_clk : func_clk;
+    assign fault_window     = dut.pulse_first | dut.pulse_second | pulse_third;
+    assign fault_cut_window = (dut.pulse_first | dut.pulse_second) & ~dut.open_stage2;
 
     always @(posedge func_clk) begin
-        pulse_third <= dut.pulse_second & ~dut.open_stage2;
+        pulse_third <= dut.pulse_second;
     end
 
     initial begin
@@ -92,6 +100,8 @@ module tpk_occ_tb;
             force dut.clk_out = fault_mux_clk;
         end else if (fault == "window3") begin
             force dut.u_func_gate.GATE = fault_window;
+        end else if (fault == "cut") begin
+            force dut.u_func_gate.GATE = fault_cut_window;
         end else if (fault != "none") begin
             $display("FAIL unknown fault %0s", fault);
             $finish;
@@ -106,6 +116,7 @@ module tpk_occ_tb;
         if (!$value$plusargs("func_period=%f", func_period)) func_period = 10.0;
         if (!$value$plusargs("latency=%f", latency)) latency = 0.0;
         if (!$value$plusargs("scan_running=%d", scan_running)) scan_running = 1;
+        if (!$value$plusargs("crossing=%d", crossing)) crossing = 0;
         if (!$value$plusargs("trace=%d", trace)) trace = 0;
         func_clk = 1'b0;
         func_rise_time = -1000.0;
@@ -159,7 +170,7 @@ module tpk_occ_tb;
                 func_seen = func_seen + 1;
                 if (func_seen == 1) func_first = $realtime;
                 if (func_seen == 2) func_second = $realtime;
-                if (scan_en !== 1'b0) report("functional pulse while scan_en high");
+                if (!crossing && scan_en !== 1'b0) report("functional pulse while scan_en high");
             end else begin
                 high_limit = SCAN_PERIOD / 2.0;
                 report("rising edge from neither clock");
@@ -199,9 +210,9 @@ module tpk_occ_tb;
                 begin
                     repeat (SHIFT_LEAD) scan_cycle;
                     if (scan_running) begin
-                        repeat (4) scan_cycle;
+                        repeat (low_cycles) scan_cycle;
                     end else begin
-                        #(4 * SCAN_PERIOD);
+                        #(low_cycles * SCAN_PERIOD);
                     end
                     repeat (2) scan_cycle;
                 end
@@ -209,7 +220,7 @@ module tpk_occ_tb;
                     #((SHIFT_LEAD - 1) * SCAN_PERIOD + fall_offset);
                     fall_time = $realtime;
                     scan_en = 1'b0;
-                    #(4 * SCAN_PERIOD - fall_offset + rise_offset);
+                    #(low_cycles * SCAN_PERIOD - fall_offset + rise_offset);
                     rise_time = $realtime;
                     scan_en = 1'b1;
                 end
@@ -220,9 +231,13 @@ module tpk_occ_tb;
             end else begin
                 if (func_second - func_first > func_period + TOLERANCE
                     || func_second - func_first < func_period - TOLERANCE) report("functional pulse spacing");
-                if (func_first < fall_time || func_second > rise_time) report("functional pulse outside capture");
+                if (func_first < fall_time) report("functional pulse before scan_en fell");
+                if (!crossing && func_second > rise_time) report("functional pulse after scan_en rose");
             end
-            if (scan_seen != scan_expected) report("scan pulse count");
+
+            // A rise of scan_en during a capture may hold the scan side
+            // closed for some pulses, never add one
+            if (crossing ? scan_seen > scan_expected : scan_seen != scan_expected) report("scan pulse count");
             func_total = func_total + func_seen;
             scan_total = scan_total + scan_seen;
             if (request_failures > 0) failures = failures + 1;
@@ -257,13 +272,32 @@ module tpk_occ_tb;
         // Edges are kept 0.1 to 0.3 ns off the clock edges, because a zero-delay
         // model cannot show what a coincident edge does.
         phase_steps = $rtoi(func_period / STEP + 0.5);
-        for (phase_step = 0; phase_step < phase_steps; phase_step = phase_step + 1) begin
-            for (fall_step = 0; fall_step < $rtoi(SCAN_PERIOD / STEP); fall_step = fall_step + 1) begin
-                phase = phase_step * STEP + 0.1;
-                fall_offset = fall_step * STEP + 0.2;
-                rise_offset = fall_offset + SCAN_PERIOD / 2.0;
-                if (rise_offset >= SCAN_PERIOD) rise_offset = rise_offset - SCAN_PERIOD;
-                capture_request;
+        if (!crossing) begin
+            low_cycles = 4;
+            for (phase_step = 0; phase_step < phase_steps; phase_step = phase_step + 1) begin
+                for (fall_step = 0; fall_step < $rtoi(SCAN_PERIOD / STEP); fall_step = fall_step + 1) begin
+                    phase = phase_step * STEP + 0.1;
+                    fall_offset = fall_step * STEP + 0.2;
+                    rise_offset = fall_offset + SCAN_PERIOD / 2.0;
+                    if (rise_offset >= SCAN_PERIOD) rise_offset = rise_offset - SCAN_PERIOD;
+                    capture_request;
+                end
+            end
+        end else begin
+
+            // Both edges inside the port budget, scan_en low for one to
+            // three scan periods, so that it rises while a capture runs
+            for (low_cycles = 1; low_cycles <= 3; low_cycles = low_cycles + 1) begin
+                for (phase_step = 0; phase_step < phase_steps; phase_step = phase_step + 1) begin
+                    for (fall_step = 0; fall_step < $rtoi(BUDGET / BUDGET_STEP); fall_step = fall_step + 1) begin
+                        for (rise_step = 0; rise_step < $rtoi(BUDGET / BUDGET_STEP); rise_step = rise_step + 1) begin
+                            phase = phase_step * STEP + 0.1;
+                            fall_offset = fall_step * BUDGET_STEP + 0.2;
+                            rise_offset = rise_step * BUDGET_STEP + 0.2;
+                            capture_request;
+                        end
+                    end
+                end
             end
         end
 
@@ -280,8 +314,9 @@ module tpk_occ_tb;
             if (clk_out !== 1'b0) mode_failures = mode_failures + 1;
         end
 
-        $display("OCC func_period %0.1f ns, scan_clk %0s, fault %0s: %0d requests, %0d failed, %0d functional and %0d scan pulses, functional mode %0d misses",
-                 func_period, scan_running ? "running" : "quiet", fault, requests, failures,
+        $display("OCC func_period %0.1f ns, scan_clk %0s, %0s, fault %0s: %0d requests, %0d failed, %0d functional and %0d scan pulses, functional mode %0d misses",
+                 func_period, scan_running ? "running" : "quiet", crossing ? "scan_en low 1 to 3 periods" : "scan_en low 4 periods",
+                 fault, requests, failures,
                  func_total, scan_total, mode_failures);
         if (failures == 0 && mode_failures == 0 && requests > 0) $display("PASS");
         else $display("FAIL");
