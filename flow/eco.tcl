@@ -452,7 +452,7 @@ est::set_parasitics_src placement
 puts "eco: [llength [pending_nets]] nets left unrouted by earlier passes"
 
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
-foreach {layer adjustment} $layer_adjust {
+foreach {layer adjustment} $route_layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 remove_fillers

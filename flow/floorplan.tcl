@@ -215,9 +215,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell
 # Each macro's top edge lies 0.8 um above a gcell boundary, and the global
 # router gives that partial gcell row almost no vertical capacity. Cells
 # placed in it overflowed it with their own pins (all 119 overflowed gcells
-# of run pass6-grt), so the rows above each top edge, up to the next gcell
-# boundary, are blocked between their taps. A blockage over a tap fails the
-# legalizer's row check.
+# of run pass6-grt), and nets of cells in the gcell row above it still
+# stepped down into it (run pass9-grt). The rows above each top edge, up to
+# the second gcell boundary, are therefore blocked between their taps. A
+# blockage over a tap fails the legalizer's row check.
 set strips 0
 set taps [dict create]
 foreach inst [$block getInsts] {
@@ -228,7 +229,7 @@ foreach inst [$block getInsts] {
 }
 dict for {name plan} $macros {
     lassign [inst_box [dict get $plan inst]] x0 y0 x1 y1
-    set strip_top [expr {(floor($y1 / $macro_top_grid + 1e-6) + 1) * $macro_top_grid}]
+    set strip_top [expr {(floor($y1 / $macro_top_grid + 1e-6) + $macro_top_rows) * $macro_top_grid}]
     if {$strip_top > $core_y1} {
         continue
     }

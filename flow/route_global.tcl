@@ -21,7 +21,7 @@ set_dont_use $dont_use
 # ============================================================================
 # Global routing
 # ============================================================================
-foreach {layer adjustment} $layer_adjust {
+foreach {layer adjustment} $route_layer_adjust {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top

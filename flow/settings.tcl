@@ -80,6 +80,7 @@ set tap_distance   14
 set soft_blockages [expr {[info exists ::env(SOFT_BLOCKAGES)] ? $::env(SOFT_BLOCKAGES) : 0}]
 set macro_top_grid 6.9
 set macro_top_off  0.8
+set macro_top_rows 2
 
 # Every macro instance by region: pattern, region and allowed orientations.
 # Bank B is flipped (MX) so that its port 1 faces the channel between banks.
@@ -220,6 +221,11 @@ set clock_targets {
 # 1.1 pF and core setup fell to -3.55 ns at global route.
 set clock_bottom   met3
 set clock_top      met4
+
+# Global routing leaves more of met1 and met2 to signals than placement's
+# congestion estimate. With the placement's 0.45 and 0.35, the channel between the frame
+# buffers overflowed horizontally at both mouths (run pass9-grt).
+set route_layer_adjust {met1 0.35 met2 0.25 met3 0.10 met4 0.10}
 
 # Detailed routing runs on twelve threads, the other stages on four
 set route_threads  12
