@@ -38,6 +38,7 @@ pass6-grt         94a29a8   global rte   -0.439          -13.4          +0.011  
 signoff-pass6     cb99337   routed, ECO  -0.259          -0.79          +0.041       119       -      915,377 um2
 pass7-grt         4d2560a   global rte   -0.492          -4.6           +0.055       0         -      888,661 um2
 pass8             dec6eec   routed, GDS  -0.062          -0.06          +0.043       0         0      911,359 um2
+pass9             67e148f   global rte   -0.402          -1.02          +0.026       67        -      887,326 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 signoff.csv holds the figures of the last whole sign-off run, written by
@@ -104,3 +105,8 @@ Records:
   -0.062 ns on one endpoint after the ECO, shift and hold met, 546 slew pins,
   and the whole sign-off run on it with the project's own checks (its DRC
   column is the detailed router's count; the kit's deck also found none).
+- pass9-grt.rst: the clean build of the histogram's read data register,
+  stopped by global-route overflow (67) at the frame buffers' channel and
+  the partial gcell rows above the macros, and global-route trials on its
+  database that led to the route-stage layer adjustment and the deeper
+  blocked strip.
