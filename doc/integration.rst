@@ -367,9 +367,11 @@ tpk:slack             func and capture setup -0.062 ns at ss on 1      The block
 tpk:electrical        546 pins over the 0.5 ns slew limit at ss,       Internal slews only; no port over its
                       worst 3.124 ns on the test_mode net (pass8)      capacitance limit.
 occ_routed_delays     crossing runs miss the pulse count in 1,934 of   The 160 ns minimum low of scan_en.
-                      7,800 TDC requests at ff (pass8)
+                      7,800 TDC requests at ff (pass8); the changed
+                      controller is not yet routed
 occ_busy_crossing     cut capture windows with scan_en low for less    The 160 ns minimum low of scan_en.
-                      than 160 ns (occ-routed, signoff-pass6)
+                      than 160 ns (occ-routed, pass8); the changed
+                      controller is not yet routed
 ====================  ===============================================  ========================================
 
 Four further limits of the handover are not on the pending list. The abstract

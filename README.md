@@ -31,7 +31,13 @@ the committed views, which were from an earlier run and have since been
 replaced by this run's. Two fixes made after that commit are not yet in any
 routed database: the histogram's read data register (commit ce1ffdb), for
 the one setup miss, and the ECO's repair of the test_mode net (commit
-71431b5), for the worst slew. The misses are listed in
+71431b5), for the worst slew. Run pass9, the clean build that carried them,
+stopped at global route on an overflow of 67
+([runs/pass9-grt.rst](runs/pass9-grt.rst)); the flow now gives global
+routing its own layer adjustment and blocks a deeper strip above each macro
+(commit c09bed0). The clock controllers were changed after pass8 as well
+(commit f47af75), so that a capture cut short by scan_en still gives both
+pulses; that change is also not yet routed. The misses are listed in
 [signoff/pending](signoff/pending) and below. The table gives the
 specification's targets against the measured figures, with the run that
 measured each (records in [runs/](runs/)).
@@ -53,7 +59,7 @@ measured each (records in [runs/](runs/)).
 | Clock pin slew, tt | 150 ps | 139 ps worst; sign-off clocks check passes | pass8 |
 | Slew and capacitance | SDC limits | 546 pins over 0.5 ns slew at ss (worst 3.124 ns, test_mode net); capacitance met | pass8, electrical |
 | Scan chains | eight, balanced | eight of 1,335 or 1,336 flops; shift simulation passes over two chain lengths | pass8, scan-shift |
-| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes; with routed delays the 160 ns runs of both controllers pass and the four crossing runs fail | pass8, check-occ-delays |
+| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes, crossing sweeps included (commit f47af75); with routed delays (pass8 controller) the 160 ns runs of both controllers pass and the four crossing runs fail | pass8, check-occ-delays |
 | Capture clocking | only through the controllers | 10,715 sinks, 0 offenders | pass8, check-capture-clocking |
 | Line and branch coverage | 90% | passes | pass8, coverage |
 | Mutants | caught | passes; the two saturation mutants are killed only by `make probes` | pass8, probes |
@@ -74,8 +80,11 @@ miss of run signoff-first), the count synchronizers' reset (a read in a
 TDC-only reset cycle), the clock controller's functional gate and nand2
 join (the controller delay simulation, review finding DR-18), and the
 histogram's read data register at dout1 with forwarding over two updates in
-flight (func and capture setup -0.259 ns at hist_b1 in run signoff-pass6).
-That last change is not yet in any routed database.
+flight (func and capture setup -0.259 ns at hist_b1 in run signoff-pass6),
+and the clock controllers' capture window, which now completes when scan_en
+rises early, with a latch on scan_clk that reopens the scan side (the
+crossing runs of check-occ-delays on pass8, review finding DR-19). The last
+two changes are not yet in any routed database.
 
 Open items stand in [signoff/pending](signoff/pending). Known weaknesses,
 found by the runs and by reading the design:
@@ -104,10 +113,12 @@ found by the runs and by reading the design:
   after reset has run 512 cycles).
 - scan_clk is not toggled in the bench, so the AHB domain clocked by scan_clk
   in test mode is not simulated at the ports.
-- The controller crossing runs cut capture windows when scan_en rises again
-  while func_busy is high (four of twelve runs of check-occ-delays fail on
-  pass8), which needs scan_en low for less than the 160 ns that the
-  integration notes require.
+- The controller crossing runs cut capture windows when scan_en rose again
+  while func_busy was high (four of twelve runs of check-occ-delays fail on
+  pass8). The controller of commit f47af75 completes such a capture and
+  passes the zero-delay crossing sweeps, but has not been simulated with
+  routed delays. After a capture shorter than the 160 ns that the
+  integration notes require, it drops one or two shift pulses.
 - The shift SDC leaves D pins untimed because the tester holds scan_clk low
   while scan_en is low; no testbench asserts that tester rule.
 - The scan shift simulation runs with zero-delay combinational cells, so it
