@@ -20,7 +20,9 @@ OUTPUT = ("u_join", "Y")
 JOIN = "u_join"
 JOIN_FAULT = 3.0
 MAX_LEAVES = 4
-SYNCHRONIZER = "open_stage1_reg"
+# Asynchronous inputs that resolve either way without harm: scan side state
+# into the first synchronizer flop, and func_busy releasing the busy latch
+SYNCHRONIZERS = (("open_stage1_reg", "D"), ("u_busy_latch", "RESET_B"))
 SIMPLE = re.compile(r"[A-Za-z_][A-Za-z0-9_]*$")
 
 
@@ -277,7 +279,7 @@ def timing_check(source, instance, line):
     fail(f"{source}: unreadable timing check in {instance}: {line.strip()}")
 
 
-def write_checks(checks, path, synchronizer):
+def write_checks(checks, path, synchronizers):
     windows = {}
     widths = []
     for instance, kind, edge, pin, reference, limit in checks:
@@ -291,7 +293,7 @@ def write_checks(checks, path, synchronizer):
     count = 0
     for (instance, edge, pin, reference, recovery), (before, after) in sorted(windows.items()):
         name = f"{instance} {edge} {pin} to {reference} {'recovery/removal' if recovery else 'setup/hold'}"
-        counted = int(not (instance == synchronizer and pin == "D"))
+        counted = int((instance, pin) not in synchronizers)
         lines.append(f"    occ_window #(.SETUP({before:.3f}), .HOLD({after:.3f}), .RISE({int(edge == 'posedge')}), "
                      f".COUNTED({counted}), .NAME(\"{name}\")) check_{count} (")
         lines.append(f"        .reference(tpk_occ_delay_tb.dut.{instance}.{reference}), "
@@ -368,7 +370,7 @@ def main():
         if annotated != len(chosen):
             fail(f"{source} times {annotated} of the {len(chosen)} extracted cells")
         count = write_checks(checks, re.sub(r"\.sdf$", "", target) + "_checks.v",
-                             plain(f"{arguments.controller}.{SYNCHRONIZER}"))
+                             {(plain(f"{arguments.controller}.{name}"), pin) for name, pin in SYNCHRONIZERS})
         if count == 0:
             fail(f"{source} holds no timing check for the extracted cells")
 

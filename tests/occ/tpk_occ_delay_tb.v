@@ -300,9 +300,10 @@ module tpk_occ_delay_tb;
     endtask
 
     // Called by the checker instances of tpk_occ_timing. A window hit at
-    // the first synchronizer flop is counted apart and not failed, because
-    // either resolution only moves the capture by one functional cycle and
-    // the phase sweep produces both.
+    // the first synchronizer flop or at the busy latch's reset is counted
+    // apart and not failed, because either resolution only moves the capture
+    // by one functional cycle or the scan side's reopening by one scan
+    // period, and the sweeps produce both.
     task timing_violation;
         input [8*96-1:0] check;
         input real       apart;
