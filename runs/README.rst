@@ -39,6 +39,7 @@ signoff-pass6     cb99337   routed, ECO  -0.259          -0.79          +0.041  
 pass7-grt         4d2560a   global rte   -0.492          -4.6           +0.055       0         -      888,661 um2
 pass8             dec6eec   routed, GDS  -0.062          -0.06          +0.043       0         0      911,359 um2
 pass9             67e148f   global rte   -0.402          -1.02          +0.026       67        -      887,326 um2
+pass10            c09bed0   global rte   -0.645          -1.72          +0.014       1         -      888,983 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 signoff.csv holds the figures of the last whole sign-off run, written by
@@ -110,3 +111,6 @@ Records:
   the partial gcell rows above the macros, and global-route trials on its
   database that led to the route-stage layer adjustment and the deeper
   blocked strip.
+- pass10-grt.rst: the clean build with the deeper strip and the route-stage
+  adjustment, stopped by one overflowed gcell at hist_a0's dout1[11] pin;
+  more congestion iterations and a grid origin changed nothing.

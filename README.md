@@ -35,7 +35,9 @@ the one setup miss, and the ECO's repair of the test_mode net (commit
 stopped at global route on an overflow of 67
 ([runs/pass9-grt.rst](runs/pass9-grt.rst)); the flow now gives global
 routing its own layer adjustment and blocks a deeper strip above each macro
-(commit c09bed0). The clock controllers were changed after pass8 as well
+(commit c09bed0). Run pass10, the clean build of that flow, stopped at
+global route too, on one overflowed gcell at a macro pin
+([runs/pass10-grt.rst](runs/pass10-grt.rst)). The clock controllers were changed after pass8 as well
 (commit f47af75), so that a capture cut short by scan_en still gives both
 pulses; that change is also not yet routed. The misses are listed in
 [signoff/pending](signoff/pending) and below. The table gives the
