@@ -35,9 +35,9 @@ The deeper strip and the route-stage adjustment took the overflow from 67
 (pass9) to 1. The one overflowed gcell lies in the partial row above
 hist_a0 (x 1,324.8 to 1,331.7 um, y 1,200.6 um), the westmost column
 entirely over the macro, with a vertical capacity of 0. Its only net is
-hist_a0's dout1[11], from its pin in that gcell to its buffer at x 1,602 um
-in the first free row above the strip. The pin cannot leave upward, and the
-gcell to its west straddles the macro's west edge.
+hist_a0's dout1[11], from its met4 pin at x 1,603.3 um to its buffer at
+x 1,602.2 um, 14 um above the pin. The router took it 280 um west along the
+partial row instead of straight up.
 
 Global route alone on pass10's clock tree database, one change each:
 
@@ -49,11 +49,17 @@ None (pass10)                                          1         -0.645 ns
 200 congestion iterations                              1         -0.645 ns
 global_route -grid_origin {0 800} (DBU)                1         -0.645 ns
 global_route -grid_origin {0 3450} (DBU)               1         -0.645 ns
+Every macro moved 0.8 um down, top edges on gcell      1         -0.579 ns
+boundaries (power grid left in place)
 =====================================================  ========  =========
 
-All four gave the same gcell and figures, so the router neither found an
-escape for the pin nor applied the grid origin. The run was not taken
-further, because the flow routes in detail only with no overflow.
+All five gave the same net and gcell. With the macros moved down, that gcell
+row lies wholly above hist_a0 and holds no obstruction or power grid shape
+that blocks vertical tracks there (only the 50 um met4 straps), yet the
+router still reports it with no vertical capacity. So the macro's partial
+gcell is not the whole cause, and the cause was not found in this session.
+The grid origin was not applied either. The run was not taken further,
+because the flow routes in detail only with no overflow.
 
 Not done: the worst setup path at global route (-0.645 ns, against -0.402 ns
 on pass9 and -0.492 ns on pass8) was not traced, and the controller change
