@@ -121,6 +121,10 @@ found by the runs and by reading the design:
   passes the zero-delay crossing sweeps, but has not been simulated with
   routed delays. After a capture shorter than the 160 ns that the
   integration notes require, it drops one or two shift pulses.
+- The flow times the func constraints with scan_en left free, so since the
+  controller change its stage reports show a -1.07 ns removal check at
+  u_core_occ.u_busy_latch/RESET_B that no sign-off mode has (run pass10),
+  and hold repair may spend delay cells on that path.
 - The shift SDC leaves D pins untimed because the tester holds scan_clk low
   while scan_en is low; no testbench asserts that tester rule.
 - The scan shift simulation runs with zero-delay combinational cells, so it
