@@ -51,13 +51,16 @@ global_route -grid_origin {0 800} (DBU)                1         -0.645 ns
 global_route -grid_origin {0 3450} (DBU)               1         -0.645 ns
 Every macro moved 0.8 um down, top edges on gcell      1         -0.579 ns
 boundaries (power grid left in place)
+The rows blocked above the macros' top edges freed      1         -0.645 ns
+(875 placement blockages removed)
 =====================================================  ========  =========
 
-All five gave the same net and gcell. With the macros moved down, that gcell
+All six gave the same net and gcell. With the macros moved down, that gcell
 row lies wholly above hist_a0 and holds no obstruction or power grid shape
 that blocks vertical tracks there (only the 50 um met4 straps), yet the
-router still reports it with no vertical capacity. So the macro's partial
-gcell is not the whole cause, and the cause was not found in this session.
+router still reports it with no vertical capacity, and the placement
+blockages of the strip do not reach the router either. So the macro's
+partial gcell is not the whole cause, and the cause was not found in this session.
 The grid origin was not applied either. The run was not taken further,
 because the flow routes in detail only with no overflow.
 
