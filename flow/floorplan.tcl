@@ -212,12 +212,14 @@ for {set i 0} {$i < [llength $names]} {incr i} {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell
 
-# Each macro's top edge lies 0.8 um above a gcell boundary, and the global
-# router gives that partial gcell row almost no vertical capacity. Cells
+# With each macro's top edge 0.8 um above a gcell boundary, the global router
+# gave the partial gcell row above it almost no vertical capacity. Cells
 # placed in it overflowed it with their own pins (all 119 overflowed gcells
 # of run pass6-grt), and nets of cells in the gcell row above it still
-# stepped down into it (run pass9-grt). The rows above each top edge, up to
-# the second gcell boundary, are therefore blocked between their taps. A
+# stepped down into it (run pass9-grt). The edge now lies 0.58 um above the
+# boundary, with the macros' obstructions below it (settings, Floorplan), and
+# the rows above each top edge, up to the second gcell boundary, stay blocked
+# between their taps, so that no cell sits on the top edge's pins. A
 # blockage over a tap fails the legalizer's row check.
 set strips 0
 set taps [dict create]

@@ -141,9 +141,9 @@ set_routing_layers -signal $signal_bottom-$signal_top -clock $signal_bottom-$sig
 
 # The router writes no report without congestion, so old ones are removed
 file delete -force $report_dir/6_place_congestion_first.rpt $report_dir/6_place_congestion.rpt
-tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 \
+tee -variable route_log [list global_route -verbose -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $report_dir/6_place_congestion_first.rpt]
-set first_overflow [route_overflow $route_log $report_dir/6_place_congestion_first.rpt]
+set first_overflow [route_overflow $route_log]
 estimate_parasitics -global_routing
 stage_report $report_dir/6_place_first_route.txt $first_overflow
 
@@ -179,8 +179,8 @@ write_def $build_dir/6_place.def
 # The repaired design is routed again from scratch for its report. An
 # incremental route of every net that repair and legalization touched took
 # longer than this.
-tee -variable route_log [list global_route -allow_congestion -congestion_iterations 30 \
+tee -variable route_log [list global_route -verbose -allow_congestion -congestion_iterations 30 \
     -congestion_report_file $report_dir/6_place_congestion.rpt]
-set overflow [route_overflow $route_log $report_dir/6_place_congestion.rpt]
+set overflow [route_overflow $route_log]
 estimate_parasitics -global_routing
 stage_report $report_dir/6_place.txt $overflow

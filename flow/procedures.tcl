@@ -294,27 +294,18 @@ proc stage_report {report_file {overflow ""}} {
     puts [exec cat $report_file]
 }
 
-# Overflow of a global route as max horizontal / max vertical / total, from
-# the router's final congestion table, or else the gcells and overflow
-# summed from its congestion report
-proc route_overflow {route_log report_file} {
-    if {[regexp -line {^Total\s.*\s(\d+\s*/\s*\d+\s*/\s*\d+)\s*$} $route_log -> overflow]} {
-        return [regsub -all {\s+} $overflow " "]
+# Overflow left by global_route -verbose: the last figure of the Total row of
+# the router's final congestion table, summed over the layers. The congestion
+# report file is not read for it, since it can list gcells that the router's
+# later iterations cleared (run pass11-grt: one gcell in the file, a final
+# total of 0). A log without that table is an error, never a zero.
+proc route_overflow {route_log} {
+    set totals [regexp -all -line -inline \
+        {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log]
+    if {[llength $totals] == 0} {
+        error "route_overflow: no final congestion table in the router's log (global_route -verbose)"
     }
-    # The router writes no report when it ends without congestion
-    if {![file exists $report_file]} {
-        return [expr {[string match *GRT-0115* $route_log] ? "unknown" : 0}]
-    }
-    set file [open $report_file]
-    set text [read $file]
-    close $file
-    set gcells 0
-    set total 0
-    foreach {match amount} [regexp -all -inline {overflow:(\d+)} $text] {
-        incr gcells
-        incr total $amount
-    }
-    return "$total in $gcells gcells"
+    return [lindex $totals end]
 }
 
 # Worst and total negative slack of the paths that a clock captures. Each

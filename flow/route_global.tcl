@@ -27,9 +27,9 @@ foreach {layer adjustment} $route_layer_adjust {
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$clock_top
 
 file delete -force $report_dir/8_route_global_congestion.rpt
-tee -variable route_log [list global_route -allow_congestion -congestion_iterations 50 \
+tee -variable route_log [list global_route -verbose -allow_congestion -congestion_iterations 50 \
     -congestion_report_file $report_dir/8_route_global_congestion.rpt]
-set first_overflow [route_overflow $route_log $report_dir/8_route_global_congestion.rpt]
+set first_overflow [route_overflow $route_log]
 estimate_parasitics -global_routing
 stage_report $report_dir/8_route_global_first.txt $first_overflow
 

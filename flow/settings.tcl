@@ -78,8 +78,15 @@ set tap_distance   14
 # global-route overflow from 2,670 to 500, but core setup after repair on
 # global-route parasitics was -1.60 ns with them and -0.01 ns without.
 set soft_blockages [expr {[info exists ::env(SOFT_BLOCKAGES)] ? $::env(SOFT_BLOCKAGES) : 0}]
+# Each macro's top edge lies 0.58 um above a gcell boundary (6.9 um). The
+# SRAMs' obstructions stop 0.62 um below their top edge, so they end 0.04 um
+# under the boundary, and the global router leaves the gcell row above the
+# edge its vertical tracks. With 0.8, they reached 0.18 um into that row, the
+# router counted all of its met2 and met4 tracks as blocked, and the
+# read-data pins of the top edge had to leave sideways (run pass11-grt). The
+# pins, 1.06 um tall at the edge, still reach 0.58 um into the row above.
 set macro_top_grid 6.9
-set macro_top_off  0.8
+set macro_top_off  0.58
 set macro_top_rows 2
 
 # Every macro instance by region: pattern, region and allowed orientations.
