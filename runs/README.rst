@@ -40,7 +40,14 @@ pass7-grt         4d2560a   global rte   -0.492          -4.6           +0.055  
 pass8             dec6eec   routed, GDS  -0.062          -0.06          +0.043       0         0      911,359 um2
 pass9             67e148f   global rte   -0.402          -1.02          +0.026       67        -      887,326 um2
 pass10            c09bed0   global rte   -0.645          -1.72          +0.014       1         -      888,983 um2
+pass11-grt (v1)   c09bed0   global rte   -0.597          -1.65          +0.022       0         -      888,983 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
+
+The overflow figures up to run pass10 were read from the router's
+congestion report file, which can list gcells that its later iterations
+cleared (run pass11-grt); from pass11-grt on they are the total of its final
+congestion table. Trial v1 of pass11-grt is pass10's tree database with the
+macros moved 0.22 um down.
 
 signoff.csv holds the figures of the last whole sign-off run, written by
 `signoff run signoff/tpk.toml --record` (run pass8), against which
@@ -114,3 +121,8 @@ Records:
 - pass10-grt.rst: the clean build with the deeper strip and the route-stage
   adjustment, stopped by one overflowed gcell at hist_a0's dout1[11] pin;
   more congestion iterations and a grid origin changed nothing.
+- pass11-grt.rst: global-route trials on pass10's tree database: the
+  macros' obstructions reached 0.18 um into the gcell row above each top
+  edge and blocked its vertical tracks (top edges now 0.58 um above a
+  boundary), and the overflow figure came from a report file that the
+  router's later iterations had outdated (now read from its final table).

@@ -89,3 +89,18 @@ check-reset-x:
 check-reset-x-bad:
 	$(call expect_failure,reset-x-bad-reset,env RESET_BUILD=$(CHECK_BUILD)/reset-bad bash tests/reset/run.sh --bad=reset,^FAIL reset simulation: mode reset,1200)
 	$(call expect_failure,reset-x-bad-register,env RESET_BUILD=$(CHECK_BUILD)/reset-bad bash tests/reset/run.sh --bad=register,^FAIL reset simulation: mode register,1200)
+
+# ============================================================================
+# Global-route overflow reading
+# ============================================================================
+.PHONY: check-route-overflow check-route-overflow-bad
+
+# The flow's reading of the router's final congestion table, on a clean
+# global route of run pass11-grt's trial
+check-route-overflow:
+	$(call run_check,route-overflow,env ROUTE_LOG=tests/cases/grt_final_clean.log openroad -no_init -exit scripts/route_overflow.tcl,120)
+
+# The same table with one overflowed met2 edge, then a log without the table
+check-route-overflow-bad:
+	$(call expect_failure,route-overflow-bad-edge,env ROUTE_LOG=tests/cases/grt_final_overflow.log openroad -no_init -exit scripts/route_overflow.tcl,^FAIL route-overflow: .*: overflow 1$$,120)
+	$(call expect_failure,route-overflow-bad-table,env ROUTE_LOG=tests/cases/grt_no_table.log openroad -no_init -exit scripts/route_overflow.tcl,^FAIL route-overflow: .*: route_overflow: no final congestion table,120)
