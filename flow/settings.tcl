@@ -229,10 +229,14 @@ set clock_targets {
 set clock_bottom   met3
 set clock_top      met4
 
-# Global routing leaves more of met1 and met2 to signals than placement's
-# congestion estimate. With the placement's 0.45 and 0.35, the channel between the frame
-# buffers overflowed horizontally at both mouths (run pass9-grt).
-set route_layer_adjust {met1 0.35 met2 0.25 met3 0.10 met4 0.10}
+# Global routing takes the placement's adjustments. With 0.35 and 0.25 on
+# met1 and met2 (set for an overflow at the frame buffers' channel that was
+# read from the router's report file, run pass9-grt), detailed routing of
+# run pass11 still had 5 met1 and met2 shorts after 45 iterations, its
+# stubborn-tile iterations taking 18 minutes each. With 0.45 and 0.35 on the
+# same tree database, the router's final table shows no overflow (run
+# pass11-grt, trial w1).
+set route_layer_adjust $layer_adjust
 
 # Detailed routing runs on twelve threads, the other stages on four
 set route_threads  12
