@@ -231,10 +231,13 @@ set clock_top      met4
 
 # Global routing takes the placement's adjustments. With 0.35 and 0.25 on
 # met1 and met2 (set for an overflow at the frame buffers' channel that was
-# read from the router's report file, run pass9-grt), detailed routing of
-# run pass11 still had 5 met1 and met2 shorts after 45 iterations, its
-# stubborn-tile iterations taking 18 minutes each. With 0.45 and 0.35 on the
-# same tree database, the router's final table shows no overflow (run
+# read from the router's report file, run pass9-grt), run pass11 routed
+# clean in 22 minutes, but after its first antenna round's 4,601 diodes the
+# detailed router still had 5 met1 and met2 shorts after 45 iterations, its
+# stubborn-tile iterations taking 18 minutes each, and the run was stopped.
+# Run pass8, with 0.45 and 0.35, routed clean after 5,355 diodes. Whether the
+# tighter adjustments caused the stall is not known. With 0.45 and 0.35 on
+# pass11's tree database, the router's final table shows no overflow (run
 # pass11-grt, trial w1).
 set route_layer_adjust $layer_adjust
 
