@@ -41,6 +41,8 @@ pass8             dec6eec   routed, GDS  -0.062          -0.06          +0.043  
 pass9             67e148f   global rte   -0.402          -1.02          +0.026       67        -      887,326 um2
 pass10            c09bed0   global rte   -0.645          -1.72          +0.014       1         -      888,983 um2
 pass11-grt (v1)   c09bed0   global rte   -0.597          -1.65          +0.022       0         -      888,983 um2
+pass11            66e2ead   global rte   -0.407          -4.88          +0.011       0         -      893,700 um2
+pass11 (resumed)  97e2685   global rte   -0.417          -5.22          +0.021       0         -      893,700 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 The overflow figures up to run pass10 were read from the router's
@@ -126,3 +128,7 @@ Records:
   edge and blocked its vertical tracks (top edges now 0.58 um above a
   boundary), and the overflow figure came from a report file that the
   router's later iterations had outdated (now read from its final table).
+- pass11-route.rst: the clean build of the moved top edges: no overflow at
+  placement or global route, a clean first detailed route, a detailed route
+  after 4,601 antenna diodes stopped at 5 shorts, and the run taken up again
+  from global route with the placement's layer adjustments.

@@ -1,0 +1,56 @@
+.. ----------------------------------------------------------------------------
+.. pass11-route.rst    Clean build of the macro top edges at 0.58 um
+.. ----------------------------------------------------------------------------
+
+======================================================
+Run pass11: clean build with the macro top edges moved
+======================================================
+
+Pass11 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a fresh clone
+of commit 66e2ead: the macros' top edges 0.58 um above a gcell boundary and
+the overflow read from the router's final table (run pass11-grt), on the RTL
+of runs pass9 and pass10 (the histogram's read data register of commit
+ce1ffdb and the clock controllers of commit f47af75). The placement stage
+shared the machine with a CI run.
+
+=====================  ============  ============  ===========  ========  ============
+Stage                  Setup WNS     Setup TNS     Hold WNS     Overflow  Cell area
+=====================  ============  ============  ===========  ========  ============
+synthesis              -             -             -            -         55,793 cells
+place (GRT estimate)   -0.094 ns     -0.14 ns      +0.063 ns    0         806,540 um2
+clock tree             +0.080 ns     0.0           +0.054 ns    -         893,700 um2
+global route           -0.407 ns     -4.88 ns      +0.011 ns    0         893,700 um2
+=====================  ============  ============  ===========  ========  ============
+
+The setup figures are those of core_clk, the hold figures those of the
+register clock groups (the overall hold figure is the -1.1 ns removal view
+at u_core_occ.u_busy_latch/RESET_B of run pass10). At global route tdc_clk
+missed too, by 0.186 ns (TNS -0.37 ns), for the first time in these runs.
+
+Worst paths at global route (ss)
+================================
+
+- core_clk, -0.407 ns: offset[0]_reg to u_packer.open_frame_next[21]_reg,
+  through the packer's candidate_position adder (maj3_1 cells at 0.76 to
+  0.91 ns each) and 1.3 ns of buffers on one long net between them.
+- tdc_clk, -0.186 ns: u_tag_fifo.u_write_pointer_sync.d[1]_reg to the GATE
+  pins of clock_gate_copy_18 and u_tag_fifo.g_entry[8].u_gate.u_gate, whose
+  shared enable net runs through nine clkbuf_2 wire buffers (2.9 ns).
+
+Detailed routing, first attempt
+===============================
+
+The route stage of commit 66e2ead (global-route adjustments met1 0.35,
+met2 0.25) routed clean: 0 violations after its first detailed route (19
+minutes on twelve threads). check_antennas then found 669 nets over the
+rule; the repair inserted 4,601 diodes and legalization moved 498 cells. The
+next detailed route started from 29,369 violations and was at 5 (3 met1
+and 2 met2 shorts) after 45 iterations, its stubborn-tile iterations taking
+18 minutes each. It was stopped there, with no database written.
+
+On the same tree database, global route with the placement's adjustments
+(met1 0.45, met2 0.35) gave an overflow of 0 in the router's final table and
+core setup -0.417 ns (trial w1 of run pass11-grt). Run pass8 had routed clean
+with those adjustments after 5,355 diodes. Commit 97e2685 returned global
+routing to them, and the run was taken up again from global route in the
+same clone; whether the tighter adjustments caused the stall is not known.
