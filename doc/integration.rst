@@ -56,7 +56,10 @@ supply, so the chip's grid must connect to all of them on both edges.
 ---------------------------
 
 The table gives the eight SRAM macros as placed in run signoff-pass4. Each
-keeps a 2 um placement halo.
+keeps a 2 um placement halo. The flow of run pass11 places every macro
+0.22 um lower, with each top edge 0.58 um above a multiple of 6.9 um, so that
+the macros' obstructions leave the global router's gcell row above the edge
+free; no routed database of that flow has been handed over yet.
 
 =================================  =================================  ======  ==================  ==================
 Instance                           Macro                              Orient  Lower left          Upper right
@@ -363,7 +366,8 @@ clock_insertion_core  core_clk insertion 4.044 ns against 3.8 ns at    The core_
                       ss (pass8)                                       still change with the tree.
 tpk:slack             func and capture setup -0.062 ns at ss on 1      The block does not yet meet 80 MHz at
                       endpoint at hist_b1's read-modify-write;         ss. The histogram's read data register
-                      shift and hold met (pass8)                       that answers it is not yet routed.
+                      shift and hold met (pass8)                       that answers it has not yet been
+                                                                       through the ECO stage (run pass11).
 tpk:electrical        546 pins over the 0.5 ns slew limit at ss,       Internal slews only; no port over its
                       worst 3.124 ns on the test_mode net (pass8)      capacitance limit.
 occ_routed_delays     crossing runs miss the pulse count in 1,934 of   The 160 ns minimum low of scan_en.

@@ -31,15 +31,23 @@ the committed views, which were from an earlier run and have since been
 replaced by this run's. Two fixes made after that commit are not yet in any
 routed database: the histogram's read data register (commit ce1ffdb), for
 the one setup miss, and the ECO's repair of the test_mode net (commit
-71431b5), for the worst slew. Run pass9, the clean build that carried them,
-stopped at global route on an overflow of 67
-([runs/pass9-grt.rst](runs/pass9-grt.rst)); the flow now gives global
-routing its own layer adjustment and blocks a deeper strip above each macro
-(commit c09bed0). Run pass10, the clean build of that flow, stopped at
-global route too, on one overflowed gcell at a macro pin
-([runs/pass10-grt.rst](runs/pass10-grt.rst)). The clock controllers were changed after pass8 as well
-(commit f47af75), so that a capture cut short by scan_en still gives both
-pulses; that change is also not yet routed. The misses are listed in
+71431b5), for the worst slew. The clock controllers were changed after pass8
+as well (commit f47af75), so that a capture cut short by scan_en still gives
+both pulses. Runs pass9 and pass10, the clean builds that carried these
+changes, stopped at global route on overflow
+([runs/pass9-grt.rst](runs/pass9-grt.rst),
+[runs/pass10-grt.rst](runs/pass10-grt.rst)). Run pass11-grt found two causes
+([runs/pass11-grt.rst](runs/pass11-grt.rst)): the macros' obstructions
+reached 0.18 um into the gcell row above each top edge and blocked its
+vertical tracks, so the top edges now lie 0.58 um above a gcell boundary;
+and the flow read overflow from the router's report file, which listed
+gcells that the router's later iterations had cleared, so it now reads the
+router's final table. Run pass11, the clean build of that flow, had no
+overflow at placement or global route and a clean first detailed route; the
+detailed route after the first antenna round's diodes stalled at 5 shorts,
+and the run was taken up again from global route with the placement's layer
+adjustments ([runs/pass11-route.rst](runs/pass11-route.rst)). No routed
+database of these changes has reached the ECO stage or sign-off yet. The misses are listed in
 [signoff/pending](signoff/pending) and below. The table gives the
 specification's targets against the measured figures, with the run that
 measured each (records in [runs/](runs/)).
@@ -54,7 +62,7 @@ measured each (records in [runs/](runs/)).
 | Core setup WNS, ss | 0 | -0.062 ns on 1 endpoint (hist_b1 dout1 to din0) in func and capture; met in shift | pass8 |
 | TDC / hclk setup, ss | 0 | met | pass8 |
 | Hold WNS | 0 | met at every corner in every mode (+0.043 ns) | pass8 |
-| Global-route overflow | 0 before detailed routing | 0 | pass8 |
+| Global-route overflow | 0 before detailed routing | 0 in the router's final table (0 in pass8, read then from its report file) | pass11 |
 | Core insertion / skew, ss | 3.8 / 0.7 ns | 4.044 / 0.571 ns | pass8, check-clocks |
 | TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.596 / 0.309 ns | pass8, check-clocks |
 | hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.537 / 0.073 ns | pass8, check-clocks |
@@ -121,6 +129,10 @@ found by the runs and by reading the design:
   passes the zero-delay crossing sweeps, but has not been simulated with
   routed delays. After a capture shorter than the 160 ns that the
   integration notes require, it drops one or two shift pulses.
+- The detailed route after antenna repair stalled in run pass11 (4,601
+  diodes, 498 cells moved by legalization, 5 shorts left after 45
+  iterations), after a clean first detailed route. Its cause is not known;
+  the run was taken up again with other layer adjustments.
 - The flow times the func constraints with scan_en left free, so since the
   controller change its stage reports show a -1.07 ns removal check at
   u_core_occ.u_busy_latch/RESET_B that no sign-off mode has (run pass10),
