@@ -54,3 +54,23 @@ core setup -0.417 ns (trial w1 of run pass11-grt). Run pass8 had routed clean
 with those adjustments after 5,355 diodes. Commit 97e2685 returned global
 routing to them, and the run was taken up again from global route in the
 same clone; whether the tighter adjustments caused the stall is not known.
+
+Detailed routing, taken up again
+================================
+
+Global route of commit 97e2685 on the same tree database: core setup
+-0.417 ns (TNS -5.22 ns), tdc_clk -0.162 ns (TNS -0.32 ns), hold +0.021 ns,
+overflow 0 in the router's final table. The first detailed route ended with
+0 violations again. Antenna round 1 found 759 nets over the rule and
+inserted 4,973 diodes; the detailed route after it went from 28,840
+violations to 0 in about 70 minutes (against a stall at 5 with the tighter
+adjustments). Antenna round 2 found 52 nets and inserted 143 diodes; its
+detailed route was still running when this record was written, and the ECO
+stage and sign-off had not started.
+
+A side trial on this global-route database repaired antennas at global
+route instead (repair_antennas, ratio margin 30, five iterations): the
+router's own estimate went from 1,365 violations to 4 with 4,406 diodes in
+140 s. Its detailed route was stopped at the first iteration to free the
+cores for the run, so how many violations check_antennas would have found
+after it is not known.

@@ -46,8 +46,9 @@ router's final table. Run pass11, the clean build of that flow, had no
 overflow at placement or global route and a clean first detailed route; the
 detailed route after the first antenna round's diodes stalled at 5 shorts,
 and the run was taken up again from global route with the placement's layer
-adjustments ([runs/pass11-route.rst](runs/pass11-route.rst)). No routed
-database of these changes has reached the ECO stage or sign-off yet. The misses are listed in
+adjustments, whose route after the first antenna round ended clean
+([runs/pass11-route.rst](runs/pass11-route.rst)). No routed database of
+these changes has reached the ECO stage or sign-off yet. The misses are listed in
 [signoff/pending](signoff/pending) and below. The table gives the
 specification's targets against the measured figures, with the run that
 measured each (records in [runs/](runs/)).
@@ -132,7 +133,8 @@ found by the runs and by reading the design:
 - The detailed route after antenna repair stalled in run pass11 (4,601
   diodes, 498 cells moved by legalization, 5 shorts left after 45
   iterations), after a clean first detailed route. Its cause is not known;
-  the run was taken up again with other layer adjustments.
+  taken up again with the placement's layer adjustments, the same round
+  routed clean in 70 minutes.
 - The flow times the func constraints with scan_en left free, so since the
   controller change its stage reports show a -1.07 ns removal check at
   u_core_occ.u_busy_latch/RESET_B that no sign-off mode has (run pass10),
