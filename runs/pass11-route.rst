@@ -64,9 +64,29 @@ overflow 0 in the router's final table. The first detailed route ended with
 0 violations again. Antenna round 1 found 759 nets over the rule and
 inserted 4,973 diodes; the detailed route after it went from 28,840
 violations to 0 in about 70 minutes (against a stall at 5 with the tighter
-adjustments). Antenna round 2 found 52 nets and inserted 143 diodes; its
-detailed route was still running when this record was written, and the ECO
-stage and sign-off had not started.
+adjustments). Antenna round 2 found 52 nets and inserted 143 diodes, and its
+detailed route also ended with 0 violations. The route stage took 9,270 s
+on twelve threads in all.
+
+The ECO stage's first extraction of the routed database (reports/8_eco.txt,
+func constraints, before any repair):
+
+=======  ======  ===========  ==========
+Mode     Corner  Check        WNS
+=======  ======  ===========  ==========
+func     ss      setup        +0.070 ns
+func     ss      hold         +0.116 ns
+func     ff      setup        +4.381 ns
+func     ff      hold         +0.015 ns
+=======  ======  ===========  ==========
+
+No setup endpoint fails at ss on the extracted routed database, against
+-0.417 ns at global route and -0.046 ns on pass8's first extraction. 3,159
+pins are over the 0.5 ns slew limit at ss and no pin over its capacitance
+limit; the worst slews (4.0 to 5.2 ns) are on the test_mode net, at the
+reset synchronizers' bypass muxes, the clock controllers' enables and their
+antenna diodes, which the ECO's repair of commit 71431b5 is to reach. The
+ECO's repair passes were running when this record was written.
 
 A side trial on this global-route database repaired antennas at global
 route instead (repair_antennas, ratio margin 30, five iterations): the
