@@ -623,10 +623,24 @@ if {[llength $changed] > 0 || [llength $rewired] > 0} {
             lappend locked $inst
         }
     }
+    # A FIRM cell that repair resized (the clock controllers' gates) is
+    # legalized with the new ones and then made FIRM again: left FIRM, the
+    # legalizer kept u_core_occ's busy_reset_n nand2, grown from _1 to _2,
+    # over its locked neighbour (DPL-0005 in pass 2 of run pass11)
+    set firm_changed {}
+    foreach inst $changed {
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend firm_changed $inst
+        }
+    }
     set_placement_padding -masters $tie_cell -left 1 -right 1
     detailed_placement
     foreach inst $locked {
         $inst setPlacementStatus PLACED
+    }
+    foreach inst $firm_changed {
+        $inst setPlacementStatus FIRM
     }
     check_placement
     global_connect

@@ -85,8 +85,18 @@ No setup endpoint fails at ss on the extracted routed database, against
 pins are over the 0.5 ns slew limit at ss and no pin over its capacitance
 limit; the worst slews (4.0 to 5.2 ns) are on the test_mode net, at the
 reset synchronizers' bypass muxes, the clock controllers' enables and their
-antenna diodes, which the ECO's repair of commit 71431b5 is to reach. The
-ECO's repair passes were running when this record was written.
+antenna diodes, which the ECO's repair of commit 71431b5 is to reach.
+
+ECO pass 1 (func) ended with 0 router violations (its detailed route 1,519
+s). Pass 2 (shift) stopped at its placement check (DPL-0033): repair had
+resized u_core_occ.busy_reset_n's nand2 from _1 to _2, the cell was FIRM
+(as are 531 cells of the database, the controllers' among them), so the
+ECO did not free it for the legalizer, which left it over its locked
+neighbour u_core_occ.scan_free's nand3 (found by rerunning the pass with
+check_placement -verbose). The ECO now frees a resized FIRM cell for
+legalization and makes it FIRM again after; pass 2 rerun with that change
+on the pass-1 database passed the placement check. The ECO was not run
+again to its end, so pass 11 has no ECO, views or sign-off figures.
 
 A side trial on this global-route database repaired antennas at global
 route instead (repair_antennas, ratio margin 30, five iterations): the
