@@ -47,8 +47,12 @@ overflow at placement or global route and a clean first detailed route; the
 detailed route after the first antenna round's diodes stalled at 5 shorts,
 and the run was taken up again from global route with the placement's layer
 adjustments, whose route after the first antenna round ended clean
-([runs/pass11-route.rst](runs/pass11-route.rst)). No routed database of
-these changes has reached the ECO stage or sign-off yet. The misses are listed in
+([runs/pass11-route.rst](runs/pass11-route.rst)). Its routed database met
+func setup at ss (+0.070 ns) and hold at ff (+0.015 ns) on its first
+extraction, with 3,159 pins over the slew limit; its ECO stopped in its
+second pass on a placement check (a resized FIRM controller cell), which
+commit da32a8a fixes, and was not run again, so no database of these
+changes has reached sign-off yet. The misses are listed in
 [signoff/pending](signoff/pending) and below. The table gives the
 specification's targets against the measured figures, with the run that
 measured each (records in [runs/](runs/)).
