@@ -686,10 +686,19 @@ if {$route_now && [llength $pending] > 0} {
     if {[llength $changed] == 0 && [llength $rewired] == 0} {
         global_route -start_incremental -allow_congestion
     }
+    # A dont_touch net (the controllers' scan_en) refuses a disconnect, so
+    # its flag is lifted for the reconnection alone
     foreach net $pending {
+        set keep [$net isDoNotTouch]
+        if {$keep} {
+            $net setDoNotTouch 0
+        }
         foreach iterm [$net getITerms] {
             $iterm disconnect
             $iterm connect $net
+        }
+        if {$keep} {
+            $net setDoNotTouch 1
         }
     }
     global_route -end_incremental -allow_congestion
