@@ -262,7 +262,7 @@ def filter_sdf(source, target, chosen, ports, slow_join, rewired):
 # checker instances in the bench. Each limit is the larger value of its
 # triple, never looser than either analysis.
 CHECK_LINE = re.compile(r"\s*\((SETUP|HOLD|RECOVERY|REMOVAL)\s+\((posedge|negedge) (\w+)\)\s+"
-                        r"\((posedge) (\w+)\)\s+\(([-0-9.]+)::([-0-9.]+)\)\)\s*$")
+                        r"\((posedge|negedge) (\w+)\)\s+\(([-0-9.]+)::([-0-9.]+)\)\)\s*$")
 WIDTH_LINE = re.compile(r"\s*\(WIDTH\s+\((posedge|negedge) (\w+)\)\s+\(([-0-9.]+)::([-0-9.]+)\)\)\s*$")
 WINDOW_SIDE = {"SETUP": 0, "HOLD": 1, "RECOVERY": 0, "REMOVAL": 1}
 
@@ -270,8 +270,8 @@ WINDOW_SIDE = {"SETUP": 0, "HOLD": 1, "RECOVERY": 0, "REMOVAL": 1}
 def timing_check(source, instance, line):
     match = CHECK_LINE.match(line)
     if match:
-        kind, edge, data, _, reference, low, high = match.groups()
-        return (instance, kind, edge, data, reference, max(float(low), float(high)))
+        kind, edge, data, reference_edge, reference, low, high = match.groups()
+        return (instance, kind, edge, data, (reference_edge, reference), max(float(low), float(high)))
     match = WIDTH_LINE.match(line)
     if match:
         edge, pin, low, high = match.groups()
@@ -291,10 +291,12 @@ def write_checks(checks, path, synchronizers):
         windows.setdefault(key, [0.0, 0.0])[WINDOW_SIDE[kind]] = limit
     lines = ["module tpk_occ_timing;"]
     count = 0
-    for (instance, edge, pin, reference, recovery), (before, after) in sorted(windows.items()):
-        name = f"{instance} {edge} {pin} to {reference} {'recovery/removal' if recovery else 'setup/hold'}"
+    for (instance, edge, pin, (reference_edge, reference), recovery), (before, after) in sorted(windows.items()):
+        name = (f"{instance} {edge} {pin} to {reference_edge} {reference} "
+                f"{'recovery/removal' if recovery else 'setup/hold'}")
         counted = int((instance, pin) not in synchronizers)
         lines.append(f"    occ_window #(.SETUP({before:.3f}), .HOLD({after:.3f}), .RISE({int(edge == 'posedge')}), "
+                     f".REFERENCE_RISE({int(reference_edge == 'posedge')}), "
                      f".COUNTED({counted}), .NAME(\"{name}\")) check_{count} (")
         lines.append(f"        .reference(tpk_occ_delay_tb.dut.{instance}.{reference}), "
                      f".data(tpk_occ_delay_tb.dut.{instance}.{pin}));")

@@ -584,6 +584,7 @@ module occ_window #(
     parameter real SETUP   = 0.0,
     parameter real HOLD    = 0.0,
     parameter      RISE    = 1,
+    parameter      REFERENCE_RISE = 1,
     parameter      COUNTED = 1,
     parameter      NAME    = ""
 ) (
@@ -606,14 +607,20 @@ module occ_window #(
     // Each pair of edges is judged at the later of the two, so a data edge
     // and a reference edge in the same time step are judged once, whatever
     // their event order.
-    always @(posedge reference) begin
-        reference_time = $realtime;
-        if (tpk_occ_delay_tb.timing_armed && SETUP + HOLD > 0.0 &&
-            data_time > reference_time - SETUP && data_time < reference_time + HOLD) begin
-            hits = hits + 1;
-            tpk_occ_delay_tb.timing_violation(NAME, reference_time - data_time, COUNTED);
+    // A latch's checks refer to its closing edge, which may be a fall
+    always @(posedge reference) if (REFERENCE_RISE) judge_reference;
+    always @(negedge reference) if (!REFERENCE_RISE) judge_reference;
+
+    task judge_reference;
+        begin
+            reference_time = $realtime;
+            if (tpk_occ_delay_tb.timing_armed && SETUP + HOLD > 0.0 &&
+                data_time > reference_time - SETUP && data_time < reference_time + HOLD) begin
+                hits = hits + 1;
+                tpk_occ_delay_tb.timing_violation(NAME, reference_time - data_time, COUNTED);
+            end
         end
-    end
+    endtask
 
     always @(posedge data) if (RISE) judge_data;
     always @(negedge data) if (!RISE) judge_data;
