@@ -294,6 +294,59 @@ proc guide_leftovers {} {
     puts "eco: $guided nets without guides given one, $detoured of them round SRAMs"
 }
 
+# The incremental global route of a repair pass can send a net far round
+# congestion: in pass 1 of run pass11, place52217's net went from 12 guides
+# of 338 um in total to 147 of 3,367 um over a pin span of 260 um, and the
+# detailed router followed them (0.056 to 0.357 pF, 1.08 ns of slew at ss);
+# the passes after it kept those stale guides. A net whose guides add up to
+# more than eco_detour_ratio times its pins' span plus eco_detour_length um
+# loses them, so that guide_leftovers gives it the box round its pins.
+# (Set here, not in the settings, whose every change restarts routing.)
+set eco_detour_ratio  3
+set eco_detour_length 100
+proc unguide_detours {nets} {
+    global eco_detour_ratio eco_detour_length
+    set unit [dbu]
+    set count 0
+    foreach net $nets {
+        set guides [$net getGuides]
+        if {[llength $guides] == 0} {
+            continue
+        }
+        set length 0
+        foreach guide $guides {
+            set box [$guide getBox]
+            set length [expr {$length + max([$box dx], [$box dy])}]
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$length > $eco_detour_ratio * $span + $eco_detour_length * $unit} {
+            foreach guide $guides {
+                odb::dbGuide_destroy $guide
+            }
+            incr count
+        }
+    }
+    puts "eco: $count nets with detoured guides unguided"
+}
+
 # Nets that the router left shorted to an SRAM, from its violation report
 proc macro_shorts {drc_report} {
     set block [ord::get_db_block]
@@ -702,6 +755,7 @@ if {$route_now && [llength $pending] > 0} {
         }
     }
     global_route -end_incremental -allow_congestion
+    unguide_detours $pending
     guide_leftovers
     step_done "global route"
 
