@@ -89,4 +89,9 @@ DR-19   high       scan_en low for one to three scan periods,    The window, onc
                    before the scan gate's clock edge at ss       scan_en is high and set in a scan_clk high    yet run on this controller).
                    (run pass8 crossing runs, 27 GATE setup       phase, reopens the scan side half a scan
                    misses in run occ-routed).                    period before the gate latches.
+DR-20   medium     u_busy_latch has no state until a scan_clk    Open: a defined state needs an RTL change     scan-shift on run pass11: every chain
+                   high phase, and the scan gate takes its       (for example set while test_mode is low).     shifts with 0 mismatches over two lengths,
+                   output, so the first shift pulse after        The integration notes ask the tester for one  but its first bit reads unknown, and the
+                   test_mode rises is undefined (found by the    scan_clk pulse with test_mode high before     check fails.
+                   gate-level shift simulation, run pass11).     the first load.
 ======  =========  ============================================  ============================================  ============================================
