@@ -63,7 +63,11 @@ if {$spef ne ""} {
 # Arrivals
 # ============================================================================
 # Rise arrivals at the register clock pins, controller flops left out
-# because they run on the raw clock ahead of the controller
+# because they run on the raw clock ahead of the controller. SRAM clock pins
+# are left out too, because the extracted controller netlist has no macro
+# model to hang them on; on run pass11 the earliest core_clk pin was an SRAM
+# clk1 pin, which stopped the extraction. Their pulse widths are not measured
+# here.
 set out [open $::env(LEAVES_OUT) w]
 set failures 0
 foreach clock {tdc_clk core_clk} {
@@ -71,6 +75,9 @@ foreach clock {tdc_clk core_clk} {
     foreach pin [all_registers -clock $clock -clock_pins] {
         set name [get_full_name $pin]
         if {[regexp {^u_(tdc|core)_occ[./]} $name]} {
+            continue
+        }
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
             continue
         }
         set late  [get_property $pin arrival_max_rise]
