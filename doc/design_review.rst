@@ -85,9 +85,9 @@ DR-18   high       With the free-running clock on a mux input    The free-runnin
 DR-19   high       scan_en low for one to three scan periods,    The window, once open, gives both pulses      Zero-delay controller simulation with
                    both edges inside the port budget, rose       whatever scan_en does, and opens on the       scan_en low one to three periods (the old
                    while a capture ran. The window was cut to    first sample that sees the scan side closed.  window fails it), and the crossing runs of
-                   0 or 1 pulse, and func_busy fell 0.245 ns     u_busy_latch, cleared by func_busy while      check-occ-delays on a routed database (not
-                   before the scan gate's clock edge at ss       scan_en is high and set in a scan_clk high    yet run on this controller).
-                   (run pass8 crossing runs, 27 GATE setup       phase, reopens the scan side half a scan
+                   0 or 1 pulse, and func_busy fell 0.245 ns     u_busy_latch, cleared by func_busy while      check-occ-delays on run pass11: two pulses
+                   before the scan gate's clock edge at ss       scan_en is high and set in a scan_clk high    on every request at ff; at ss they fail on
+                   (run pass8 crossing runs, 27 GATE setup       phase, reopens the scan side half a scan      setup/hold hits at u_scan_latch (open).
                    misses in run occ-routed).                    period before the gate latches.
 DR-20   medium     u_busy_latch has no state until a scan_clk    Open: a defined state needs an RTL change     scan-shift on run pass11: every chain
                    high phase, and the scan gate takes its       (for example set while test_mode is low).     shifts with 0 mismatches over two lengths,

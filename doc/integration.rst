@@ -368,12 +368,13 @@ clock_insertion_core  core_clk insertion 4.245 ns against 3.8 ns at    The core_
 tpk:electrical        619 pins over the 0.5 ns slew limit at ss,       Internal slews only, and scan_in[0]
                       worst 2.376 ns; one output pin at 446 fF         without a port buffer; no port over
                       against 341.5 fF (pass11)                        its capacitance limit.
-occ_routed_delays     crossing runs miss the pulse count in 1,934 of   The 160 ns minimum low of scan_en.
-                      7,800 TDC requests at ff (pass8); the changed
-                      controller is not yet routed
-occ_busy_crossing     cut capture windows with scan_en low for less    The 160 ns minimum low of scan_en.
-                      than 160 ns (occ-routed, pass8); the changed
-                      controller is not yet routed
+occ_routed_delays     at ss, 40 of 2,600 TDC and 50 of 3,250 core      The chip should move scan_en no earlier
+                      requests hit u_scan_latch's setup/hold window    than the mean scan_clk insertion, as
+                      (scan_en 1.0 ns after the scan_clk pin edge);    section 5 states; ff passes.
+                      ff passes (pass11)
+occ_busy_crossing     crossing runs give two pulses on every request   The 160 ns minimum low of scan_en.
+                      at ff; at ss the same timing-check hits
+                      (pass11)
 ====================  ===============================================  ========================================
 
 Five further limits of the handover are not on the pending list. The

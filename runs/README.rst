@@ -43,6 +43,8 @@ pass10            c09bed0   global rte   -0.645          -1.72          +0.014  
 pass11-grt (v1)   c09bed0   global rte   -0.597          -1.65          +0.022       0         -      888,983 um2
 pass11            66e2ead   global rte   -0.407          -4.88          +0.011       0         -      893,700 um2
 pass11 (resumed)  97e2685   global rte   -0.417          -5.22          +0.021       0         -      893,700 um2
+pass11 (signoff)  b62f417   routed, GDS  +0.048          0.0            +0.047       0         0      915,758 um2
+pass12            df09d70   ECO pass 3   -               -              -            0         -      -
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 The overflow figures up to run pass10 were read from the router's
@@ -52,7 +54,7 @@ congestion table. Trial v1 of pass11-grt is pass10's tree database with the
 macros moved 0.22 um down.
 
 signoff.csv holds the figures of the last whole sign-off run, written by
-`signoff run signoff/tpk.toml --record` (run pass8), against which
+`signoff run signoff/tpk.toml --record` (run pass11), against which
 the record check compares the next run. The DRC column of run signoff-pass6
 has a dash because its deck result was lost with its machine before it was
 read.
@@ -132,3 +134,8 @@ Records:
   placement or global route, a clean first detailed route, a detailed route
   after 4,601 antenna diodes stopped at 5 shorts, and the run taken up again
   from global route with the placement's layer adjustments.
+- pass11-signoff.rst: pass11's ECO, views and whole sign-off run
+  (SIGNOFF FAIL: slack met everywhere, its pending row stale; views not yet
+  committed; electrical open), the own checks on its database, the causes of
+  its 619 slew pins, and run pass12, a fresh clone that repeated pass11 up to
+  ECO pass 3.

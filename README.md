@@ -11,7 +11,7 @@ lanes, configured over AHB-Lite.
 
 ![Routed tpk](runs/route.png)
 
-The picture shows the routed block of run pass8 (2,860 x 1,915 um die)
+The picture shows the routed block of run pass11 (2,860 x 1,915 um die)
 after its ECO stage, drawn from its GDS: the block's own wires on met2 to
 met4 and the met5 straps, with the four histogram macros in the northeast,
 the frame buffers west of them and the output FIFO in the southeast corner
@@ -20,73 +20,62 @@ as boxes. The placed block of the first pass is in
 
 ## Status
 
-The block is not signed off. Run pass8 was the first build through
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout, of commit
-dec6eec: synthesis to a routed, repaired database, its views and the whole
-sign-off run (record [runs/pass8-route.rst](runs/pass8-route.rst)). The
-verdict was SIGNOFF FAIL with two open classes, slack (one endpoint,
--0.062 ns) and electrical (slew); the other failing checks failed only on
-rows of that commit's pending list that nothing failed under any more, and on
-the committed views, which were from an earlier run and have since been
-replaced by this run's. Two fixes made after that commit are not yet in any
-routed database: the histogram's read data register (commit ce1ffdb), for
-the one setup miss, and the ECO's repair of the test_mode net (commit
-71431b5), for the worst slew. The clock controllers were changed after pass8
-as well (commit f47af75), so that a capture cut short by scan_en still gives
-both pulses. Runs pass9 and pass10, the clean builds that carried these
-changes, stopped at global route on overflow
-([runs/pass9-grt.rst](runs/pass9-grt.rst),
-[runs/pass10-grt.rst](runs/pass10-grt.rst)). Run pass11-grt found two causes
-([runs/pass11-grt.rst](runs/pass11-grt.rst)): the macros' obstructions
-reached 0.18 um into the gcell row above each top edge and blocked its
-vertical tracks, so the top edges now lie 0.58 um above a gcell boundary;
-and the flow read overflow from the router's report file, which listed
-gcells that the router's later iterations had cleared, so it now reads the
-router's final table. Run pass11, the clean build of that flow, had no
-overflow at placement or global route and a clean first detailed route; the
-detailed route after the first antenna round's diodes stalled at 5 shorts,
-and the run was taken up again from global route with the placement's layer
-adjustments, whose route after the first antenna round ended clean
-([runs/pass11-route.rst](runs/pass11-route.rst)). Its routed database met
-func setup at ss (+0.070 ns) and hold at ff (+0.015 ns) on its first
-extraction, with 3,159 pins over the slew limit; its ECO stopped in its
-second pass on a placement check (a resized FIRM controller cell), which
-commit da32a8a fixes, and was not run again, so no database of these
-changes has reached sign-off yet. The misses are listed in
+The block is not signed off. The last whole sign-off run is that of run
+pass11 ([runs/pass11-signoff.rst](runs/pass11-signoff.rst)): its routed
+database, built by `make signoff SIGNOFF_FLAGS=--record` from a fresh
+clone, went through the ECO and the whole sign-off run. Run pass12, a fresh
+clone of commit df09d70 built from empty, repeated it exactly up to the
+ECO's third pass. Two steps of pass11 were not one make run: its routing
+stamps were carried over a comment-only change of the settings, and ECO
+pass 4 was run again alone after a fix (commit b62f417), both stated in the
+record. The verdict was SIGNOFF FAIL with setup and hold met in every mode
+and corner: slack failed only because its pending row had nothing left to
+cover (the row is removed), rebuilt because the committed views were
+pass8's (pass11's are now committed), and electrical stays open with 619
+pins over the slew limit at ss. Of the project's own checks,
+check-utilization, check-capture-clocking and check-reset-x passed;
+check-clocks failed on the core insertion target of its pending row;
+scan-shift failed because the first bit of every chain is unknown (the
+clock controllers' busy latch, listed below); check-occ-delays stopped in
+its extraction twice, and run again after both fixes it passed every run
+at ff and failed every run at ss on setup and hold hits at the
+controllers' scan latch (below). Commit
+3936d08 changes the ECO's routing of detoured nets after pass11 and is
+not yet through a whole ECO. The misses are listed in
 [signoff/pending](signoff/pending) and below. The table gives the
 specification's targets against the measured figures, with the run that
 measured each (records in [runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | pass8, bench |
-| Search time | at most 32,768 cycles | 31,257 cycles | pass8, bench |
+| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | pass11, bench |
+| Search time | at most 32,768 cycles | 31,257 cycles | pass11, bench |
 | Corrector latency | at most 9 cycles | 9 cycles, measured at the corrector's handshake on every tag (`make probes`) | probes |
-| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 55,329 cells after synthesis (size check passes) | pass8 |
-| Starting utilization | 46% | 46.03% in the fixed outline (52.34% routed) | pass8, check-utilization |
-| Core setup WNS, ss | 0 | -0.062 ns on 1 endpoint (hist_b1 dout1 to din0) in func and capture; met in shift | pass8 |
-| TDC / hclk setup, ss | 0 | met | pass8 |
-| Hold WNS | 0 | met at every corner in every mode (+0.043 ns) | pass8 |
-| Global-route overflow | 0 before detailed routing | 0 in the router's final table (0 in pass8, read then from its report file) | pass11 |
-| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.044 / 0.571 ns | pass8, check-clocks |
-| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.596 / 0.309 ns | pass8, check-clocks |
-| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.537 / 0.073 ns | pass8, check-clocks |
-| Clock pin slew, tt | 150 ps | 139 ps worst; sign-off clocks check passes | pass8 |
-| Slew and capacitance | SDC limits | 546 pins over 0.5 ns slew at ss (worst 3.124 ns, test_mode net); capacitance met | pass8, electrical |
-| Scan chains | eight, balanced | eight of 1,335 or 1,336 flops; shift simulation passes over two chain lengths | pass8, scan-shift |
-| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes, crossing sweeps included (commit f47af75); with routed delays (pass8 controller) the 160 ns runs of both controllers pass and the four crossing runs fail | pass8, check-occ-delays |
-| Capture clocking | only through the controllers | 10,715 sinks, 0 offenders | pass8, check-capture-clocking |
-| Line and branch coverage | 90% | passes | pass8, coverage |
-| Mutants | caught | passes; the two saturation mutants are killed only by `make probes` | pass8, probes |
-| Static IR drop | 2% per rail | passes | pass8, ir |
-| LVS | clean | passes | pass8, lvs |
-| Antennas | clean | clean | pass8, antenna |
-| Routing rules | clean | passes | pass8, routing |
-| DRC deck | clean | clean (macros as black boxes, density not checked) | pass8, drc |
+| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 55,785 cells after synthesis (size check passes) | pass11 |
+| Starting utilization | 46% | 46.20% in the fixed outline (52.42% routed) | pass11, check-utilization |
+| Core setup WNS, ss | 0 | +0.048 ns in func and capture; met in shift | pass11 |
+| TDC / hclk setup, ss | 0 | met | pass11 |
+| Hold WNS | 0 | met at every corner in every mode (+0.047 ns at ff) | pass11 |
+| Global-route overflow | 0 before detailed routing | 0 in the router's final table | pass11 |
+| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.245 / 0.531 ns | pass11, check-clocks |
+| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.585 / 0.291 ns | pass11, check-clocks |
+| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.408 / 0.053 ns | pass11, check-clocks |
+| Clock pin slew, tt | 150 ps | 115 ps worst; sign-off clocks check passes | pass11 |
+| Slew and capacitance | SDC limits | 619 pins over 0.5 ns slew at ss (worst 2.376 ns), one pin at 446 fF against 341.5 fF, scan_in[0] without a buffer | pass11, electrical |
+| Scan chains | eight, balanced | eight of 1,371 or 1,372 elements; shift simulation over two lengths: 0 mismatches, first bit of each chain unknown (fails) | pass11, scan-shift |
+| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes, crossing sweeps included; with routed delays every run passes at ff (crossing runs included), and at ss 40 of 2,600 TDC and 50 of 3,250 core requests of each 160 ns run fail on setup/hold hits at the scan latch (fails) | pass11, check-occ-delays |
+| Capture clocking | only through the controllers | 11,002 sinks, 0 offenders | pass11, check-capture-clocking |
+| Line and branch coverage | 90% | passes | pass11, coverage |
+| Mutants | caught | passes; the two saturation mutants are killed only by `make probes` | pass11, probes |
+| Static IR drop | 2% per rail | 0.96% (17.3 mV) | pass11, ir |
+| LVS | clean | passes | pass11, lvs |
+| Antennas | clean | clean | pass11, antenna |
+| Routing rules | clean | passes | pass11, routing |
+| DRC deck | clean | 0 violations (macros as black boxes, density not checked) | pass11, drc |
 
-The figures come from run pass8 (commit dec6eec, `signoff run
-signoff/tpk.toml --record` by `make signoff`); runs/signoff.csv holds what
-`--record` wrote. Every figure through an SRAM rests on the macros'
+The figures come from run pass11 (`signoff run signoff/tpk.toml --record`
+by `make signoff`, ECO pass 4 at commit b62f417); runs/signoff.csv holds
+what `--record` wrote. Every figure through an SRAM rests on the macros'
 typical-only view with a 10% derate, so it is an estimate.
 
 RTL freeze: the RTL was frozen at commit a607bff. Since then it changed with
@@ -98,27 +87,34 @@ histogram's read data register at dout1 with forwarding over two updates in
 flight (func and capture setup -0.259 ns at hist_b1 in run signoff-pass6),
 and the clock controllers' capture window, which now completes when scan_en
 rises early, with a latch on scan_clk that reopens the scan side (the
-crossing runs of check-occ-delays on pass8, review finding DR-19). The last
-two changes are not yet in any routed database.
+crossing runs of check-occ-delays on pass8, review finding DR-19). Both
+are in run pass11's routed database.
 
 Open items stand in [signoff/pending](signoff/pending). Known weaknesses,
 found by the runs and by reading the design:
 
-- The ECO stage (flow/eco.tcl, `make eco`) ran on pass8, but its setup
-  repair did not close the histogram's half-cycle read-modify-write
-  (-0.062 ns), and 546 pins stay over the slew limit, the worst on the
-  test_mode net into the reset bypass muxes and on nets that the router
-  detoured round macros. test_mode is under case analysis in every mode, so
-  repair never saw its net; the ECO now lifts that case analysis for its
-  repair_design alone, not yet run on a database.
-- Core insertion misses 3.8 ns by 0.24 ns on the routed database. Five
-  different tree changes were tried (run cts-slew).
+- After the ECO of run pass11, 619 pins stay over the slew limit at ss
+  (runs/pass11-signoff.rst): 245 on nets that the ECO's congested
+  incremental global route detoured (commit 3936d08 gives those a box
+  guide; tried on pass 1 alone, not yet through a whole ECO), about 350 on
+  long nets of 11 to 24 loads where repair's placement estimate reads about
+  a third of the extracted slew, so repair takes them as met, and 24 at the
+  core tree's clkbuf_1 delay pads.
+- The first scan_clk pulse after test_mode rises is not defined: each clock
+  controller's u_busy_latch has no state until a scan_clk high phase, and
+  the scan gate takes its output. The gate-level shift simulation
+  (scan-shift) therefore reads the first bit of every chain as unknown and
+  fails on pass11. A defined state needs an RTL change; the integration
+  notes ask the tester for one scan_clk pulse before the first load.
+- Core insertion misses 3.8 ns by 0.445 ns on pass11's routed database
+  (4.245 ns, latest sink a histogram host read register). Five different
+  tree changes were tried (run cts-slew).
 - The Liberty models are written without the SDC's timing derates, which
   the model writer ignores, and the abstract obstructs all of met5 over the
   block.
-- The scan_in ports are not buffered, since buffer_ports skips inputs under
-  case analysis; scan_in[6] drove 577 fF in shift before the ECO stage, whose
-  repair meets every capacitance limit on pass6 and pass8.
+- The scan_in ports are not all buffered, since buffer_ports skips inputs
+  under case analysis and the ECO buffers only ports over a limit: sign-off
+  finds scan_in[0] meeting logic without a buffer on pass11.
 - The probe build reaches inside the design, so the saturation test and the
   corrector latency figure run in `make probes`, outside sign-off's bench.
   The corrector latency is exactly 9 cycles, the limit. The registers
@@ -128,12 +124,17 @@ found by the runs and by reading the design:
   after reset has run 512 cycles).
 - scan_clk is not toggled in the bench, so the AHB domain clocked by scan_clk
   in test mode is not simulated at the ports.
-- The controller crossing runs cut capture windows when scan_en rose again
-  while func_busy was high (four of twelve runs of check-occ-delays fail on
-  pass8). The controller of commit f47af75 completes such a capture and
-  passes the zero-delay crossing sweeps, but has not been simulated with
-  routed delays. After a capture shorter than the 160 ns that the
-  integration notes require, it drops one or two shift pulses.
+- With routed delays at ss, scan_en falling 1.0 ns after the scan_clk edge
+  at the pin reaches each controller's u_scan_latch 0.213 ns from its
+  closing edge, so check-occ-delays fails every run at ss on that timing
+  check (pass11); sign-off's shift timing starts the scan_en budget at the
+  mean scan_clk insertion and does not see it. About 1.3 ns more delay in
+  the controllers' scan_en branch would clear it. The controller of commit
+  f47af75 completes a capture that scan_en cuts short (two pulses on every
+  crossing request at ff); after a capture shorter than the 160 ns that the
+  integration notes require, it drops one or two shift pulses. The leaf search of check-occ-delays leaves
+  SRAM clock pins out, since the extracted controller netlist has no macro
+  model, so their pulse widths are not measured.
 - The detailed route after antenna repair stalled in run pass11 (4,601
   diodes, 498 cells moved by legalization, 5 shorts left after 45
   iterations), after a clean first detailed route. Its cause is not known;
