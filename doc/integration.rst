@@ -201,22 +201,23 @@ hresetn     hreadyout is 1 and hresp 0 while it is low. A transfer in flight is
 5 Test
 ======
 
-The scan stage of run signoff-pass4 stitched 10,683 scan flops into eight
-chains from scan_in[i] to scan_out[i], ordered by placement. The table gives
-each chain from the stage's chain report, with its trees in shift order.
+The scan stage of run pass11 stitched 10,970 scan flops into eight chains
+from scan_in[i] to scan_out[i], ordered by placement. The table gives each
+chain from the stage's chain report, with its trees in shift order; the
+scan-shift check traced the same lengths in the final netlist.
 
 =======  =====  =====================  ==============
 Chain    Flops  Trees, scan_in first   Lockup latches
 =======  =====  =====================  ==============
-0        1,336  tdc_clk, core_clk      1
-1 and 2  1,336  core_clk               0
-3 to 6   1,335  core_clk               0
-7        1,335  core_clk, hclk         1
+0        1,372  tdc_clk, core_clk      1
+1        1,372  core_clk               0
+2 to 6   1,371  core_clk               0
+7        1,371  core_clk, hclk         1
 =======  =====  =====================  ==============
 
 Each lockup latch (sky130_fd_sc_hd__dlxtn_1) is open while the launching
-tree's clock is low, so it adds no shift cycle. A full load takes 1,336
-scan_clk cycles, and the 1,335-flop chains take one pad bit. The clock
+tree's clock is low, so it adds no shift cycle. A full load takes 1,372
+scan_clk cycles, and the 1,371-flop chains take one pad bit. The clock
 controllers and all reset synchronizers are not scanned.
 
 The table gives what the tester must hold at each port in each mode.
