@@ -234,14 +234,15 @@ set hand_cells {}
 # scan and busy latches of both controllers share one on scan_clk. The scan
 # latches take scan_en, so their branch is delayed later to the scan flops'
 # shift arrival. The busy latches then open after the scan gates close,
-# which keeps their hold at the gates.
+# which keeps their hold at the gates; each takes scan_clk through its
+# u_busy_gate (open while test_mode is low), which goes on the same leaf.
 foreach {port pattern} {tdc_clk {^u_tdc_occ[./]} core_clk {^u_core_occ[./]} scan_clk {^u_(tdc|core)_occ[./]}} {
     set port_net [[$block findBTerm $port] getNet]
     set pins {}
     foreach iterm [$port_net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp $pattern [$inst getName]] && [[$inst getMaster] isSequential]
-            && ![is_gate $inst]} {
+        if {![$iterm isOutputSignal] && [regexp $pattern [$inst getName]]
+            && (([[$inst getMaster] isSequential] && ![is_gate $inst]) || [regexp {[./]u_busy_gate$} [$inst getName]])} {
             lappend pins $iterm
         }
     }

@@ -528,11 +528,18 @@ foreach line [split $limits_text "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
         continue
     }
+    # A port over the limit names the port itself (scan_en at 0.66 ns in run
+    # pass11), a load pin names its net
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
-        continue
+        set bterm [$block findBTerm $pin_name]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [get_nets -quiet [string map {[ {\[} ] {\]}} [[$bterm getNet] getName]]]
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
     }
-    set net [get_nets -quiet -of_objects $pin]
     set bterm [expr {$net eq "" ? "NULL" : [[sta::sta_to_db_net $net] get1stBTerm]}]
     if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [info exists port_done([$bterm getName])]} {
         continue

@@ -69,12 +69,34 @@ set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [lleng
 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] scan_en_controller_buffer]
 set branch [odb::dbNet_create $block scan_en_controllers]
 $branch setSigType SIGNAL
-[$buffer findITerm A] connect $scan_en_port
-[$buffer findITerm X] connect $branch
 foreach iterm $controller_pins {
     $iterm disconnect
     $iterm connect $branch
 }
+
+# Delay ahead of the branch buffer. Each controller's scan latch and scan
+# gate close on the rising scan_clk edge at their pins, which comes through
+# the scan clock's delay cells, and scan_en may change from 0 ns after the
+# edge at the port. With routed delays at ss scan_en fell 1.0 ns after the
+# port edge and reached u_scan_latch 0.213 ns from its closing edge (run
+# pass11, check-occ-delays), so the change landed in the window at offsets
+# up to about 1.2 ns. The latch takes a change at its next opening edge,
+# 20 ns on, as long as it arrives after the closing edge and before the
+# opening one, which leaves about 1.2 to 4.8 ns of added delay at ss. Two
+# dlygate4sd3_1 give about 2.0 ns at ss and 0.7 ns at ff, the middle of
+# that window at ss and more margin at ff, where every run passed.
+set feed $scan_en_port
+for {set stage 1} {$stage <= $controller_delay_stages} {incr stage} {
+    set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $controller_delay_cell] scan_en_controller_delay_$stage]
+    set delay_net  [odb::dbNet_create $block scan_en_controller_delay_$stage]
+    [$delay_cell findITerm A] connect $feed
+    [$delay_cell findITerm X] connect $delay_net
+    $delay_cell setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
+    $delay_cell setPlacementStatus PLACED
+    set feed $delay_net
+}
+[$buffer findITerm A] connect $feed
+[$buffer findITerm X] connect $branch
 $buffer setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
 $buffer setPlacementStatus PLACED
 $branch setDoNotTouch 1

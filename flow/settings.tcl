@@ -115,6 +115,7 @@ set pin_layer_ver  met2
 # link reset synchronizers of the tag FIFO and the bridge too
 set unscanned_flops {^(u_tdc_occ|u_core_occ|u_hclk_mux|u_tdc_reset|u_core_reset|u_hclk_reset|u_tag_fifo\.u_write_reset|u_tag_fifo\.u_read_reset|u_bridge\.u_hclk_link_reset|u_bridge\.u_core_link_reset)[./]}
 set scan_chains    8
+set scan_in_buffer sky130_fd_sc_hd__buf_4
 
 # ============================================================================
 # Layers
@@ -142,6 +143,11 @@ set sdc_file       [expr {[info exists ::env(SDC_FILE)] && $::env(SDC_FILE) ne "
 set place_density  0.50
 set setup_margin   0.05
 set hold_margin    0.05
+
+# Delay cells ahead of the controllers' scan_en buffer (place.tcl gives the
+# window that sets their delay)
+set controller_delay_cell   sky130_fd_sc_hd__dlygate4sd3_1
+set controller_delay_stages 2
 
 # ============================================================================
 # Clocks
@@ -201,13 +207,13 @@ set clock_spines {
 
 # Delay cells for padding, with their delay at ss into pad_load (pF) and the
 # delay they add for each further pF, and the lateness that a cell may
-# overshoot
+# overshoot. clkbuf_1 is not used: padding a tap's inverter, it drove 0.79
+# ns of slew at ss (24 pins over the limit in run pass11).
 set pad_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 1.00  6.6
     sky130_fd_sc_hd__clkdlybuf4s25_2 0.60  6.1
     sky130_fd_sc_hd__clkdlybuf4s15_2 0.45  6.3
     sky130_fd_sc_hd__clkbuf_2        0.28  6.1
-    sky130_fd_sc_hd__clkbuf_1        0.25 13.5
 }
 set pad_load       0.005
 set pad_tolerance  0.0

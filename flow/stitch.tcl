@@ -259,13 +259,34 @@ set longest_link  0
 set chain_lockups {}
 set chain_trees   {}
 
+# Each scan_in port drives a buffer of its own beside its pin, since the
+# RTL leaves the ports without loads and buffer_ports passes them by, and
+# an input port meets the chain's first flop only through a buffer (one
+# port met logic directly in run pass11). Each scan_out port is driven by
+# a buffer beside its pin too, in place of the tail flop's long wire (0.55
+# ns of slew at scan_out[6] at ss in run pass11).
+set scan_in_master [[ord::get_db] findMaster $scan_in_buffer]
+set scan_port_buffers 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
-    set link_net [$scan_in_port getNet]
-    if {$link_net eq "NULL"} {
-        set link_net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in_port connect $link_net
+    set port_net [$scan_in_port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in_port connect $port_net
     }
+    if {[llength [$port_net getITerms]] > 0} {
+        error "stitch: scan_in\[$chain\] already has loads"
+    }
+    set port_box [$scan_in_port getBBox]
+    set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$scan_in_master getWidth])}]
+    set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$scan_in_master getHeight])}]
+    set port_buffer_inst [odb::dbInst_create $block $scan_in_master scan_in_buffer_$chain]
+    set link_net [odb::dbNet_create $block scan_in_buffer_${chain}_X]
+    [$port_buffer_inst findITerm A] connect $port_net
+    [$port_buffer_inst findITerm X] connect $link_net
+    $port_buffer_inst setLocation $x $y
+    $port_buffer_inst setPlacementStatus PLACED
+    incr scan_port_buffers
     set previous $scan_in_port
     set passed {}
     set chain_lockup_count 0
@@ -327,7 +348,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $scan_out_port disconnect
         incr removed_ties [scan_drop_tie $old_net]
     }
-    $scan_out_port connect $link_net
+    set port_box [$scan_out_port getBBox]
+    set x [expr {min(max(([$port_box xMin] + [$port_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - [$scan_in_master getWidth])}]
+    set y [expr {min(max(([$port_box yMin] + [$port_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - [$scan_in_master getHeight])}]
+    set port_buffer_inst [odb::dbInst_create $block $scan_in_master scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_buffer_${chain}_X]
+    [$port_buffer_inst findITerm A] connect $link_net
+    [$port_buffer_inst findITerm X] connect $port_net
+    $port_buffer_inst setLocation $x $y
+    $port_buffer_inst setPlacementStatus PLACED
+    $scan_out_port connect $port_net
+    incr scan_port_buffers
     set link_length [scan_distance $previous $scan_out_port]
     set wire_length [expr {$wire_length + $link_length}]
     set longest_link [expr {max($longest_link, $link_length)}]
@@ -359,6 +390,7 @@ puts $chain_report [format "%-32s %8d" "chains"                       $scan_chai
 puts $chain_report [format "%-32s %8d" "shortest chain"               [tcl::mathfunc::min {*}$lengths]]
 puts $chain_report [format "%-32s %8d" "longest chain"                [tcl::mathfunc::max {*}$lengths]]
 puts $chain_report [format "%-32s %8d" "lockup latches"               $lockups]
+puts $chain_report [format "%-32s %8d" "scan port buffers"            $scan_port_buffers]
 puts $chain_report [format "%-32s %8.0f um" "link length"               [expr {$wire_length / double([dbu])}]]
 puts $chain_report [format "%-32s %8.0f um" "longest link"              [expr {$longest_link / double([dbu])}]]
 puts $chain_report [format "%-32s %8d" "synchronizer first stages"    [dict size $first_stages]]

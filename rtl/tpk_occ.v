@@ -12,6 +12,7 @@ module tpk_occ (
     wire scan_enable;
     wire scan_open;
     wire busy_reset_n;
+    wire busy_open;
     wire scan_free;
     wire scan_gated_clk;
     wire func_enable;
@@ -42,12 +43,24 @@ module tpk_occ (
     // func_busy has fallen, so the scan side reopens half a scan period
     // ahead of the gate's next latching edge and never on an edge that the
     // tester resumes close to the end of the window.
+    //
+    // The latch is also open while test_mode is low, so it holds scan_free
+    // set when test_mode rises as the block is prepared for test. Opened by
+    // scan_clk alone, it had no state until the first scan_clk high phase,
+    // and the first shift pulse of a test was undefined (the gate-level
+    // shift simulation read the first bit of every chain as unknown).
     assign scan_enable  = scan_en & test_mode & ~func_busy & scan_free;
     assign busy_reset_n = ~(func_busy & scan_en);
 
+    sky130_fd_sc_hd__or2b_1 u_busy_gate (
+        .A   (scan_clk),
+        .B_N (test_mode),
+        .X   (busy_open)
+    );
+
     sky130_fd_sc_hd__dlrtp_1 u_busy_latch (
-        .D       (test_mode),
-        .GATE    (scan_clk),
+        .D       (1'b1),
+        .GATE    (busy_open),
         .RESET_B (busy_reset_n),
         .Q       (scan_free)
     );

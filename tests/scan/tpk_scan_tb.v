@@ -110,14 +110,19 @@ module tpk_scan_tb;
             flush_bits = longest;
         cycles = longest + flush_bits;
 
-        // Shift mode, scan_clk low
-        test_mode = 1'b1;
-        scan_en   = 1'b1;
+        // The block starts in functional mode and is prepared for test with
+        // scan_clk low: test_mode rises, then scan_en
+        test_mode = 1'b0;
+        scan_en   = 1'b0;
         scan_clk  = 1'b0;
         scan_in   = 8'd0;
         tdc_clk   = 1'b0;
         core_clk  = 1'b0;
         hclk      = 1'b0;
+        #(SCAN_PERIOD);
+        test_mode = 1'b1;
+        #(SCAN_PERIOD);
+        scan_en   = 1'b1;
 
         // The clock controllers settle in a few functional cycles once they
         // see scan_en, then the functional clocks are held low
