@@ -235,6 +235,11 @@ tag bus, AHB inputs, rec_ready  functional  held steady   within their budgets
 scan_out                        not used    strobed       not strobed
 ==============================  ==========  ============  ========================
 
+A test starts from functional mode: with scan_clk low, test_mode rises and
+stays high, then scan_en rises for the first load. Each controller's busy
+latch is open while test_mode is low and closes set as test_mode rises, so
+the first scan_clk pulse of the first load already shifts.
+
 A capture starts when scan_en falls within its budget after a scan_clk edge.
 Each fast domain's controller then gives exactly two pulses of its own clock at
 the functional period, and none more until scan_en has risen and fallen
@@ -378,13 +383,7 @@ occ_busy_crossing     crossing runs give two pulses on every request   The 160 n
                       (pass11)
 ====================  ===============================================  ========================================
 
-Five further limits of the handover are not on the pending list. The
-first scan_clk pulse after test_mode rises is not defined: each controller's
-u_busy_latch has no state until a scan_clk high phase, and the scan gate
-takes its output, so the first shift pulse of the first load may be lost
-(the gate-level shift simulation of run pass11 reads the first bit of every
-chain as unknown); until the controller is changed, the tester must give one
-scan_clk pulse with test_mode high before the first load. The abstract
+Four further limits of the handover are not on the pending list. The abstract
 obstructs met5 over the whole block (section 1.2). The Liberty models are
 nominal, without the block's derates (section 8). The
 hclk domain takes no capture pulse, and since the bench does not toggle

@@ -386,7 +386,9 @@ tester held it low for less than the Ugrandite-TPK Integration Notes ask
 scan_clk (u_busy_latch) is cleared by func_busy while scan_en is high and is
 set again only in a scan_clk high phase after the capture, so the scan gate's
 enable rises half a scan period ahead of its latching edge. Scan pulses may
-then be lost, never added or cut. hclk passes a mux selected by test_mode that chooses scan_clk
+then be lost, never added or cut. The latch is also open while test_mode is
+low (u_busy_gate), so it is set when test_mode rises and the first shift
+pulse of a test passes. hclk passes a mux selected by test_mode that chooses scan_clk
 in both test modes. The controllers' own flops run on a branch of their own from the raw clocks
 and are not scanned.
 

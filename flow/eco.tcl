@@ -29,6 +29,20 @@ if {![dict exists $eco_constraints $mode]} {
     error "eco: no constraints for mode '$mode'"
 }
 
+# Wire RC that repair_design builds its buffering on, as multiples of the
+# placement estimate's resistance and capacitance. On the nets over the slew
+# limit after the ECO of run pass11, the extracted slew was 2.55 times the
+# estimate at the median (1.69 to 3.47 from the 10th to the 90th
+# percentile, 593 pins), while on 3,006 pins of nets driven by buf_6 and
+# buf_8 it was 1.01 times: these nets run on detours and congested
+# channels that the Steiner estimate does not see, so repair found them met
+# and left them. With 5 and 1.8 the ratio on those pins fell to 1.34 at the
+# median (1.01 times on the others before, 0.81 after), and repair_design
+# on the pass11 database put 202 buffers on 200 of them. Repair acts only on
+# nets over a limit with their extracted parasitics, so the others keep
+# their extraction; the estimate returns to normal after repair_design.
+set eco_repair_rc_scale {5.0 1.8}
+
 set start [clock seconds]
 proc step_done {label} {
     global start
@@ -135,6 +149,25 @@ proc extract_corners {prefix} {
     write_spef ${prefix}_ss.spef
     extract_parasitics -ext_model_file $rc_rules_min
     write_spef ${prefix}_ff.spef
+}
+
+# Signal wire RC of both corners at the given multiples of the estimate of
+# flow/parasitics.tcl (the mean of met2 and met3)
+proc scaled_wire_rc {r_scale c_scale} {
+    global view_dir
+    set text [exec cat $view_dir/layer_rc.tcl]
+    foreach corner {ss ff} {
+        set r 0.0
+        set c 0.0
+        foreach layer {met2 met3} {
+            if {![regexp -line "^set_layer_rc -corner $corner -layer $layer +-resistance (\\S+) -capacitance (\\S+)\$" $text -> layer_r layer_c]} {
+                error "eco: no $layer RC at $corner in $view_dir/layer_rc.tcl"
+            }
+            set r [expr {$r + $layer_r / 2.0}]
+            set c [expr {$c + $layer_c / 2.0}]
+        }
+        set_wire_rc -corner $corner -signal -resistance [expr {$r * $r_scale}] -capacitance [expr {$c * $c_scale}]
+    }
 }
 
 proc read_corners {prefix} {
@@ -598,7 +631,9 @@ if {$eco_wire_length > 0} {
 # sees it live, and the mode's value returns after.
 set test_mode_value [dict get {func 0 shift 1 capture 1} $mode]
 unset_case_analysis [get_ports test_mode]
+scaled_wire_rc {*}$eco_repair_rc_scale
 repair_design {*}$design_arguments
+source flow/parasitics.tcl
 set_case_analysis $test_mode_value [get_ports test_mode]
 step_done repair_design
 
