@@ -40,7 +40,12 @@ if {![dict exists $eco_constraints $mode]} {
 # median (1.01 times on the others before, 0.81 after), and repair_design
 # on the pass11 database put 202 buffers on 200 of them. Repair acts only on
 # nets over a limit with their extracted parasitics, so the others keep
-# their extraction; the estimate returns to normal after repair_design.
+# their extraction. Scaled from the start, pass 1 on the routed database of
+# run pass12 put 1,146 buffers on 829 nets and its detailed route still had
+# 4,052 violations in the fourth iteration (747 before), so repair_design
+# runs first on the normal estimate and a second time on the scaled one,
+# which then meets only the nets that the first left over the limit. The
+# estimate returns to normal after.
 set eco_repair_rc_scale {5.0 1.8}
 
 set start [clock seconds]
@@ -631,6 +636,7 @@ if {$eco_wire_length > 0} {
 # sees it live, and the mode's value returns after.
 set test_mode_value [dict get {func 0 shift 1 capture 1} $mode]
 unset_case_analysis [get_ports test_mode]
+repair_design {*}$design_arguments
 scaled_wire_rc {*}$eco_repair_rc_scale
 repair_design {*}$design_arguments
 source flow/parasitics.tcl
