@@ -89,9 +89,12 @@ DR-19   high       scan_en low for one to three scan periods,    The window, onc
                    before the scan gate's clock edge at ss       scan_en is high and set in a scan_clk high    on every request at ff; at ss they fail on
                    (run pass8 crossing runs, 27 GATE setup       phase, reopens the scan side half a scan      setup/hold hits at u_scan_latch (open).
                    misses in run occ-routed).                    period before the gate latches.
-DR-20   medium     u_busy_latch has no state until a scan_clk    Open: a defined state needs an RTL change     scan-shift on run pass11: every chain
-                   high phase, and the scan gate takes its       (for example set while test_mode is low).     shifts with 0 mismatches over two lengths,
-                   output, so the first shift pulse after        The integration notes ask the tester for one  but its first bit reads unknown, and the
-                   test_mode rises is undefined (found by the    scan_clk pulse with test_mode high before     check fails.
-                   gate-level shift simulation, run pass11).     the first load.
+DR-20   medium     u_busy_latch has no state until a scan_clk    u_busy_latch also opens while test_mode is    Zero-delay controller simulation and the
+                   high phase, and the scan gate takes its       low (u_busy_gate, an or2b) and its D is tied  bench pass with the change. The shift
+                   output, so the first shift pulse after        high, so it is set when test_mode rises as    simulation now raises test_mode, then
+                   test_mode rises is undefined (found by the    the block is prepared for test (commit        scan_en, with scan_clk low; on pass11's
+                   gate-level shift simulation, run pass11).     701bf3a).                                     netlist it still fails (chain 7, one
+                                                                                                               unknown bit each). Not yet run on a netlist
+                                                                                                               with the change (run pass13 stopped at
+                                                                                                               global route; open).
 ======  =========  ============================================  ============================================  ============================================
