@@ -93,7 +93,7 @@ DR-20   medium     u_busy_latch has no state until a scan_clk    u_busy_latch al
                    high phase, and the scan gate takes its       low (u_busy_gate, an or2b) and its D is tied  bench pass with the change. The shift
                    output, so the first shift pulse after        high, so it is set when test_mode rises as    simulation now raises test_mode, then
                    test_mode rises is undefined (found by the    the block is prepared for test (commit        scan_en, with scan_clk low; on pass11's
-                   gate-level shift simulation, run pass11).     701bf3a).                                     netlist it still fails (chain 7, one
+                   gate-level shift simulation, run pass11).     701bf3a).                                     netlist it still fails (every chain, one
                                                                                                                unknown bit each). Not yet run on a netlist
                                                                                                                with the change (run pass13 stopped at
                                                                                                                global route; open).
