@@ -235,7 +235,14 @@ set clock_targets {
 set clock_bottom   met3
 set clock_top      met4
 
-# Global routing takes the placement's adjustments. With 0.35 and 0.25 on
+# Global routing takes 0.35 and 0.25 on met1 and met2 again. With the
+# placement's adjustments, run pass13 (a fresh clone of commit 701bf3a)
+# stopped at global route with an overflow of 16, one track each at the
+# two mouths of the frame buffers' channel, and core setup -0.922 ns at ss;
+# the same route on its tree database with 0.35 and 0.25 gave no overflow
+# and -0.520 ns (run pass13-grt), as every lower met1 and met2 adjustment
+# had cleared those mouths in run pass9-grt. Earlier, with 0.35 and 0.25 on
+# met1 and met2 (set for an overflow at the frame buffers' channel that was
 # met1 and met2 (set for an overflow at the frame buffers' channel that was
 # read from the router's report file, run pass9-grt), run pass11 routed
 # clean in 22 minutes, but after its first antenna round's 4,601 diodes the
@@ -244,8 +251,8 @@ set clock_top      met4
 # Run pass8, with 0.45 and 0.35, routed clean after 5,355 diodes. Whether the
 # tighter adjustments caused the stall is not known. With 0.45 and 0.35 on
 # pass11's tree database, the router's final table shows no overflow (run
-# pass11-grt, trial w1).
-set route_layer_adjust $layer_adjust
+# pass11-grt, trial w1). The stall is a risk of this setting.
+set route_layer_adjust {met1 0.35 met2 0.25 met3 0.10 met4 0.10}
 
 # Detailed routing runs on twelve threads, the other stages on four
 set route_threads  12
