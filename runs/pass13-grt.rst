@@ -50,3 +50,23 @@ reach the ECO or sign-off. The changes of 701bf3a moved the placement,
 and the frame buffers' channel, which held in runs pass11 and pass12,
 overflowed here. Not done: the cause of the larger demand at the channel
 ends was not traced to nets or cells.
+
+Trial
+=====
+
+The flow's route_global.tcl on pass13's tree database, with met1 0.35
+and met2 0.25 as the route-stage adjustments (0.45 and 0.35 before), the
+values that cleared the same channel mouths in run pass9-grt:
+
+==============================  ========  ==========  =========  ========
+Adjustments (met1, met2)        Overflow  Core setup  Hold (ff)  Runtime
+==============================  ========  ==========  =========  ========
+0.45, 0.35 (the run)            16        -0.922 ns   -0.038 ns  37 min
+0.35, 0.25                      0         -0.520 ns   -0.013 ns  12 min
+==============================  ========  ==========  =========  ========
+
+Commit f945685 sets 0.35 and 0.25 for global routing and the ECO's
+incremental route, and pass13 went on in its clone from global routing
+at that commit. Run pass11 had stalled in the detailed route after its
+first antenna round with these adjustments, for a cause not found, so a
+stall is the risk of this setting.
