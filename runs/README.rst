@@ -139,3 +139,9 @@ Records:
   committed; electrical open), the own checks on its database, the causes of
   its 619 slew pins, and run pass12, a fresh clone that repeated pass11 up to
   ECO pass 3.
+- pass13-grt.rst: the fresh clone of the busy latch, controller scan_en
+  delay and scan port buffer changes, stopped by global-route overflow (16)
+  at the frame buffers' channel mouths, and the global route on its tree
+  database with the lower met1 and met2 adjustments (overflow 0).
+- eco-scaled.rst: the ECO of the box guides and the second repair on
+  scaled wire RC, run on pass12's routed database, and the slew it left.

@@ -23,28 +23,43 @@ as boxes. The placed block of the first pass is in
 The block is not signed off. The last whole sign-off run is that of run
 pass11 ([runs/pass11-signoff.rst](runs/pass11-signoff.rst)): its routed
 database, built by `make signoff SIGNOFF_FLAGS=--record` from a fresh
-clone, went through the ECO and the whole sign-off run. Run pass12, a fresh
-clone of commit df09d70 built from empty, repeated it exactly up to the
-ECO's third pass. Two steps of pass11 were not one make run: its routing
-stamps were carried over a comment-only change of the settings, and ECO
-pass 4 was run again alone after a fix (commit b62f417), both stated in the
-record. The verdict was SIGNOFF FAIL with setup and hold met in every mode
-and corner: slack failed only because its pending row had nothing left to
-cover (the row is removed), rebuilt because the committed views were
-pass8's (pass11's are now committed), and electrical stays open with 619
-pins over the slew limit at ss. Of the project's own checks,
-check-utilization, check-capture-clocking and check-reset-x passed;
-check-clocks failed on the core insertion target of its pending row;
-scan-shift failed because the first bit of every chain is unknown (the
-clock controllers' busy latch, listed below); check-occ-delays stopped in
-its extraction twice, and run again after both fixes it passed every run
-at ff and failed every run at ss on setup and hold hits at the
-controllers' scan latch (below). Commit
-3936d08 changes the ECO's routing of detoured nets after pass11 and is
-not yet through a whole ECO. The misses are listed in
-[signoff/pending](signoff/pending) and below. The table gives the
-specification's targets against the measured figures, with the run that
-measured each (records in [runs/](runs/)).
+clone, went through the ECO and the whole sign-off run, with two steps
+that were not one make run (stated in the record). The verdict was
+SIGNOFF FAIL with setup and hold met in every mode and corner: slack
+failed only on a stale pending row (removed), rebuilt on views that are
+now committed, and electrical stays open with 619 pins over the slew
+limit at ss. Of the project's own checks, check-utilization,
+check-capture-clocking and check-reset-x passed; check-clocks failed on
+the core insertion target of its pending row, scan-shift on an unknown
+first bit in every chain, and check-occ-delays on setup and hold hits at
+the controllers' scan latch at ss.
+
+Since pass11 the design and the flow were changed at those causes, and no
+change has yet been through a whole run:
+
+- the clock controllers' busy latch opens while test_mode is low and is
+  set when it rises (commit 701bf3a, review finding DR-20), for the
+  unknown first bit of scan-shift;
+- two delay cells, about 2.0 ns at ss, ahead of the controllers' scan_en
+  buffer (701bf3a), for the scan latch hits of check-occ-delays;
+- a buffer at every scan_in and scan_out pin, no clkbuf_1 among the
+  tree's delay pads (701bf3a), and the ECO buffers an input port that is
+  itself over the slew limit (701bf3a), for three of electrical's causes;
+- the ECO gives detoured nets a box guide (3936d08) and runs repair_design
+  a second time on wire RC scaled to the extraction, which then meets only
+  the nets that the first run left over the limit (cd96fe3), for the rest.
+
+Run pass13, a fresh clone of 701bf3a, stopped at global routing with an
+overflow of 16 at the mouths of the frame buffers' channel
+([runs/pass13-grt.rst](runs/pass13-grt.rst)). With the lower met1 and met2
+adjustments of commit f945685 its global route has no overflow (core
+setup -0.520 ns), and the run went on from there; it was in detailed
+routing when this landed. ECO_TRIAL_SENTENCE
+
+The misses are listed in [signoff/pending](signoff/pending) and below.
+The table gives the specification's targets against the measured
+figures of run pass11, with the check that measured each (records in
+[runs/](runs/)).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -95,26 +110,26 @@ found by the runs and by reading the design:
 
 - After the ECO of run pass11, 619 pins stay over the slew limit at ss
   (runs/pass11-signoff.rst): 245 on nets that the ECO's congested
-  incremental global route detoured (commit 3936d08 gives those a box
-  guide; tried on pass 1 alone, not yet through a whole ECO), about 350 on
-  long nets of 11 to 24 loads where repair's placement estimate reads about
-  a third of the extracted slew, so repair takes them as met, and 24 at the
-  core tree's clkbuf_1 delay pads.
-- The first scan_clk pulse after test_mode rises is not defined: each clock
-  controller's u_busy_latch has no state until a scan_clk high phase, and
-  the scan gate takes its output. The gate-level shift simulation
-  (scan-shift) therefore reads the first bit of every chain as unknown and
-  fails on pass11. A defined state needs an RTL change; the integration
-  notes ask the tester for one scan_clk pulse before the first load.
+  incremental global route detoured, about 350 on long nets where the
+  extracted slew is 2.55 times repair's placement estimate at the median
+  (1.01 times on ordinary nets), so repair takes them as met, and 24 at the
+  core tree's clkbuf_1 delay pads. The fixes (box guides, a second repair
+  on scaled wire RC, no clkbuf_1 pads) are not yet through a whole run.
+  ECO_WEAKNESS_SENTENCE
+- The first scan_clk pulse after test_mode rises was not defined on
+  pass11's netlist (scan-shift read the first bit of every chain as
+  unknown). The busy latch of commit 701bf3a is set while test_mode is
+  low; the shift simulation, which now raises test_mode before scan_en, has
+  not yet run on a netlist with it.
 - Core insertion misses 3.8 ns by 0.445 ns on pass11's routed database
   (4.245 ns, latest sink a histogram host read register). Five different
   tree changes were tried (run cts-slew).
 - The Liberty models are written without the SDC's timing derates, which
   the model writer ignores, and the abstract obstructs all of met5 over the
   block.
-- The scan_in ports are not all buffered, since buffer_ports skips inputs
-  under case analysis and the ECO buffers only ports over a limit: sign-off
-  finds scan_in[0] meeting logic without a buffer on pass11.
+- The scan_in ports were not all buffered on pass11 (sign-off found
+  scan_in[0] meeting logic without a buffer); scan stitching now puts a
+  buffer at every scan port pin (701bf3a), not yet through sign-off.
 - The probe build reaches inside the design, so the saturation test and the
   corrector latency figure run in `make probes`, outside sign-off's bench.
   The corrector latency is exactly 9 cycles, the limit. The registers
@@ -128,11 +143,18 @@ found by the runs and by reading the design:
   at the pin reaches each controller's u_scan_latch 0.213 ns from its
   closing edge, so check-occ-delays fails every run at ss on that timing
   check (pass11); sign-off's shift timing starts the scan_en budget at the
-  mean scan_clk insertion and does not see it. About 1.3 ns more delay in
-  the controllers' scan_en branch would clear it. The controller of commit
+  mean scan_clk insertion and does not see it. Commit 701bf3a puts about
+  2.0 ns at ss (0.7 ns at ff) ahead of the controllers' scan_en buffer,
+  not yet on a routed database. The controller of commit
   f47af75 completes a capture that scan_en cuts short (two pulses on every
   crossing request at ff); after a capture shorter than the 160 ns that the
-  integration notes require, it drops one or two shift pulses. The leaf search of check-occ-delays leaves
+  integration notes require, it drops one or two shift pulses. The delay
+  input of check-occ-delays-bad (the join 3 ns slow to rise) is no longer
+  caught: since DR-18 the free-running clock passes the same join, so its
+  own high time, the reference, is as short (3.172 ns at the controller on
+  pass11's database, both), and no single delay shortens capture pulses
+  alone. That bad input fails and stays listed; the bypass and budget
+  inputs are rejected (run on pass11's database). The leaf search of check-occ-delays leaves
   SRAM clock pins out, since the extracted controller netlist has no macro
   model, so their pulse widths are not measured.
 - The detailed route after antenna repair stalled in run pass11 (4,601
