@@ -54,7 +54,9 @@ overflow of 16 at the mouths of the frame buffers' channel
 ([runs/pass13-grt.rst](runs/pass13-grt.rst)). With the lower met1 and met2
 adjustments of commit f945685 its global route has no overflow (core
 setup -0.520 ns), and the run went on from there; it was in detailed
-routing when this landed. ECO_TRIAL_SENTENCE
+routing when this landed. The ECO of commit cd96fe3 was run on run
+pass12's routed database ([runs/eco-scaled.rst](runs/eco-scaled.rst)) and
+was in its last pass when this landed.
 
 The misses are listed in [signoff/pending](signoff/pending) and below.
 The table gives the specification's targets against the measured
@@ -115,7 +117,6 @@ found by the runs and by reading the design:
   (1.01 times on ordinary nets), so repair takes them as met, and 24 at the
   core tree's clkbuf_1 delay pads. The fixes (box guides, a second repair
   on scaled wire RC, no clkbuf_1 pads) are not yet through a whole run.
-  ECO_WEAKNESS_SENTENCE
 - The first scan_clk pulse after test_mode rises was not defined on
   pass11's netlist (scan-shift read the first bit of every chain as
   unknown). The busy latch of commit 701bf3a is set while test_mode is
