@@ -70,3 +70,13 @@ incremental route, and pass13 went on in its clone from global routing
 at that commit. Run pass11 had stalled in the detailed route after its
 first antenna round with these adjustments, for a cause not found, so a
 stall is the risk of this setting.
+
+Detailed route at f945685
+=========================
+
+make's route stage after the new global route: the first detailed route
+ended with 0 violations after 6 optimization iterations; antenna round 1
+then found 720 violating nets (1,188 violations) and inserted 4,679
+diodes, and the detailed route after it had 93 violations in its twelfth
+iteration when this record was written (about 20:05, log route.log of the
+clone). Its outcome, the ECO and sign-off are not part of this record.
