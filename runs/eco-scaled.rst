@@ -14,7 +14,7 @@ slew limit, and repair_design run a second time on the estimate's wire
 resistance times 5 and capacitance times 1.8 (both from 701bf3a on). The
 passes ran in a clone of cd96fe3 as make's ECO loop runs them (an
 extraction session, then a repair session, for each of func, shift,
-capture and func), started by hand on six threads (ECO_THREADS=6), since
+capture and func), started outside make on six threads (ECO_THREADS=6), since
 the clone's settings differ from pass12's and make would have built again
 from the placement. The database keeps df09d70's RTL and front end, so
 the busy latch, controller scan_en delay and scan port buffers of commit
