@@ -2,9 +2,9 @@
 .. eco-scaled.rst    ECO of the box guides and the scaled second repair
 .. ----------------------------------------------------------------------------
 
-=========================================================
+===========================================================
 Run eco-scaled: the ECO of commit cd96fe3 on pass12's route
-=========================================================
+===========================================================
 
 Run eco-scaled took the routed database of run pass12 (a fresh clone of
 commit df09d70, built by make from empty up to the detailed route) through
@@ -27,15 +27,15 @@ On pass11's final database (signoff run's 593 slew pins at ss outside the
 clock pads), the extracted slew against the placement estimate, as the
 median ratio with the 10th and 90th percentiles:
 
-============================  ==============  ====================
-Estimate                      Pins over limit  3,006 ordinary pins
-============================  ==============  ====================
-met2/met3 mean (the flow's)   2.55 (1.69-3.47)  1.01 (0.97-1.06)
-met1/met2 mean                2.50              -
-R x3, C x1.5                  1.71 (1.23-2.38)  0.88
-R x5, C x1.8                  1.34 (1.00-1.87)  0.81
-R x7, C x2                    1.10 (0.86-1.54)  0.77
-============================  ==============  ====================
+=============================  ================  ===================
+Estimate                       Pins over limit   3,006 ordinary pins
+=============================  ================  ===================
+met2/met3 mean (the flow's)    2.55 (1.69-3.47)  1.01 (0.97-1.06)
+met1/met2 mean                 2.50              not measured
+R x3, C x1.5                   1.71 (1.23-2.38)  0.88
+R x5, C x1.8                   1.34 (1.00-1.87)  0.81
+R x7, C x2                     1.10 (0.86-1.54)  0.77
+=============================  ================  ===================
 
 The ordinary pins are all input pins on the nets of buf_6 and buf_8
 drivers (the first 3,006 found). The ratio on the nets over the limit is
@@ -51,17 +51,17 @@ C x2, 238 buffers on the same 200 nets.
 ECO passes
 ==========
 
-================  ===================================  ======  =======  =========
-Pass              repair_design (normal, then scaled)   Cells   Nets to  Detailed
-                                                                route    route
-================  ===================================  ======  =======  =========
-1 func            1,036 nets: 750 resized, 313          1,157   2,713    6,912 s,
-                  buffers; 78 nets: 76 buffers                           21 iterations
-2 shift           208 nets: 72 resized, 42 buffers;     264     513      deferred
-                  106 nets: 104 buffers
-3 capture         15 nets: 1 resized, 7 buffers;        17      540      deferred
-                  8 nets: none changed
-================  ===================================  ======  =======  =========
+=========  ======================================  =====  =======  ==============
+Pass       repair_design (normal, then scaled)     Cells  Nets to  Detailed route
+                                                          route
+=========  ======================================  =====  =======  ==============
+1 func     1,036 nets: 750 resized, 313 buffers;   1,157  2,713    6,912 s, 21
+           78 nets: 76 buffers                                     iterations
+2 shift    208 nets: 72 resized, 42 buffers;       264    513      deferred
+           106 nets: 104 buffers
+3 capture  15 nets: 1 resized, 7 buffers;          17     540      deferred
+           8 nets: none changed
+=========  ======================================  =====  =======  ==============
 
 Pass 1 of run pass12, with the ECO of df09d70, made 1,081 cells and 2,567
 nets to route. With box guides, pass 1 unguided 278 detoured nets and
