@@ -74,9 +74,11 @@ stall is the risk of this setting.
 Detailed route at f945685
 =========================
 
-make's route stage after the new global route: the first detailed route
-ended with 0 violations after 6 optimization iterations; antenna round 1
-then found 720 violating nets (1,188 violations) and inserted 4,679
-diodes, and the detailed route after it had 93 violations in its twelfth
-iteration when this record was written (about 20:05, log route.log of the
-clone). Its outcome, the ECO and sign-off are not part of this record.
+make's route stage after the new global route (858 s): the first detailed
+route ended with 0 violations after 6 optimization iterations; antenna
+round 1 found 720 violating nets (1,188 violations) and inserted 4,679
+diodes, antenna round 2 found 58 nets, and the stage ended with 0
+violations after detailed routing, in 7,989 s in all (route.log and
+runtime.txt of the clone). The stall of run pass11 with the same
+adjustments did not recur. make then went on into the ECO, whose outcome
+and the sign-off are not part of this record.
