@@ -53,8 +53,9 @@ Run pass13, a fresh clone of 701bf3a, stopped at global routing with an
 overflow of 16 at the mouths of the frame buffers' channel
 ([runs/pass13-grt.rst](runs/pass13-grt.rst)). With the lower met1 and met2
 adjustments of commit f945685 its global route has no overflow (core
-setup -0.520 ns), and the run went on from there; it was in detailed
-routing when this landed. The ECO of commit cd96fe3 was run on run
+setup -0.520 ns), and the run went on from there: its detailed route
+ended clean after two antenna rounds, and it was in the ECO when this
+landed. The ECO of commit cd96fe3 was run on run
 pass12's routed database ([runs/eco-scaled.rst](runs/eco-scaled.rst)) and
 was in its last pass when this landed.
 
