@@ -79,3 +79,9 @@ mostly on scan links (for example u_histogram.forward_count[66]_reg/SCD
 and eleven diodes on its net at 2.16 ns), which func's case analysis on
 scan_en leaves out of that pass's repair; 23 at the clock pads; the rest
 on ordinary nets.
+
+Pass 4 (func) routes what passes 2 and 3 left (544 nets, 118 of them
+unguided for detours). Its detailed route went from 10,826 violations to
+773 by its tenth iteration and then rose to 1,438, about two hours in,
+when this record was written; no ECO table or slew count of the whole ECO
+exists from this run.
