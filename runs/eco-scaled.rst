@@ -84,4 +84,5 @@ Pass 4 (func) routes what passes 2 and 3 left (544 nets, 118 of them
 unguided for detours). Its detailed route went from 10,826 violations to
 773 by its tenth iteration and then rose to 1,438, about two hours in,
 when this record was written; no ECO table or slew count of the whole ECO
-exists from this run.
+exists from this run. The run was then stopped, to leave the machine to run
+pass13's ECO.
