@@ -80,5 +80,22 @@ round 1 found 720 violating nets (1,188 violations) and inserted 4,679
 diodes, antenna round 2 found 58 nets, and the stage ended with 0
 violations after detailed routing, in 7,989 s in all (route.log and
 runtime.txt of the clone). The stall of run pass11 with the same
-adjustments did not recur. make then went on into the ECO, whose outcome
-and the sign-off are not part of this record.
+adjustments did not recur. make then went on into the ECO. Its first
+extraction of the routed database, before any repair (reports/8_eco.txt):
+
+======  ======  =====  ==========  =========  =====
+Mode    Corner  Check  WNS         TNS        Fails
+======  ======  =====  ==========  =========  =====
+func    ss      setup  +0.039 ns   0          0
+func    ss      hold   +0.228 ns   0          0
+func    ff      setup  +4.333 ns   0          0
+func    ff      hold   -0.030 ns   -0.065 ns  4
+func    ss      slew   -           -          3,115
+======  ======  =====  ==========  =========  =====
+
+ECO pass 1 repaired 1,059 nets on the normal estimate (757 resized, 297
+buffers) and 82 more on the scaled one (76 buffers), made 18 hold
+buffers, and sent 2,836 nets to routing (365 unguided for detours); its
+detailed route had 893 violations in its third iteration when this
+record was written. The ECO's outcome and the sign-off are not part of
+this record.
