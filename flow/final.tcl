@@ -16,6 +16,32 @@ global_connect
 check_placement
 
 # ============================================================================
+# Names
+# ============================================================================
+# A Verilog module gives its instances and nets one name space. The nets
+# between the controllers' scan_en delay cells, made in the placement stage,
+# carry their cells' names (scan_en_controller_delay_1 and _2), and Icarus
+# refused the netlist written so (run pass14, CTS database). Any net that
+# shares an instance's name takes a suffix here, before the database and
+# the netlist are written.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set suffix 0
+    while {[$block findNet "${name}_net$suffix"] ne "NULL" || [$block findInst "${name}_net$suffix"] ne "NULL"} {
+        incr suffix
+    }
+    if {![$net rename "${name}_net$suffix"]} {
+        error "final: net $name could not be renamed"
+    }
+    incr renamed
+}
+puts "final: $renamed nets renamed apart from an instance of the same name"
+
+# ============================================================================
 # Constraints
 # ============================================================================
 set ::clock_tree_built 1

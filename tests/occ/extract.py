@@ -366,11 +366,14 @@ def main():
         rewires[(f"{arguments.controller}.{JOIN}", "B")] = [FUNC_PORTS[arguments.controller]]
     write_module(design, chosen, ports, rewires, arguments.output)
 
+    # A tie cell (the busy latch's constant D) has no input and so no delay
+    # arc, and the SDF writer gives it no entry
+    timed = [name for name in chosen if design.cells[design.netlist.instances[name].cell].inputs()]
     slow_join = f"{arguments.controller}.{JOIN}" if arguments.fault == "delay" else None
     for source, target in arguments.sdf:
         annotated, checks = filter_sdf(source, target, chosen, ports, slow_join, rewires)
-        if annotated != len(chosen):
-            fail(f"{source} times {annotated} of the {len(chosen)} extracted cells")
+        if annotated != len(timed):
+            fail(f"{source} times {annotated} of the {len(timed)} extracted cells with inputs")
         count = write_checks(checks, re.sub(r"\.sdf$", "", target) + "_checks.v",
                              {(plain(f"{arguments.controller}.{name}"), pin) for name, pin in SYNCHRONIZERS})
         if count == 0:
