@@ -238,7 +238,11 @@ scan_out                        not used    strobed       not strobed
 A test starts from functional mode: with scan_clk low, test_mode rises and
 stays high, then scan_en rises for the first load. Each controller's busy
 latch is open while test_mode is low and closes set as test_mode rises, so
-the first scan_clk pulse of the first load already shifts.
+the first scan_clk pulse of the first load already shifts. The controllers'
+own flops have no reset: tdc_clk and core_clk must have run for at least
+eight cycles in functional mode before test_mode rises, so that each
+controller's busy flag is settled low when scan_en rises. Otherwise the
+unknown flag resets the busy latch, and the first shift pulse is lost.
 
 A capture starts when scan_en falls within its budget after a scan_clk edge.
 Each fast domain's controller then gives exactly two pulses of its own clock at

@@ -110,8 +110,12 @@ module tpk_scan_tb;
             flush_bits = longest;
         cycles = longest + flush_bits;
 
-        // The block starts in functional mode and is prepared for test with
-        // scan_clk low: test_mode rises, then scan_en
+        // The block starts in functional mode with its functional clocks
+        // running, which settles the clock controllers' flops (they have no
+        // reset), and is prepared for test with scan_clk low: test_mode
+        // rises, then scan_en (integration notes, section Test). Without the
+        // functional cycles, func_busy is unknown when scan_en rises, resets
+        // the busy latch to an unknown and the first shift pulse is lost.
         test_mode = 1'b0;
         scan_en   = 1'b0;
         scan_clk  = 1'b0;
@@ -119,6 +123,16 @@ module tpk_scan_tb;
         tdc_clk   = 1'b0;
         core_clk  = 1'b0;
         hclk      = 1'b0;
+        repeat (8) begin
+            #(FUNC_PERIOD / 2);
+            tdc_clk  = 1'b1;
+            core_clk = 1'b1;
+            hclk     = 1'b1;
+            #(FUNC_PERIOD / 2);
+            tdc_clk  = 1'b0;
+            core_clk = 1'b0;
+            hclk     = 1'b0;
+        end
         #(SCAN_PERIOD);
         test_mode = 1'b1;
         #(SCAN_PERIOD);
