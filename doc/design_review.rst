@@ -85,16 +85,24 @@ DR-18   high       With the free-running clock on a mux input    The free-runnin
 DR-19   high       scan_en low for one to three scan periods,    The window, once open, gives both pulses      Zero-delay controller simulation with
                    both edges inside the port budget, rose       whatever scan_en does, and opens on the       scan_en low one to three periods (the old
                    while a capture ran. The window was cut to    first sample that sees the scan side closed.  window fails it), and the crossing runs of
-                   0 or 1 pulse, and func_busy fell 0.245 ns     u_busy_latch, cleared by func_busy while      check-occ-delays on run pass11: two pulses
-                   before the scan gate's clock edge at ss       scan_en is high and set in a scan_clk high    on every request at ff; at ss they fail on
-                   (run pass8 crossing runs, 27 GATE setup       phase, reopens the scan side half a scan      setup/hold hits at u_scan_latch (open).
-                   misses in run occ-routed).                    period before the gate latches.
+                   0 or 1 pulse, and func_busy fell 0.245 ns     u_busy_latch, cleared by func_busy while      check-occ-delays: on run pass11 two pulses
+                   before the scan gate's clock edge at ss       scan_en is high and set in a scan_clk high    on every request at ff, and at ss failures
+                   (run pass8 crossing runs, 27 GATE setup       phase, reopens the scan side half a scan      on setup/hold hits at u_scan_latch; on run
+                   misses in run occ-routed).                    period before the gate latches.               pass14's routed database before its ECO, two
+                                                                                                               pulses on every request at ss and ff, but at
+                                                                                                               ss 16 of 9,750 core requests give
+                                                                                                               u_busy_latch a reset pulse of 0.187 ns,
+                                                                                                               under its minimum width (open).
 DR-20   medium     u_busy_latch has no state until a scan_clk    u_busy_latch also opens while test_mode is    Zero-delay controller simulation and the
-                   high phase, and the scan gate takes its       low (u_busy_gate, an or2b) and its D is tied  bench pass with the change. The shift
-                   output, so the first shift pulse after        high, so it is set when test_mode rises as    simulation now raises test_mode, then
-                   test_mode rises is undefined (found by the    the block is prepared for test (commit        scan_en, with scan_clk low; on pass11's
-                   gate-level shift simulation, run pass11).     701bf3a).                                     netlist it still fails (every chain, one
-                                                                                                               unknown bit each). Not yet run on a netlist
-                                                                                                               with the change (run pass13 stopped at
-                                                                                                               global route; open).
+                   high phase, and the scan gate takes its       low (u_busy_gate, an or2b) and its D is tied  bench pass with the change. On run pass14's
+                   output, so the first shift pulse after        high, so it is set when test_mode rises as    tree netlist the shift simulation still read
+                   test_mode rises is undefined (found by the    the block is prepared for test (commit        the first bit of every chain as unknown: the
+                   gate-level shift simulation, run pass11).     701bf3a).                                     bench gave no functional clock edge before
+                                                                                                               scan_en rose, so the controllers' unreset
+                                                                                                               func_busy reset the latch to an unknown.
+                                                                                                               With eight functional cycles first (commit
+                                                                                                               6d684ac, and the integration notes require
+                                                                                                               them) all eight chains pass over two lengths
+                                                                                                               on that netlist. Not yet run on a final
+                                                                                                               netlist (open).
 ======  =========  ============================================  ============================================  ============================================

@@ -45,6 +45,10 @@ pass11            66e2ead   global rte   -0.407          -4.88          +0.011  
 pass11 (resumed)  97e2685   global rte   -0.417          -5.22          +0.021       0         -      893,700 um2
 pass11 (signoff)  b62f417   routed, GDS  +0.048          0.0            +0.047       0         0      915,758 um2
 pass12            df09d70   ECO pass 3   -               -              -            0         -      -
+pass13            701bf3a   global rte   -0.922          -11.03         -0.038       16        -      -
+pass13 (resumed)  f945685   ECO pass 1   -0.520          -              -0.013       0         0      -
+pass14            5590438   global rte   -0.520          -3.79          -0.013       0         -      889,198 um2
+pass14 (route)    fb25fe1   ECO pass 1   -               -              -            0         0      -
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 The overflow figures up to run pass10 were read from the router's
@@ -145,3 +149,7 @@ Records:
   database with the lower met1 and met2 adjustments (overflow 0).
 - eco-scaled.rst: the ECO of the box guides and the second repair on
   scaled wire RC, run on pass12's routed database, and the slew it left.
+- pass14.rst: a fresh clone of the pass13 settings on a new machine, equal
+  to pass13 up to the routed database's first extraction; the netlist name
+  clash and the shift bench's missing functional cycles found on its tree
+  database, and the controller simulation on its routed database.

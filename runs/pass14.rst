@@ -1,0 +1,109 @@
+.. ----------------------------------------------------------------------------
+.. pass14.rst    Run pass14, a fresh clone to sign-off
+.. ----------------------------------------------------------------------------
+
+==========================================
+Run pass14: fresh clone of 5590438 onwards
+==========================================
+
+Run pass14 is `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a fresh
+clone of commit 5590438, built from empty on a new machine (the routed
+database of run pass13 was not kept). Its flow is that of commit f945685,
+with which pass13 was taken up from global routing.
+
+One intervention: the netlist written from the tree database (7_cts.odb)
+was refused by Icarus, because the placement stage names the nets between
+the controllers' scan_en delay cells like the cells. Commit fb25fe1 makes
+the final stage rename such nets. The run was stopped as its detailed
+route began, the clone pulled to fb25fe1, and `make` started again: every
+stamp but the final stage's was unchanged, so the run went on from the
+detailed route with the same global-route database.
+
+Stages
+======
+
+From the stage logs and reports/runtime.txt of the run:
+
+==============  ========  ================================================
+Stage           Time      Result
+==============  ========  ================================================
+synth           64 s      55,872 cells (as pass13)
+place_global    1,637 s   core setup +0.136 ns at ss, hold +0.046 ns at ff
+place           987 s     16 scan port buffers, 6 controller pins on their
+                          own scan_en buffer; core setup -0.028 ns at ss
+cts             537 s     2,576 delay pads; core target 4.033 ns; core
+                          setup -0.347 ns at ss before repair, +0.119 ns
+                          after (all as pass13)
+route_global    732 s     overflow 0; core setup -0.520 ns, TNS -3.794 ns
+                          at ss; hold -0.013 ns at ff (as pass13)
+route           7,511 s   first detailed route clean after 7 iterations;
+                          antenna round 1 on 720 nets, round 2 on 58 nets;
+                          0 violations left (as pass13, 7,989 s there)
+eco extraction  110 s     func setup +0.039 ns at ss, hold -0.030 ns at ff
+                          on 4 endpoints (TNS -0.065 ns), 3,115 pins over
+                          the slew limit at ss, none over capacitance (as
+                          pass13)
+==============  ========  ================================================
+
+Up to global routing every figure equals run pass13's at commit f945685,
+so the flow repeats on a new machine at the same thread counts.
+
+Early checks on the tree database
+=================================
+
+On 7_cts.odb, with the two delay nets renamed as the final stage now does
+(the run's own database is unchanged):
+
+- scan-shift (tests/scan/run.sh): every chain read its first bit as
+  unknown, as on pass11's netlist. The trace showed func_busy unknown when
+  scan_en rose, because the bench gave no functional clock edge before it
+  and the controllers' flops have no reset; the unknown reached the busy
+  latch's reset and then the scan gate's enable. With eight functional
+  cycles before test_mode rises (commit 6d684ac, and the integration notes
+  now require them), all eight chains pass over two lengths: 0 mismatches,
+  0 unknown bits, 599 s.
+- check-occ-delays with estimated parasitics (tests/occ/delays.sh
+  --estimate): after commit fb25fe1 (the extraction expected an SDF entry
+  for the busy latch's tie cell), every TDC run passes at ss and ff with no
+  timing-check violation, where pass11's routed database had u_scan_latch
+  hits at ss. The core runs pass at ff and fail at ss on 50 of 3,250
+  requests (164 of 9,750 in the crossing run), each a setup/hold hit at the
+  SCE pin of an observed leaf (u_packer.drain_frame[11]_reg) where scan_en
+  falls 1.25 ns after the scan_clk edge at the port. On that database at
+  ss scan_en reaches that SCE pin 2.14 ns after the port and scan_clk its
+  CLK pin 3.97 ns after the port, so scan_en changes there before the shift
+  edge's hold window closes. Sign-off's shift timing counts the scan_en
+  budget from the mean scan_clk insertion and finds the same path met by
+  1.879 ns; the integration notes require the chip to move scan_en no
+  earlier than that mean insertion.
+
+Controller simulation on the routed database
+============================================
+
+check-occ-delays' script (tests/occ/delays.sh at commit 6d684ac) on
+8_route.odb, before the ECO, with the two delay nets renamed in a copy and
+its own extraction (79,626 routed nets, max and min rules), 505 s:
+
+- 11 of 12 runs pass. Every TDC run passes at ss and ff, and every core
+  run at ff; at ss the core runs with scan_en low for 160 ns or more pass
+  with scan_clk running and quiet (3,250 requests each, 0 timing-check
+  violations). On pass11's database all six ss runs failed on
+  u_scan_latch hits; the two delay cells of commit 701bf3a moved scan_en
+  out of that window.
+- The core crossing run at ss fails: 16 of 9,750 requests, each a low
+  pulse of 0.187 ns on u_core_occ.u_busy_latch/RESET_B, below the
+  latch's minimum width. busy_reset_n is the NAND of func_busy (on the
+  raw core clock) and scan_en (from the tester), so when scan_en rises as
+  func_busy falls the reset can be as short as the two edges are close.
+  All 16 are requests with scan_en high during func_busy, and every
+  request still gave exactly two functional pulses and no short phase.
+  Either outcome of such a pulse (scan_free cleared or kept) is behaviour
+  that the integration notes describe for a capture shorter than 160 ns,
+  and the scan gate latches scan_free no earlier than 24 ns later, but
+  the check counts the width violation, and it stays a failure here.
+  Since both inputs are asynchronous to each other, a change of the gate
+  alone cannot remove such pulses; not done: a design that takes scan_en
+  into the reset only through a synchronizer.
+
+Observed leaves at ss: tdc_clk 2.005 to 2.534 ns, core_clk 3.248 to
+4.036 ns; at ff: tdc_clk 0.731 to 0.951 ns, core_clk 1.206 to 1.576 ns.

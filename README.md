@@ -51,13 +51,22 @@ change has yet been through a whole run:
 
 Run pass13, a fresh clone of 701bf3a, stopped at global routing with an
 overflow of 16 at the mouths of the frame buffers' channel
-([runs/pass13-grt.rst](runs/pass13-grt.rst)). With the lower met1 and met2
-adjustments of commit f945685 its global route has no overflow (core
-setup -0.520 ns), and the run went on from there: its detailed route
-ended clean after two antenna rounds, and it was in the ECO when this
-landed. The ECO of commit cd96fe3 was run on run
-pass12's routed database ([runs/eco-scaled.rst](runs/eco-scaled.rst)) and
-was in its last pass when this landed.
+([runs/pass13-grt.rst](runs/pass13-grt.rst)); with the lower met1 and met2
+adjustments of commit f945685 its global route has no overflow. Its
+database was lost with the machine. Run pass14, a fresh clone at those
+settings ([runs/pass14.rst](runs/pass14.rst)), repeated pass13 figure for
+figure up to the first extraction of its routed database (func setup
++0.039 ns at ss, hold -0.030 ns at ff, 3,115 slew pins), and was in its
+ECO when this landed. On its databases:
+
+- the scan shift simulation passes on all eight chains (tree netlist),
+  once the bench runs the functional clocks before test_mode rises, as
+  the integration notes now require (commit 6d684ac);
+- check-occ-delays passes 11 of 12 runs (routed database before the ECO);
+  the core crossing run at ss fails on 16 reset pulses of 0.187 ns at a
+  busy latch;
+- the final stage renames two nets that shared their cells' names, which
+  made the written netlist illegal Verilog (commit fb25fe1).
 
 The misses are listed in [signoff/pending](signoff/pending) and below.
 The table gives the specification's targets against the measured
@@ -120,9 +129,9 @@ found by the runs and by reading the design:
   on scaled wire RC, no clkbuf_1 pads) are not yet through a whole run.
 - The first scan_clk pulse after test_mode rises was not defined on
   pass11's netlist (scan-shift read the first bit of every chain as
-  unknown). The busy latch of commit 701bf3a is set while test_mode is
-  low; the shift simulation, which now raises test_mode before scan_en, has
-  not yet run on a netlist with it.
+  unknown). With the busy latch of commit 701bf3a and a bench that runs the
+  functional clocks before test_mode rises (6d684ac), all chains pass on
+  pass14's tree netlist; not yet run on a final netlist.
 - Core insertion misses 3.8 ns by 0.445 ns on pass11's routed database
   (4.245 ns, latest sink a histogram host read register). Five different
   tree changes were tried (run cts-slew).
@@ -141,13 +150,11 @@ found by the runs and by reading the design:
   after reset has run 512 cycles).
 - scan_clk is not toggled in the bench, so the AHB domain clocked by scan_clk
   in test mode is not simulated at the ports.
-- With routed delays at ss, scan_en falling 1.0 ns after the scan_clk edge
-  at the pin reaches each controller's u_scan_latch 0.213 ns from its
-  closing edge, so check-occ-delays fails every run at ss on that timing
-  check (pass11); sign-off's shift timing starts the scan_en budget at the
-  mean scan_clk insertion and does not see it. Commit 701bf3a puts about
-  2.0 ns at ss (0.7 ns at ff) ahead of the controllers' scan_en buffer,
-  not yet on a routed database. The controller of commit
+- With routed delays at ss (pass14's routed database before its ECO), the
+  core controller's busy latch gets a reset pulse of 0.187 ns, under its
+  minimum width, on 16 of 9,750 crossing requests, where scan_en rises as
+  func_busy falls; check-occ-delays fails that run. The u_scan_latch hits
+  of pass11 are gone with the delay cells of commit 701bf3a. The controller of commit
   f47af75 completes a capture that scan_en cuts short (two pulses on every
   crossing request at ff); after a capture shorter than the 160 ns that the
   integration notes require, it drops one or two shift pulses. The delay
