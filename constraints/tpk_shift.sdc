@@ -91,10 +91,10 @@ set occ_scan_gates [get_pins {u_tdc_occ.u_scan_gate/GATE u_core_occ.u_scan_gate/
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {tdc_clk core_clk}] -to $occ_scan_gates
 set_false_path -hold -from [get_clocks {tdc_clk core_clk}] -to $occ_scan_gates
 
-# func_busy with scan_en high clears u_busy_latch at any time against
-# scan_clk. The latch sets again only while scan_clk is high, so a release
-# close to its closing edge has the low phase after it, half a scan period,
-# to settle before the scan gate latches.
+# func_busy clears u_busy_latch at any time against scan_clk. With scan_en
+# high the latch sets again only while scan_clk is high, so a release close
+# to its closing edge has the low phase after it, half a scan period, to
+# settle before the scan gate latches.
 set occ_busy_resets [get_pins {u_tdc_occ.u_busy_latch/RESET_B u_core_occ.u_busy_latch/RESET_B}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks {tdc_clk core_clk}] -to $occ_busy_resets
 set_false_path -hold -from [get_clocks {tdc_clk core_clk}] -to $occ_busy_resets

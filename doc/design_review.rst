@@ -105,4 +105,12 @@ DR-20   medium     u_busy_latch has no state until a scan_clk    u_busy_latch al
                                                                                                                them) all eight chains pass over two lengths
                                                                                                                on that netlist. Not yet run on a final
                                                                                                                netlist (open).
+DR-21   medium     u_busy_latch's reset was the NAND of          The reset is func_busy alone, and the latch   Zero-delay controller simulation: the same
+                   func_busy and scan_en, two inputs             is also open while scan_en is low             counts as before in all eight runs. check-
+                   asynchronous to each other, so a scan_en      (u_busy_gate, now a nand3b of scan_clk,       occ-delays on pass14's routed database with
+                   rise as func_busy fell gave it a 0.187 ns     test_mode and scan_en), so it is set again    both controllers patched so (new connections
+                   low pulse, under the latch's minimum width    as soon as a capture ends with scan_en low.   unrouted): 12 of 12 runs pass; the race
+                   (16 of 9,750 core crossing requests at ss,    The race then falls between the reset's       shows as 16 recovery/removal window hits at
+                   check-occ-delays on run pass14's routed       release and the latch's closing edge, where   RESET_B, counted as a synchronizer's. Not
+                   database).                                    either outcome is specified behaviour.        yet through a run of the flow (open).
 ======  =========  ============================================  ============================================  ============================================

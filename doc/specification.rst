@@ -383,12 +383,15 @@ exactly two pulses at the functional period, and none until scan_en has risen
 and fallen again. If scan_en rises while the capture still runs, because the
 tester held it low for less than the Ugrandite-TPK Integration Notes ask
 (section 5), the capture completes and the scan side stays closed. A latch on
-scan_clk (u_busy_latch) is cleared by func_busy while scan_en is high and is
-set again only in a scan_clk high phase after the capture, so the scan gate's
-enable rises half a scan period ahead of its latching edge. Scan pulses may
-then be lost, never added or cut. The latch is also open while test_mode is
-low (u_busy_gate), so it is set when test_mode rises and the first shift
-pulse of a test passes. hclk passes a mux selected by test_mode that chooses scan_clk
+scan_clk (u_busy_latch) is cleared by func_busy alone and, with scan_en high,
+is set again only in a scan_clk high phase after the capture, so the scan
+gate's enable rises half a scan period ahead of its latching edge. Scan pulses
+may then be lost, never added or cut. The latch is also open while test_mode
+or scan_en is low (u_busy_gate, a nand3b), so it is set when test_mode rises
+and the first shift pulse of a test passes, and again as soon as a capture
+ends with scan_en still low. Its reset comes from the one register func_busy,
+so no race of scan_en against func_busy can make it shorter than the latch's
+minimum width. hclk passes a mux selected by test_mode that chooses scan_clk
 in both test modes. The controllers' own flops run on a branch of their own from the raw clocks
 and are not scanned.
 

@@ -38,9 +38,9 @@ module tpk_occ (
     // functional mode.
     //
     // func_busy can still be high when scan_en rises, if the tester holds
-    // scan_en low for less than a capture takes. u_busy_latch then clears
-    // scan_free and sets it again only in a scan_clk high phase after
-    // func_busy has fallen, so the scan side reopens half a scan period
+    // scan_en low for less than a capture takes. u_busy_latch, cleared
+    // while func_busy is high, then sets scan_free again only in a scan_clk
+    // high phase after func_busy has fallen, so the scan side reopens half a scan period
     // ahead of the gate's next latching edge and never on an edge that the
     // tester resumes close to the end of the window.
     //
@@ -49,13 +49,23 @@ module tpk_occ (
     // scan_clk alone, it had no state until the first scan_clk high phase,
     // and the first shift pulse of a test was undefined (the gate-level
     // shift simulation read the first bit of every chain as unknown).
+    //
+    // func_busy alone clears the latch, and the latch is open while scan_en
+    // is low, so it is set again as soon as a capture ends with scan_en
+    // still low. Cleared by func_busy and scan_en together, a scan_en rise as
+    // func_busy fell gave its reset a pulse of 0.187 ns, under the latch's
+    // minimum width (controller simulation with routed delays at ss, run
+    // pass14). The reset now comes from one register, and the race of the
+    // two asynchronous edges falls between the reset's release and the
+    // latch's closing edge, where either outcome is one of the two above.
     assign scan_enable  = scan_en & test_mode & ~func_busy & scan_free;
-    assign busy_reset_n = ~(func_busy & scan_en);
+    assign busy_reset_n = ~func_busy;
 
-    sky130_fd_sc_hd__or2b_1 u_busy_gate (
-        .A   (scan_clk),
-        .B_N (test_mode),
-        .X   (busy_open)
+    sky130_fd_sc_hd__nand3b_1 u_busy_gate (
+        .A_N (scan_clk),
+        .B   (test_mode),
+        .C   (scan_en),
+        .Y   (busy_open)
     );
 
     sky130_fd_sc_hd__dlrtp_1 u_busy_latch (
