@@ -107,3 +107,11 @@ its own extraction (79,626 routed nets, max and min rules), 505 s:
 
 Observed leaves at ss: tdc_clk 2.005 to 2.534 ns, core_clk 3.248 to
 4.036 ns; at ff: tdc_clk 0.731 to 0.951 ns, core_clk 1.206 to 1.576 ns.
+
+The same script on a copy of that database in which both controllers were
+patched by odb as commit 60970d2 changes the RTL (busy_reset_n an inverter
+of func_busy, u_busy_gate a nand3b of scan_clk, test_mode and scan_en; the
+new connections unrouted, so without wire parasitics), 681 s: 12 of 12
+runs pass, and the race shows as 16 recovery/removal window hits between
+RESET_B and GATE at u_core_occ.u_busy_latch, counted as a synchronizer's.
+Run pass14 itself carries the earlier controller.

@@ -64,7 +64,9 @@ ECO when this landed. On its databases:
   the integration notes now require (commit 6d684ac);
 - check-occ-delays passes 11 of 12 runs (routed database before the ECO);
   the core crossing run at ss fails on 16 reset pulses of 0.187 ns at a
-  busy latch;
+  busy latch, which commit 60970d2 removes at the cause (review finding
+  DR-21; all 12 runs pass on a copy of the database patched so, but pass14
+  carries the earlier controller);
 - the final stage renames two nets that shared their cells' names, which
   made the written netlist illegal Verilog (commit fb25fe1).
 
@@ -154,7 +156,10 @@ found by the runs and by reading the design:
   core controller's busy latch gets a reset pulse of 0.187 ns, under its
   minimum width, on 16 of 9,750 crossing requests, where scan_en rises as
   func_busy falls; check-occ-delays fails that run. The u_scan_latch hits
-  of pass11 are gone with the delay cells of commit 701bf3a. The controller of commit
+  of pass11 are gone with the delay cells of commit 701bf3a. Commit 60970d2
+  resets the latch from func_busy alone (DR-21); on pass14's routed
+  database with both controllers patched so by odb, all 12 runs pass, but
+  the change has not been through a run of the flow. The controller of commit
   f47af75 completes a capture that scan_en cuts short (two pulses on every
   crossing request at ff); after a capture shorter than the 160 ns that the
   integration notes require, it drops one or two shift pulses. The delay
