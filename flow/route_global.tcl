@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_global.tcl    Global routing of the clock tree database
+# route_global.tcl    Global routing and slew repair on its parasitics
 # ----------------------------------------------------------------------------
 source flow/settings.tcl
 source flow/libraries.tcl
@@ -36,9 +36,26 @@ stage_report $report_dir/8_route_global_first.txt $first_overflow
 # ============================================================================
 # Repair
 # ============================================================================
-# No repair runs here. With incremental routing, repair_design and
-# repair_timing on global-route parasitics ran for over an hour on this block
-# without finishing, so setup and hold misses go to the routed database.
+# Slew and capacitance are repaired on global-route parasitics. The last
+# repair before routing, after the tree, sees placement estimates only: on
+# run pass14's tree database, routed globally, 81 pins were over a limit at
+# ss on those estimates and 2,245 on the global route's, and the first
+# extraction of its routed database found 3,115, all left to the ECO's first
+# pass (1,149 new or resized cells, 2,836 nets routed again, 6,348 s). On
+# that database repair_design here resized 654 cells and put 381 buffers on
+# 816 nets, leaving 213 pins over a limit, with setup unchanged. Timing
+# repair stays out: with repair_timing as well, this step ran for over an
+# hour without finishing (run route-repair), and setup and hold go to the
+# routed database.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+global_route -start_incremental -allow_congestion
+repair_design
+detailed_placement
+tee -variable repair_log [list global_route -end_incremental -verbose -allow_congestion \
+    -congestion_iterations 50 -congestion_report_file $report_dir/8_route_global_repair.rpt]
+set repair_overflow [route_overflow $repair_log]
+estimate_parasitics -global_routing
+stage_report $report_dir/8_route_global.txt $repair_overflow
 
 # ============================================================================
 # Checks
@@ -49,10 +66,10 @@ write_db $build_dir/8_route_global.odb
 
 # Overflow stops the flow here unless ALLOW_OVERFLOW is set, for a first
 # pass whose routing violations are then counted and listed
-if {$first_overflow ne "0"} {
+if {$first_overflow ne "0" || $repair_overflow ne "0"} {
     if {[info exists ::env(ALLOW_OVERFLOW)] && $::env(ALLOW_OVERFLOW) eq "1"} {
-        puts "route_global: overflow remains ($first_overflow), going on as ALLOW_OVERFLOW asks"
+        puts "route_global: overflow remains ($first_overflow, $repair_overflow after repair), going on as ALLOW_OVERFLOW asks"
     } else {
-        error "route_global: overflow remains ($first_overflow), see $report_dir/8_route_global_congestion.rpt"
+        error "route_global: overflow remains ($first_overflow, $repair_overflow after repair), see $report_dir/8_route_global_congestion.rpt and 8_route_global_repair.rpt"
     }
 }

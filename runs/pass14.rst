@@ -115,3 +115,35 @@ new connections unrouted, so without wire parasitics), 681 s: 12 of 12
 runs pass, and the race shows as 16 recovery/removal window hits between
 RESET_B and GATE at u_core_occ.u_busy_latch, counted as a synchronizer's.
 Run pass14 itself carries the earlier controller.
+
+Slew seen before detailed routing
+=================================
+
+The first extraction of pass14's routed database found 3,115 pins over a
+limit at ss, and the ECO's first pass spent 6,348 s on them (1,149 new or
+resized cells, 2,836 nets routed again, 15 router iterations down to 0
+violations). The flow's last repair before routing is the tree stage's, on
+placement estimates. On pass14's tree database, routed globally again in a
+session of its own with the flow's settings:
+
+===========================================  ==============================
+Parasitics at ss                             Pins over a limit
+===========================================  ==============================
+placement estimate                           81
+global route                                 2,245 (813 of them among the
+                                             3,115 of the extraction)
+global route, after repair_design on it      213 (654 cells resized, 381
+                                             buffers on 816 nets; setup
+                                             -0.52 ns before and after)
+===========================================  ==============================
+
+The global route's parasitics see most of what the estimate misses,
+though not the same pins as the extraction. repair_design with an
+incremental global route took about five minutes; in run route-repair,
+repair_timing in the same step had run for over an hour. The route_global
+stage now runs repair_design alone there, then legalizes and ends the
+incremental route. The stage script so changed, run on pass14's tree
+database into a scratch build, repaired the same 816 nets, ended with
+overflow 0 and core setup -0.511 ns at ss (TNS -3.610 ns), 80,755 cells,
+in 19 minutes (12 minutes before). No run has yet taken it to detailed
+routing.

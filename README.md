@@ -68,7 +68,11 @@ ECO when this landed. On its databases:
   DR-21; all 12 runs pass on a copy of the database patched so, but pass14
   carries the earlier controller);
 - the final stage renames two nets that shared their cells' names, which
-  made the written netlist illegal Verilog (commit fb25fe1).
+  made the written netlist illegal Verilog (commit fb25fe1);
+- the global-route stage now repairs slew on the global route's parasitics,
+  which see 2,245 pins over the limit where the placement estimate saw 81
+  (the routed database's extraction: 3,115, all left to the ECO); not yet
+  through a run to detailed routing.
 
 The misses are listed in [signoff/pending](signoff/pending) and below.
 The table gives the specification's targets against the measured
