@@ -147,3 +147,22 @@ database into a scratch build, repaired the same 816 nets, ended with
 overflow 0 and core setup -0.511 ns at ss (TNS -3.610 ns), 80,755 cells,
 in 19 minutes (12 minutes before). No run has yet taken it to detailed
 routing.
+
+ECO passes 2 to 4
+=================
+
+From the ECO logs of the run, at 05:15 on the run's second day:
+
+- Pass 2 (shift): 333 new or resized cells, 623 nets left for pass 4
+  (281 s). Pass 3 (capture): 13 cells, 642 nets left (155 s).
+- Pass 4 (func): 7 cells, 652 nets to route, with 3,011 wires holding
+  extended points destroyed and routed again. Its detailed route went from
+  13,791 violations to 652 in 11 iterations and was still running, at about
+  ten minutes an iteration. The run ECO of commit cd96fe3 on pass12's
+  database (runs/eco-scaled.rst) also routed slowly in its pass 4, while
+  pass11's pass 4 (382 nets) routed clean in 2,955 s. Not done: which rules
+  the remaining violations break, since the router writes its report only
+  at the end.
+
+The final stage, the views, the sign-off run and the project's own checks
+had not run when this landed, so pass14 gives no sign-off verdict.
