@@ -151,14 +151,14 @@ routing.
 ECO passes 2 to 4
 =================
 
-From the ECO logs of the run, at 05:15 on the run's second day:
+From the ECO logs of the run, read at 05:15 UTC on 24 December 2026:
 
 - Pass 2 (shift): 333 new or resized cells, 623 nets left for pass 4
   (281 s). Pass 3 (capture): 13 cells, 642 nets left (155 s).
 - Pass 4 (func): 7 cells, 652 nets to route, with 3,011 wires holding
   extended points destroyed and routed again. Its detailed route went from
   13,791 violations to 652 in 11 iterations and was still running, at about
-  ten minutes an iteration. The run ECO of commit cd96fe3 on pass12's
+  ten minutes an iteration. The ECO of commit cd96fe3 on pass12's
   database (runs/eco-scaled.rst) also routed slowly in its pass 4, while
   pass11's pass 4 (382 nets) routed clean in 2,955 s. Not done: which rules
   the remaining violations break, since the router writes its report only
