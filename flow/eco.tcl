@@ -418,7 +418,10 @@ proc macro_shorts {drc_report} {
 # runs again.
 proc route_changes {drc_report} {
     global eco_route_iterations
-    set arguments [list -droute_end_iter $eco_route_iterations -verbose 1 -output_drc $drc_report]
+    # A report every fifth iteration shows which rules a slow route
+    # breaks before it ends
+    set arguments [list -droute_end_iter $eco_route_iterations -verbose 1 -output_drc $drc_report \
+                       -drc_report_iter_step 5]
     set block [ord::get_db_block]
 
     # The router misreads the paths with extended points that it wrote in
@@ -803,7 +806,33 @@ if {$route_now && [llength $pending] > 0} {
         }
     }
     global_route -end_incremental -allow_congestion
-    unguide_detours $pending
+
+    # In a new session the incremental global route reroutes only nets whose
+    # cells it saw change in that session: in pass 4 of run pass14 it routed
+    # none of the 642 nets that passes 2 and 3 had left (GRT-0009, rerouting
+    # 0 nets), 245 of them had no guide and the rest their guides from
+    # before those passes. The box guides that such nets then got took the
+    # detailed route from 15,569 violations in its first iteration to 652
+    # after eleven, at ten minutes or more an iteration. Where any net to
+    # route still has no guide, a full global route gives every net one (80
+    # s), and routed nets keep their wires. On the same pass (run
+    # eco-guides) the route then went from 9,789 violations to 77 in four
+    # iterations, and stalled there for over 30 minutes an iteration while
+    # the 47 nets whose new guides counted as detours had box guides; with
+    # the full global route's guides kept for those too, it went from 9,214
+    # to 4 in five iterations of one to four minutes each.
+    set unguided 0
+    foreach net $pending {
+        if {[llength [$net getGuides]] == 0} {
+            incr unguided
+        }
+    }
+    puts "eco: the incremental global route left $unguided of [llength $pending] nets without guides"
+    if {$unguided > 0} {
+        global_route -allow_congestion -verbose
+    } else {
+        unguide_detours $pending
+    }
     guide_leftovers
     step_done "global route"
 
