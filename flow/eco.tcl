@@ -817,8 +817,8 @@ if {$route_now && [llength $pending] > 0} {
     # route still has no guide, a full global route gives every net one (80
     # s), and routed nets keep their wires. On the same pass (run
     # eco-guides) the route then went from 9,789 violations to 77 in four
-    # iterations, and stalled there for over 30 minutes an iteration while
-    # the 47 nets whose new guides counted as detours had box guides; with
+    # iterations, and was still there 30 minutes into the next, while the
+    # 47 nets whose new guides counted as detours had box guides; with
     # the full global route's guides kept for those too, it went from 9,214
     # to 4 in five iterations of one to four minutes each.
     set unguided 0
