@@ -738,6 +738,15 @@ if {[llength $changed] > 0 || [llength $rewired] > 0} {
             lappend firm_changed $inst
         }
     }
+    # The controllers' tie cells are FIRM, and are legalized as well: in
+    # pass 1 of run pass15, antenna repair in the route stage had put a
+    # diode against u_tdc_occ's tie cell, inside its padding (DPL-0011)
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tie_cell && [$inst getPlacementStatus] eq "FIRM"} {
+            $inst setPlacementStatus PLACED
+            lappend firm_changed $inst
+        }
+    }
     set_placement_padding -masters $tie_cell -left 1 -right 1
     detailed_placement
     foreach inst $locked {
