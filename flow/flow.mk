@@ -42,6 +42,7 @@ REPORTS     := $(FLOW_BUILD)/reports
 define openroad_stage
 	@mkdir -p $(LOGS) $(REPORTS)
 	@echo "flow: $(1)"
+	@touch $@.running
 	@start=$$(date +%s); \
 	if openroad -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1; then \
 	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/runtime.txt; \
@@ -49,6 +50,13 @@ define openroad_stage
 	    tail -n 20 $(LOGS)/$(1).log; echo "flow: $(1) failed, see $(LOGS)/$(1).log"; exit 1; \
 	fi
 endef
+
+# A stage writes its database before its last reports, so a stage that a
+# stop cuts short can leave a database that make takes as current (run
+# pass15's placement stopped after write_db, in its final report). Each
+# stage keeps a marker beside its output until its recipe ends, and make
+# deletes the output of any marker left over, so that the stage runs again.
+$(foreach marker,$(wildcard $(FLOW_BUILD)/*.running),$(shell rm -f $(basename $(marker)) $(marker)))
 
 .DELETE_ON_ERROR:
 .PHONY: flow synth floorplan scan pdn place_global place cts route_global route eco final image picture cts-clocks flow-clean FORCE
@@ -122,27 +130,35 @@ $(FLOW_BUILD)/1_synth.v: $(STAMPS)/synth.sha | $(FLOW_BUILD)/views/layer_rc.tcl
 
 $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(FLOW_BUILD)/1_synth.v
 	$(call openroad_stage,floorplan)
+	@rm -f $@.running
 
 $(FLOW_BUILD)/3_scan.odb: $(STAMPS)/scan.sha | $(FLOW_BUILD)/2_floorplan.odb
 	$(call openroad_stage,scan)
+	@rm -f $@.running
 
 $(FLOW_BUILD)/4_pdn.odb: $(STAMPS)/pdn.sha | $(FLOW_BUILD)/3_scan.odb
 	$(call openroad_stage,pdn)
+	@rm -f $@.running
 
 $(FLOW_BUILD)/5_place_global.odb: $(STAMPS)/place_global.sha | $(FLOW_BUILD)/4_pdn.odb
 	$(call openroad_stage,place_global)
+	@rm -f $@.running
 
 $(FLOW_BUILD)/6_place.odb: $(STAMPS)/place.sha | $(FLOW_BUILD)/5_place_global.odb
 	$(call openroad_stage,place)
+	@rm -f $@.running
 
 $(FLOW_BUILD)/7_cts.odb: $(STAMPS)/cts.sha | $(FLOW_BUILD)/6_place.odb
 	$(call openroad_stage,cts)
+	@rm -f $@.running
 
 $(FLOW_BUILD)/8_route_global.odb: $(STAMPS)/route_global.sha | $(FLOW_BUILD)/7_cts.odb
 	$(call openroad_stage,route_global)
+	@rm -f $@.running
 
 $(FLOW_BUILD)/8_route.odb: $(STAMPS)/route.sha | $(FLOW_BUILD)/8_route_global.odb
 	$(call openroad_stage,route)
+	@rm -f $@.running
 
 # Each repair pass gets a session that extracts its input and one that
 # repairs, until the last writes 8_eco.odb. Each test mode then gets a
@@ -161,6 +177,7 @@ endef
 $(FLOW_BUILD)/8_eco.odb: $(STAMPS)/eco.sha | $(FLOW_BUILD)/8_route.odb
 	@mkdir -p $(LOGS) $(REPORTS)
 	@rm -f $@ $(FLOW_BUILD)/8_eco_*.odb $(REPORTS)/8_eco_*.rows
+	@touch $@.running
 	@pass=1; while [ ! -f $@ ] && [ $$pass -le 9 ]; do \
 	    $(call eco_session,ECO_PASS=$$pass ECO_EXTRACT=1,extract_$$pass); \
 	    $(call eco_session,ECO_PASS=$$pass,pass_$$pass); \
@@ -170,6 +187,7 @@ $(FLOW_BUILD)/8_eco.odb: $(STAMPS)/eco.sha | $(FLOW_BUILD)/8_route.odb
 	    $(call eco_session,ECO_REPORT=$$state ECO_MODE=$$mode,$${state}_$$mode); \
 	done; done
 	@cat $(REPORTS)/8_eco.txt
+	@rm -f $@.running
 
 # The database, netlist and DEF come from OpenROAD, the GDS from KLayout
 $(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/8_eco.odb
@@ -178,6 +196,7 @@ $(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/8_eco.odb
 	@klayout -zz -rd def=$(FLOW_BUILD)/9_final.def -rd gds=$(FLOW_BUILD)/9_final.gds \
 	    -rd lefs="$(GDS_LEFS)" -rd streams="$(GDS_STREAMS)" -rd map=$(KIT)/libs.tech/klayout/tech/sky130A.map \
 	    -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { rm -f $@; tail -n 20 $(LOGS)/gds.log; exit 1; }
+	@rm -f $@.running
 
 
 $(REPORTS)/6_place.png: $(FLOW_BUILD)/6_place.odb flow/image.py

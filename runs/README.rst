@@ -49,6 +49,7 @@ pass13            701bf3a   global rte   -0.922          -11.03         -0.038  
 pass13 (resumed)  f945685   ECO pass 1   -0.520          -              -0.013       0         0      -
 pass14            5590438   global rte   -0.520          -3.79          -0.013       0         -      889,198 um2
 pass14 (route)    fb25fe1   ECO pass 1   -               -              -            0         0      -
+pass15            a3f2d4f   global rte   -0.272          -0.52          -0.089       0         -      892,809 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 The overflow figures up to run pass10 were read from the router's
@@ -153,3 +154,6 @@ Records:
   to pass13 up to the routed database's first extraction; the netlist name
   clash and the shift bench's missing functional cycles found on its tree
   database, and the controller simulation on its routed database.
+- eco-guides.rst: why the ECO's last pass routed slowly (its incremental
+  global route gave the nets of passes 2 and 3 no new guides), and the full
+  global route that took pass14's pass 4 to a clean route in 1,532 s.
