@@ -132,21 +132,22 @@ proc group_load {pins points width height} {
 # Items split at the middle of the longer side until each group fits in
 # count and, where a load in pF is given, in estimated load. The where
 # command gives an item's point, a pin's by default.
-proc split_group {members limit {load 0} {where position}} {
+proc split_group {members limit {load 0} {where position} {span 0}} {
     set points [lmap item $members {{*}$where $item}]
     set xs [lmap point $points {lindex $point 0}]
     set ys [lmap point $points {lindex $point 1}]
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {[llength $members] <= $limit && ($load <= 0 || [llength $members] < 2 ||
-                                          [group_load $members $points $width $height] <= $load)} {
+                                          [group_load $members $points $width $height] <= $load)
+        && ($span <= 0 || [llength $members] < 2 || $width + $height <= $span)} {
         return [list $members]
     }
     set axis [expr {$width >= $height ? 0 : 1}]
     set ordered [lsort -real -index 1 [lmap item $members point $points {list $item [lindex $point $axis]}]]
     set half [expr {[llength $ordered] / 2}]
-    return [concat [split_group [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}] $limit $load $where] \
-                   [split_group [lmap item [lrange $ordered $half end] {lindex $item 0}] $limit $load $where]]
+    return [concat [split_group [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 0}] $limit $load $where $span] \
+                   [split_group [lmap item [lrange $ordered $half end] {lindex $item 0}] $limit $load $where $span]]
 }
 
 proc parent_of {inst} {
@@ -307,13 +308,18 @@ foreach tree [dict keys $clock_spines] {
     # Tap groups
     # ------------------------------------------------------------------------
     # The tree's registers, gated or not, are split at the middle of the
-    # longer side until each group holds at most tap_group of them. Each
-    # group gets one tap at its centroid. Squares of a fixed pitch gave taps
-    # of up to 716 registers that drove 33 leaf buffers.
+    # longer side until each group holds at most tap_group of them and
+    # spans at most tap_span um (half perimeter). Each group gets one tap at
+    # its centroid. Squares of a fixed pitch gave taps of up to 716
+    # registers that drove 33 leaf buffers. Split by count alone, tap nets
+    # spanned up to 1,120 um, and on run pass15's final database four of
+    # them, of 767 to 1,023 um, held every clock pin over the slew limit:
+    # tap_39 (785 um, routed over 2,100 um with 0.41 pF of wire) reached its
+    # delay pads at 1.01 ns at ss, where the placement estimate gave 0.29.
     set taps [dict create]
     set region [dict create]
     set index 0
-    foreach group [split_group [concat $sinks $gated] $tap_group] {
+    foreach group [split_group [concat $sinks $gated] $tap_group 0 position $tap_span] {
         dict set taps $index [centroid [lmap iterm $group {position $iterm}]]
         foreach iterm $group {
             dict set region $iterm $index

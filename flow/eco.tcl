@@ -698,10 +698,11 @@ dict for {name terminals} $terminals_after {
 }
 puts "eco: [llength $rewired] nets rewired"
 
-# The first pass, which changes most, and the last pass route. The passes
-# between leave their nets unrouted for the last one, because each routing
-# costs about half an hour.
-set route_now [expr {$pass == 1 || $last}]
+# The passes of eco_route_passes (the first, which changes most, and the
+# second func pass) and the last pass route. The passes between leave their
+# nets unrouted for the next that routes, because each routing costs 10 to
+# 30 minutes.
+set route_now [expr {$pass in $eco_route_passes || $last}]
 set routed_again 0
 if {[llength $changed] > 0 || [llength $rewired] > 0} {
     # The incremental global route starts only now, because repair_timing
@@ -875,9 +876,10 @@ if {$last} {
 # ============================================================================
 # Nets that the router ran into an SRAM lose their wires and guides, and
 # are guided round the macro as leftover nets are. In pass 4 of run pass6,
-# seven such nets held all 466 violations. A rerouted net can break the
-# antenna rule again, so the check follows.
-if {$last && $routed_again} {
+# seven such nets held all 466 violations. Every pass that routes checks
+# for them. A rerouted net can break the antenna rule again, so the check
+# follows.
+if {$routed_again} {
     set shorted [macro_shorts $report_dir/8_eco_${pass}_drc.rpt]
     puts "eco: [llength $shorted] nets shorted to SRAMs"
     if {[llength $shorted] > 0} {

@@ -167,6 +167,14 @@ set controller_master sky130_fd_sc_hd__clkbuf_4
 # 152 for 64 taps.
 set spine_pitch    1750.0
 set tap_group      170
+# A tap's group is also halved while its half perimeter exceeds tap_span
+# um. On run pass15's final database every clock pin over the 0.5 ns slew
+# limit at ss (128) lay on one of four tap nets of 767 to 1,023 um, and
+# none of the other 461 tap and leaf nets broke it. At 700 um the core
+# tree has 86 taps and a target of 4.202 ns at the tree stage, at 400 um
+# 147 taps and 4.668 ns, against 64 taps and 4.076 ns without (run
+# cts-span).
+set tap_span       700.0
 set branch_limit   2
 set branch_group   3
 set gate_group     24
@@ -270,8 +278,14 @@ set rc_rules_min   $pdk/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 # Eco
 # ============================================================================
 # Repair passes on the routed database, one session and one SDC each. The
-# last func pass undoes what the test-mode passes cost func.
-set eco_passes       {func shift capture func}
+# second func pass undoes what the test-mode passes cost func, and routes
+# what they changed; the shift and capture passes after it repair on that
+# routed extraction, and the last pass routes what they change. In run
+# pass15, with four passes, shift was met on pass 2's estimates and missed
+# by 0.005 ns at u_core_occ.u_busy_gate once pass 4 had routed its nets.
+# Passes in eco_route_passes, and the last, route.
+set eco_passes       {func shift capture func shift capture}
+set eco_route_passes {1 4}
 set eco_constraints  [dict create func $sdc_file shift constraints/tpk_shift.sdc capture constraints/tpk_capture.sdc]
 set eco_threads      [expr {[info exists ::env(ECO_THREADS)] && $::env(ECO_THREADS) ne "" ? $::env(ECO_THREADS) : $route_threads}]
 

@@ -157,3 +157,8 @@ Records:
 - eco-guides.rst: why the ECO's last pass routed slowly (its incremental
   global route gave the nets of passes 2 and 3 no new guides), and the full
   global route that took pass14's pass 4 to a clean route in 1,532 s.
+- pass15.rst: a fresh clone of the busy latch reset (DR-21) and the
+  global-route slew repair, through the ECO with its full global route,
+  sign-off and the own checks.
+- cts-span.rst: the four long tap nets that held every clock pin over the
+  slew limit in pass15, and tap groups limited in span.
