@@ -106,3 +106,27 @@ The ECO took 4,067 s with its extraction and report sessions, against about
 three hours and more in pass14, whose pass 4 had not ended. The two shift
 endpoints that miss by 0.004 ns were met on pass 2's estimates and lost it
 when pass 4 routed their nets.
+
+Sign-off (signoff 1.6d, build/signoff/full) and own checks
+==========================================================
+
+SIGNOFF FAIL: 26 checks passed (drc, lvs, antenna, routing, clocks,
+crossings, gatesim, ir, power, corners, and the rest); failed slack and
+rebuilt; electrical open. runs/signoff.csv is this run's `--record`.
+
+- slack: only gating_setup/shift at ss, -0.0049 ns, scan_en to the busy
+  gates' C pins of both controllers (2 endpoints); hold +0.048 ns.
+- electrical: 277 pins over 0.5 ns at ss (33 at tt), worst 1.011 ns at
+  clock_pad_394/A; 128 clock pins on four long tap nets (run cts-span),
+  111 antenna diode pins on nets that the last antenna round loaded.
+- rebuilt: the committed views were pass11's; this run's are now committed.
+- Own checks: check-utilization, check-occ-delays (12 of 12 runs, with
+  the DR-21 busy latch), check-capture-clocking, scan-shift (eight chains,
+  two lengths) and check-reset-x pass. check-clocks fails: core insertion
+  4.509 ns against 3.8 ns and skew 0.901 ns against 0.7 ns at ss, and the
+  shift port skew counts the two busy latches at 22.574 ns, since the DR-21
+  gate clocks them on scan_clk's falling edge; whether the check should
+  take that edge's half period off was not settled.
+
+Commit d6ac24f (tap span, six ECO passes) follows from these figures;
+run pass16, a fresh clone of it, was started before this record landed.

@@ -74,6 +74,18 @@ ECO when this landed. On its databases:
   (the routed database's extraction: 3,115, all left to the ECO); not yet
   through a run to detailed routing.
 
+Run pass15 (fresh clone of a3f2d4f, ECO of 26ddbb9; runs/pass15.rst)
+went through the whole sign-off: SIGNOFF FAIL with 26 checks passed,
+slack failing only on a shift gating check at the busy gates (-0.005 ns),
+electrical open (277 slew pins, 128 of them on four long tap nets) and
+rebuilt failing on the views, now committed from that run. Its own
+checks pass but for check-clocks (core insertion 4.509 ns, skew 0.901 ns,
+and the busy latches counted on scan_clk's falling edge in the shift port
+skew). The ECO there took 68 minutes with a full global route for its
+unguided nets (run eco-guides). The table below is still pass11's.
+Commit d6ac24f (tap span, shift and capture passes after a routed func
+pass) is not yet through a run.
+
 The misses are listed in [signoff/pending](signoff/pending) and below.
 The table gives the specification's targets against the measured
 figures of run pass11, with the check that measured each (records in
