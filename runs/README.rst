@@ -50,6 +50,7 @@ pass13 (resumed)  f945685   ECO pass 1   -0.520          -              -0.013  
 pass14            5590438   global rte   -0.520          -3.79          -0.013       0         -      889,198 um2
 pass14 (route)    fb25fe1   ECO pass 1   -               -              -            0         0      -
 pass15            a3f2d4f   global rte   -0.272          -0.52          -0.089       0         -      892,809 um2
+pass15 (signoff)  26ddbb9   routed, GDS  +0.150          0.0            +0.048       0         0      910,410 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 The overflow figures up to run pass10 were read from the router's
@@ -59,7 +60,7 @@ congestion table. Trial v1 of pass11-grt is pass10's tree database with the
 macros moved 0.22 um down.
 
 signoff.csv holds the figures of the last whole sign-off run, written by
-`signoff run signoff/tpk.toml --record` (run pass11), against which
+`signoff run signoff/tpk.toml --record` (run pass15), against which
 the record check compares the next run. The DRC column of run signoff-pass6
 has a dash because its deck result was lost with its machine before it was
 read.

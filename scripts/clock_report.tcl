@@ -5,7 +5,8 @@
 # CLOCK_DB names the database (default: the tree trial's), CLOCK_SPEF its
 # slow-corner parasitics if it is routed, CLOCK_TARGETS
 # overrides targets as "clock insertion skew ..." in ns, CLOCK_REPORT names
-# a copy of the output. The clock pin slew at tt and the shift-mode scan_clk
+# a copy of the output, CLOCK_SHIFT_SKEW overrides the shift port skew
+# limit (for the check's own bad-input run). The clock pin slew at tt and the shift-mode scan_clk
 # arrivals are measured in sessions of their own, which the script starts
 # with CLOCK_PASS set to slew or shift.
 source flow/settings.tcl
@@ -27,7 +28,7 @@ if {[info exists ::env(CLOCK_TARGETS)]} {
 # at the scan port registers in shift, 3% of the 40 ns period with macros
 set slew_limit      0.150
 set shift_sdc       constraints/tpk_shift.sdc
-set shift_port_skew 1.2
+set shift_port_skew [expr {[info exists ::env(CLOCK_SHIFT_SKEW)] ? $::env(CLOCK_SHIFT_SKEW) : 1.2}]
 
 set lines {}
 proc say {line} {
@@ -264,14 +265,36 @@ if {$session eq "shift"} {
         }
         set nets $next
     }
+    # A register clocked through an inverting cell sees scan_clk's falling
+    # edge at its pin's rise: each controller's busy latch, behind the
+    # nand3b of its scan clock gate (design review DR-21). Its arrival
+    # counts from that edge, as the port budgets do. Every insertion delay
+    # lies far below half the period, so the source edge is the latest edge
+    # of the clock's waveform at or before the arrival.
+    set edges {}
+    foreach edge [[get_clocks scan_clk] waveform] {
+        lappend edges [expr {$edge * 1e9}]
+    }
+    set edges [lsort -real $edges]
     set arrivals {}
     set total 0.0
+    set from_fall 0
     dict for {name pin} $clock_pins {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival]} {
             say "FAIL shift: no scan_clk arrival at $name"
             finish 1
         }
+        set source 0.0
+        foreach edge $edges {
+            if {$edge <= $arrival} {
+                set source $edge
+            }
+        }
+        if {$source > 0.0} {
+            incr from_fall
+        }
+        set arrival [expr {$arrival - $source}]
         lappend arrivals [list $arrival $name]
         set total [expr {$total + $arrival}]
     }
@@ -291,9 +314,9 @@ if {$session eq "shift"} {
     }
     set spread [expr {max($latest - $mean, $mean - $earliest)}]
     set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
-    say [format "%s shift at ss: scan_clk at %d port registers %.3f to %.3f ns, mean %.3f, worst %.3f ns from it (limit %.1f), %d over" \
+    say [format "%s shift at ss: scan_clk at %d port registers %.3f to %.3f ns, mean %.3f, worst %.3f ns from it (limit %.2f), %d over" \
         $verdict [llength $arrivals] $earliest $latest $mean $spread $shift_port_skew $over]
-    say [format "      earliest %s, latest %s" $earliest_pin $latest_pin]
+    say [format "      earliest %s, latest %s; %d counted from the falling edge" $earliest_pin $latest_pin $from_fall]
     say [format "      worst shift hold slack %.3f ns" [sta::worst_slack -min]]
     finish [expr {$over > 0}]
 }
