@@ -88,29 +88,30 @@ DR-19   high       scan_en low for one to three scan periods,    The window, onc
                    0 or 1 pulse, and func_busy fell 0.245 ns     u_busy_latch, cleared by func_busy while      check-occ-delays: on run pass11 two pulses
                    before the scan gate's clock edge at ss       scan_en is high and set in a scan_clk high    on every request at ff, and at ss failures
                    (run pass8 crossing runs, 27 GATE setup       phase, reopens the scan side half a scan      on setup/hold hits at u_scan_latch; on run
-                   misses in run occ-routed).                    period before the gate latches.               pass14's routed database before its ECO, two
-                                                                                                               pulses on every request at ss and ff, but at
-                                                                                                               ss 16 of 9,750 core requests give
-                                                                                                               u_busy_latch a reset pulse of 0.187 ns,
-                                                                                                               under its minimum width (open).
+                   misses in run occ-routed).                    period before the gate latches.               pass14's routed database before its ECO, 16
+                                                                                                               of 9,750 core requests at ss gave
+                                                                                                               u_busy_latch a 0.187 ns reset pulse (DR-21).
+                                                                                                               On run pass15's final database, with DR-21's
+                                                                                                               latch, all 12 runs pass at ss and ff.
 DR-20   medium     u_busy_latch has no state until a scan_clk    u_busy_latch also opens while test_mode is    Zero-delay controller simulation and the
                    high phase, and the scan gate takes its       low (u_busy_gate, an or2b) and its D is tied  bench pass with the change. On run pass14's
-                   output, so the first shift pulse after        high, so it is set when test_mode rises as    tree netlist the shift simulation still read
-                   test_mode rises is undefined (found by the    the block is prepared for test (commit        the first bit of every chain as unknown: the
+                   output, so the first shift pulse after        high, so it is set when test_mode rises as    tree netlist the shift simulation read the
+                   test_mode rises is undefined (found by the    the block is prepared for test (commit        first bit of every chain as unknown: the
                    gate-level shift simulation, run pass11).     701bf3a).                                     bench gave no functional clock edge before
                                                                                                                scan_en rose, so the controllers' unreset
                                                                                                                func_busy reset the latch to an unknown.
                                                                                                                With eight functional cycles first (commit
                                                                                                                6d684ac, and the integration notes require
-                                                                                                               them) all eight chains pass over two lengths
-                                                                                                               on that netlist. Not yet run on a final
-                                                                                                               netlist (open).
+                                                                                                               them) all eight chains pass over two
+                                                                                                               lengths, on pass14's tree netlist and on run
+                                                                                                               pass15's final netlist (scan-shift).
 DR-21   medium     u_busy_latch's reset was the NAND of          The reset is func_busy alone, and the latch   Zero-delay controller simulation: the same
                    func_busy and scan_en, two inputs             is also open while scan_en is low             counts as before in all eight runs. check-
                    asynchronous to each other, so a scan_en      (u_busy_gate, now a nand3b of scan_clk,       occ-delays on pass14's routed database with
-                   rise as func_busy fell gave it a 0.187 ns     test_mode and scan_en), so it is set again    both controllers patched so (new connections
-                   low pulse, under the latch's minimum width    as soon as a capture ends with scan_en low.   unrouted): 12 of 12 runs pass; the race
-                   (16 of 9,750 core crossing requests at ss,    The race then falls between the reset's       shows as 16 recovery/removal window hits at
-                   check-occ-delays on run pass14's routed       release and the latch's closing edge, where   RESET_B, counted as a synchronizer's. Not
-                   database).                                    either outcome is specified behaviour.        yet through a run of the flow (open).
+                   rise as func_busy fell gave it a 0.187 ns     test_mode and scan_en), so it is set again    both controllers patched so: 12 of 12 runs
+                   low pulse, under the latch's minimum width    as soon as a capture ends with scan_en low.   pass. On run pass15's final database, the
+                   (16 of 9,750 core crossing requests at ss,    The race then falls between the reset's       first run of the flow with the change: 12 of
+                   check-occ-delays on run pass14's routed       release and the latch's closing edge, where   12 runs pass at ss and ff, and check-clocks'
+                   database).                                    either outcome is specified behaviour.        shift port skew counts both latches from
+                                                                                                               scan_clk's falling edge.
 ======  =========  ============================================  ============================================  ============================================
