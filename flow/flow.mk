@@ -161,9 +161,12 @@ $(FLOW_BUILD)/8_route.odb: $(STAMPS)/route.sha | $(FLOW_BUILD)/8_route_global.od
 	@rm -f $@.running
 
 # Each repair pass gets a session that extracts its input and one that
-# repairs, until the last writes 8_eco.odb. Each test mode then gets a
-# report session before and after, since a session reads one SDC.
-ECO_REPORT_MODES := shift capture
+# repairs, until the last writes 8_eco.odb. Then every mode gets a report
+# session after, and each mode but the first pass's one before, since a
+# session reads one SDC (run pass16's table had no func figures after,
+# its last pass being a capture pass).
+ECO_BEFORE_MODES := shift capture
+ECO_AFTER_MODES  := func shift capture
 
 define eco_session
 echo "flow: eco $(2)"; start=$$(date +%s); \
@@ -183,9 +186,12 @@ $(FLOW_BUILD)/8_eco.odb: $(STAMPS)/eco.sha | $(FLOW_BUILD)/8_route.odb
 	    $(call eco_session,ECO_PASS=$$pass,pass_$$pass); \
 	    pass=$$((pass + 1)); \
 	done; test -f $@
-	@for mode in $(ECO_REPORT_MODES); do for state in before after; do \
-	    $(call eco_session,ECO_REPORT=$$state ECO_MODE=$$mode,$${state}_$$mode); \
-	done; done
+	@for mode in $(ECO_BEFORE_MODES); do \
+	    $(call eco_session,ECO_REPORT=before ECO_MODE=$$mode,before_$$mode); \
+	done
+	@for mode in $(ECO_AFTER_MODES); do \
+	    $(call eco_session,ECO_REPORT=after ECO_MODE=$$mode,after_$$mode); \
+	done
 	@cat $(REPORTS)/8_eco.txt
 	@rm -f $@.running
 
