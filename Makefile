@@ -94,13 +94,25 @@ OWN_CHECKS := check-clocks check-utilization check-occ-delays check-capture-cloc
 check-clocks: final
 	$(call clock_check,$(FLOW_BUILD)/9_final.odb,$(REPORTS)/9_final_clocks.txt,CLOCK_SPEF=$(FLOW_BUILD)/9_final_ss.spef)
 
-# The same database against a core target of 1.0 ns insertion and 0.05 ns skew
+# The same database against impossible limits, each in a report of its
+# own: a core target of 1.0 ns insertion and 0.05 ns skew, and a shift port
+# skew limit of 0.05 ns. Each must end in a failure of that line.
+CLOCK_BAD_CASES := core:CLOCK_TARGETS=core_clk+1.0+0.05:^core_clk.*FAIL shift:CLOCK_SHIFT_SKEW=0.05:^FAIL.shift
+
 check-clocks-bad: final
-	@if CLOCK_TARGETS="core_clk 1.0 0.05" $(MAKE) --no-print-directory check-clocks; then \
-	    echo "FAIL check-clocks-bad: the impossible target was met"; exit 1; \
-	else \
-	    echo "PASS check-clocks-bad: the impossible target was rejected"; \
-	fi
+	@mkdir -p $(LOGS) $(REPORTS)
+	@failed=0; for case in $(CLOCK_BAD_CASES); do \
+	    name=$${case%%:*}; rest=$${case#*:}; setting=$$(echo $${rest%%:*} | tr + ' '); line=$${rest#*:}; \
+	    report=$(REPORTS)/9_final_clocks_bad_$$name.txt; rm -f $$report; \
+	    if env "$$setting" CLOCK_DB=$(FLOW_BUILD)/9_final.odb CLOCK_SPEF=$(FLOW_BUILD)/9_final_ss.spef CLOCK_REPORT=$$report \
+	        openroad -no_init -exit scripts/clock_report.tcl > $(LOGS)/9_final_clocks_bad_$$name.log 2>&1; then \
+	        echo "FAIL check-clocks-bad $$name: the impossible limit was met"; failed=1; \
+	    elif grep -q "$$line" $$report 2>/dev/null; then \
+	        echo "PASS check-clocks-bad $$name: rejected, $$(grep -m1 "$$line" $$report)"; \
+	    else \
+	        echo "FAIL check-clocks-bad $$name: the check failed without failing that line"; failed=1; \
+	    fi; \
+	done; test $$failed -eq 0
 
 signoff: final views
 	@failed=0; \

@@ -221,14 +221,53 @@ if {$session eq "slew"} {
 # ============================================================================
 # The registers on the scan port paths are those in the logic fanout of
 # scan_en and scan_in that scan_clk clocks, which includes every scan flop
-# and both scan latches. Clock gates end the search without counting. Each
-# register must lie within the port skew limit of their mean arrival.
+# and both scan latches. Clock gates end the search without counting: the
+# clock gate cells, and any other cell that a clock also enters, where the
+# port's timing is a clock gating check (each controller's busy gate of
+# design review DR-21, a nand3b of scan_clk, test_mode and scan_en, whose
+# output clocks the busy latch). Each register must lie within the port
+# skew limit of their mean arrival.
 if {$session eq "shift"} {
     set register_clocks [dict create]
     foreach pin [all_registers -clock scan_clk -clock_pins] {
         dict set register_clocks [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] $pin
     }
     set block [ord::get_db_block]
+    # Nets of the clock networks, traced from each clock port through every
+    # cell but a register
+    set clock_nets [dict create]
+    set nets {}
+    foreach port {tdc_clk core_clk hclk scan_clk} {
+        set bterm [$block findBTerm $port]
+        if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+            lappend nets [$bterm getNet]
+        }
+    }
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            if {[dict exists $clock_nets [$net getName]]} {
+                continue
+            }
+            dict set clock_nets [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set master [[$iterm getInst] getMaster]
+                if {[$master isSequential] || [$master isBlock]} {
+                    continue
+                }
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    set gates 0
     set nets {}
     foreach bterm [$block getBTerms] {
         if {[regexp {^(scan_en|scan_in.*)$} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
@@ -254,6 +293,16 @@ if {$session eq "shift"} {
                     if {[dict exists $register_clocks [$inst getName]]} {
                         dict set clock_pins [$inst getName] [dict get $register_clocks [$inst getName]]
                     }
+                    continue
+                }
+                set gate 0
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal] && [$other getNet] ne "NULL" && [dict exists $clock_nets [[$other getNet] getName]]} {
+                        set gate 1
+                    }
+                }
+                if {$gate} {
+                    incr gates
                     continue
                 }
                 foreach output [$inst getITerms] {
@@ -316,7 +365,8 @@ if {$session eq "shift"} {
     set verdict [expr {$over == 0 ? "PASS" : "FAIL"}]
     say [format "%s shift at ss: scan_clk at %d port registers %.3f to %.3f ns, mean %.3f, worst %.3f ns from it (limit %.2f), %d over" \
         $verdict [llength $arrivals] $earliest $latest $mean $spread $shift_port_skew $over]
-    say [format "      earliest %s, latest %s; %d counted from the falling edge" $earliest_pin $latest_pin $from_fall]
+    say [format "      earliest %s, latest %s; %d counted from the falling edge, %d gate inputs on a clock ended the search" \
+        $earliest_pin $latest_pin $from_fall $gates]
     say [format "      worst shift hold slack %.3f ns" [sta::worst_slack -min]]
     finish [expr {$over > 0}]
 }
