@@ -51,6 +51,8 @@ pass14            5590438   global rte   -0.520          -3.79          -0.013  
 pass14 (route)    fb25fe1   ECO pass 1   -               -              -            0         0      -
 pass15            a3f2d4f   global rte   -0.272          -0.52          -0.089       0         -      892,809 um2
 pass15 (signoff)  26ddbb9   routed, GDS  +0.150          0.0            +0.048       0         0      910,410 um2
+pass16            d6ac24f   global rte   -0.154          -0.80          +0.038       0         -      891,264 um2
+pass16 (signoff)  d6ac24f   routed, GDS  +0.026          0.0            +0.036       0         0      910,526 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 The overflow figures up to run pass10 were read from the router's
@@ -60,7 +62,7 @@ congestion table. Trial v1 of pass11-grt is pass10's tree database with the
 macros moved 0.22 um down.
 
 signoff.csv holds the figures of the last whole sign-off run, written by
-`signoff run signoff/tpk.toml --record` (run pass15), against which
+`signoff run signoff/tpk.toml --record` (run pass16), against which
 the record check compares the next run. The DRC column of run signoff-pass6
 has a dash because its deck result was lost with its machine before it was
 read.
@@ -163,3 +165,6 @@ Records:
   sign-off and the own checks.
 - cts-span.rst: the four long tap nets that held every clock pin over the
   slew limit in pass15, and tap groups limited in span.
+- pass16.rst: a fresh clone of the tap span and the six ECO passes, through
+  sign-off (slack met everywhere, electrical open on 158 slew pins) and the
+  own checks, and the routed detours behind most of its slew pins.
