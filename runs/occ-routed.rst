@@ -76,3 +76,34 @@ functional pulse count), the join 3 ns slow to rise (3,250 requests with a
 high phase too short) and scan_en edges up to 30 ns after the scan_clk edge
 (15 requests with setup and hold misses at GATE). Not run: tt, and shift with
 routed delays beyond the scan pulse count.
+
+Run pass16
+==========
+
+`make check-occ-delays` on run pass16's final database (the busy latch of
+DR-20 and DR-21, ECO of commit d6ac24f), from build/checks/occ-delays.log:
+all 12 runs pass, 647 s in all. Each run steps scan_en's edges by 0.25 ns
+over its 0 to 16 ns budget; "crossing" runs hold scan_en low for 1 to 3
+scan periods, so that it may rise while a capture runs.
+
+==========  ===============  ========  ======  ================  ==========  =============
+Controller  Run              Corner    Reqs    Crossing (fails)  Violations  Sync. window
+==========  ===============  ========  ======  ================  ==========  =============
+u_tdc_occ   scan_clk running ss        2,600   -                 0           65
+u_tdc_occ   scan_clk quiet   ss        2,600   -                 0           124
+u_tdc_occ   crossing         ss        7,800   2,755 (0)         0           383
+u_tdc_occ   scan_clk running ff        2,600   -                 0           0
+u_tdc_occ   scan_clk quiet   ff        2,600   -                 0           0
+u_tdc_occ   crossing         ff        7,800   2,612 (0)         0           3
+u_core_occ  scan_clk running ss        3,250   -                 0           59
+u_core_occ  scan_clk quiet   ss        3,250   -                 0           59
+u_core_occ  crossing         ss        9,750   5,634 (0)         0           216
+u_core_occ  scan_clk running ff        3,250   -                 0           0
+u_core_occ  scan_clk quiet   ff        3,250   -                 0           0
+u_core_occ  crossing         ff        9,750   5,258 (0)         0           0
+==========  ===============  ========  ======  ================  ==========  =============
+
+No request failed, no functional-mode cycle missed, and no timing check of
+the controllers' cells fired. The synchronizer window hits are recovery and
+removal window hits at the synchronizers' first stages, which the check
+counts and does not fail. The bad inputs were not run on this database.
