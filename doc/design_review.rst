@@ -37,12 +37,14 @@ DR-3    high       Frame buffers that drain only after they      The drain follo
 DR-4    high       With the epoch just below the coarse wrap,    d is taken modulo 2^36 and read as signed     test=wrap
                    every tag after the wrap is out of range and  before the multiply by 418.
                    the loop stops.
-DR-5    high       A trunk to the load centroid with branches    Tree rooted at the controller with a          Runs cts-tree and cts-slew; check-clocks on
-                   back to regions A to C needs 4.1 to 5.6 ns,   northeast spine and a padded near branch,     run signoff-pass6 gives core 4.112 ns,
-                   over the 3.8 ns target.                       clock pins of macros turned toward the root.  listed open.
+DR-5    high       A trunk to the load centroid with branches    Tree rooted at the controller with a          Runs cts-tree, cts-slew and cts-span; check-
+                   back to regions A to C needs 4.1 to 5.6 ns,   northeast spine and a padded near branch,     clocks on run pass16 gives core 4.165 ns
+                   over the 3.8 ns target.                       clock pins of macros turned toward the root.  with 0.433 ns skew against 3.8 / 0.7 ns,
+                                                                                                               listed open.
 DR-6    high       The histogram is never cleared after reset,   All four macros are cleared after core reset  test=reset_core, test=hold; the bench also
                    so an all-ones start ties all scores and X    before the tag port accepts a tag.            passes from random and all-ones starts. Gate
-                   spreads.                                                                                    simulation passes on run signoff-pass4.
+                   spreads.                                                                                    simulation passes on run signoff-pass4 and
+                                                                                                               on run pass16.
 DR-7    medium     Regions D, E and F were narrower than their   Regions redrawn with 60 um channels on every  CI floorplan check; global-route overflow in
                    macros plus channels on all pin-carrying      pin-carrying edge.                            runs place-lanes17 and later.
                    edges.
@@ -58,8 +60,9 @@ DR-11   medium     A reset of one side leaves the bridge         Both ends are c
                    toggles out of step, so a write is replayed   through synchronized handshakes; ERROR until
                    or a read returns stale data.                 both are out of reset.
 DR-12   medium     Reset synchronizers on raw clocks see         Each synchronizer is a leaf of its own tree   check-capture-clocking (0 offenders) and
-                   capture pulses outside the controllers and    after its controller, bypassed in test mode.  removal slack (met) on run signoff-pass4.
-                   miss removal by 1.5 ns.
+                   capture pulses outside the controllers and    after its controller, bypassed in test mode.  removal slack (met) on run signoff-pass4 and
+                   miss removal by 1.5 ns.                                                                     on run pass16 (11,002 sinks, 0 offenders;
+                                                                                                               removal +0.215 ns at ss).
 DR-13   high       The score sum h[i] p[(i + k)] peaks at -k0,   The score is defined as sum h[i] p[(i - k)],  test=search with the frame starting at slot
                    so the packer's slot - OFFSET gives wrong     so it peaks at the frame start k0.            100
                    positions and frames for any start but 0 or
@@ -68,8 +71,10 @@ DR-14   high       A pause longer than tau's range (0.8 ms)      An out-of-range
                    drops every later tag, beacons too, for up    step rebases; epoch_auto loads the epoch
                    to 687 s.                                     from the first tag.
 DR-15   medium     With scan_en held constant in every mode,     The shift mode leaves scan_en free with its   Shift-mode timing at ss and ff on run
-                   its setup and hold at scan flops and scan     0 to 16 ns budget.                            signoff-pass6: met after the ECO stage;
-                   clock gates are never timed.                                                                pass4 missed SCE hold by 0.040 ns.
+                   its setup and hold at scan flops and scan     0 to 16 ns budget.                            pass16: met, the worst scan_en check being
+                   clock gates are never timed.                                                                the busy gates' gating setup at +0.104 ns at
+                                                                                                               ss (pass15 missed it by 0.005 ns, pass4
+                                                                                                               missed SCE hold by 0.040 ns).
 DR-16   medium     Sparse tags of consecutive frames released    A 16-entry queue before the packer waits      test=sorter
                    together close both buffers and the third     while a closed buffer drains; drops only
                    tag is lost with the output FIFO empty.       when the queue is full.
