@@ -48,6 +48,12 @@ if {![dict exists $eco_constraints $mode]} {
 # estimate returns to normal after.
 set eco_repair_rc_scale {5.0 1.8}
 
+# Routed length from a driver to a load over the slew limit above which the
+# load gets a buffer half way along the route (see Routed detours below):
+# the detours of run pass16 were about 1,000 um, and a buf_16 met the limit
+# on 300 um of the same channels' wire.
+set eco_split_length 300
+
 set start [clock seconds]
 proc step_done {label} {
     global start
@@ -178,6 +184,155 @@ proc scaled_wire_rc {r_scale c_scale} {
 proc read_corners {prefix} {
     read_spef -corner ss ${prefix}_ss.spef
     read_spef -corner ff ${prefix}_ff.spef
+}
+
+# Routed distance along a net's wire from its driver to each load. The
+# wire is decoded into its points, joined where a path runs from one point
+# to the next or branches at a junction, and searched from the point
+# nearest the driver's pin. Returns the driver's point and a dict of load pin name (without
+# escapes) to the list {distance point}, in database units, and leaves each
+# point's predecessor on its path in the array named by path_var.
+proc routed_distances {net_name path_var} {
+    upvar $path_var parent
+    set net [[ord::get_db_block] findNet $net_name]
+    if {$net eq "NULL" || [set wire [$net getWire]] eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points   [dict create]
+    set nodes    [dict create]
+    set segments {}
+    set edges    [dict create]
+    set terms    [dict create]
+    set current ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        switch $op {
+            0 - 2 - 3 {
+                set current ""
+            }
+            1 {
+                set id [$decoder getJunctionValue]
+                set current [expr {[dict exists $points $id] ? [dict get $points $id] : ""}]
+            }
+            4 - 5 {
+                set point [lrange [$decoder getPoint] 0 1]
+                set key [join $point ,]
+                dict set points [$decoder getJunctionId] $key
+                if {$current ne "" && $current ne $key} {
+                    lappend segments [concat [split $current ,] $point]
+                }
+                dict set nodes $key 1
+                set current $key
+            }
+            6 - 7 {
+                dict set points [$decoder getJunctionId] $current
+            }
+        }
+    }
+    # The router writes a wire as short paths that meet at each other's
+    # ends or part way along, or within a wire's width of them, so each
+    # segment is cut at every point that lies on it within the tolerance,
+    # and points that close are joined
+    set near 1500
+    set keys [dict keys $nodes]
+    foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        set on [list [list 0 $x0,$y0]]
+        foreach key $keys {
+            lassign [split $key ,] x y
+            if {$x0 == $x1 && abs($x - $x0) <= $near && $y > min($y0, $y1) && $y < max($y0, $y1)} {
+                lappend on [list [expr {abs($y - $y0)}] $key]
+            } elseif {$y0 == $y1 && abs($y - $y0) <= $near && $x > min($x0, $x1) && $x < max($x0, $x1)} {
+                lappend on [list [expr {abs($x - $x0)}] $key]
+            }
+        }
+        lappend on [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] $x1,$y1]
+        set on [lsort -real -index 0 $on]
+        for {set i 1} {$i < [llength $on]} {incr i} {
+            lassign [lindex $on [expr {$i - 1}]] d0 a
+            lassign [lindex $on $i] d1 b
+            dict lappend edges $a [list $b [expr {$d1 - $d0}]]
+            dict lappend edges $b [list $a [expr {$d1 - $d0}]]
+        }
+    }
+    foreach a $keys {
+        lassign [split $a ,] xa ya
+        foreach b $keys {
+            lassign [split $b ,] xb yb
+            set gap [expr {abs($xa - $xb) + abs($ya - $yb)}]
+            if {$gap > 0 && $gap <= $near} {
+                dict lappend edges $a [list $b $gap]
+            }
+        }
+    }
+    # Each pin joins the wire at the point nearest its box's centre
+    set driver ""
+    set keys [dict keys $edges]
+    foreach iterm [$net getITerms] {
+        set name [string map {\\ {}} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal]} {
+            set driver $name
+        }
+        set box [$iterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set nearest ""
+        foreach key $keys {
+            lassign [split $key ,] x y
+            set gap [expr {abs($x - $px) + abs($y - $py)}]
+            if {$nearest eq "" || $gap < $nearest_gap} {
+                set nearest $key
+                set nearest_gap $gap
+            }
+        }
+        if {$nearest ne ""} {
+            dict set terms $name $nearest
+        }
+    }
+    if {$driver eq "" || ![dict exists $terms $driver]} {
+        return {}
+    }
+    # Shortest paths from the driver (few hundred points a net)
+    set start [dict get $terms $driver]
+    set distance [dict create $start 0]
+    array unset parent
+    set parent($start) ""
+    set open [list $start]
+    while {[llength $open] > 0} {
+        set best [lindex $open 0]
+        foreach key $open {
+            if {[dict get $distance $key] < [dict get $distance $best]} {
+                set best $key
+            }
+        }
+        set open [lsearch -all -inline -not -exact $open $best]
+        if {![dict exists $edges $best]} {
+            continue
+        }
+        foreach edge [dict get $edges $best] {
+            lassign $edge next length
+            set through [expr {[dict get $distance $best] + $length}]
+            if {![dict exists $distance $next] || $through < [dict get $distance $next]} {
+                if {![dict exists $distance $next]} {
+                    lappend open $next
+                }
+                dict set distance $next $through
+                set parent($next) $best
+            }
+        }
+    }
+    set loads [dict create]
+    dict for {name key} $terms {
+        if {$name ne $driver && [dict exists $distance $key]} {
+            dict set loads $name [list [dict get $distance $key] $key]
+        }
+    }
+    return [list $start $loads]
 }
 
 # Terminals of every signal net, to find the nets that repair rewired
@@ -416,6 +571,30 @@ proc macro_shorts {drc_report} {
 # (DRT-1231), which it does on untouched nets too, or on a wire that it
 # reads as non-orthogonal (DRT-1010), the named nets lose their wires and it
 # runs again.
+# Nets whose wires have extended points, found once a session before the
+# router writes any
+proc extended_nets {} {
+    if {[info exists ::extended_nets]} {
+        return $::extended_nets
+    }
+    set ::extended_nets {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        $decoder begin $wire
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+                lappend ::extended_nets $net
+                break
+            }
+        }
+    }
+    return $::extended_nets
+}
+
 proc route_changes {drc_report} {
     global eco_route_iterations
     # A report every fifth iteration shows which rules a slow route
@@ -431,20 +610,11 @@ proc route_changes {drc_report} {
     # along its old guides (31 shorts left).
     if {![info exists ::router_started]} {
         set ::router_started 1
-        set decoder [odb::dbWireDecoder]
         set extended 0
-        foreach net [$block getNets] {
-            set wire [$net getWire]
-            if {$wire eq "NULL"} {
-                continue
-            }
-            $decoder begin $wire
-            while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-                if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-                    odb::dbWire_destroy $wire
-                    incr extended
-                    break
-                }
+        foreach net [extended_nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr extended
             }
         }
         puts "eco: $extended wires with extended points destroyed"
@@ -646,6 +816,82 @@ source flow/parasitics.tcl
 set_case_analysis $test_mode_value [get_ports test_mode]
 step_done repair_design
 
+# Routed detours
+# repair_design buffers a net on its Steiner tree, which runs straight over
+# a macro where the route goes round it. In run pass16, 38 of the 40 nets
+# over the slew limit at the start of the last pass kept it after both
+# repair_design runs: SRAM read data from a dout1 buffer on a histogram
+# macro's top edge to its read data register below the bottom edge, 474 um
+# apart straight, on a route of about 1,000 um round the macro's side
+# (0.754 ns at the load from 0.382 ns at the buf_16 driver), each with up
+# to 11 antenna diodes beside its load. Each load still over the limit on
+# a routed net whose route from its driver is longer than eco_split_length
+# gets a buffer at the middle of that route, which then drives every load
+# of the net that lies beyond that point.
+set detour_buffers 0
+report_check_types -scenes ss -max_slew -violators > $report_dir/8_eco_limits_left.txt
+set detour_nets [dict create]
+foreach line [split [exec cat $report_dir/8_eco_limits_left.txt] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+        dict lappend detour_nets [[sta::sta_to_db_net $net] getName] [string map {\\ {}} $pin_name]
+    }
+}
+dict for {net_name over} $detour_nets {
+    set route [routed_distances $net_name parent]
+    if {$route eq ""} {
+        continue
+    }
+    lassign $route route_start loads
+    set far 0
+    set far_key ""
+    foreach name $over {
+        if {[dict exists $loads $name] && [lindex [dict get $loads $name] 0] > $far} {
+            lassign [dict get $loads $name] far far_key
+        }
+    }
+    if {$far < $eco_split_length * $unit} {
+        continue
+    }
+    # The point half way along the far load's route
+    set half [expr {$far / 2.0}]
+    set walked $far
+    set key $far_key
+    lassign [split $key ,] x y
+    while {$parent($key) ne ""} {
+        lassign [split $key ,] x1 y1
+        lassign [split $parent($key) ,] x0 y0
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$walked - $step <= $half} {
+            set fraction [expr {$step > 0 ? ($walked - $half) / double($step) : 0.0}]
+            set x [expr {$x1 + ($x0 - $x1) * $fraction}]
+            set y [expr {$y1 + ($y0 - $y1) * $fraction}]
+            break
+        }
+        set walked [expr {$walked - $step}]
+        set key $parent($key)
+    }
+    set moved {}
+    dict for {name load} $loads {
+        if {[lindex $load 0] > $half} {
+            lappend moved $name
+        }
+    }
+    set load_pins [get_pins [lmap name $moved {string map {[ {\[} ] {\]}} $name}]]
+    insert_buffer -buffer_cell $port_buffer -load_pins $load_pins \
+        -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name eco_detour_ -net_name eco_detour_net_
+    incr detour_buffers
+}
+puts "eco: $detour_buffers buffers at the middle of routed detours"
+step_done "routed detours"
+
 # Setup and hold
 repair_timing -setup -setup_margin $eco_setup_margin
 step_done "repair_timing setup"
@@ -839,7 +1085,74 @@ if {$route_now && [llength $pending] > 0} {
     }
     puts "eco: the incremental global route left $unguided of [llength $pending] nets without guides"
     if {$unguided > 0} {
+        # The full global route gives every net a new guide, and the
+        # detailed router follows the guides of every net that it routes or
+        # rips up again. Every net that has a guide keeps it, from the
+        # route stage or from this pass's incremental global route, and only
+        # the nets without one take the full route's, since it detours nets
+        # through the congested channels: in run pass16, whose ECO gave
+        # every net the new guides, net43298 (284 um between its pins) went
+        # from 316 um routed to 1,951 um in pass 1, round the north of
+        # frame_buf1 on met1 and met2, and most of the 158 pins over the
+        # slew limit after the ECO were on such detours. Keeping the old
+        # guides of the nets that were not to be routed left it at 1,856 um,
+        # since its cells had changed (run eco-detours). A net to route
+        # keeps its guides only where they reach every one of its pins,
+        # since a net that the incremental route did not take up again has
+        # the guides of its pins before this pass.
+        set to_route [dict create]
+        foreach net $pending {
+            dict set to_route [$net getName] 1
+        }
+        set kept {}
+        set stale 0
+        foreach net [$block getNets] {
+            set guides {}
+            foreach guide [$net getGuides] {
+                set box [$guide getBox]
+                lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+            }
+            if {[llength $guides] == 0} {
+                continue
+            }
+            if {[dict exists $to_route [$net getName]]} {
+                set reached 1
+                foreach iterm [$net getITerms] {
+                    set pin [$iterm getBBox]
+                    set found 0
+                    foreach guide $guides {
+                        lassign $guide layer via_layer x0 y0 x1 y1
+                        if {[$pin xMax] >= $x0 && [$pin xMin] <= $x1 && [$pin yMax] >= $y0 && [$pin yMin] <= $y1} {
+                            set found 1
+                            break
+                        }
+                    }
+                    if {!$found} {
+                        set reached 0
+                        break
+                    }
+                }
+                if {!$reached} {
+                    incr stale
+                    continue
+                }
+            }
+            lappend kept [list $net $guides]
+        }
+        puts "eco: $stale nets to route have guides that miss a pin and take the full route's"
         global_route -allow_congestion -verbose
+        foreach item $kept {
+            lassign $item net guides
+            foreach guide [$net getGuides] {
+                odb::dbGuide_destroy $guide
+            }
+            foreach guide $guides {
+                lassign $guide layer via_layer x0 y0 x1 y1 congested
+                odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+            }
+        }
+        puts "eco: [llength $kept] nets keep their guides"
     } else {
         unguide_detours $pending
     }
