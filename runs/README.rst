@@ -168,3 +168,6 @@ Records:
 - pass16.rst: a fresh clone of the tap span and the six ECO passes, through
   sign-off (slack met everywhere, electrical open on 158 slew pins) and the
   own checks, and the routed detours behind most of its slew pins.
+- eco-detours.rst: the ECO on pass16's routed database with every net's
+  guide kept through its full global route and routed detours buffered at
+  their middle (148 slew pins after it, 158 in pass16), and what is left.
