@@ -97,8 +97,10 @@ Known weaknesses, found by the runs and by reading the design:
   About 25 nets were routed again in the ECO along the guides of its full
   global route, which detoured them through the congested channels (one
   went from 316 um to 1,951 um), and repair judges nets on Steiner trees
-  that do not see a detour. An ECO that keeps every routed net's guides
-  and buffers a detour at its middle is in trial (run eco-detours); not yet
+  that do not see a detour. The ECO of commit a9f7e5c keeps every net's
+  guides and buffers a detour at its middle; on pass16's routed database
+  it left 148 pins (run eco-detours), most of them on histogram read data
+  repeater nets that its last passes create round the macros. Not yet
   through a whole run.
 - Core insertion misses 3.8 ns by 0.365 ns (4.165 ns, latest sink a
   correlator lane accumulator). The tree stage's own target was already
