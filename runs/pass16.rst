@@ -128,9 +128,10 @@ session):
   judges the nets on Steiner trees that do not see the detour, so in
   pass 6 it found 40 nets over the limit and buffered 3.
 
-Commit (next) keeps the old guides of those nets through the full global
-route and buffers a load still over the limit at the middle of its routed
-path when that path is over 300 um (run eco-detours).
+Commit a9f7e5c keeps every net's guides through the full global route,
+unless they miss a pin, and buffers a load still over the limit at the
+middle of its routed path when that path is over 300 um (run
+eco-detours: 148 pins left on this run's routed database).
 
 Sign-off (signoff 1.6d, build/signoff/full) and own checks
 ==========================================================
