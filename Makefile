@@ -56,25 +56,20 @@ probes-bad:
 	$(call expect_failure,probes-bad-fifo,bash tests/probes/run.sh --bad=fifo,^FAIL reset_tdc: .* taken as [1-9][0-9]* at core edge,600)
 
 # ----------------------------------------------------------------------------
-# Constraint and floorplan checks before placement
+# Constraint and floorplan checks on the placed database
 # ----------------------------------------------------------------------------
-# Both read the power grid's database, with the taps placed, the macros
-# fixed and the pins on their edges. On run pass15's databases the early
-# sign-off passed the same checks there as on the global placement's, and
-# check_floorplan gave the same items; global placement, which adds only
-# the port buffers before stitching, takes about half an hour, so CI stops
-# before it.
-early: pdn
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/4_pdn.odb --out build/signoff/early -j $(THREADS)
 
-check-floorplan: pdn
-	CHECK_DB=$(FLOW_BUILD)/4_pdn.odb openroad -exit -no_init scripts/check_floorplan.tcl
+early: place_global
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_BUILD)/5_place_global.odb --out build/signoff/early -j $(THREADS)
+
+check-floorplan: place_global
+	CHECK_DB=$(FLOW_BUILD)/5_place_global.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-CI_STEPS := function coverage occ probes check-reset-x check-route-overflow check-route-overflow-bad pdn early check-floorplan
+CI_STEPS := function coverage occ probes check-reset-x check-route-overflow check-route-overflow-bad place_global early check-floorplan
 
 # Every step runs, and the closing line counts them
 ci:

@@ -1,9 +1,8 @@
 # ----------------------------------------------------------------------------
-# check_floorplan.tcl    Floorplanned design against floorplan and scan targets
+# check_floorplan.tcl    Placed design against floorplan and scan targets
 # ----------------------------------------------------------------------------
 # openroad -exit -no_init scripts/check_floorplan.tcl
-# CHECK_DB names another database from the power grid on (default: the
-# placement stage's; make check-floorplan gives the power grid's).
+# CHECK_DB names another placed database (default: the placement stage's).
 source flow/settings.tcl
 source flow/procedures.tcl
 

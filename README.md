@@ -166,7 +166,7 @@ kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants, coverage, controller simulation, probe build, four-state reset simulation, the flow's global-route overflow reading and its bad inputs, flow through the power grid, early sign-off and floorplan check on its database |
+| `make ci` | the test command: function checks with mutants, coverage, controller simulation, probe build, four-state reset simulation, the flow's global-route overflow reading and its bad inputs, flow through global placement, early sign-off and floorplan check on the placed database |
 | `make function` | `signoff run signoff/tpk.toml --only lock,design,bench,mutants` |
 | `make coverage` | sign-off coverage of the RTL |
 | `make occ` | zero-delay clock controller simulation; `bash tests/occ/run.sh --bad` shows it failing |
