@@ -166,7 +166,8 @@ section 3.3.
 ---------------
 
 The address map is given below. Every register is 32 bits wide. Bits not
-listed read as 0 and are ignored on write.
+listed read as 0 and are ignored on write. COEF_APPLY acts only on a write
+with bit 0 set, and a read of it returns 0 with OKAY.
 
 ==============  ==================  ======  ==============  ====================================
 Address         Name                Access  Reset           Function
@@ -174,7 +175,7 @@ Address         Name                Access  Reset           Function
 0x0000          ID                  RO      0x54504B01      block identifier and version
 0x0004          CTRL                RW      0x00000000      enables and host hold request
 0x0008          STATUS              RO      see 3.3         state of the core
-0x000C          COEF_APPLY          WO      (none)          write 1 to load the staged coefficients
+0x000C          COEF_APPLY          WO      (none)          [0] write 1 to load the staged coefficients
 0x0010          A0_LO               RW      0x00000000      a0 bits 31:0 (fraction)
 0x0014          A0_HI               RW      0x00000000      a0 bits 63:32 (slot)
 0x0018          A1                  RW      0x00000000      a1, signed, 2^-32 slot per bin
@@ -186,7 +187,7 @@ Address         Name                Access  Reset           Function
 0x0034          LOOP                RW      0x000C0280      [7:0] beacon_target, [13:8] kp, [21:16] ki
 0x0038          DWELL               RW      0x00010000      dwell length in core cycles
 0x003C          THRESHOLD           RW      0x00000000      lock threshold on the best score
-0x0040          LOCK_COUNT          RW      0x00000002      [3:0] equal results needed to lock
+0x0040          LOCK_COUNT          RW      0x00000002      [3:0] equal results needed to lock (0 acts as 1)
 0x0044          FLUSH               RW      0x00000040      [15:0] sorter flush time in core cycles
 0x0080          TAGS_IN             RO      0               tags read by the corrector while enabled
 0x0084          WINDOW_DROPS        RO      0               detector tags outside the phase window
@@ -219,7 +220,8 @@ cleared only by the reset of the domain that keeps them.
 Bit    Name             Function
 =====  ===============  ==============================================================
 0      enable           the corrector takes tags; when 0 it reads and discards them
-1      search_enable    bank swaps, searches and clears run
+1      search_enable    bank swaps, searches and clears run; when cleared during a search,
+                        that search and its clear complete and no further swap starts
 2      loop_enable      beacon residuals update a0 and a1
 3      epoch_auto       the first tag read after enable rises loads the epoch
 4      hold_request     the host asks to hold the idle bank for readback
@@ -250,6 +252,10 @@ within 16 core cycles. The tracking loop's own updates and the rebase are
 suspended while an apply is pending, and the apply wins over an update that
 would take effect in the same cycle.
 
+A0 is read in two transfers, so a loop update or a rebase that falls between
+the A0_LO and A0_HI reads gives the halves of two sets. A whole value is read
+while CTRL.loop_enable is 0 and STATUS.rebase_busy is 0.
+
 4 Resets
 ========
 
@@ -264,7 +270,8 @@ Reset         Effect
 tdc_rst_n     Tag input and tag FIFO write side cleared. The FIFO read side is emptied too,
               so tags still in the FIFO are lost. CHANNEL_REJECTS and FIFO_OVERFLOWS read 0
               as given below. The core, its other registers and the AHB side keep running.
-core_rst_n    Every core register returns to its reset value, the tag FIFO is emptied from
+core_rst_n    Every core register returns to its reset value, except CHANNEL_REJECTS and
+              FIFO_OVERFLOWS, which keep their counts. The tag FIFO is emptied from
               both sides, the output FIFO, frame buffers, sorter and packer queue are emptied,
               and rec_valid is 0. After release, all four histogram macros are cleared
               (512 cycles) and STATUS.ready rises. Tags are ignored until then. Both ends of
@@ -301,7 +308,7 @@ Two tags to one bin in consecutive     The second sees the first's increment (fo
 cycles                                 compare includes the bank, so a tag after a swap to the same
                                        bin number starts from the new bank's own count.
 Tag in the last cycle of a dwell       It counts in the old filling bank. The search, clear and host
-                                       access of the new idle bank start two cycles after the swap.
+                                       access of the new idle bank start three cycles after the swap.
 Counts at 0xFFFFFFFF                   A bin saturates and stays at 0xFFFFFFFF.
 Host hold request during a search      Granted at once. The clear of that bank waits for release.
 Host hold request during a clear or    Stays pending and is granted at the next swap, which it does

@@ -53,10 +53,10 @@ output FIFO, the frame buffers and the packer queue.
 3.1 Tag input
 -------------
 
-tag_valid and tag_data are registered at the west edge. A tag with channel 5
-to 7 is counted in a 16-bit counter and discarded. The others are written into
-the tag FIFO while the TDC domain is out of reset and the synchronized core
-ready flag (STATUS.ready) is 1. A tag that finds the FIFO full is counted in a
+tag_valid and tag_data are registered at the west edge. Tags are taken only
+while the TDC domain is out of reset and the synchronized core ready flag
+(STATUS.ready) is 1. A tag with channel 5 to 7 is then counted in a 16-bit
+counter and discarded, and the others are written into the tag FIFO. A tag that finds the FIFO full is counted in a
 second 16-bit counter. Both counters cross to the core domain as Gray codes
 through two-stage synchronizers.
 
@@ -129,7 +129,10 @@ active, and the next update waits until no tag of the old set is left in the
 pipeline. Updates therefore take effect between two tags.
 
 When CTRL.epoch_auto is 1, the first tag read after CTRL.enable rises loads
-epoch_coarse and epoch_fine from that tag, which is then corrected with tau = 0.
+epoch_coarse and epoch_fine of the active set from that tag, which is then
+corrected with tau = 0. Tags read after it are corrected with the loaded
+epoch, and the staging set is not changed. A loading tag that is a beacon
+updates the loaded set with its residual at tau = 0 when CTRL.loop_enable is 1.
 
 3.4 Tracking loop
 -----------------
@@ -164,7 +167,8 @@ With a2 = 0 a rebase changes no slot number or phase. A rebase is started:
   sequence, so after a pause in the tags longer than the range of tau (0.8 ms
   either side of the epoch) tracking resumes with the next tags.
 
-A rebase runs whether or not loop_enable is set. A COEF_APPLY discards a
+A rebase runs whether or not loop_enable is set, and a sequence of maximum
+steps runs to its end when CTRL.enable is cleared. A COEF_APPLY discards a
 pending loop update and a running rebase step, and a sequence of maximum
 steps resumes after it.
 
@@ -206,7 +210,10 @@ ready       cleared; waits for the end of the dwell
 ==========  =======================================================================
 
 While CTRL.search_enable is 1, the banks swap when the dwell (DWELL core cycles
-since the last swap) has run out and the idle bank is ready. The search, clear
+since the last swap) has run out and the idle bank is ready. The dwell counts
+from the last swap, or from STATUS.ready rising, also while search_enable is 0,
+so the first swap after search_enable rises comes at once when DWELL has
+already run out. The search, clear
 and host access of the new idle bank start three cycles after the swap, when
 the last read-modify-write of the old filling bank has finished.
 
@@ -242,7 +249,8 @@ The result is the smallest k with the highest score. If that score is at least
 THRESHOLD, the result counts toward a lock: equal k in LOCK_COUNT consecutive
 searches above the threshold lock it. OFFSET then takes k and STATUS.locked
 rises. A later result that is confirmed in the same way replaces OFFSET. A
-search below the threshold restarts the count. SEARCH_CYCLES gives the number
+search below the threshold restarts the count, and STATUS.locked stays 1 and
+OFFSET is kept until a confirmed result replaces it or the core is reset. SEARCH_CYCLES gives the number
 of core cycles from the swap to the result of the last search.
 
 3.7 Sorter
