@@ -403,7 +403,7 @@ foreach tree [dict keys $clock_spines] {
             continue
         }
         lassign $stop_point x y
-        if {($stop_sense ^ [inverting $spine_master]) != $tap_sense} {
+        if {($stop_sense ^ [inverting $branch_master]) != $tap_sense} {
             set hub [add_cell $spine_master [$stop getName]_hub [expr {$x + 6}] $y]
             [$hub findITerm A] connect $feed
             lappend hand_cells $hub
@@ -412,7 +412,7 @@ foreach tree [dict keys $clock_spines] {
         }
         set count 0
         foreach group [split_group $cells $branch_group 0 [list dict get $taps]] {
-            set branch [add_cell $spine_master [$stop getName]_branch_$count [expr {$x + 12 * ($count + 1)}] $y]
+            set branch [add_cell $branch_master [$stop getName]_branch_$count [expr {$x + 12 * ($count + 1)}] $y]
             [$branch findITerm A] connect $feed
             lappend hand_cells $branch
             lappend spine_nets [[output_net $branch] getName]

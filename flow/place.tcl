@@ -134,6 +134,38 @@ foreach inst [$block getInsts] {
 puts "place: $dout_buffers SRAM read data pins buffered"
 
 # ============================================================================
+# Output port buffers
+# ============================================================================
+# Each output's port buffer moves to its pin, and repair then buffers the
+# wire from the register. The placer had left the rec_data buffers beside
+# the output FIFO, 750 um from their pins, where a buf_8 drove 0.13 pF of
+# wire over the slew limit (run pass16).
+set core [$block getCoreArea]
+set port_buffer_inset 5.0
+set moved_port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+        continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] || [$inst isFixed]} {
+        continue
+    }
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set inset [expr {round($port_buffer_inset * [dbu])}]
+    set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset - [[$inst getMaster] getWidth], $pin_x))}]
+    set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset - [[$inst getMaster] getHeight], $pin_y))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved_port_buffers
+}
+puts "place: $moved_port_buffers output port buffers moved to their pins"
+
+# ============================================================================
 # Repair on placement parasitics
 # ============================================================================
 repair_tie_fanout -separation 5 $tie_cell/HI

@@ -157,6 +157,11 @@ set controller_delay_stages 2
 set root_master    sky130_fd_sc_hd__clkbuf_16
 set spine_master   sky130_fd_sc_hd__clkinv_16
 set tap_master     sky130_fd_sc_hd__clkinv_16
+# Branch inverters drive at most branch_group taps beside their stop, and up
+# to eight of them hang on one spine stop. As clkinv_16 they put 0.53 pF on
+# core_clk_tree_spine_4 and 0.50 to 0.55 ns of slew on its loads at ss
+# (run pass16); a clkinv_8 has half the input capacitance.
+set branch_master  sky130_fd_sc_hd__clkinv_8
 set leaf_master    sky130_fd_sc_hd__clkbuf_16
 set gate_master    sky130_fd_sc_hd__sdlclkp_4
 set controller_master sky130_fd_sc_hd__clkbuf_4
