@@ -119,6 +119,7 @@ module tpk_registers (
 
     localparam [31:0] BLOCK_ID = 32'h54504B01;
 
+    wire        access_rst_n;
     reg         access_valid;
     reg  [13:0] address;
     reg         write;
@@ -176,8 +177,11 @@ module tpk_registers (
     // Access decode
     // ========================================================================
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    // link_rst_n is synchronous to clk, so an access is cut only at an edge
+    assign access_rst_n = rst_n & link_rst_n;
+
+    always @(posedge clk or negedge access_rst_n) begin
+        if (!access_rst_n)
             access_valid <= 1'b0;
         else
             access_valid <= access_request;
@@ -257,11 +261,10 @@ module tpk_registers (
 
     assign access_done = (access_valid & ~hist_start & ~pattern_start) | hist_done | pattern_pending;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            access_error <= 1'b0;
-            access_rdata <= 32'd0;
-        end else if (access_valid) begin
+    // No reset, because the hclk end may take these words at any hclk edge
+    // until it has seen the core end drop.
+    always @(posedge clk) begin
+        if (access_valid) begin
             access_error <= error;
             access_rdata <= register_rdata;
         end else if (hist_done) begin
@@ -283,8 +286,8 @@ module tpk_registers (
 
     assign hist_done = host_read_done & hist_pending;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge access_rst_n) begin
+        if (!access_rst_n)
             hist_pending <= 1'b0;
         else
             hist_pending <= (hist_pending | hist_start) & ~hist_done;
@@ -304,8 +307,8 @@ module tpk_registers (
     // cycle later.
     assign pattern_start = access_valid & ~write & pattern_space & ~error;
 
-    always @(posedge clk or negedge link_rst_n) begin
-        if (!link_rst_n)
+    always @(posedge clk or negedge access_rst_n) begin
+        if (!access_rst_n)
             pattern_pending <= 1'b0;
         else
             pattern_pending <= pattern_start;

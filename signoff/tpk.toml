@@ -117,8 +117,14 @@ reason = "histogram clear done, a level flag, into u_tag_input.u_ready_sync"
 # Host bridge handshake
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_bridge.u_request_sync.d[0]_reg", "u_bridge.u_acknowledge_sync.d[0]_reg", "u_bridge.u_link_sync.d[0]_reg"]
-reason = "request and acknowledge toggles of the host bridge and the core end's out-of-reset flag, each into a two-stage synchronizer"
+from   = ["u_bridge.u_request_sync.d[0]_reg", "u_bridge.u_acknowledge_sync.d[0]_reg", "u_bridge.u_link_sync.d[0]_reg", "u_bridge.u_cleared_sync.d[0]_reg"]
+reason = "request and acknowledge toggles of the host bridge, the core end's up flag and its flag for a link reset passed since core reset, each into a two-stage synchronizer"
+
+# Host bridge link resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.hclk_link_up_reg", "u_bridge.u_core_link_reset.stage2_reg"]
+reason = "the hclk end's up flag into u_core_link_reset and the core link reset into u_hclk_link_reset. Their stages have no reset, so each link reset asserts as well as releases on an edge of the receiving clock. A toggle is cleared only while the far detector is seen held in reset."
 
 # Held words
 [[crossing]]
@@ -134,7 +140,7 @@ reason = "request address, direction and write data are held in the hclk domain 
 [[crossing]]
 scheme = "qualified"
 from   = ["core_rdata[*]_reg", "core_error_reg"]
-reason = "read data and error are loaded with the acknowledge toggle and held until the next request, and the AHB slave takes them when u_acknowledge_sync passes the toggle"
+reason = "read data and error are loaded with the acknowledge toggle and held until the next request, through a core reset too, and the AHB slave takes them when u_acknowledge_sync passes the toggle while link_ready is 1"
 
 # Resets
 # Test modes need no entry of their own. The shift and capture constraints
@@ -143,13 +149,13 @@ reason = "read data and error are loaded with the acknowledge toggle and held un
 scheme = "reset"
 modes  = ["func"]
 from   = ["tdc_rst_n", "core_rst_n", "hresetn"]
-reason = "asynchronous reset pins, each released through the two-stage synchronizer of its own domain"
+reason = "asynchronous reset pins, each reaching only the two-stage synchronizer of its own domain. Assertion clears that domain's flops at once, and the release is resynchronized."
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_tdc_reset.stage2_reg", "u_core_reset.stage2_reg", "u_hclk_reset.stage2_reg"]
-reason = "each domain's reset also holds the far end of the tag FIFO or the host bridge in reset, released through that end's link reset synchronizer"
+from   = ["u_tdc_reset.stage2_reg", "u_core_reset.stage2_reg"]
+reason = "each fast domain's reset also holds the far end of the tag FIFO in reset, released through that end's link reset synchronizer. The host bridge takes the resets only as data, through u_hclk_link_reset and u_core_link_reset."
 
 # Clock controllers
 [[crossing]]
