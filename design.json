@@ -3,6 +3,7 @@
   "files": [
     "rtl/tpk_sync.v",
     "rtl/tpk_reset_sync.v",
+    "rtl/tpk_link_reset.v",
     "rtl/tpk_clock_gate.v",
     "rtl/tpk_occ.v",
     "rtl/tpk_test_clock_mux.v",

@@ -20,6 +20,17 @@ module tpk_tag_fifo (
 );
 
     wire         read_link_rst_n;
+    wire         count_rst_n;
+    wire         clear_command_synced;
+    wire         write_out_of_reset;
+    reg          clear_acknowledge;
+    wire         clear_acknowledge_synced;
+    wire         write_out_of_reset_synced;
+    wire         read_out_of_reset;
+    wire         clear_request;
+    reg          clear_pending;
+    reg          clear_command;
+    wire         read_clear;
     reg  [4:0]   write_pointer;
     reg  [4:0]   write_gray;
     wire [4:0]   write_pointer_next;
@@ -40,24 +51,72 @@ module tpk_tag_fifo (
     wire [15:0]  reject_gray_synced;
     wire [15:0]  overflow_gray_synced;
 
-    // ------------------------------------------------------------------------
-    // Link resets
-    // ------------------------------------------------------------------------
+    // ========================================================================
+    // Clear handshake
+    // ========================================================================
 
-    // Each side stays in reset while either domain is in reset, so a reset of
-    // one domain empties the FIFO from both ends.
-    tpk_reset_sync u_write_reset (
-        .clk        (write_clk),
-        .rst_n      (write_rst_n & read_rst_n),
-        .test_mode  (test_mode),
-        .sync_rst_n (write_link_rst_n)
+    // A reset of either domain clears both pointers in four phases. The read
+    // side holds its side and raises clear_command, the write side holds its
+    // side, clears the write pointer and returns clear_acknowledge, and the
+    // read side then clears the read pointer. Each side holds its synchronizer
+    // of the other pointer from before that pointer is cleared until after it
+    // is stable again, so neither side ever samples a pointer going back.
+
+    // Write side control
+    tpk_sync #(
+        .WIDTH       (2),
+        .RESET_VALUE (0)
+    ) u_write_control_sync (
+        .clk   (write_clk),
+        .rst_n (1'b1),
+        .d     ({clear_command, write_rst_n}),
+        .q     ({clear_command_synced, write_out_of_reset})
     );
 
-    tpk_reset_sync u_read_reset (
+    always @(posedge write_clk) begin
+        clear_acknowledge <= clear_command_synced;
+    end
+
+    tpk_link_reset u_write_link (
+        .clk        (write_clk),
+        .hold       (clear_command_synced | ~write_out_of_reset),
+        .rst_n      (write_rst_n & read_rst_n),
+        .test_mode  (test_mode),
+        .link_rst_n (write_link_rst_n)
+    );
+
+    // Read side control
+    tpk_sync #(
+        .WIDTH       (3),
+        .RESET_VALUE (0)
+    ) u_read_control_sync (
+        .clk   (read_clk),
+        .rst_n (1'b1),
+        .d     ({clear_acknowledge, write_rst_n, read_rst_n}),
+        .q     ({clear_acknowledge_synced, write_out_of_reset_synced, read_out_of_reset})
+    );
+
+    assign clear_request = ~write_out_of_reset_synced | ~read_out_of_reset;
+
+    // A request is kept pending until the command goes out. The command is
+    // forced while the core domain is in reset, which also gives it a known
+    // value at power-up, and otherwise waits for the previous acknowledge to
+    // fall before it rises.
+    always @(posedge read_clk) begin
+        clear_pending <= clear_request | (clear_pending & ~clear_command);
+        clear_command <= ~read_out_of_reset
+                       | ((clear_request | clear_pending | clear_command) & ~clear_acknowledge_synced)
+                       | (clear_command & clear_request);
+    end
+
+    assign read_clear = clear_command & clear_acknowledge_synced;
+
+    tpk_link_reset u_read_link (
         .clk        (read_clk),
+        .hold       (clear_request | clear_pending | clear_command | clear_acknowledge_synced),
         .rst_n      (read_rst_n & write_rst_n),
         .test_mode  (test_mode),
-        .sync_rst_n (read_link_rst_n)
+        .link_rst_n (read_link_rst_n)
     );
 
     // ========================================================================
@@ -83,8 +142,8 @@ module tpk_tag_fifo (
     // Write pointer
     assign write_pointer_next = write_pointer + 5'd1;
 
-    always @(posedge write_clk or negedge write_link_rst_n) begin
-        if (!write_link_rst_n) begin
+    always @(posedge write_clk) begin
+        if (clear_command_synced) begin
             write_pointer <= 5'd0;
             write_gray    <= 5'd0;
         end else if (write_enable) begin
@@ -141,7 +200,7 @@ module tpk_tag_fifo (
         .q     (write_gray_synced)
     );
 
-    assign read_valid = (read_gray != write_gray_synced);
+    assign read_valid = read_link_rst_n & (read_gray != write_gray_synced);
 
     assign pop = read_enable & read_valid;
 
@@ -150,8 +209,8 @@ module tpk_tag_fifo (
     // Read pointer
     assign read_pointer_next = read_pointer + 5'd1;
 
-    always @(posedge read_clk or negedge read_link_rst_n) begin
-        if (!read_link_rst_n) begin
+    always @(posedge read_clk) begin
+        if (read_clear) begin
             read_pointer <= 5'd0;
             read_gray    <= 5'd0;
         end else if (pop) begin
@@ -164,15 +223,23 @@ module tpk_tag_fifo (
     // Counter readout
     // ------------------------------------------------------------------------
 
-    // Clear both synchronizers with the read side's link reset, which falls
-    // with a TDC reset just as the Gray counts do. The core reset alone would
-    // let them sample a half-cleared code or hold a stale count.
+    // A TDC reset clears both synchronizers at once, together with the Gray
+    // counts, so a read taken after its fall returns 0. Neither count can
+    // step before this reset is released, because the tag path stays held
+    // until the clear handshake has crossed back from the read side.
+    tpk_reset_sync u_read_reset (
+        .clk        (read_clk),
+        .rst_n      (read_rst_n & write_rst_n),
+        .test_mode  (test_mode),
+        .sync_rst_n (count_rst_n)
+    );
+
     tpk_sync #(
         .WIDTH       (16),
         .RESET_VALUE (0)
     ) u_reject_sync (
         .clk   (read_clk),
-        .rst_n (read_link_rst_n),
+        .rst_n (count_rst_n),
         .d     (reject_count_gray),
         .q     (reject_gray_synced)
     );
@@ -182,7 +249,7 @@ module tpk_tag_fifo (
         .RESET_VALUE (0)
     ) u_overflow_sync (
         .clk   (read_clk),
-        .rst_n (read_link_rst_n),
+        .rst_n (count_rst_n),
         .d     (overflow_count_gray),
         .q     (overflow_gray_synced)
     );

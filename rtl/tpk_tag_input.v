@@ -25,22 +25,19 @@ module tpk_tag_input (
     // Input registers
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            tag_valid_q <= 1'b0;
-        else
-            tag_valid_q <= tag_valid;
-    end
-
+    // tag_valid_q has no asynchronous reset, because it enables the FIFO's
+    // write pointer, which must not change in mid-cycle while the read side
+    // follows it. The link reset stops the tag path through ready instead.
     always @(posedge clk) begin
-        tag_data_q <= tag_data;
+        tag_valid_q <= tag_valid;
+        tag_data_q  <= tag_data;
     end
 
     // ------------------------------------------------------------------------
     // Core ready flag
     // ------------------------------------------------------------------------
 
-    // Reset with the link so that a core reset stops the tag path at once
+    // Held by the link reset, which stops the tag path at a clk edge
     tpk_sync #(
         .WIDTH       (1),
         .RESET_VALUE (0)
