@@ -101,7 +101,13 @@ reason = "the chain tails are functional flops and drive scan_out through no syn
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tag_fifo.u_write_pointer_sync.d[*]_reg", "u_tag_fifo.read_gray[*]_reg"]
-reason = "Gray write and read pointers of the tag FIFO, each into a two-stage synchronizer in the other domain"
+reason = "Gray write and read pointers of the tag FIFO, each into a two-stage synchronizer in the other domain. A pointer is cleared only while the other side's link reset holds that synchronizer, so it never samples a pointer going back."
+
+# Tag FIFO clear handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tag_fifo.clear_command_reg", "u_tag_fifo.clear_acknowledge_reg"]
+reason = "clear command and acknowledge of the tag FIFO, levels of a four-phase handshake, each into u_write_control_sync or u_read_control_sync in the other domain"
 
 # Tag path counters and ready flag
 [[crossing]]
@@ -124,7 +130,7 @@ reason = "request and acknowledge toggles of the host bridge and the core end's 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tag_fifo.entry[*]_reg"]
-reason = "a tag FIFO word is written before the Gray write pointer moves and stays unchanged until it is read. The corrector's first stage samples the read multiplexer every cycle, but it marks a tag valid only at entries that u_write_pointer_sync shows written."
+reason = "a tag FIFO word is written before the Gray write pointer moves and stays unchanged until it is read. The corrector's first stage samples the read multiplexer every cycle, but it marks a tag valid only at entries that u_write_pointer_sync shows written, and read_valid is held low by read_link_rst_n while the pointers are cleared."
 
 [[crossing]]
 scheme = "qualified"
@@ -143,13 +149,19 @@ reason = "read data and error are loaded with the acknowledge toggle and held un
 scheme = "reset"
 modes  = ["func"]
 from   = ["tdc_rst_n", "core_rst_n", "hresetn"]
-reason = "asynchronous reset pins, each released through the two-stage synchronizer of its own domain"
+reason = "asynchronous reset pins, each asserting its own domain at once and released through the two-stage synchronizer of its own domain"
 
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_tdc_reset.stage2_reg", "u_core_reset.stage2_reg", "u_hclk_reset.stage2_reg"]
-reason = "each domain's reset also holds the far end of the tag FIFO or the host bridge in reset, released through that end's link reset synchronizer"
+from   = ["u_tdc_reset.stage2_reg"]
+reason = "the TDC reset reaches the core domain in two ways. As a level into u_tag_fifo.u_read_control_sync, it asserts and releases read_link_rst_n from u_tag_fifo.u_read_link, a register without asynchronous reset, at core_clk edges. It also clears u_tag_fifo.u_read_reset at once, which clears only the count synchronizers and is released at a core_clk edge. The Gray counts are cleared by the same reset and cannot step until the clear handshake has released the tag path, so neither edge cuts a count."
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset.stage2_reg", "u_hclk_reset.stage2_reg"]
+reason = "each domain's reset also holds the far end of the host bridge in reset, released through that end's link reset synchronizer"
 
 # Clock controllers
 [[crossing]]
