@@ -101,7 +101,13 @@ reason = "the chain tails are functional flops and drive scan_out through no syn
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tag_fifo.u_write_pointer_sync.d[*]_reg", "u_tag_fifo.read_gray[*]_reg"]
-reason = "Gray write and read pointers of the tag FIFO, each into a two-stage synchronizer in the other domain"
+reason = "Gray write and read pointers of the tag FIFO, each into a two-stage synchronizer in the other domain. A pointer is cleared only while the other side's link reset holds that synchronizer, so it never samples a pointer going back."
+
+# Tag FIFO clear handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tag_fifo.clear_command_reg", "u_tag_fifo.clear_acknowledge_reg"]
+reason = "clear command and acknowledge of the tag FIFO, levels of a four-phase handshake, each into u_write_control_sync or u_read_control_sync in the other domain"
 
 # Tag path counters and ready flag
 [[crossing]]
@@ -130,7 +136,7 @@ reason = "the hclk end's up flag into u_core_link_reset and the core link reset 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tag_fifo.entry[*]_reg"]
-reason = "a tag FIFO word is written before the Gray write pointer moves and stays unchanged until it is read. The corrector's first stage samples the read multiplexer every cycle, but it marks a tag valid only at entries that u_write_pointer_sync shows written."
+reason = "a tag FIFO word is written before the Gray write pointer moves and stays unchanged until it is read. The corrector's first stage samples the read multiplexer every cycle, but it marks a tag valid only at entries that u_write_pointer_sync shows written, and read_valid is held low by read_link_rst_n while the pointers are cleared."
 
 [[crossing]]
 scheme = "qualified"
@@ -154,8 +160,14 @@ reason = "asynchronous reset pins, each reaching only the two-stage synchronizer
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_tdc_reset.stage2_reg", "u_core_reset.stage2_reg"]
-reason = "each fast domain's reset also holds the far end of the tag FIFO in reset, released through that end's link reset synchronizer. The host bridge takes the resets only as data, through u_hclk_link_reset and u_core_link_reset."
+from   = ["u_tdc_reset.stage2_reg"]
+reason = "the TDC reset reaches the core domain in two ways. As a level into u_tag_fifo.u_read_control_sync, it asserts and releases read_link_rst_n from u_tag_fifo.u_read_link, a register without asynchronous reset, at core_clk edges. It also clears u_tag_fifo.u_read_reset at once, which clears only the count synchronizers and is released at a core_clk edge. The Gray counts are cleared by the same reset and cannot step until the clear handshake has released the tag path, so neither edge cuts a count."
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset.stage2_reg", "u_hclk_reset.stage2_reg"]
+reason = "the core and AHB resets reach the far end of the tag FIFO and the host bridge only as data, through synchronizers without reset whose outputs assert and release the link resets at the far clock's edges. The only other path, through each link reset's test bypass multiplexer, is selected when test_mode is 1, which func mode holds at 0."
 
 # Clock controllers
 [[crossing]]
