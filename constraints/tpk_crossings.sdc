@@ -10,15 +10,17 @@
 # tdc_clk to core_clk: tag FIFO
 # ============================================================================
 # Gray write pointer into u_write_pointer_sync; overflow count and channel
-# reject count, both Gray coded, into u_overflow_sync and u_reject_sync
+# reject count, both Gray coded, into u_overflow_sync and u_reject_sync;
+# clear acknowledge and the TDC reset level into u_read_control_sync
 set tdc_to_core_syncs [get_pins {u_tag_fifo.u_write_pointer_sync.stage1*/D
                                  u_tag_fifo.u_overflow_sync.stage1*/D
-                                 u_tag_fifo.u_reject_sync.stage1*/D}]
+                                 u_tag_fifo.u_reject_sync.stage1*/D
+                                 u_tag_fifo.u_read_control_sync.stage1*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tdc_clk] -to $tdc_to_core_syncs
 set_false_path -hold -from [get_clocks tdc_clk] -to $tdc_to_core_syncs
 
-# Link reset release into u_read_reset, which holds the read side in reset
-# while the TDC domain is in reset
+# Release of u_read_reset, which clears the count synchronizers while the
+# TDC domain is in reset
 set tdc_to_core_resets [get_pins u_tag_fifo.u_read_reset.stage*/RESET_B]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks tdc_clk] -to $tdc_to_core_resets
 set_false_path -hold -from [get_clocks tdc_clk] -to $tdc_to_core_resets
@@ -33,31 +35,21 @@ set_false_path -hold -from [get_clocks tdc_clk] -to [get_clocks core_clk]
 # core_clk to tdc_clk: tag FIFO and tag input
 # ============================================================================
 # Gray read pointer into u_read_pointer_sync; histogram clear done into
-# u_ready_sync of the tag input
+# u_ready_sync of the tag input; clear command into u_write_control_sync
 set core_to_tdc_syncs [get_pins {u_tag_fifo.u_read_pointer_sync.stage1*/D
-                                 u_tag_input.u_ready_sync.stage1*/D}]
+                                 u_tag_input.u_ready_sync.stage1*/D
+                                 u_tag_fifo.u_write_control_sync.stage1*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_tdc_syncs
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_tdc_syncs
-
-# Link reset release into u_write_reset, which holds the write side in reset
-# while the core domain is in reset
-set core_to_tdc_resets [get_pins u_tag_fifo.u_write_reset.stage*/RESET_B]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_tdc_resets
-set_false_path -hold -from [get_clocks core_clk] -to $core_to_tdc_resets
 
 # ============================================================================
 # hclk domain to core_clk: host bridge
 # ============================================================================
-# Request toggle into u_request_sync
-set host_to_core_syncs [get_pins u_bridge.u_request_sync.stage1*/D]
+# Request toggle into u_request_sync; hclk end up into u_core_link_reset
+set host_to_core_syncs [get_pins {u_bridge.u_request_sync.stage1*/D
+                                  u_bridge.u_core_link_reset.stage1/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $host_clock] -to $host_to_core_syncs
 set_false_path -hold -from [get_clocks $host_clock] -to $host_to_core_syncs
-
-# Link reset release into u_core_link_reset, which holds the core end in
-# reset while the hclk domain is in reset
-set host_to_core_resets [get_pins u_bridge.u_core_link_reset.stage*/RESET_B]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $host_clock] -to $host_to_core_resets
-set_false_path -hold -from [get_clocks $host_clock] -to $host_to_core_resets
 
 # Request address, direction and write data are held on the hclk side from
 # before the request toggles until the acknowledge returns, so the core end
@@ -69,18 +61,15 @@ set_false_path -hold -from [get_clocks $host_clock] -to [get_clocks core_clk]
 # ============================================================================
 # core_clk to hclk domain: host bridge
 # ============================================================================
-# Acknowledge toggle into u_acknowledge_sync; core end out of reset into
-# u_link_sync
+# Acknowledge toggle into u_acknowledge_sync; core end up and core end
+# cleared into u_link_sync and u_cleared_sync; core link reset into
+# u_hclk_link_reset
 set core_to_host_syncs [get_pins {u_bridge.u_acknowledge_sync.stage1*/D
-                                  u_bridge.u_link_sync.stage1*/D}]
+                                  u_bridge.u_link_sync.stage1*/D
+                                  u_bridge.u_cleared_sync.stage1*/D
+                                  u_bridge.u_hclk_link_reset.stage1/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_host_syncs
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_host_syncs
-
-# Link reset release into u_hclk_link_reset, which holds the hclk end in
-# reset while the core domain is in reset
-set core_to_host_resets [get_pins u_bridge.u_hclk_link_reset.stage*/RESET_B]
-set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_host_resets
-set_false_path -hold -from [get_clocks core_clk] -to $core_to_host_resets
 
 # Read data and error are core registers, loaded when a request is served and
 # held until the next one, so the AHB slave samples them stable once

@@ -113,7 +113,7 @@ set pin_layer_ver  met2
 # ============================================================================
 # Clock controller and reset synchronizer flops stay out of the chains, the
 # link reset synchronizers of the tag FIFO and the bridge too
-set unscanned_flops {^(u_tdc_occ|u_core_occ|u_hclk_mux|u_tdc_reset|u_core_reset|u_hclk_reset|u_tag_fifo\.u_write_reset|u_tag_fifo\.u_read_reset|u_bridge\.u_hclk_link_reset|u_bridge\.u_core_link_reset)[./]}
+set unscanned_flops {^(u_tdc_occ|u_core_occ|u_hclk_mux|u_tdc_reset|u_core_reset|u_hclk_reset|u_tag_fifo\.u_read_reset|u_tag_fifo\.u_write_link|u_tag_fifo\.u_read_link|u_bridge\.u_hclk_link_reset|u_bridge\.u_core_link_reset)[./]}
 set scan_chains    8
 set scan_in_buffer sky130_fd_sc_hd__buf_4
 
