@@ -137,7 +137,8 @@ puts "place: $dout_buffers SRAM read data pins buffered"
 # Output port buffers
 # ============================================================================
 # Each output's port buffer moves to its pin, and repair then buffers the
-# wire from the register. The placer had left the rec_data buffers beside
+# wire from the register. Timing-driven placement may have resized a port
+# buffer to a clkbuf. The placer had left the rec_data buffers beside
 # the output FIFO, 750 um from their pins, where a buf_8 drove 0.13 pF of
 # wire over the slew limit (run pass16).
 set core [$block getCoreArea]
@@ -150,7 +151,8 @@ foreach bterm [$block getBTerms] {
     }
     set driver [lindex [$net getITerms] 0]
     set inst [$driver getInst]
-    if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] || [$inst isFixed]} {
+    set master_name [[$inst getMaster] getName]
+    if {!([string match sky130_fd_sc_hd__buf_* $master_name] || [string match sky130_fd_sc_hd__clkbuf_* $master_name]) || [$inst isFixed]} {
         continue
     }
     set pin [$bterm getBBox]
