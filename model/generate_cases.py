@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from tpk_model import (BINS, MASK32, MASK36, MASK64, Coefficients, FrontEnd,
                        LockState, Sorter, best_offset, correct, frame_of,
                        histogram_add, in_window, loop_update, make_tag,
-                       pattern_bits, record_word, scores, signed,
+                       pattern_bits, rebase, record_word, scores, signed,
                        stalled_capacity, time_for_slot)
 
 SCRIPT = "model/generate_cases.py"
@@ -706,41 +706,236 @@ def case_tracking():
     case.coefficients("X", case.front.coef)
     case.counters("X.")
 
-    # COEF_APPLY against the loop update of one beacon, at swept delays. Each
-    # attempt starts from the set R and applies P or Q, which put the beacon
-    # 20 phase steps off the target. Allowed results: the applied set alone,
-    # or the applied set after the beacon's update measured with R or with it.
-    reference = case.front.coef.copy()
-    sets = []
-    for shift, trim in ((20, 5), (-20, -5)):
+    # COEF_APPLY against the loop update of one beacon. The beacon sits 10
+    # phase steps off the target under R, so an update with R's residual
+    # cannot pass for P or Q left alone.
+    beacon = tag_with_true_phase(coarse + 10, 4, (target + 10) & 0xFF)
+    race_values(case, case.front.coef, ((20, 5), (-30, -5)), beacon, target, kp, ki)
+    case.counters("Y.")
+    return case
+
+
+def race_values(case, reference, shifts, beacon, target, kp, ki,
+                attempts=52, first_offset=-150, step=5):
+    """Applies of P and Q from R, each raced by the same beacon.
+
+    Attempt n puts the beacon on the tag bus first_offset + n x step ns after
+    the COEF_APPLY write's address phase.
+    """
+    case.value("RA0_", reference.a0)
+    case.value("RA1_", reference.a1)
+    old = correct(beacon, reference)
+    for letter, (shift, trim) in zip("PQ", shifts):
         applied = reference.copy()
         applied.a0 = (reference.a0 + (shift << 24)) & MASK64
         applied.a1 = reference.a1 + trim
-        sets.append(applied)
-    case.value("RA0_", reference.a0)
-    case.value("RA1_", reference.a1)
-    case.value("PA0_", sets[0].a0)
-    case.value("PA1_", sets[0].a1)
-    case.value("QA0_", sets[1].a0)
-    case.value("QA1_", sets[1].a1)
-    attempts = 32
+        case.value(letter + "A0_", applied.a0)
+        case.value(letter + "A1_", applied.a1)
+        new = correct(beacon, applied)
+        assert abs(signed(new.phase - target, 8)) >= 10
+
+        def outcomes(pivot, applied=applied, new=new):
+            return (applied,
+                    loop_update(applied, new.phase, target, kp, ki, new.tau if pivot else 0),
+                    loop_update(applied, old.phase, target, kp, ki, old.tau if pivot else 0))
+
+        outcome_values(case, letter, outcomes)
     case.value("NRA_", attempts)
+    case.value("ROF_", first_offset)
+    case.value("RST_", step)
     for attempt in range(attempts):
-        applied = sets[attempt % 2]
-        coarse += 10
-        tag = tag_with_true_phase(coarse, 4, target)
         batch = case.new_batch()
         if attempt == 0:
             case.value("RAB_", batch)
-        from_reference = loop_update(applied, correct(tag, reference).phase, target, kp, ki)
-        case.front.coef = applied.copy()
-        kind, result = case.send(batch, 0, tag)
-        assert kind == "beacon" and abs(signed(result.phase - target, 8)) >= 15
-        case.value("U%02d_" % attempt, case.front.coef.a0)
-        case.value("V%02d_" % attempt, case.front.coef.a1)
-        case.value("W%02d_" % attempt, from_reference.a0)
-        case.value("Y%02d_" % attempt, from_reference.a1)
-    case.counters("Y.")
+        kind, _ = case.send(batch, 0, beacon, pending=True)
+        assert kind == "beacon"
+
+
+def outcome_values(case, letter, outcomes):
+    """Sets after one race: left alone, updated, and updated with a stale residual.
+
+    outcomes(True) follows the loop law. outcomes(False) leaves out the a1
+    step's pivot at the beacon, which names that fault when the bench meets it.
+    """
+    for law, pivot in (("P", True), ("N", False)):
+        for code, coef in zip("AUS", outcomes(pivot)):
+            case.value(letter + code + law + "0", coef.a0)
+            case.value(letter + code + law + "1", coef.a1)
+    alone, updated, stale = outcomes(True)
+    faulty = [stale, outcomes(False)[2]]
+    assert alone != updated
+    assert all(coef not in (alone, updated) for coef in faulty)
+
+
+# ----------------------------------------------------------------------------
+# COEF_APPLY with a beacon in the corrector
+# ----------------------------------------------------------------------------
+
+def case_apply_beacon():
+    case = Case("apply_beacon", 19)
+    target, kp, ki = 0x80, 1, 20
+    case.value("LOOP", target | (kp << 8) | (ki << 16))
+    first = Coefficients(a0=(6000 << 32), a1=RATE_SLOT_PER_PERIOD, a2=0,
+                         epoch_coarse=0x3_0000_0000, epoch_fine=40)
+    tau = 1000
+    d, fine = divmod(tau + first.epoch_fine, 418)
+    beacon = make_tag(4, first.epoch_coarse + d, fine)
+    x = correct(beacon, first).x
+    first.a0 = (first.a0 + (((target - 12) << 24) | (1 << 23)) - (x & MASK32)) & MASK64
+    case.front.coef = first.copy()
+    case.front.loop_enable = True
+    case.front.beacon_target, case.front.kp, case.front.ki = target, kp, ki
+    case.coefficients("0", first)
+    assert correct(beacon, first).tau == tau
+    race_values(case, first, ((25, 300), (-22, -300)), beacon, target, kp, ki)
+    case.counters("X.")
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Two beacons a few cycles apart
+# ----------------------------------------------------------------------------
+
+def case_beacon_pair():
+    case = Case("beacon_pair", 20)
+    target, kp, ki = 0x80, 1, 16
+    case.value("LOOP", target | (kp << 8) | (ki << 16))
+    coef = Coefficients(a0=(3000 << 32), a1=RATE_SLOT_PER_PERIOD, a2=0,
+                        epoch_coarse=0x4_0000_0000, epoch_fine=0)
+    tau = 700
+    d, fine = divmod(tau, 418)
+    beacon = make_tag(4, coef.epoch_coarse + d, fine)
+    x = correct(beacon, coef).x
+    coef.a0 = (coef.a0 + (((target + 20) << 24) | (1 << 23)) - (x & MASK32)) & MASK64
+    case.front.coef = coef.copy()
+    case.front.loop_enable = True
+    case.front.beacon_target, case.front.kp, case.front.ki = target, kp, ki
+    case.coefficients("0", coef)
+
+    def outcomes(pivot):
+        first = correct(beacon, coef)
+        once = loop_update(coef, first.phase, target, kp, ki, first.tau if pivot else 0)
+        second = correct(beacon, once)
+        return (once,
+                loop_update(once, second.phase, target, kp, ki, second.tau if pivot else 0),
+                loop_update(once, first.phase, target, kp, ki, first.tau if pivot else 0))
+
+    outcome_values(case, "X", outcomes)
+
+    # spacing in tdc_clk cycles from the first beacon to the second
+    spacings = list(range(1, 21)) + [24, 30, 40]
+    case.value("NPR_", len(spacings))
+    for index, spacing in enumerate(spacings):
+        batch = case.new_batch()
+        if index == 0:
+            case.value("PRB_", batch)
+        case.value("G%02d_" % index, spacing)
+        case.front.coef = coef.copy()
+        case.send(batch, 0, beacon)
+        case.send(batch, spacing - 1, beacon, pending=True)
+    case.counters("X.")
+    return case
+
+
+# ----------------------------------------------------------------------------
+# A beacon behind a tag that starts a rebase
+# ----------------------------------------------------------------------------
+
+def case_rebase_beacon():
+    case = Case("rebase_beacon", 21)
+    target, kp, ki = 0x80, 1, 16
+    case.value("LOOP", target | (kp << 8) | (ki << 16))
+
+    # a2 makes the rounding of the rebase move the beacon's phase
+    coef = Coefficients(a0=(8000 << 32), a1=RATE_SLOT_PER_PERIOD, a2=1 << 27,
+                        epoch_coarse=0x7_0000_0000, epoch_fine=100)
+    far_d = 40200
+    far = make_tag(1, coef.epoch_coarse + far_d, 50)
+    assert correct(far, coef).tau >= 1 << 24
+    rebased = rebase(coef, far_d)
+    beacon = None
+    for offset in range(1, 4000):
+        d, fine = divmod(50 + offset, 418)
+        candidate = make_tag(4, coef.epoch_coarse + far_d + d, fine)
+        shift = signed(correct(candidate, rebased).phase - correct(candidate, coef).phase, 8)
+        if abs(shift) >= 4:
+            beacon = candidate
+            break
+    assert beacon is not None
+    x = correct(beacon, coef).x
+    coef.a0 = (coef.a0 + (((target + 20) << 24) | (1 << 23)) - (x & MASK32)) & MASK64
+    rebased = rebase(coef, far_d)
+    case.front.coef = coef.copy()
+    case.front.loop_enable = True
+    case.front.beacon_target, case.front.kp, case.front.ki = target, kp, ki
+    case.coefficients("0", coef)
+    case.coefficients("1", rebased)
+    old = correct(beacon, coef)
+    new = correct(beacon, rebased)
+
+    def outcomes(pivot):
+        return (rebased,
+                loop_update(rebased, new.phase, target, kp, ki, new.tau if pivot else 0),
+                loop_update(rebased, old.phase, target, kp, ki, old.tau if pivot else 0))
+
+    outcome_values(case, "X", outcomes)
+
+    spacings = list(range(1, 33)) + [36, 40, 48]
+    case.value("NPR_", len(spacings))
+    for index, spacing in enumerate(spacings):
+        batch = case.new_batch()
+        if index == 0:
+            case.value("PRB_", batch)
+        case.value("G%02d_" % index, spacing)
+        case.front.coef = coef.copy()
+        kind, _ = case.send(batch, 0, far)
+        assert kind == "accept" and case.front.coef == rebased
+        case.send(batch, spacing - 1, beacon, pending=True)
+        case.flush()
+    case.counters("X.")
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Convergence from the reset gains
+# ----------------------------------------------------------------------------
+
+def case_convergence():
+    case = Case("convergence", 22)
+    rate = 10275000
+    sender = Coefficients(a0=(7000 << 32), a1=rate, a2=0, epoch_coarse=0x2_0000_0000)
+    start = sender.copy()
+    start.a0 = (sender.a0 - round(0.08 * (1 << 32))) & MASK64
+    case.front.coef = start.copy()
+    case.front.loop_enable = True
+    case.coefficients("0", start)
+    case.value("TGT_", case.front.beacon_target)
+
+    def mid_slot(tau):
+        """Bin nearest the sender's mid-slot around tau."""
+        def error(bins):
+            return abs(((sender.a0 + rate * bins) & MASK32) - (1 << 31))
+        return min(range(tau - 420, tau + 420), key=error)
+
+    # one beacon every 1.5 us (62,700 bins)
+    count = 40
+    case.value("NBCN", count)
+    batch = case.new_batch()
+    case.value("CVB_", batch)
+    residuals = []
+    for index in range(count):
+        tau = mid_slot(-2000000 + 62700 * index)
+        d, fine = divmod(tau, 418)
+        kind, result = case.send(batch, 0 if index == 0 else 149,
+                                 make_tag(4, sender.epoch_coarse + d, fine))
+        assert kind == "beacon" and result.tau == tau
+        residuals.append(signed(result.phase - case.front.beacon_target, 8))
+        case.value("T%02d_" % index, tau)
+        case.value("R%02d_" % index, residuals[-1])
+        case.value("A%02d_" % index, case.front.coef.a0)
+        case.value("B%02d_" % index, case.front.coef.a1)
+    assert residuals[0] <= -20 and all(abs(r) <= 1 for r in residuals[-5:]), residuals
+    case.counters("X.")
     return case
 
 
@@ -1043,7 +1238,8 @@ def case_saturation():
 def build_all(workload_frames):
     sizes = [257, 300, 351] * workload_frames
     return [case_workload(sizes), case_latency(), case_forward(), case_hold(), case_search(),
-            case_wrap(), case_tracking(), case_sorter(), case_backpressure(),
+            case_wrap(), case_tracking(), case_apply_beacon(), case_beacon_pair(),
+            case_rebase_beacon(), case_convergence(), case_sorter(), case_backpressure(),
             case_reset("tdc"), case_reset("core"), case_reset("host"), case_saturation()]
 
 

@@ -63,17 +63,68 @@ class CorrectorTest(unittest.TestCase):
 class TrackingTest(unittest.TestCase):
     def test_loop_step(self):
         coef = model.Coefficients(a0=(10 << 32), a1=1000)
-        updated = model.loop_update(coef, phase=0x80 - 20, beacon_target=0x80, kp=0, ki=4)
+        updated = model.loop_update(coef, phase=0x80 - 20, beacon_target=0x80, kp=0, ki=4, tau=0)
         self.assertEqual(updated.a0, (10 << 32) + (20 << 24))
         self.assertEqual(updated.a1, 1000 + ((20 << 24) >> 4))
 
     def test_shift_rounds_down(self):
         coef = model.Coefficients(a0=0, a1=0)
-        updated = model.loop_update(coef, phase=1, beacon_target=0, kp=63, ki=63)
+        updated = model.loop_update(coef, phase=1, beacon_target=0, kp=63, ki=63, tau=0)
         self.assertEqual(updated.a0, 0)
-        updated = model.loop_update(coef, phase=255, beacon_target=0, kp=63, ki=63)
+        updated = model.loop_update(coef, phase=255, beacon_target=0, kp=63, ki=63, tau=0)
         self.assertEqual(updated.a0, 1)
         self.assertEqual(updated.a1, 1)
+
+    def test_step_pivots_at_beacon(self):
+        rng = random.Random(5)
+        for _ in range(300):
+            coef = model.Coefficients(a0=rng.randrange(1 << 64), a1=RATE + rng.randrange(-9999, 9999),
+                                      epoch_coarse=1 << 30)
+            tau = rng.randrange(-(1 << 25), 1 << 25)
+            d, fine = divmod(tau, 418)
+            tag = model.make_tag(4, (1 << 30) + d, fine)
+            before = model.correct(tag, coef)
+            kp, ki = rng.randrange(64), rng.randrange(64)
+            updated = model.loop_update(coef, before.phase, 0x80, kp, ki, before.tau)
+            residual = model.signed(before.phase - 0x80, 8)
+            after = model.correct(tag, updated)
+            self.assertEqual(after.x, (before.x - ((residual << 24) >> kp)) & model.MASK64)
+            integral = (residual >> max(ki - 24, 0)) << max(24 - ki, 0)
+            self.assertEqual(updated.a1, model.signed(coef.a1 - integral, 32))
+
+    def test_reset_gains_converge(self):
+        self.assertEqual(model.loop_limit(2, 16), 229376)
+        sender = model.Coefficients(a0=(50 << 32), a1=RATE, epoch_coarse=1000)
+
+        def mid_slot(tau):
+            return min(range(tau - 420, tau + 420),
+                       key=lambda bins: abs(((sender.a0 + RATE * bins) & model.MASK32) - (1 << 31)))
+
+        for interval in (62700, 150000):
+            front = model.FrontEnd(model.Coefficients(a0=sender.a0 - (30 << 24), a1=RATE + 40,
+                                                      epoch_coarse=1000))
+            front.loop_enable = True
+            residuals = []
+            for index in range(60):
+                d, fine = divmod(mid_slot(-4000000 + interval * index), 418)
+                kind, result = front.process(model.make_tag(4, 1000 + d, fine))
+                residuals.append(model.signed(result.phase - 0x80, 8))
+            self.assertLessEqual(residuals[0], -25)
+            self.assertTrue(all(abs(r) <= 2 for r in residuals[-5:]), residuals)
+
+    def test_beacon_of_replaced_set_unused(self):
+        old = model.Coefficients(a0=(7 << 32), a1=RATE, epoch_coarse=50)
+        new = model.Coefficients(a0=(7 << 32) + (9 << 24), a1=RATE, epoch_coarse=50)
+        front = model.FrontEnd(new)
+        front.loop_enable = True
+        kind, result = front.process(model.make_tag(4, 60, 5), read_coef=old)
+        self.assertEqual(kind, "beacon")
+        self.assertEqual(result.phase, model.correct(model.make_tag(4, 60, 5), old).phase)
+        self.assertEqual(front.coef, new)
+        self.assertEqual(front.counts["beacons"], 1)
+        far = model.make_tag(0, 50 + 50000, 0)
+        front.process(far, read_coef=old)
+        self.assertEqual(front.rebases, [])
 
     def test_rebase_keeps_slots_with_a2_zero(self):
         rng = random.Random(2)

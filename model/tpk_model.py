@@ -17,6 +17,13 @@ COUNT_MAX = MASK32
 
 CHANNEL_BEACON = 4
 
+# Reset value of LOOP: beacon_target 0x80, kp 2, ki 16
+LOOP_RESET = 0x00100280
+
+# Tags read this many core cycles or more after a beacon use the set that its
+# loop update wrote. Bench checks that lean on the figure allow extra cycles.
+UPDATE_VISIBLE_CYCLES = 12
+
 
 def signed(value, width):
     value &= (1 << width) - 1
@@ -96,13 +103,20 @@ def in_window(phase, win_lo, win_hi):
 # Tracking loop and rebase
 # ----------------------------------------------------------------------------
 
-def loop_update(coef, phase, beacon_target, kp, ki):
+def loop_update(coef, phase, beacon_target, kp, ki, tau):
     residual = signed(phase - beacon_target, 8)
     step = residual << 24
+    proportional = step >> kp
+    integral = step >> ki
     updated = coef.copy()
-    updated.a0 = (coef.a0 - (step >> kp)) & MASK64
-    updated.a1 = signed(coef.a1 - (step >> ki), 32)
+    updated.a0 = (coef.a0 - proportional + tau * integral) & MASK64
+    updated.a1 = signed(coef.a1 - integral, 32)
     return updated
+
+
+def loop_limit(kp, ki):
+    """Longest beacon interval in bins for which the loop converges."""
+    return (4 - 2.0 ** (1 - kp)) * 2.0 ** ki
 
 
 def rebase(coef, dc):
@@ -143,6 +157,11 @@ class FrontEnd:
     A tag marked 'pending' is corrected with the current set and its own loop
     or rebase action is not taken, which matches a tag that reaches the loop
     while an earlier update is still pending.
+
+    A tag read before the last update switched the sets carries that older
+    set in 'read_coef'. It is corrected with it, a beacon is counted with its
+    residual unused, and a far tag starts no rebase. An out-of-range tag still
+    moves the rebase target.
     """
 
     def __init__(self, coef=None):
@@ -153,9 +172,9 @@ class FrontEnd:
         self.loop_enable = False
         self.win_lo = 0
         self.win_hi = 255
-        self.beacon_target = 0x80
-        self.kp = 2
-        self.ki = 12
+        self.beacon_target = LOOP_RESET & 0xFF
+        self.kp = (LOOP_RESET >> 8) & 0x3F
+        self.ki = (LOOP_RESET >> 16) & 0x3F
         self.counts = dict(tags_in=0, window_drops=0, range_drops=0, beacons=0)
         self.rebases = []
 
@@ -166,7 +185,7 @@ class FrontEnd:
             self.epoch_armed = True
         self.enable = enable
 
-    def process(self, tag, pending=False):
+    def process(self, tag, pending=False, read_coef=None):
         """Returns (kind, corrected) with kind in accept, window, range, beacon, off."""
         if not self.enable:
             return "off", None
@@ -176,23 +195,24 @@ class FrontEnd:
             self.coef.epoch_coarse = coarse
             self.coef.epoch_fine = fine
             self.epoch_armed = False
-        result = correct(tag, self.coef)
+        replaced = read_coef is not None
+        result = correct(tag, read_coef if replaced else self.coef)
         if not result.in_range:
             self.counts["range_drops"] += 1
             if not pending:
                 self.coef, steps = rebase_sequence(self.coef, result.coarse)
                 self.rebases.append(("sequence", steps))
             return "range", result
-        if abs(result.tau) >= REBASE_LIMIT and not pending:
+        if abs(result.tau) >= REBASE_LIMIT and not pending and not replaced:
             self.rebases.append(("tag", result.d))
             updated = rebase(self.coef, result.d)
         else:
             updated = None
         if result.channel == CHANNEL_BEACON:
             self.counts["beacons"] += 1
-            if self.loop_enable and not pending and updated is None:
+            if self.loop_enable and not pending and not replaced and updated is None:
                 self.coef = loop_update(self.coef, result.phase, self.beacon_target,
-                                        self.kp, self.ki)
+                                        self.kp, self.ki, result.tau)
             kind = "beacon"
         elif in_window(result.phase, self.win_lo, self.win_hi):
             kind = "accept"

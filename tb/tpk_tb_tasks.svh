@@ -12,6 +12,22 @@ task automatic fail(input string reason);
     $fatal(1, "bench check failed");
 endtask
 
+// A run with several cases reports a failed outcome check and goes on to its
+// next case. It must call fail_on_findings before it ends.
+string findings [$];
+
+task automatic fail_later(input string reason);
+    $display("%0t BENCH FAIL: %s: %s", $time, test_name, reason);
+    findings.push_back(reason);
+endtask
+
+task automatic fail_on_findings();
+    if (findings.size() == 1)
+        fail(findings[0]);
+    if (findings.size() > 1)
+        fail($sformatf("%0d failures, the first: %s", findings.size(), findings[0]));
+endtask
+
 // ----------------------------------------------------------------------------
 // Case data from the model
 // ----------------------------------------------------------------------------
@@ -305,6 +321,22 @@ task automatic finish_records();
     #2000;
     if (expected_index < record_count)
         fail($sformatf("%0d expected records never arrived", record_count - expected_index));
+endtask
+
+// The next case of a run starts once every record of the last one has come
+task automatic next_case(input string name);
+    if (tag_index > 0)
+        finish_records();
+    tag_index = 0;
+    expected_index = 0;
+    records_received = 0;
+    for (int index = 0; index < 256; index++) begin
+        batch_matched[index] = 0;
+        batch_skipped[index] = 0;
+    end
+    for (int index = 0; index < RECORD_DEPTH; index++)
+        entry_matched[index] = 1'b0;
+    load_case(name);
 endtask
 
 // ----------------------------------------------------------------------------

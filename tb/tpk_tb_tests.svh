@@ -80,7 +80,7 @@ task automatic check_register_map();
     reg_expect(CTRL_ADDR, 32'h0, "CTRL after reset");
     reg_expect(STATUS_ADDR, 32'h1, "STATUS after reset");
     reg_expect(WINDOW_ADDR, 32'h0000_FF00, "WINDOW after reset");
-    reg_expect(LOOP_ADDR, 32'h000C_0280, "LOOP after reset");
+    reg_expect(LOOP_ADDR, 32'h0010_0280, "LOOP after reset");
     reg_expect(DWELL_ADDR, 32'h0001_0000, "DWELL after reset");
     reg_expect(THRESHOLD_ADDR, 32'h0, "THRESHOLD after reset");
     reg_expect(LOCK_COUNT_ADDR, 32'h2, "LOCK_COUNT after reset");
@@ -118,7 +118,7 @@ task automatic check_register_map();
     reg_write(FLUSH_ADDR, 32'h0000_1234);
     reg_expect(FLUSH_ADDR, 32'h0000_1234, "FLUSH pattern");
     reg_write(WINDOW_ADDR, 32'h0000_FF00);
-    reg_write(LOOP_ADDR, 32'h000C_0280);
+    reg_write(LOOP_ADDR, 32'h0010_0280);
     reg_write(DWELL_ADDR, 32'h0001_0000);
     reg_write(LOCK_COUNT_ADDR, 32'h2);
     reg_write(FLUSH_ADDR, 32'h40);
@@ -722,9 +722,26 @@ endtask
 // Beacon tracking
 // ----------------------------------------------------------------------------
 
+// Each part loads its own case and starts from a reset. The parts before the
+// beacon loop's own case only record their outcome failures, so that all of
+// them report.
 task automatic test_tracking();
+    watchdog_us = 2000.0;
+    next_case("convergence");
+    tracking_convergence();
+    next_case("apply_beacon");
+    tracking_apply_beacon();
+    next_case("beacon_pair");
+    tracking_beacon_pair();
+    next_case("rebase_beacon");
+    tracking_rebase_beacon();
+    fail_on_findings();
+    next_case("tracking");
+    tracking_loop();
+endtask
+
+task automatic tracking_loop();
     logic [63:0] a0;
-    watchdog_us = 600.0;
     start_up();
     apply_coefficients("0");
     reg_write(WINDOW_ADDR, value("WIN_")[31:0]);
@@ -747,6 +764,7 @@ task automatic test_tracking();
 
     apply_race();
     check_counters("Y.");
+    fail_on_findings();
 endtask
 
 task automatic stage_a0_a1(input logic [63:0] a0, input logic [63:0] a1);
@@ -755,63 +773,311 @@ task automatic stage_a0_a1(input logic [63:0] a0, input logic [63:0] a1);
     reg_write(A1_ADDR, a1[31:0]);
 endtask
 
-// Each attempt applies R, stages P or Q and starts the COEF_APPLY write from
-// 120 ns before to 35 ns after one beacon, so the sweep passes the beacon's
-// loop update.
-task automatic apply_race();
+task automatic read_a0_a1(output logic [63:0] a0, output logic [31:0] a1);
     logic [31:0] low;
     logic [31:0] high;
+    reg_read(A0_LO_ADDR, low);
+    reg_read(A0_HI_ADDR, high);
+    reg_read(A1_ADDR, a1);
+    a0 = {high, low};
+endtask
+
+// ----------------------------------------------------------------------------
+// Races between a beacon and a set switch
+// ----------------------------------------------------------------------------
+
+// The case data holds, for each set letter, the set left alone (A), updated
+// with the beacon's residual under it (U) and updated with the residual under
+// the set it replaced (S). Law P is the loop law. Law N leaves out the pivot
+// of the a1 step, so that a failing outcome names that fault as well.
+function automatic string race_outcome(input string letter, input logic [63:0] a0,
+                                       input logic [31:0] a1);
+    string codes [0:5];
+    codes = '{"AP", "UP", "SP", "AN", "UN", "SN"};
+    foreach (codes[index])
+        if (a0 == value({letter, codes[index], "0"}) && a1 == value({letter, codes[index], "1"})[31:0])
+            return codes[index];
+    return "??";
+endfunction
+
+function automatic string race_text(input string code);
+    string text;
+    case (code.substr(0, 0))
+        "A": text = "left alone";
+        "U": text = "updated";
+        "S": text = "updated with the stale residual";
+        default: text = "neither alone nor updated";
+    endcase
+    if (code.substr(1, 1) == "N")
+        text = {text, " without the a1 pivot"};
+    return text;
+endfunction
+
+function automatic bit race_allowed(input string code);
+    return code == "AP" || code == "UP";
+endfunction
+
+string race_lines [$];
+string race_first_fault;
+int    race_tally [string];
+
+task automatic race_start();
+    race_lines.delete();
+    race_tally.delete();
+endtask
+
+function automatic int race_faults();
+    int count;
+    count = 0;
+    foreach (race_tally[code])
+        if (!race_allowed(code))
+            count += race_tally[code];
+    return count;
+endfunction
+
+task automatic race_note(input string label, input string code, input logic [63:0] a0,
+                         input logic [31:0] a1);
+    string line;
+    line = $sformatf("%s: a0 %016h a1 %08h %s", label, a0, a1, race_text(code));
+    race_lines.push_back(line);
+    if (!race_allowed(code) && race_faults() == 0)
+        race_first_fault = line;
+    if (race_tally.exists(code))
+        race_tally[code]++;
+    else
+        race_tally[code] = 1;
+endtask
+
+task automatic race_finish(input string what);
+    string tally;
+    foreach (race_lines[index])
+        $display("%s: %s", what, race_lines[index]);
+    tally = "";
+    foreach (race_tally[code]) begin
+        if (race_allowed(code))
+            continue;
+        if (tally.len() != 0)
+            tally = {tally, ", "};
+        tally = {tally, $sformatf("%0d %s", race_tally[code], race_text(code))};
+    end
+    if (race_faults() != 0)
+        fail_later($sformatf("%s: %0d of %0d not left alone or updated with the active set (%s), first %s",
+                             what, race_faults(), race_lines.size(), tally, race_first_fault));
+endtask
+
+// Each attempt applies R, stages P or Q and writes COEF_APPLY with the beacon
+// placed from ROF_ ns to ROF_ + (NRA_ - 1) x RST_ ns after the address phase.
+// The sweep runs from a beacon that leaves the corrector before the apply to
+// one read after it, through the beacons read with R and corrected after the
+// switch, which must be counted and not used.
+task automatic apply_race();
     logic [31:0] a1;
     logic [63:0] a0;
-    int applied_alone;
-    int updated;
-    int updated_from_reference;
-    int first_batch;
-    real offset;
+    int    first_batch;
+    int    first_tag;
+    int    alone;
+    int    updated;
+    real   offset;
+    real   start;
+    real   address_time;
     string set;
-    string suffix;
-    applied_alone = 0;
+    string code;
+    alone = 0;
     updated = 0;
-    updated_from_reference = 0;
+    race_start();
     first_batch = int'(value("RAB_"));
     for (int attempt = 0; attempt < int'(value("NRA_")); attempt++) begin
         set = (attempt % 2 == 0) ? "P" : "Q";
-        suffix = $sformatf("%02d_", attempt);
         stage_a0_a1(value("RA0_"), value("RA1_"));
         reg_write(COEF_APPLY_ADDR, 32'h1);
         stage_a0_a1(value({set, "A0_"}), value({set, "A1_"}));
-        offset = 5.0 * attempt - 120.0;
+        offset = real'(longint'(value("ROF_"))) + real'(longint'(value("RST_"))) * attempt;
+
+        // Posted between two hclk edges, the write drives its address at the
+        // next falling edge, and the rising edge after it samples it.
+        @(negedge hclk);
+        start = $realtime;
+        address_time = start + hclk_period * 8.5;
+        first_tag = tag_index;
         fork
             begin
-                if (offset < 0.0)
-                    #(-offset);
-                send_batch(first_batch + attempt);
-            end
-            begin
-                if (offset > 0.0)
-                    #(offset);
+                #(hclk_period * 7.2);
                 reg_write(COEF_APPLY_ADDR, 32'h1);
             end
+            begin
+                #(address_time - start + offset - tdc_period / 2.0);
+                send_batch(first_batch + attempt);
+            end
         join
-        wait_core(40);
-        reg_read(A0_LO_ADDR, low);
-        reg_read(A0_HI_ADDR, high);
-        reg_read(A1_ADDR, a1);
-        a0 = {high, low};
-        if (a0 == value({set, "A0_"}) && a1 == value({set, "A1_"})[31:0])
-            applied_alone++;
-        else if (a0 == value({"U", suffix}) && a1 == value({"V", suffix})[31:0])
-            updated++;
-        else if (a0 == value({"W", suffix}) && a1 == value({"Y", suffix})[31:0])
-            updated_from_reference++;
-        else
-            fail($sformatf("apply %0.0f ns after beacon %0d: a0 %016h a1 %08h, expected %016h %08h alone or updated",
-                           offset, attempt, a0, a1, value({set, "A0_"}), value({set, "A1_"})[31:0]));
+        if (ahb_address_time != address_time)
+            fail($sformatf("COEF_APPLY address phase at %0.1f ns, planned for %0.1f ns", ahb_address_time,
+                           address_time));
+        wait_us(1.0);
+        read_a0_a1(a0, a1);
+        code = race_outcome(set, a0, a1);
+        race_note($sformatf("beacon %0.1f ns after the address phase, set %s", tag_time[first_tag] - address_time,
+                            set), code, a0, a1);
+        alone += code == "AP";
+        updated += code == "UP";
     end
-    $display("COEF_APPLY against a beacon: %0d applied alone, %0d updated after the apply, %0d updated with the old set's residual",
-             applied_alone, updated, updated_from_reference);
-    if (applied_alone == 0 || updated == 0)
-        fail("the apply delays did not pass the beacon's loop update");
+    race_finish("COEF_APPLY against a beacon");
+    if (alone == 0 || updated == 0)
+        fail_later($sformatf("COEF_APPLY against a beacon: %0d left alone and %0d updated, so the beacon times did not pass the apply",
+                             alone, updated));
+endtask
+
+task automatic tracking_apply_beacon();
+    start_up();
+    apply_coefficients("0");
+    reg_write(LOOP_ADDR, value("LOOP")[31:0]);
+    reg_write(CTRL_ADDR, CTRL_ENABLE | CTRL_LOOP);
+    apply_race();
+    check_counters("X.");
+endtask
+
+// The second of two equal beacons must be counted and left unused, or be
+// corrected with the set that the first one's update wrote. The closest pair
+// leaves the first update alone and the widest one updates twice.
+task automatic pair_race(input string what);
+    logic [31:0] a1;
+    logic [63:0] a0;
+    int    trials;
+    string code;
+    string first_code;
+    string last_code;
+    race_start();
+    trials = int'(value("NPR_"));
+    for (int trial = 0; trial < trials; trial++) begin
+        if (trial > 0)
+            apply_coefficients("0");
+        send_batch(int'(value("PRB_")) + trial);
+        wait_us(1.5);
+        read_a0_a1(a0, a1);
+        code = race_outcome("X", a0, a1);
+        race_note($sformatf("beacon %0d tdc_clk cycles behind", value($sformatf("G%02d_", trial))),
+                  code, a0, a1);
+        if (trial == 0)
+            first_code = code;
+        last_code = code;
+    end
+    race_finish(what);
+    if (first_code != "AP")
+        fail_later($sformatf("%s: the closest beacon did not leave the set alone", what));
+    if (last_code != "UP")
+        fail_later($sformatf("%s: the farthest beacon did not update the set", what));
+endtask
+
+task automatic tracking_beacon_pair();
+    start_up();
+    apply_coefficients("0");
+    reg_write(LOOP_ADDR, value("LOOP")[31:0]);
+    reg_write(CTRL_ADDR, CTRL_ENABLE | CTRL_LOOP);
+    pair_race("two equal beacons");
+    check_counters("X.");
+endtask
+
+task automatic tracking_rebase_beacon();
+    logic [63:0] epoch;
+    start_up();
+    apply_coefficients("0");
+    reg_write(LOOP_ADDR, value("LOOP")[31:0]);
+    reg_write(CTRL_ADDR, CTRL_ENABLE | CTRL_LOOP);
+    pair_race("beacon behind a rebase");
+    epoch = value("EC.1");
+    reg_expect(EPOCH_COARSE_LO_ADDR, epoch[31:0], "EPOCH_COARSE_LO after the last rebase");
+    reg_expect(EPOCH_COARSE_HI_ADDR, {28'h0, epoch[35:32]}, "EPOCH_COARSE_HI after the last rebase");
+    reg_expect(A2_ADDR, value("A2.1")[31:0], "A2 after the last rebase");
+    check_counters("X.");
+    wait_named("PRB_");
+    check_records_out(record_count, "at the end");
+endtask
+
+// ----------------------------------------------------------------------------
+// Convergence from the reset gains
+// ----------------------------------------------------------------------------
+
+function automatic int residual_at(input logic [63:0] a0, input logic [31:0] a1, input longint tau,
+                                   input logic [7:0] target);
+    logic [63:0] x;
+    logic [7:0]  difference;
+    x = a0 + 64'(longint'($signed(a1)) * tau);
+    difference = x[31:24] - target;
+    return int'($signed(difference));
+endfunction
+
+// The set is read back between beacons, which gives the residual that the
+// next beacon meets. The last five must lie within two phase steps.
+localparam int SETTLE_BEACONS = 5;
+localparam int SETTLE_STEPS   = 2;
+
+task automatic tracking_convergence();
+    logic [63:0] a0;
+    logic [31:0] a1;
+    logic [31:0] loop;
+    int    count;
+    int    first_tag;
+    int    residual [0:63];
+    int    wrong_sets;
+    int    wrong_residuals;
+    int    unsettled;
+    string first_wrong;
+    string trace;
+    string model_trace;
+    string last_residuals;
+    start_up();
+    apply_coefficients("0");
+    reg_read(LOOP_ADDR, loop);
+    $display("convergence: LOOP %08h after reset", loop);
+    reg_write(CTRL_ADDR, CTRL_ENABLE | CTRL_LOOP);
+
+    count = int'(value("NBCN"));
+    wrong_sets = 0;
+    first_wrong = "";
+    read_a0_a1(a0, a1);
+    residual[0] = residual_at(a0, a1, longint'(value("T00_")), value("TGT_")[7:0]);
+    first_tag = tag_index;
+    fork
+        send_named("CVB_");
+        for (int index = 0; index < count; index++) begin
+            wait (tag_index > first_tag + index);
+            wait_us(0.6);
+            read_a0_a1(a0, a1);
+            if (a0 != value($sformatf("A%02d_", index)) || a1 != value($sformatf("B%02d_", index))[31:0]) begin
+                if (wrong_sets == 0)
+                    first_wrong = $sformatf("after beacon %0d a0 %016h a1 %08h, model %016h %08h", index, a0, a1,
+                                            value($sformatf("A%02d_", index)),
+                                            value($sformatf("B%02d_", index))[31:0]);
+                wrong_sets++;
+            end
+            if (index + 1 < count)
+                residual[index + 1] = residual_at(a0, a1, longint'(value($sformatf("T%02d_", index + 1))),
+                                                  value("TGT_")[7:0]);
+        end
+    join
+
+    wrong_residuals = 0;
+    unsettled = 0;
+    trace = "";
+    model_trace = "";
+    last_residuals = "";
+    for (int index = 0; index < count; index++) begin
+        trace = {trace, $sformatf(" %0d", residual[index])};
+        model_trace = {model_trace, $sformatf(" %0d", longint'(value($sformatf("R%02d_", index))))};
+        wrong_residuals += residual[index] != int'(longint'(value($sformatf("R%02d_", index))));
+        if (index >= count - SETTLE_BEACONS) begin
+            last_residuals = {last_residuals, $sformatf(" %0d", residual[index])};
+            unsettled += residual[index] > SETTLE_STEPS || residual[index] < -SETTLE_STEPS;
+        end
+    end
+    $display("convergence: residuals%s", trace);
+    $display("convergence: model    %s", model_trace);
+    if (unsettled != 0)
+        fail_later($sformatf("convergence: %0d of the last %0d residuals beyond %0d phase steps:%s", unsettled,
+                             SETTLE_BEACONS, SETTLE_STEPS, last_residuals));
+    if (wrong_sets != 0)
+        fail_later($sformatf("convergence: %0d of %0d sets differ from the model (%0d residuals), first %s",
+                             wrong_sets, count, wrong_residuals, first_wrong));
+    check_counters("X.");
 endtask
 
 // ----------------------------------------------------------------------------
