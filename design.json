@@ -14,6 +14,7 @@
     "rtl/tpk_tag_fifo.v",
     "rtl/tpk_multiplier_tau.v",
     "rtl/tpk_multiplier_tau_sq.v",
+    "rtl/tpk_multiplier_loop.v",
     "rtl/tpk_corrector.v",
     "rtl/tpk_tracking.v",
     "rtl/tpk_saturating_increment.v",

@@ -95,6 +95,8 @@ module tpk #(
     wire        corrector_tag_set;
     wire [35:0] corrector_tag_coarse;
     wire        corrector_beacon;
+    wire        corrector_beacon_set;
+    wire [25:0] corrector_beacon_tau;
     wire        corrector_rebase_first;
     wire        corrector_rebase_second;
     wire [63:0] corrector_result;
@@ -313,6 +315,8 @@ module tpk #(
         .corrector_tag_set          (corrector_tag_set),
         .corrector_tag_coarse       (corrector_tag_coarse),
         .corrector_beacon           (corrector_beacon),
+        .corrector_beacon_set       (corrector_beacon_set),
+        .corrector_beacon_tau       (corrector_beacon_tau),
         .corrector_rebase_first     (corrector_rebase_first),
         .corrector_rebase_second    (corrector_rebase_second),
         .corrector_result           (corrector_result),
@@ -349,6 +353,8 @@ module tpk #(
         .corrector_tag_set          (corrector_tag_set),
         .corrector_tag_coarse       (corrector_tag_coarse),
         .corrector_beacon           (corrector_beacon),
+        .corrector_beacon_set       (corrector_beacon_set),
+        .corrector_beacon_tau       (corrector_beacon_tau),
         .corrector_rebase_first     (corrector_rebase_first),
         .corrector_rebase_second    (corrector_rebase_second),
         .corrector_result           (corrector_result),

@@ -48,6 +48,8 @@ module tpk_corrector (
     output wire        corrector_tag_set,
     output wire [35:0] corrector_tag_coarse,
     output reg         corrector_beacon,
+    output reg         corrector_beacon_set,
+    output reg  [25:0] corrector_beacon_tau,
     output reg         corrector_rebase_first,
     output reg         corrector_rebase_second,
     output wire [63:0] corrector_result,
@@ -249,6 +251,7 @@ module tpk_corrector (
     reg        stage4_valid;
     reg [5:0]  stage4_control;
     reg        stage4_in_range;
+    reg [25:0] stage4_tau;
     reg [63:0] stage4_addend;
 
     always @(posedge clk or negedge rst_n) begin
@@ -262,6 +265,7 @@ module tpk_corrector (
     always @(posedge clk) begin
         stage4_control  <= stage3_control;
         stage4_in_range <= stage3_in_range;
+        stage4_tau      <= stage3_tau;
         stage4_addend   <= first_addend;
     end
 
@@ -284,6 +288,7 @@ module tpk_corrector (
     reg        stage5_valid;
     reg [5:0]  stage5_control;
     reg        stage5_in_range;
+    reg [25:0] stage5_tau;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -296,6 +301,7 @@ module tpk_corrector (
     always @(posedge clk) begin
         stage5_control  <= stage4_control;
         stage5_in_range <= stage4_in_range;
+        stage5_tau      <= stage4_tau;
     end
 
     // ------------------------------------------------------------------------
@@ -318,12 +324,15 @@ module tpk_corrector (
     reg        stage6_valid;
     reg [5:0]  stage6_control;
     reg        stage6_in_range;
+    reg [25:0] stage6_tau;
     reg        stage7_valid;
     reg [5:0]  stage7_control;
     reg        stage7_in_range;
+    reg [25:0] stage7_tau;
     reg        stage8_valid;
     reg [5:0]  stage8_control;
     reg        stage8_in_range;
+    reg [25:0] stage8_tau;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -340,10 +349,13 @@ module tpk_corrector (
     always @(posedge clk) begin
         stage6_control  <= stage5_control;
         stage6_in_range <= stage5_in_range;
+        stage6_tau      <= stage5_tau;
         stage7_control  <= stage6_control;
         stage7_in_range <= stage6_in_range;
+        stage7_tau      <= stage6_tau;
         stage8_control  <= stage7_control;
         stage8_in_range <= stage7_in_range;
+        stage8_tau      <= stage7_tau;
     end
 
     // ------------------------------------------------------------------------
@@ -381,7 +393,9 @@ module tpk_corrector (
 
     assign count_beacon = corrector_beacon;
 
-    // Result register loads only for tags and rebase passes
+    // Result register loads only for tags and rebase passes. The tag's set and
+    // tau go out with it, so that the loop can refuse a beacon whose set has
+    // since been replaced and can pivot the a1 step at the beacon.
     wire result_clk;
 
     tpk_clock_gate u_result_gate (
@@ -395,15 +409,19 @@ module tpk_corrector (
 
     always @(posedge result_clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_number     <= 32'd0;
-            slot_phase      <= 8'd0;
-            slot_channel    <= 3'd0;
-            result_fraction <= 24'd0;
+            slot_number          <= 32'd0;
+            slot_phase           <= 8'd0;
+            slot_channel         <= 3'd0;
+            result_fraction      <= 24'd0;
+            corrector_beacon_set <= 1'b0;
+            corrector_beacon_tau <= 26'd0;
         end else begin
-            slot_number     <= corrected_time[63:32];
-            slot_phase      <= phase;
-            slot_channel    <= stage8_control[CHANNEL_LSB+2:CHANNEL_LSB];
-            result_fraction <= corrected_time[23:0];
+            slot_number          <= corrected_time[63:32];
+            slot_phase           <= phase;
+            slot_channel         <= stage8_control[CHANNEL_LSB+2:CHANNEL_LSB];
+            result_fraction      <= corrected_time[23:0];
+            corrector_beacon_set <= stage8_control[SET];
+            corrector_beacon_tau <= stage8_tau;
         end
     end
 

@@ -495,7 +495,7 @@ module tpk_registers (
         if (!rst_n) begin
             beacon_target <= 8'h80;
             kp            <= 6'd2;
-            ki            <= 6'd12;
+            ki            <= 6'd16;
         end else begin
             beacon_target <= wdata[7:0];
             kp            <= wdata[13:8];

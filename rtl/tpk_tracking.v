@@ -34,6 +34,8 @@ module tpk_tracking (
     input  wire        corrector_tag_set,
     input  wire [35:0] corrector_tag_coarse,
     input  wire        corrector_beacon,
+    input  wire        corrector_beacon_set,
+    input  wire [25:0] corrector_beacon_tau,
     input  wire        corrector_rebase_first,
     input  wire        corrector_rebase_second,
     input  wire [63:0] corrector_result,
@@ -101,10 +103,12 @@ module tpk_tracking (
     // Beacon loop
     // ------------------------------------------------------------------------
 
-    // The shifted residuals are captured first, then replaced by the new a0 and a1
-    wire loop_capture = corrector_beacon & loop_enable & ~engine_busy;
-    wire loop_advance = loop_pending & ~hold;
-    wire loop_write   = loop_ready & ~inactive_busy & ~hold;
+    // A beacon corrected with a set that has since been replaced is counted
+    // and not used, because its residual and tau belong to the old set.
+    wire beacon_current = corrector_beacon_set == tracking_active_set;
+    wire loop_capture   = corrector_beacon & beacon_current & loop_enable & ~engine_busy;
+    wire loop_advance   = loop_pending & ~hold;
+    wire loop_write     = loop_ready & ~inactive_busy & ~hold;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -116,47 +120,95 @@ module tpk_tracking (
         end
     end
 
+    // Capture: shifted residuals
     wire [7:0]  residual        = corrector_result[31:24] - beacon_target;
     wire [31:0] residual_scaled = {residual, 24'd0};
     wire [31:0] proportional    = $signed(residual_scaled) >>> kp;
     wire [31:0] integral        = $signed(residual_scaled) >>> ki;
 
-    reg  [63:0] loop_a0;
-    reg  [31:0] loop_a1;
-    wire [63:0] loop_a0_next;
+    // The integral step is integral_base x 2^integral_lift with an 8-bit base,
+    // so tau x integral is an 8 by 50 bit product.
+    wire        integral_coarse = ki > 6'd24;
+    wire [7:0]  integral_base   = integral_coarse ? integral[7:0] : residual;
+    wire [4:0]  integral_lift   = integral_coarse ? 5'd0 : 5'd24 - ki[4:0];
+    wire [49:0] tau_wide        = {{24{corrector_beacon_tau[25]}}, corrector_beacon_tau};
+    wire [49:0] tau_lifted      = tau_wide << integral_lift;
+
+    wire capture_clk;
+
+    tpk_clock_gate u_capture_gate (
+        .clk         (clk),
+        .enable      (loop_capture),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    reg [31:0] loop_proportional;
+    reg [31:0] loop_integral;
+    reg [7:0]  loop_integral_base;
+    reg [49:0] loop_tau;
+
+    always @(posedge capture_clk) begin
+        loop_proportional  <= proportional;
+        loop_integral      <= integral;
+        loop_integral_base <= integral_base;
+        loop_tau           <= tau_lifted;
+    end
+
+    // Advance: a0 - P + tau x I in carry-save form, and a1 - I
+    wire [63:0] proportional_inverse = ~{{32{loop_proportional[31]}}, loop_proportional};
+    wire [63:0] loop_sum_next;
+    wire [63:0] loop_carry_next;
     wire [31:0] loop_a1_next;
 
-    tpk_prefix_adder #(
-        .WIDTH     (64)
-    ) u_loop_a0_subtractor (
-        .first     (active_a0),
-        .second    (~loop_a0),
-        .carry_in  (1'b1),
-        .sum       (loop_a0_next)
+    tpk_multiplier_loop u_multiplier_loop (
+        .multiplier    (loop_integral_base),
+        .multiplicand  (loop_tau),
+        .first_addend  (active_a0),
+        .second_addend (proportional_inverse),
+        .sum_row       (loop_sum_next),
+        .carry_row     (loop_carry_next)
     );
 
     tpk_prefix_adder #(
         .WIDTH     (32)
     ) u_loop_a1_subtractor (
         .first     (active_a1),
-        .second    (~loop_a1),
+        .second    (~loop_integral),
         .carry_in  (1'b1),
         .sum       (loop_a1_next)
     );
 
-    wire loop_clk;
+    wire advance_clk;
 
-    tpk_clock_gate u_loop_gate (
+    tpk_clock_gate u_advance_gate (
         .clk         (clk),
-        .enable      (loop_capture | loop_advance),
+        .enable      (loop_advance),
         .test_enable (scan_en),
-        .gated_clk   (loop_clk)
+        .gated_clk   (advance_clk)
     );
 
-    always @(posedge loop_clk) begin
-        loop_a0 <= loop_pending ? loop_a0_next : {{32{proportional[31]}}, proportional};
-        loop_a1 <= loop_pending ? loop_a1_next : integral;
+    reg [63:0] loop_sum;
+    reg [63:0] loop_carry;
+    reg [31:0] loop_a1;
+
+    always @(posedge advance_clk) begin
+        loop_sum   <= loop_sum_next;
+        loop_carry <= loop_carry_next;
+        loop_a1    <= loop_a1_next;
     end
+
+    // Ready: the +1 of the negated P enters as the carry
+    wire [63:0] loop_a0;
+
+    tpk_prefix_adder #(
+        .WIDTH     (64)
+    ) u_loop_a0_adder (
+        .first     (loop_sum),
+        .second    (loop_carry),
+        .carry_in  (1'b1),
+        .sum       (loop_a0)
+    );
 
     // ------------------------------------------------------------------------
     // Rebase triggers
