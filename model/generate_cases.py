@@ -10,8 +10,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from tpk_model import (BINS, MASK32, MASK36, MASK64, Coefficients, FrontEnd,
-                       LockState, Sorter, best_offset, correct, frame_of,
+from tpk_model import (BINS, MASK32, MASK36, MASK64, UPDATE_VISIBLE_CYCLES, Coefficients,
+                       FrontEnd, LockState, Sorter, best_offset, correct, frame_of,
                        histogram_add, in_window, loop_update, make_tag,
                        pattern_bits, rebase, record_word, scores, signed,
                        stalled_capacity, time_for_slot)
@@ -822,8 +822,10 @@ def case_beacon_pair():
 
     outcome_values(case, "X", outcomes)
 
-    # spacing in tdc_clk cycles from the first beacon to the second
+    # Spacing in tdc_clk cycles. The widest pair must see the first update
+    # even if the loop takes a few cycles more than now.
     spacings = list(range(1, 21)) + [24, 30, 40]
+    assert spacings[-1] * 0.8 >= 2 * UPDATE_VISIBLE_CYCLES
     case.value("NPR_", len(spacings))
     for index, spacing in enumerate(spacings):
         batch = case.new_batch()
