@@ -710,7 +710,8 @@ def case_tracking():
     # phase steps off the target under R, so an update with R's residual
     # cannot pass for P or Q left alone.
     beacon = tag_with_true_phase(coarse + 10, 4, (target + 10) & 0xFF)
-    race_values(case, case.front.coef, ((20, 5), (-30, -5)), beacon, target, kp, ki)
+    race_values(case, case.front.coef, ((20, 5), (-30, -5)), beacon, target, kp, ki,
+                attempts=26, step=10)
     case.counters("Y.")
     return case
 

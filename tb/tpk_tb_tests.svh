@@ -937,7 +937,8 @@ endtask
 
 // The second of two equal beacons must be counted and left unused, or be
 // corrected with the set that the first one's update wrote. The closest pair
-// leaves the first update alone and the widest one updates twice.
+// leaves the first update alone and the widest one updates twice. Every trial
+// starts with an apply of the staged set 0.
 task automatic pair_race(input string what);
     logic [31:0] a1;
     logic [63:0] a0;
@@ -948,8 +949,7 @@ task automatic pair_race(input string what);
     race_start();
     trials = int'(value("NPR_"));
     for (int trial = 0; trial < trials; trial++) begin
-        if (trial > 0)
-            apply_coefficients("0");
+        reg_write(COEF_APPLY_ADDR, 32'h1);
         send_batch(int'(value("PRB_")) + trial);
         wait_us(1.5);
         read_a0_a1(a0, a1);
