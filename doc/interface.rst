@@ -62,7 +62,10 @@ functionally.
 A tag is taken in every tdc_clk cycle in which tag_valid is 1. There is no
 back-pressure. A tag is discarded without being counted while the TDC domain
 is in reset, and while the core domain is in reset or has not finished its
-histogram clear (STATUS.ready is 0). A tag whose channel field is 5, 6 or 7 is
+histogram clear (STATUS.ready is 0). Because the tag path is stopped only at
+tdc_clk edges, tags are still taken, counted and written whole up to the third
+tdc_clk rising edge after tdc_rst_n falls and up to the second after
+core_rst_n falls. A tag whose channel field is 5, 6 or 7 is
 discarded and counted in CHANNEL_REJECTS. A tag that finds the tag FIFO full
 is discarded and counted in FIFO_OVERFLOWS.
 
@@ -184,7 +187,7 @@ Address         Name                Access  Reset           Function
 0x0024          EPOCH_COARSE_HI     RW      0x00000000      coarse epoch bits 35:32 in [3:0]
 0x0028          EPOCH_FINE          RW      0x00000000      fine epoch in [8:0]
 0x0030          WINDOW              RW      0x0000FF00      [7:0] win_lo, [15:8] win_hi
-0x0034          LOOP                RW      0x000C0280      [7:0] beacon_target, [13:8] kp, [21:16] ki
+0x0034          LOOP                RW      0x00100280      [7:0] beacon_target, [13:8] kp, [21:16] ki
 0x0038          DWELL               RW      0x00010000      dwell length in core cycles
 0x003C          THRESHOLD           RW      0x00000000      lock threshold on the best score
 0x0040          LOCK_COUNT          RW      0x00000002      [3:0] equal results needed to lock (0 acts as 1)
@@ -268,19 +271,25 @@ domains see it. The table gives what a reset of one domain alone does.
 Reset         Effect
 ============  ================================================================================
 tdc_rst_n     Tag input and tag FIFO write side cleared. The FIFO read side is emptied too,
-              so tags still in the FIFO are lost. CHANNEL_REJECTS and FIFO_OVERFLOWS read 0
+              from the third core_clk rising edge after tdc_rst_n falls, so tags still in
+              the FIFO then are lost. The first tag after release is written about ten
+              tdc_clk cycles after tdc_rst_n rises. CHANNEL_REJECTS and FIFO_OVERFLOWS read 0
               as given below. The core, its other registers and the AHB side keep running.
 core_rst_n    Every core register returns to its reset value, except CHANNEL_REJECTS and
               FIFO_OVERFLOWS, which keep their counts. The tag FIFO is emptied from
               both sides, the output FIFO, frame buffers, sorter and packer queue are emptied,
               and rec_valid is 0. After release, all four histogram macros are cleared
               (512 cycles) and STATUS.ready rises. Tags are ignored until then. Both ends of
-              the bridge are cleared, and the AHB slave answers ERROR until the core side is
-              out of reset and the bridge handshake has completed.
+              the bridge are cleared, and the AHB slave answers ERROR from the second or third
+              hclk edge after core_rst_n falls until the core side is out of reset and the
+              bridge handshake has completed, about eight hclk cycles after core_rst_n rises.
+              A transfer in flight then ends with ERROR or with its whole data.
 hresetn       The AHB slave and the hclk end of the bridge are cleared, and the core end of
-              the bridge is cleared through a synchronized handshake. Core registers keep
+              the bridge is cleared through a synchronized handshake. The bridge is up again
+              about nine hclk cycles after hresetn rises. Core registers keep
               their values. An access that was in flight is dropped; a write that had not
-              reached the core has no effect, and one that had reached it takes effect once.
+              reached the core has no effect, and one that had reached it takes effect once
+              and whole.
 ============  ================================================================================
 
 The first access in the first hclk cycle after either reset ends gets ERROR if
@@ -322,8 +331,15 @@ Frame change with the other frame      The tag waits in the packer queue until t
 buffer still draining                  drained. Tags are dropped only when the queue is full.
 Output FIFO full                       The drain stops. Frame buffers and then the queue fill.
 COEF_APPLY against a loop update       The apply wins. The update is discarded.
-Beacon during a pending update or      The beacon is counted and its residual is not used.
-rebase
+Beacon during a pending update,        The beacon is counted and its residual is not used.
+apply or rebase, or corrected with a
+set that has since been replaced
+Beacon against a rebase trigger        The corrector takes a rebase trigger at its cycle 4 and a
+                                       beacon's residual after cycle 9. When a tag read up to five
+                                       core cycles after a beacon starts a rebase (abs(tau) of 2^24
+                                       or more, or out of range), or the beacon itself has abs(tau)
+                                       of 2^24 or more, the rebase goes first, and the beacon is
+                                       counted with its residual unused.
 Tag against an epoch rebase            Each tag is corrected with one whole coefficient set, the old
                                        or the new one, never a mixture.
 AHB access during either reset         ERROR (section 4). No register is written.

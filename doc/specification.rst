@@ -70,8 +70,17 @@ cycle, a 30 Mtag/s average and a drain of one tag per core cycle: the peak
 backlog is 16 x (1 - 0.8) / (1 - 0.3) = 4.6 entries, plus about four entries
 held by pointer synchronization, so 16 entries leave margin.
 
-Each side is held in reset while the other domain is in reset, as seen through
-a synchronizer, so a reset of either domain empties the FIFO from both sides.
+A reset of either domain empties the FIFO from both sides in a four-phase
+clear handshake. The read side holds its side and raises a clear command, the
+write side holds its side, clears the write pointer and returns an
+acknowledge, and the read side then clears the read pointer. Each side holds
+its synchronizer of the other pointer from before that pointer is cleared
+until it is stable again, so neither side samples a pointer going back. The
+reset state of each domain reaches the other only as data through a
+synchronizer, and the link resets that hold each side are registers of that
+side's own clock, so they assert and release only at its edges. The count
+synchronizers keep an asynchronous clear from the TDC reset, so a count read
+after tdc_rst_n falls returns 0 (Interface, section 4).
 
 3.3 Corrector
 -------------
@@ -137,16 +146,34 @@ updates the loaded set with its residual at tau = 0 when CTRL.loop_enable is 1.
 3.4 Tracking loop
 -----------------
 
-For each beacon tag in range, while CTRL.loop_enable is 1 and no update or
-rebase is pending, the residual r is (phase - beacon_target) mod 256 read as a
-signed 8-bit number, and the coefficients become
+For each beacon tag in range, while CTRL.loop_enable is 1, the residual r is
+(phase - beacon_target) mod 256 read as a signed 8-bit number. With
+P = (r x 2^24) >>> kp and I = (r x 2^24) >>> ki, the coefficients become
 
-- a0' = a0 - ((r x 2^24) >>> kp), modulo 2^64,
-- a1' = a1 - ((r x 2^24) >>> ki), modulo 2^32,
+- a0' = a0 - P + tau x I, modulo 2^64,
+- a1' = a1 - I, modulo 2^32,
 
-where >>> is an arithmetic shift that rounds toward minus infinity, and kp and
-ki are the LOOP register's shifts (0 to 63). A beacon that arrives while an
-update or rebase is pending is counted and its residual is not used.
+where tau is the beacon's own tau, >>> is an arithmetic shift that rounds
+toward minus infinity, and kp and ki are the LOOP register's shifts (0 to 63).
+The a1 step pivots at the beacon, so the corrected phase at the beacon's own
+tau moves by exactly -P, that is r / 2^kp phase steps toward beacon_target,
+whatever its distance from the epoch. A beacon is counted and its residual is not used when it
+arrives while an update, apply or rebase is pending, or when it was corrected
+with a set that is no longer active. An update is used by tags read 12 or more
+core cycles after the beacon's FIFO read, when no other update is pending.
+
+With beacons D bins apart, a phase error e (phase steps) and a frequency error
+f (phase steps per bin) go from one beacon to the next as
+
+- e' = (1 - 2^-kp - D 2^-ki) e + D f,
+- f' = f - 2^-ki e.
+
+Both roots of z^2 - (2 - 2^-kp - D 2^-ki) z + (1 - 2^-kp) lie inside the unit
+circle, and the loop converges, when 0 < D 2^-ki < 4 - 2^(1-kp). At the reset
+gains (kp 2, ki 16) that holds for beacon intervals up to 229,376 bins
+(5.5 us). At 1.5 us (62,700 bins) both roots have magnitude 0.87, so an error
+falls by a factor of about 1,000 in 50 beacons. The residual wraps at half a
+slot, so the loop captures phase errors of less than 128 phase steps.
 
 The loop also keeps tau inside its range by moving the epoch. A rebase by dc
 TDC periods uses tau_e = 418 dc and sets
@@ -320,9 +347,17 @@ The AHB-Lite slave takes one transfer at a time and passes it to the core
 domain over a request and acknowledge bridge. The request (address, write flag
 and data) is held stable while a toggle crosses to the core domain through a
 two-stage synchronizer, and the answer returns the same way. Both ends of the
-bridge are cleared by either domain's reset through synchronized reset
-handshakes, and the slave answers ERROR until both sides are out of reset, so
-no write is replayed and no read completes with stale data.
+bridge are cleared by either domain's reset through a synchronized handshake.
+Each end learns the other's reset state only as data through a synchronizer,
+so both link resets assert and release at the edges of their own clock. A
+toggle is cleared only while the detector at the far end is held in reset,
+and a detector is released only after its toggle has settled, so a cleared
+toggle is never taken as a request or an acknowledge. After a core reset the
+core end takes no request until one link reset has passed. The read data and
+error registers have no reset, so a core reset cannot change them while the
+hclk end reads them. The slave answers ERROR until both ends are up again, so
+no write is replayed, a write takes effect whole or not at all, and no read
+completes with stale or partly cleared data.
 
 The register file in the core domain holds the configuration, the counters,
 the pattern and the access path to the idle bank.
@@ -426,8 +461,9 @@ a maximum delay of at most 10 ns without hold check.
 ----------
 
 Each domain's reset is released through a two-stage synchronizer clocked by
-the domain's own tree after its controller. These three synchronizers are not scanned,
-and with test_mode at 1 they pass the reset pin straight through. What a reset
+the domain's own tree after its controller. These three synchronizers and the
+link reset registers of the tag FIFO and the host bridge are not scanned, and
+with test_mode at 1 they pass the reset pins straight through. What a reset
 of one domain alone does is given in the Ugrandite-TPK Interface, section 4.
 
 5.5 Timing exceptions
@@ -459,16 +495,19 @@ shift, capture  Case tdc_rst_n, core_rst_n, hresetn 1    The tester holds every 
 shift           Case tag bus, AHB inputs, rec_ready 0    The tester holds the functional inputs steady
 func            10 ns, no hold, from each reset pin to   Asynchronous pin whose release is resynchronized
                 its reset synchronizer
-func, capture   10 ns, no hold, tdc_clk to core_clk      Gray write pointer and counts into synchronizers,
-                                                         link reset, and FIFO words that are read only once
-                                                         the synchronized pointer shows them written
-func, capture   10 ns, no hold, core_clk to tdc_clk      Gray read pointer and clear done into
-                                                         synchronizers, and link reset
-func, capture   10 ns, no hold, hclk domain to core_clk  Request toggle into a synchronizer, link reset, and
-                                                         request words held until the acknowledge returns
+func, capture   10 ns, no hold, tdc_clk to core_clk      Gray write pointer, counts, clear acknowledge and
+                                                         TDC reset level into synchronizers, release of the
+                                                         count synchronizers' clear, and FIFO words that are
+                                                         read only once the synchronized pointer shows them
+                                                         written
+func, capture   10 ns, no hold, core_clk to tdc_clk      Gray read pointer, clear done and clear command
+                                                         into synchronizers
+func, capture   10 ns, no hold, hclk domain to core_clk  Request toggle and hclk end state into
+                                                         synchronizers, and request words held until the
+                                                         acknowledge returns
                                                          (the hclk domain runs on scan_clk in capture)
-func, capture   10 ns, no hold, core_clk to hclk domain  Acknowledge toggle and out-of-reset flag into
-                                                         synchronizers, link reset, and read data held until
+func, capture   10 ns, no hold, core_clk to hclk domain  Acknowledge toggle, core end state and cleared
+                                                         flag into synchronizers, and read data held until
                                                          the next request
 shift           10 ns, no hold, scan_clk to open_stage1  Scan side state into the controller's two-stage
                 of each controller                       synchronizer. The bound includes the scan_en delay
