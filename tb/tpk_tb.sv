@@ -217,6 +217,7 @@ module tpk_tb;
     `TPK_TEST(reset_host)
 `ifdef TPK_PROBES
     `TPK_TEST(saturation)
+    `TPK_TEST(reset_phases)
 `endif
 
     initial begin
@@ -225,7 +226,7 @@ module tpk_tb;
         if (!(test_name inside {"workload", "latency", "forward", "hold", "search", "wrap", "tracking",
                                 "sorter", "backpressure", "reset_tdc", "reset_core", "reset_host"
 `ifdef TPK_PROBES
-                                , "saturation"
+                                , "saturation", "reset_phases"
 `endif
                                 }))
             fail($sformatf("unknown test %s", test_name));

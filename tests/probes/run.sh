@@ -9,13 +9,14 @@ cd "$root"
 build="${PROBES_BUILD:-build/probes}"
 
 usage() {
-    echo "usage: $0 [--bad[=bound|figure|fifo]] [--rtl DIR] [--tests \"NAME ...\"]" >&2
+    echo "usage: $0 [--bad[=bound|figure|fifo]] [--rtl DIR] [--tests \"NAME ...\"] [--seed N]" >&2
     exit 2
 }
 
 mode=normal
 rtl_dir=""
-tests="saturation workload reset_tdc"
+tests="saturation workload reset_tdc reset_phases"
+seed=$(( (RANDOM << 15 | RANDOM) + 1 ))
 while [ $# -gt 0 ]; do
     case "$1" in
         --bad|--bad=bound) mode=bound ;;
@@ -23,6 +24,7 @@ while [ $# -gt 0 ]; do
         --bad=fifo)        mode=fifo ;;
         --rtl)             [ $# -ge 2 ] || usage; rtl_dir=$2; shift ;;
         --tests)           [ $# -ge 2 ] || usage; tests=$2; shift ;;
+        --seed)            [ $# -ge 2 ] || usage; seed=$2; shift ;;
         *)                 usage ;;
     esac
     shift
@@ -94,6 +96,7 @@ done
 # ============================================================================
 work="$build/$variant"
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 includes=""
 for folder in $bench_inc; do
     includes="$includes -I$folder"
@@ -124,12 +127,30 @@ case "$mode" in
     figure) bound=8 ;;
 esac
 [ "$mode" = fifo ] && tests=reset_tdc
+[[ "$seed" =~ ^[0-9]+$ ]] || fail "seed $seed is not a number"
+echo "probe seed $seed"
+
+# The reset phase run drives its own tags and expects no record, so it reads
+# an empty case from a folder of its own.
+phases="$work/phases"
+mkdir -p "$phases/tests/cases"
+printf '%s\n' 4E5441470000000000000000 4E5245430000000000000000 \
+    >"$phases/tests/cases/reset_phases_values.hex"
+for kind in tags records blocks; do
+    echo 0 >"$phases/tests/cases/reset_phases_$kind.hex"
+done
 
 for test in $tests; do
     log="$work/${mode}_$test.log"
     rm -f "$log" "$log.status"
+    folder=$root
+    extra=""
+    if [ "$test" = reset_phases ]; then
+        folder=$phases
+        extra="+seed=$seed"
+    fi
     # shellcheck disable=SC2086
-    ( timeout 300 "$work/obj/bench" +test="$test" $plusargs >"$log" 2>&1
+    ( cd "$folder" && timeout 300 "$work/obj/bench" +test="$test" $plusargs $extra >"$log" 2>&1
       echo $? >"$log.status" ) &
 done
 wait
@@ -164,6 +185,17 @@ for test in $tests; do
             reason="no count read taken at the first or second core edge after a fall"
         else
             detail="$detail, $taken count reads after the fall, $early early"
+        fi
+    fi
+
+    # The reset phase run must have reached its summary
+    if [ -z "$reason" ] && [ "$test" = reset_phases ]; then
+        summary=$(sed -n 's/^reset phases: \([0-9]*\) resets in mid-traffic, \([0-9]*\) with a host.*/\1 \2/p' "$log")
+        read -r resets waiting <<<"$summary"
+        if [ -z "${waiting:-}" ]; then
+            reason="no reset phase summary"
+        else
+            detail="$detail, $resets resets at random phases (seed $seed), $waiting with a transfer waiting"
         fi
     fi
 
