@@ -48,12 +48,14 @@ probes:
 	$(call run_check,probes,bash tests/probes/run.sh,600)
 
 # The corrector held to 8 cycles by the bench, then by the figure alone,
-# then the tag FIFO's count synchronizers cleared by the core reset alone
+# then the tag FIFO's count synchronizers cleared by the core reset alone,
+# then hresetn reaching the registers' link reset unsynchronized (seed 1)
 probes-bad: CHECK_BUILD := build/probes
 probes-bad:
 	$(call expect_failure,probes-bad-bound,bash tests/probes/run.sh --bad=bound,^FAIL saturation: .*corrector took 9 cycles,600)
 	$(call expect_failure,probes-bad-figure,bash tests/probes/run.sh --bad=figure,^FAIL saturation: corrector latency 9 cycles$(comma) limit 8,600)
 	$(call expect_failure,probes-bad-fifo,bash tests/probes/run.sh --bad=fifo,^FAIL reset_tdc: .* taken as [1-9][0-9]* at core edge,600)
+	$(call expect_failure,probes-bad-link,bash tests/probes/run.sh --bad=link --seed 1,^FAIL reset_phases: .*off the receiving clock edge .dut.core_link_rst_n,600)
 
 # ----------------------------------------------------------------------------
 # Constraint and floorplan checks before placement

@@ -187,6 +187,7 @@ real   crossing_edge      [CROSSING_ROWS];
 bit    crossing_held      [CROSSING_ROWS];
 int    crossing_checked   [CROSSING_ROWS];
 int    crossing_exempt    [CROSSING_ROWS];
+int    crossing_far       [CROSSING_ROWS];
 int    crossing_off_edge  [CROSSING_ROWS];
 int    crossing_failures = 0;
 string crossing_event = "no reset";
@@ -197,6 +198,7 @@ initial begin
         crossing_held[row] = 1'b0;
         crossing_checked[row] = 0;
         crossing_exempt[row] = 0;
+        crossing_far[row] = 0;
         crossing_off_edge[row] = 0;
     end
 end
@@ -211,7 +213,9 @@ endfunction
 
 // A change passes when a rising edge of the receiving clock fell in the same
 // time step. While the receiving domain's own reset is low its flops are
-// cleared anyway, so a change then is counted but not checked.
+// cleared anyway, so a change then is counted but not checked. A change under
+// another domain's reset is counted apart, so that a row which never saw one
+// is reported as untested.
 task automatic crossing_check(input int row, input int domain, input real change,
                               input bit own_reset, input string value);
     if (own_reset || domain_in_reset(domain)) begin
@@ -219,6 +223,11 @@ task automatic crossing_check(input int row, input int domain, input real change
         return;
     end
     crossing_checked[row]++;
+    for (int other = TDC_DOMAIN; other <= HCLK_DOMAIN; other++)
+        if (other != domain && domain_in_reset(other)) begin
+            crossing_far[row]++;
+            break;
+        end
     if (crossing_edge[row] == change)
         return;
     crossing_off_edge[row]++;
@@ -263,17 +272,24 @@ endtask
 `undef TPK_CROSSING
 
 task automatic report_crossings();
-    $display("%-34s %-10s %-10s %s", "crossing net", "checked", "own reset", "off edge");
+    $display("%-34s %-10s %-10s %-10s %s", "crossing net", "checked", "far reset", "own reset",
+             "off edge");
     for (int row = 0; row < CROSSING_ROWS; row++)
-        $display("%-34s %-10d %-10d %0d", crossing_name[row], crossing_checked[row],
-                 crossing_exempt[row], crossing_off_edge[row]);
+        $display("%-34s %-10d %-10d %-10d %0d", crossing_name[row], crossing_checked[row],
+                 crossing_far[row], crossing_exempt[row], crossing_off_edge[row]);
     for (int row = 0; row < CROSSING_ROWS; row++)
-        if (crossing_checked[row] == 0)
-            fail($sformatf("%s never changed outside its own reset, so it was not checked",
+        if (crossing_far[row] == 0)
+            fail($sformatf("%s never changed under another domain's reset, so it was not checked",
                            crossing_name[row]));
-    if (crossing_failures != 0)
-        fail($sformatf("%0d changes of reset crossing nets off the receiving clock edge",
-                       crossing_failures));
+    if (crossing_failures != 0) begin
+        string nets;
+        nets = "";
+        for (int row = 0; row < CROSSING_ROWS; row++)
+            if (crossing_off_edge[row] != 0)
+                nets = {nets, nets == "" ? "" : ", ", crossing_name[row]};
+        fail($sformatf("%0d changes of reset crossing nets off the receiving clock edge (%s)",
+                       crossing_failures, nets));
+    end
 endtask
 
 // ----------------------------------------------------------------------------

@@ -9,7 +9,7 @@ cd "$root"
 build="${PROBES_BUILD:-build/probes}"
 
 usage() {
-    echo "usage: $0 [--bad[=bound|figure|fifo]] [--rtl DIR] [--tests \"NAME ...\"] [--seed N]" >&2
+    echo "usage: $0 [--bad[=bound|figure|fifo|link]] [--rtl DIR] [--tests \"NAME ...\"] [--seed N]" >&2
     exit 2
 }
 
@@ -22,6 +22,7 @@ while [ $# -gt 0 ]; do
         --bad|--bad=bound) mode=bound ;;
         --bad=figure)      mode=figure ;;
         --bad=fifo)        mode=fifo ;;
+        --bad=link)        mode=link ;;
         --rtl)             [ $# -ge 2 ] || usage; rtl_dir=$2; shift ;;
         --tests)           [ $# -ge 2 ] || usage; tests=$2; shift ;;
         --seed)            [ $# -ge 2 ] || usage; seed=$2; shift ;;
@@ -73,6 +74,29 @@ if [ "$mode" = fifo ]; then
          { print }' rtl/tpk_tag_fifo.v >"$rtl_dir/tpk_tag_fifo.v"
     [ "$(diff rtl/tpk_tag_fifo.v "$rtl_dir/tpk_tag_fifo.v" | grep -c '^<')" -eq 2 ] ||
         fail "the two count synchronizer resets were not found for the mutation"
+elif [ "$mode" = link ]; then
+    # The link mode lets the hclk domain's reset reach the registers' link
+    # reset unsynchronized, which the reset phase run must then report. A
+    # folder given with --rtl is mutated in place of the design files.
+    variant=link
+    source_dir=$rtl_dir
+    rtl_dir="$build/link/rtl"
+    mkdir -p "$rtl_dir"
+    rm -f "$rtl_dir"/*.v
+    top=rtl/tpk.v
+    if [ -n "$source_dir" ]; then
+        cp "$source_dir"/*.v "$rtl_dir"/ || fail "$source_dir holds no .v file"
+        [ -f "$source_dir/tpk.v" ] && top="$source_dir/tpk.v"
+    fi
+    grep -q 'hclk_sync_rst_n' "$top" || fail "no hclk_sync_rst_n in $top for the mutation"
+    awk '/^endmodule/ {
+             print "    wire bridge_core_link_rst_n;"
+             print "    assign core_link_rst_n = bridge_core_link_rst_n & hclk_sync_rst_n;"
+         }
+         /\.core_link_rst_n +\(core_link_rst_n\)/ { sub(/\(core_link_rst_n\)/, "(bridge_core_link_rst_n)") }
+         { print }' "$top" >"$rtl_dir/tpk.v"
+    [ "$(diff "$top" "$rtl_dir/tpk.v" | grep -c '^<')" -eq 1 ] ||
+        fail "the bridge's core_link_rst_n connection was not found for the mutation"
 elif [ -n "$rtl_dir" ]; then
     variant=$(basename "$rtl_dir")
 fi
@@ -127,6 +151,7 @@ case "$mode" in
     figure) bound=8 ;;
 esac
 [ "$mode" = fifo ] && tests=reset_tdc
+[ "$mode" = link ] && tests=reset_phases
 [[ "$seed" =~ ^[0-9]+$ ]] || fail "seed $seed is not a number"
 echo "probe seed $seed"
 
