@@ -63,14 +63,15 @@ timescale=$(read_design bench timescale) || fail "design.json has no bench times
 [ -n "$files" ] || fail "design.json lists no files"
 
 # The fifo mode puts back the core-domain reset on both count synchronizers
-# of the tag FIFO, which the TDC reset capture check must then report.
+# of the tag FIFO, which the TDC reset capture check must then report. Their
+# clear is read_link_rst_n before the clear handshake and count_rst_n after.
 variant=rtl
 if [ "$mode" = fifo ]; then
     variant=fifo
     rtl_dir="$build/fifo/rtl"
     mkdir -p "$rtl_dir"
     awk '/u_(reject|overflow)_sync \(/ { inside = 1 }
-         inside && /\.rst_n +\(read_link_rst_n\)/ { sub(/read_link_rst_n/, "read_rst_n"); inside = 0 }
+         inside && /\.rst_n +\((read_link_rst_n|count_rst_n)\)/ { sub(/\((read_link_rst_n|count_rst_n)\)/, "(read_rst_n)"); inside = 0 }
          { print }' rtl/tpk_tag_fifo.v >"$rtl_dir/tpk_tag_fifo.v"
     [ "$(diff rtl/tpk_tag_fifo.v "$rtl_dir/tpk_tag_fifo.v" | grep -c '^<')" -eq 2 ] ||
         fail "the two count synchronizer resets were not found for the mutation"
