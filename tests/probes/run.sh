@@ -157,7 +157,7 @@ esac
 echo "probe seed $seed"
 
 # The reset phase run drives its own tags and expects no record, so it reads
-# an empty case from a folder of its own.
+# an empty case (NTAG and NREC both 0) from a folder of its own.
 phases="$work/phases"
 mkdir -p "$phases/tests/cases"
 printf '%s\n' 4E5441470000000000000000 4E5245430000000000000000 \
