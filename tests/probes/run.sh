@@ -9,20 +9,24 @@ cd "$root"
 build="${PROBES_BUILD:-build/probes}"
 
 usage() {
-    echo "usage: $0 [--bad[=bound|figure|fifo]] [--rtl DIR] [--tests \"NAME ...\"]" >&2
+    echo "usage: $0 [--bad[=bound|figure|fifo|link]] [--rtl DIR] [--tests \"NAME ...\"] [--seed N]" >&2
     exit 2
 }
 
 mode=normal
 rtl_dir=""
-tests="saturation workload reset_tdc"
+tests="saturation workload reset_tdc reset_phases"
+# A fixed seed keeps runs repeatable; --seed N draws other reset phases
+seed=7
 while [ $# -gt 0 ]; do
     case "$1" in
         --bad|--bad=bound) mode=bound ;;
         --bad=figure)      mode=figure ;;
         --bad=fifo)        mode=fifo ;;
+        --bad=link)        mode=link ;;
         --rtl)             [ $# -ge 2 ] || usage; rtl_dir=$2; shift ;;
         --tests)           [ $# -ge 2 ] || usage; tests=$2; shift ;;
+        --seed)            [ $# -ge 2 ] || usage; seed=$2; shift ;;
         *)                 usage ;;
     esac
     shift
@@ -60,17 +64,41 @@ timescale=$(read_design bench timescale) || fail "design.json has no bench times
 [ -n "$files" ] || fail "design.json lists no files"
 
 # The fifo mode puts back the core-domain reset on both count synchronizers
-# of the tag FIFO, which the TDC reset capture check must then report.
+# of the tag FIFO, which the TDC reset capture check must then report. Their
+# clear is read_link_rst_n before the clear handshake and count_rst_n after.
 variant=rtl
 if [ "$mode" = fifo ]; then
     variant=fifo
     rtl_dir="$build/fifo/rtl"
     mkdir -p "$rtl_dir"
     awk '/u_(reject|overflow)_sync \(/ { inside = 1 }
-         inside && /\.rst_n +\(read_link_rst_n\)/ { sub(/read_link_rst_n/, "read_rst_n"); inside = 0 }
+         inside && /\.rst_n +\((read_link_rst_n|count_rst_n)\)/ { sub(/\((read_link_rst_n|count_rst_n)\)/, "(read_rst_n)"); inside = 0 }
          { print }' rtl/tpk_tag_fifo.v >"$rtl_dir/tpk_tag_fifo.v"
     [ "$(diff rtl/tpk_tag_fifo.v "$rtl_dir/tpk_tag_fifo.v" | grep -c '^<')" -eq 2 ] ||
         fail "the two count synchronizer resets were not found for the mutation"
+elif [ "$mode" = link ]; then
+    # The link mode lets the hclk domain's reset reach the registers' link
+    # reset unsynchronized, which the reset phase run must then report. A
+    # folder given with --rtl is mutated in place of the design files.
+    variant=link
+    source_dir=$rtl_dir
+    rtl_dir="$build/link/rtl"
+    mkdir -p "$rtl_dir"
+    rm -f "$rtl_dir"/*.v
+    top=rtl/tpk.v
+    if [ -n "$source_dir" ]; then
+        cp "$source_dir"/*.v "$rtl_dir"/ || fail "$source_dir holds no .v file"
+        [ -f "$source_dir/tpk.v" ] && top="$source_dir/tpk.v"
+    fi
+    grep -q 'hclk_sync_rst_n' "$top" || fail "no hclk_sync_rst_n in $top for the mutation"
+    awk '/^endmodule/ {
+             print "    wire bridge_core_link_rst_n;"
+             print "    assign core_link_rst_n = bridge_core_link_rst_n & hclk_sync_rst_n;"
+         }
+         /\.core_link_rst_n +\(core_link_rst_n\)/ { sub(/\(core_link_rst_n\)/, "(bridge_core_link_rst_n)") }
+         { print }' "$top" >"$rtl_dir/tpk.v"
+    [ "$(diff "$top" "$rtl_dir/tpk.v" | grep -c '^<')" -eq 1 ] ||
+        fail "the bridge's core_link_rst_n connection was not found for the mutation"
 elif [ -n "$rtl_dir" ]; then
     variant=$(basename "$rtl_dir")
 fi
@@ -94,6 +122,7 @@ done
 # ============================================================================
 work="$build/$variant"
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 includes=""
 for folder in $bench_inc; do
     includes="$includes -I$folder"
@@ -124,12 +153,31 @@ case "$mode" in
     figure) bound=8 ;;
 esac
 [ "$mode" = fifo ] && tests=reset_tdc
+[ "$mode" = link ] && tests=reset_phases
+[[ "$seed" =~ ^[0-9]+$ ]] || fail "seed $seed is not a number"
+echo "probe seed $seed"
+
+# The reset phase run drives its own tags and expects no record, so it reads
+# an empty case (NTAG and NREC both 0) from a folder of its own.
+phases="$work/phases"
+mkdir -p "$phases/tests/cases"
+printf '%s\n' 4E5441470000000000000000 4E5245430000000000000000 \
+    >"$phases/tests/cases/reset_phases_values.hex"
+for kind in tags records blocks; do
+    echo 0 >"$phases/tests/cases/reset_phases_$kind.hex"
+done
 
 for test in $tests; do
     log="$work/${mode}_$test.log"
     rm -f "$log" "$log.status"
+    folder=$root
+    extra=""
+    if [ "$test" = reset_phases ]; then
+        folder=$phases
+        extra="+seed=$seed"
+    fi
     # shellcheck disable=SC2086
-    ( timeout 300 "$work/obj/bench" +test="$test" $plusargs >"$log" 2>&1
+    ( cd "$folder" && timeout 300 "$work/obj/bench" +test="$test" $plusargs $extra >"$log" 2>&1
       echo $? >"$log.status" ) &
 done
 wait
@@ -164,6 +212,17 @@ for test in $tests; do
             reason="no count read taken at the first or second core edge after a fall"
         else
             detail="$detail, $taken count reads after the fall, $early early"
+        fi
+    fi
+
+    # The reset phase run must have reached its summary
+    if [ -z "$reason" ] && [ "$test" = reset_phases ]; then
+        summary=$(sed -n 's/^reset phases: \([0-9]*\) resets in mid-traffic, \([0-9]*\) with a host.*/\1 \2/p' "$log")
+        read -r resets waiting <<<"$summary"
+        if [ -z "${waiting:-}" ]; then
+            reason="no reset phase summary"
+        else
+            detail="$detail, $resets resets at random phases (seed $seed), $waiting with a transfer waiting"
         fi
     fi
 
