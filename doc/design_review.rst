@@ -13,6 +13,8 @@ The architecture plan was reviewed before design work by reviewers who had only
 the requirements and the plan. Each finding was worked as a concrete failing
 case, and the plan and the Ugrandite-TPK Specification carry its fix. A second
 reading of the plan against the requirements gave findings DR-13 to DR-17.
+Findings DR-22 to DR-25 were found in the RTL after the block had been laid
+out, and change the tracking loop's law and the reset crossings.
 Testbench runs are named by their plusargs (``test=NAME``). Rows whose test or
 run belongs to the first full pass to GDS say so.
 
@@ -56,8 +58,8 @@ DR-9    medium     The last increment of a dwell and the first   Search, clear a
                                                                  same-word meeting.
 DR-10   medium     A phase window that also drops beacons        The window applies to detector channels       test=tracking
                    freezes the loop once the error grows.        only.
-DR-11   medium     A reset of one side leaves the bridge         Both ends are cleared by either reset         test=reset_core, test=reset_host
-                   toggles out of step, so a write is replayed   through synchronized handshakes; ERROR until
+DR-11   medium     A reset of one side leaves the bridge         Both ends are cleared by either reset         test=reset_core, test=reset_host, and make
+                   toggles out of step, so a write is replayed   through synchronized handshakes; ERROR until  probes reset_phases (see DR-24)
                    or a read returns stale data.                 both are out of reset.
 DR-12   medium     Reset synchronizers on raw clocks see         Each synchronizer is a leaf of its own tree   check-capture-clocking (0 offenders) and
                    capture pulses outside the controllers and    after its controller, bypassed in test mode.  removal slack (met) on run signoff-pass4 and
@@ -119,4 +121,27 @@ DR-21   medium     u_busy_latch's reset was the NAND of          The reset is fu
                    check-occ-delays on run pass14's routed       release and the latch's closing edge, where   12 runs pass at ss and ff, and check-clocks'
                    database).                                    either outcome is specified behaviour.        shift port skew counts both latches from
                                                                                                                scan_clk's falling edge.
+DR-22   high       A beacon read before a COEF_APPLY, a loop     The corrector brings out each beacon's set    test=tracking: COEF_APPLY swept across a
+                   update or a rebase switched the sets was      index, and the loop takes a beacon only when  beacon, two equal beacons 4 to 40 tdc_clk
+                   taken once the switch cleared the pending     it equals the active set. Otherwise it is     cycles apart, and a beacon behind a rebase
+                   state, so its residual under the old set      counted and its residual is not used.         trigger; each outcome is the set alone or
+                   was subtracted from the new set (8 of 8                                                     the set updated with its own residual (all
+                   applies within 40 ns of a beacon).                                                          three fail on the RTL before the fix).
+DR-23   high       At LOOP's reset gains the a1 step moved the   The a1 step pivots at the beacon's tau, so    test=tracking: forty beacons 1.5 us apart
+                   phase at a beacon by r tau / 2^ki, so the     a0 also takes tau x I, and the gain depends   from tau -2,000,000 to +445,000 bins, 0.08
+                   loop gain was above 2 beyond 171 ns after     on the beacon interval alone. LOOP resets to  slot off, LOOP at reset: the residual
+                   the epoch and negative before it, and the     ki 16, inside the stated bound                matches the model and settles to 0 (the RTL
+                   residual grew from 20 to 120 phase steps.     0 < D 2^-ki < 4 - 2^(1-kp).                   before the fix ends at -127, 110, -76).
+DR-24   high       The bridge's link resets cleared the other    Each end takes the other's reset state as     make probes, reset_phases: 32 resets at
+                   domain's logic at any point of a cycle, so    data through a synchronizer, so each link     random phases in mid-traffic, asserting that
+                   a CTRL write at hresetn could load some       reset asserts and releases at its own clock   every link reset changes only at its clock's
+                   bits, and a read at core_rst_n could end      edges; toggles are cleared only while the     edges (80 changes off the edge before the
+                   OKAY with part of its data.                   far detector is held.                         fix, none after); test=reset_host,
+                                                                                                               test=reset_core.
+DR-25   high       The tag FIFO's link resets changed the read   A four-phase clear handshake between the      make probes, reset_phases: the same
+                   pointer and valid under the corrector's       FIFO's sides, with link reset registers on    assertion on the FIFO's link resets, the
+                   first stage, and the TDC counters' enables,   each side's own clock; the count              corrector's FIFO valid and data and the
+                   inside a cycle, so a tag of two entries'      synchronizers keep their clear from the TDC   counters' enables; test=reset_tdc and
+                   bits could be corrected and a count could     reset.                                        probes reset_tdc.
+                   jump.
 ======  =========  ============================================  ============================================  ============================================

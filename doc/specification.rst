@@ -516,9 +516,9 @@ shift           10 ns, no hold, scan_clk to open_stage1  Scan side state into th
 shift           10 ns, no hold, tdc_clk and core_clk to  func_busy rises at least 18 ns before the gate's
                 u_scan_gate/GATE                         next latching edge, and its fall reaches the gate
                                                          only while scan_en is low, when the gate is closed
-shift           10 ns, no hold, tdc_clk and core_clk to  The latch sets again only while scan_clk is high, so
-                u_busy_latch/RESET_B                     a release near its closing edge settles in the low
-                                                         phase after it, before the scan gate latches
+shift           10 ns, no hold, tdc_clk and core_clk to  The latch sets again only while scan_clk is high,
+                u_busy_latch/RESET_B                     so a release near its closing edge settles in the
+                                                         low phase after it, before the scan gate latches
 func            False path from tdc_clk, core_clk and    Only the tester samples scan_out, and never in
                 hclk to scan_out                         functional operation
 shift           False path to hreadyout, hresp, hrdata,  The tester masks the functional outputs while the    The test program compares only scan_out during
