@@ -53,6 +53,8 @@ pass15            a3f2d4f   global rte   -0.272          -0.52          -0.089  
 pass15 (signoff)  26ddbb9   routed, GDS  +0.150          0.0            +0.048       0         0      910,410 um2
 pass16            d6ac24f   global rte   -0.154          -0.80          +0.038       0         -      891,264 um2
 pass16 (signoff)  d6ac24f   routed, GDS  +0.026          0.0            +0.036       0         0      910,526 um2
+trial-branches    fa6428c   placement    +0.029          0.0            +0.084       0         -      801,746 um2
+trial-branches    fa6428c   clock tree   +0.062          0.0            +0.052       -         -      886,034 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
 
 The overflow figures up to run pass10 were read from the router's
@@ -171,3 +173,6 @@ Records:
 - eco-detours.rst: the ECO on pass16's routed database with every net's
   guide kept through its full global route and routed detours buffered at
   their middle (148 slew pins after it, 158 in pass16), and what is left.
+- trial-branches.rst: output port buffers moved to their pins and clkinv_8
+  branch inverters, through the clock tree on pass16's RTL (core target
+  4.090 ns against 4.202 ns).
