@@ -15,11 +15,10 @@ with half the input capacitance. The trial ran `make route_global
 THREADS=8` in a fresh clone of fa6428c on the RTL of pass16, and was
 stopped after the clock tree to start run pass18 on the mended RTL.
 
-The place log moved 63 output port buffers. The rec_data buffers that
-timing-driven global placement had resized to clkbuf_8 were passed by,
-because the move matched buf cells only, and 30 of them stayed near
-x 2,400 to 2,630 um, y 523 to 548 um, against pins at x 2,859 um. Commit
-4642de8 matches clkbuf cells too. Lines from the tree log:
+The place log moved 63 output port buffers. Timing-driven global
+placement had resized 44 of the 65 record port buffers to clkbuf_8, and the
+move matched buf cells only, so those 44 stayed at x 2,397 to 2,666 um
+against pins at x 2,859 um. Commit 4642de8 matches clkbuf cells too. Lines from the tree log:
 
 ::
 
