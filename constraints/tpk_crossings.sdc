@@ -47,7 +47,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_to_tdc_syncs
 # ============================================================================
 # Request toggle into u_request_sync; hclk end up into u_core_link_reset
 set host_to_core_syncs [get_pins {u_bridge.u_request_sync.stage1*/D
-                                  u_bridge.u_core_link_reset.stage1/D}]
+                                  u_bridge.u_core_link_reset.stage1*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks $host_clock] -to $host_to_core_syncs
 set_false_path -hold -from [get_clocks $host_clock] -to $host_to_core_syncs
 
@@ -67,7 +67,7 @@ set_false_path -hold -from [get_clocks $host_clock] -to [get_clocks core_clk]
 set core_to_host_syncs [get_pins {u_bridge.u_acknowledge_sync.stage1*/D
                                   u_bridge.u_link_sync.stage1*/D
                                   u_bridge.u_cleared_sync.stage1*/D
-                                  u_bridge.u_hclk_link_reset.stage1/D}]
+                                  u_bridge.u_hclk_link_reset.stage1*/D}]
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_host_syncs
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_host_syncs
 
