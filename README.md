@@ -89,9 +89,29 @@ early, with a latch on scan_clk that reopens the scan side (the crossing
 runs of check-occ-delays on pass8, DR-19), that latch opened while
 test_mode is low (the unknown first shift bit of pass11, DR-20) and reset
 by func_busy alone (a 0.187 ns reset pulse on pass14's routed database,
-DR-21). All are in run pass16's routed database.
+DR-21). All are in run pass16's routed database. After pass16 four faults
+were mended together (design review DR-22 to DR-25): a beacon corrected with
+a coefficient set that has since been replaced is no longer used, the
+tracking loop's a1 step pivots at the beacon's tau and LOOP resets to ki 16,
+so the loop converges for beacon intervals up to 5.5 us, and the link resets
+of the host bridge and the tag FIFO now assert and release only at the
+receiving clock's edges, through synchronized handshakes.
 
 Known weaknesses, found by the runs and by reading the design:
+
+- The reset phase probe runs with zero delays, so it shows that every link
+  reset changes only at its clock's edges, but not the synchronizers'
+  metastability. That the cleared toggles and pointers are never taken as
+  requests, acknowledges or written entries rests on the handshakes'
+  construction (Specification, sections 3.2 and 3.10), and on the 10 ns
+  crossing bound being shorter than one hclk period.
+- The link reset registers and synchronizers have no reset of their own, so
+  tdc_clk, core_clk and hclk must run while a reset is asserted for them to
+  take known values.
+- With CTRL.epoch_auto set, a beacon still in the corrector when enable goes
+  from 1 to 0 and back to 1 within about nine core cycles could be used
+  against the new epoch, which the set check cannot see. Two CTRL writes
+  through the bridge take longer than that, so it was not tested.
 
 - Slew: after the ECO of run pass16, 158 pins stay over the limit at ss.
   About 25 nets were routed again in the ECO along the guides of its full
@@ -170,7 +190,7 @@ kit under `$PDK_ROOT`.
 | `make function` | `signoff run signoff/tpk.toml --only lock,design,bench,mutants` |
 | `make coverage` | sign-off coverage of the RTL |
 | `make occ` | zero-delay clock controller simulation; `bash tests/occ/run.sh --bad` shows it failing |
-| `make probes` | the bench's probe build in Verilator: saturation with preloaded macros, the corrector latency at its handshake, and the count registers after a TDC reset; `make probes-bad` shows it failing |
+| `make probes` | the bench's probe build in Verilator: saturation with preloaded macros, the corrector latency at its handshake, the count registers after a TDC reset, and each reset alone at random phases in mid-traffic with every link reset, the corrector's FIFO inputs and the TDC counters' enables checked to change only at their own clock's edges; `make probes-bad` shows it failing |
 | `make place`, `make cts` | synthesis to detailed placement, then the clock trees, one database per stage under build/flow |
 | `make route_global`, `make route` | global routing (stops on overflow, read from the router's final congestion table, unless `ALLOW_OVERFLOW=1`), then detailed routing with antenna repair |
 | `make eco` | repair of the routed database in six passes (func, shift, capture, then again on a routed extraction), each on its own extraction, with incremental routing after each func pass and the last, and a report session for every mode after |
