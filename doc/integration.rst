@@ -173,12 +173,15 @@ released through a two-stage synchronizer on its own tree. The chip resets the
 block as follows:
 
 1. Run tdc_clk, core_clk and hclk, and hold test_mode, scan_en and scan_in at 0.
+   The link reset registers of the tag FIFO and the host bridge have no reset
+   of their own and take their values from these clocks.
 2. Pull the three resets low in any order, and hold each low for at least
    100 ns (four hclk cycles), so that the other domains see it.
 3. Release them in any order.
 4. Start AHB transfers from the third hclk rising edge after hresetn rises. A
    transfer on the first two edges is ignored with a zero-wait OKAY, and one
-   gets ERROR until the core side is out of reset and the bridge has cleared.
+   gets ERROR until the core side is out of reset and the bridge has cleared,
+   about nine hclk cycles after the later of hresetn and core_rst_n rises.
 5. Poll STATUS.ready, which rises when the histogram clear has finished, about
    512 core_clk cycles after core_rst_n rises. Tags are discarded until then.
 
@@ -188,14 +191,18 @@ section 4).
 ==========  ========================================================================
 Reset       Effect at the ports
 ==========  ========================================================================
-tdc_rst_n   Tags in the tag FIFO are lost and new tags are discarded. CHANNEL_REJECTS
+tdc_rst_n   Tags in the tag FIFO are lost and new tags are discarded, from the third
+            tdc_clk edge after the fall (tag bus) and the third core_clk edge (FIFO
+            read side). CHANNEL_REJECTS
             and FIFO_OVERFLOWS read 0 from the first core_clk edge after the fall
             until a tag is rejected or lost again. Records and AHB go on.
-core_rst_n  rec_valid falls, queued records are lost, every core register is reset
-            and AHB transfers get ERROR. After release the histogram clear of step
-            5 runs.
+core_rst_n  rec_valid falls, queued records are lost, every core register but the
+            two TDC counts is reset, and AHB transfers get ERROR from the second or
+            third hclk edge. A transfer in flight ends with ERROR or its whole data.
+            After release the histogram clear of step 5 runs.
 hresetn     hreadyout is 1 and hresp 0 while it is low. A transfer in flight is
-            dropped, and a write takes effect once if it had reached the core.
+            dropped, and a write takes effect once, and whole, if it had reached the
+            core.
 ==========  ========================================================================
 
 5 Test
@@ -218,7 +225,8 @@ Chain    Flops  Trees, scan_in first   Lockup latches
 Each lockup latch (sky130_fd_sc_hd__dlxtn_1) is open while the launching
 tree's clock is low, so it adds no shift cycle. A full load takes 1,372
 scan_clk cycles, and the 1,371-flop chains take one pad bit. The clock
-controllers and all reset synchronizers are not scanned.
+controllers, all reset synchronizers and the link reset registers are not
+scanned.
 
 The table gives what the tester must hold at each port in each mode.
 
