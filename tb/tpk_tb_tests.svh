@@ -1285,12 +1285,36 @@ endtask
 // Reads of CHANNEL_REJECTS and FIFO_OVERFLOWS run back to back while a burst
 // is cut by tdc_rst_n. Each round moves the fall by 9.7 ns, so over 16 rounds
 // it sweeps one whole transfer. A read whose address phase is at or after the
-// fall must return 0. So must a read in flight when the fall comes less than
-// one core period after its address phase, because its request only reaches
-// the register file through a two-stage synchronizer on core_clk.
+// fall must return 0. So must a read in flight when the fall comes before the
+// third core_clk rising edge after its address phase. Its request toggle
+// leaves no earlier than the address phase and passes two synchronizer flops
+// on core_clk, so the register file takes the data at that edge or later.
 int window_zero_reads = 0;
 int window_flight_reads = 0;
 int window_early_reads = 0;
+
+real core_rise_time [0:63];
+int  core_rise_count = 0;
+
+always @(posedge core_clk) begin
+    core_rise_time[core_rise_count % 64] = $realtime;
+    core_rise_count++;
+end
+
+// Time of the given rising edge of core_clk after start, among the last 64
+task automatic core_edge_after(input real start, input int number, output real edge_time);
+    int first;
+    first = core_rise_count > 64 ? core_rise_count - 64 : 0;
+    for (int index = first; index < core_rise_count; index++)
+        if (core_rise_time[index % 64] > start) begin
+            number--;
+            if (number == 0) begin
+                edge_time = core_rise_time[index % 64];
+                return;
+            end
+        end
+    fail($sformatf("core_clk edge %0d after %0.1f ns not kept", number, start));
+endtask
 
 logic [31:0] window_count [0:1];
 real         window_fall;
@@ -1305,6 +1329,7 @@ task automatic window_read(input int round_index, input int read_index);
     real         fall;
     real         address_edge;
     real         data_edge;
+    real         third_edge;
     int          which;
 
     which = read_index % 2;
@@ -1332,7 +1357,8 @@ task automatic window_read(input int round_index, input int read_index);
                            window_released ? ", after the release" : ""));
     end else begin
         window_flight_reads++;
-        if (fall - address_edge < core_period) begin
+        core_edge_after(address_edge, 3, third_edge);
+        if (fall < third_edge) begin
             window_early_reads++;
             if (data != 32'h0)
                 fail($sformatf("round %0d: %s read %0d, TDC reset fall %0.1f ns after the address phase",
@@ -1381,7 +1407,7 @@ task automatic reset_window_reads();
             fail($sformatf("round %0d: counts %0d and %0d before the TDC reset, so the window tests nothing",
                            round_index, window_count[0], window_count[1]));
     end
-    $display("TDC reset window: %0d reads after the fall, %0d in flight, %0d of them within a core period",
+    $display("TDC reset window: %0d reads after the fall, %0d in flight, %0d of them before the third core edge",
              window_zero_reads, window_flight_reads, window_early_reads);
     if (window_early_reads == 0 || window_flight_reads < 8)
         fail("the reads did not straddle the TDC reset fall");
