@@ -1574,6 +1574,28 @@ task automatic host_reset_core(input int round_index);
                        core_cycles - core_release_cycle));
 endtask
 
+// Core resets of about the minimum length after a DWELL write. An odd number
+// of transfers leaves the request toggle set, and the core end must not take
+// it again when it leaves reset. The fall steps through one hclk period.
+task automatic short_core_resets();
+    logic [31:0] data;
+    for (int round_index = 0; round_index < 8; round_index++) begin
+        if ((bridge_transfers % 2) == 0)
+            reg_read(ID_ADDR, data);
+        reg_write(DWELL_ADDR, 32'h0000_2460 + 32'(round_index));
+        @(negedge hclk);
+        #(0.4 + 3.1 * round_index);
+        core_rst_n = 1'b0;
+        #(100.0 + 0.9 * round_index);
+        core_rst_n = 1'b1;
+        wait_bridge();
+        reg_expect(DWELL_ADDR, 32'h0001_0000, $sformatf("DWELL after short core reset %0d", round_index));
+        wait_us(0.3);
+        reg_expect(DWELL_ADDR, 32'h0001_0000, $sformatf("DWELL later after short core reset %0d", round_index));
+    end
+    wait_status(STATUS_READY, 1'b1, "STATUS.ready after the short core resets", 30.0);
+endtask
+
 task automatic test_reset_core();
     logic [31:0] data;
     int k;
@@ -1622,6 +1644,8 @@ task automatic test_reset_core();
     check_result(k, score, score >= longint'(value("THR_")), "first search after the core reset");
     reg_expect(OFFSET_ADDR, 32'h0, "OFFSET after one search");
     wait_status(STATUS_LOCKED, 1'b0, "STATUS.locked clear after one search", 1.0);
+
+    short_core_resets();
 endtask
 
 // Address phase edge counted from the release of hresetn
