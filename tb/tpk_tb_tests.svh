@@ -1285,12 +1285,36 @@ endtask
 // Reads of CHANNEL_REJECTS and FIFO_OVERFLOWS run back to back while a burst
 // is cut by tdc_rst_n. Each round moves the fall by 9.7 ns, so over 16 rounds
 // it sweeps one whole transfer. A read whose address phase is at or after the
-// fall must return 0. So must a read in flight when the fall comes less than
-// one core period after its address phase, because its request only reaches
-// the register file through a two-stage synchronizer on core_clk.
+// fall must return 0. So must a read in flight when the fall comes before the
+// third core_clk rising edge after its address phase. Its request toggle
+// leaves no earlier than the address phase and passes two synchronizer flops
+// on core_clk, so the register file takes the data at that edge or later.
 int window_zero_reads = 0;
 int window_flight_reads = 0;
 int window_early_reads = 0;
+
+real core_rise_time [0:63];
+int  core_rise_count = 0;
+
+always @(posedge core_clk) begin
+    core_rise_time[core_rise_count % 64] = $realtime;
+    core_rise_count++;
+end
+
+// Time of the given rising edge of core_clk after start, among the last 64
+task automatic core_edge_after(input real start, input int number, output real edge_time);
+    int first;
+    first = core_rise_count > 64 ? core_rise_count - 64 : 0;
+    for (int index = first; index < core_rise_count; index++)
+        if (core_rise_time[index % 64] > start) begin
+            number--;
+            if (number == 0) begin
+                edge_time = core_rise_time[index % 64];
+                return;
+            end
+        end
+    fail($sformatf("core_clk edge %0d after %0.1f ns not kept", number, start));
+endtask
 
 logic [31:0] window_count [0:1];
 real         window_fall;
@@ -1305,6 +1329,7 @@ task automatic window_read(input int round_index, input int read_index);
     real         fall;
     real         address_edge;
     real         data_edge;
+    real         third_edge;
     int          which;
 
     which = read_index % 2;
@@ -1332,7 +1357,8 @@ task automatic window_read(input int round_index, input int read_index);
                            window_released ? ", after the release" : ""));
     end else begin
         window_flight_reads++;
-        if (fall - address_edge < core_period) begin
+        core_edge_after(address_edge, 3, third_edge);
+        if (fall < third_edge) begin
             window_early_reads++;
             if (data != 32'h0)
                 fail($sformatf("round %0d: %s read %0d, TDC reset fall %0.1f ns after the address phase",
@@ -1381,7 +1407,7 @@ task automatic reset_window_reads();
             fail($sformatf("round %0d: counts %0d and %0d before the TDC reset, so the window tests nothing",
                            round_index, window_count[0], window_count[1]));
     end
-    $display("TDC reset window: %0d reads after the fall, %0d in flight, %0d of them within a core period",
+    $display("TDC reset window: %0d reads after the fall, %0d in flight, %0d of them before the third core edge",
              window_zero_reads, window_flight_reads, window_early_reads);
     if (window_early_reads == 0 || window_flight_reads < 8)
         fail("the reads did not straddle the TDC reset fall");
@@ -1548,6 +1574,28 @@ task automatic host_reset_core(input int round_index);
                        core_cycles - core_release_cycle));
 endtask
 
+// Core resets of about the minimum length after a DWELL write. An odd number
+// of transfers leaves the request toggle set, and the core end must not take
+// it again when it leaves reset. The fall steps through one hclk period.
+task automatic short_core_resets();
+    logic [31:0] data;
+    for (int round_index = 0; round_index < 8; round_index++) begin
+        if ((bridge_transfers % 2) == 0)
+            reg_read(ID_ADDR, data);
+        reg_write(DWELL_ADDR, 32'h0000_2460 + 32'(round_index));
+        @(negedge hclk);
+        #(0.4 + 3.1 * round_index);
+        core_rst_n = 1'b0;
+        #(100.0 + 0.9 * round_index);
+        core_rst_n = 1'b1;
+        wait_bridge();
+        reg_expect(DWELL_ADDR, 32'h0001_0000, $sformatf("DWELL after short core reset %0d", round_index));
+        wait_us(0.3);
+        reg_expect(DWELL_ADDR, 32'h0001_0000, $sformatf("DWELL later after short core reset %0d", round_index));
+    end
+    wait_status(STATUS_READY, 1'b1, "STATUS.ready after the short core resets", 30.0);
+endtask
+
 task automatic test_reset_core();
     logic [31:0] data;
     int k;
@@ -1596,6 +1644,8 @@ task automatic test_reset_core();
     check_result(k, score, score >= longint'(value("THR_")), "first search after the core reset");
     reg_expect(OFFSET_ADDR, 32'h0, "OFFSET after one search");
     wait_status(STATUS_LOCKED, 1'b0, "STATUS.locked clear after one search", 1.0);
+
+    short_core_resets();
 endtask
 
 // Address phase edge counted from the release of hresetn
