@@ -133,18 +133,22 @@ Known weaknesses, found by the runs and by reading the design:
   block.
 - The probe build reaches inside the design, so the saturation test and the
   corrector latency figure run in `make probes`, outside sign-off's bench.
-  The corrector latency is exactly 9 cycles, the limit. The registers
-  pattern_pending and the histogram's read_near survive their missing-reset
-  mutants, which reading shows to be equivalent in functional mode (read_near
-  is loaded from an accepted tag, and no tag is accepted until the clear
-  after reset has run 512 cycles). Sign-off's mutants check (run pass16)
-  lists six survivors: those two, two stuck-at faults in the saturating
-  increment's carry logic (21 and 26, the saturation cases that only
-  `make probes` reaches), and two in the core clock controller (16, the
-  busy latch's reset stuck active, and 105, func_busy without its
-  open_stage2 term), which only test-mode captures reach and sign-off's
-  bench never runs, since it does not toggle scan_clk. Whether `make occ`
-  kills 16 and 105 has not been run; they have no better test yet.
+  The corrector latency is exactly 9 cycles, the limit. Sign-off's mutants
+  check on the mended RTL (commit fab3402, run by `make function`) passes
+  with 26 of 30 caught in its draw of all mutants and lists six survivors.
+  Two are in the saturating increment's carry logic (22 and 28), which
+  only counts near 2^32 reach, as the probe build's saturation case does.
+  Two are in the core clock controller (18, the busy latch's reset stuck
+  active, and 104, func_busy without its armed term), which only test-mode
+  captures reach and the bench never runs, since it does not toggle
+  scan_clk; `make occ` on a copy of the RTL with each mutation fails on 18
+  and passes on 104. The histogram's read_near survives its missing-reset
+  mutant (90), which reading shows to be equivalent in functional mode,
+  because it is loaded from an accepted tag and no tag is accepted until
+  the clear after reset has run 512 cycles. The bridge's core_cleared
+  survives its missing-reset mutant (29): a replayed request shows only
+  after core resets of about 23 ns, under the Interface's 100 ns minimum,
+  and the bench's eight core resets of 100 to 106 ns do not show it.
 - scan_clk is not toggled in the bench, so the AHB domain clocked by scan_clk
   in test mode is not simulated at the ports.
 - The controller of commit f47af75 completes a capture that scan_en cuts
