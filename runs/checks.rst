@@ -30,6 +30,27 @@ by scan_en, and with a three-pulse window. Both are caught:
     OCC func_period 12.5 ns, scan_clk running, fault mux: 2000 requests, 2000 failed, 25600 functional and 10000 scan pulses, functional mode 20 misses
     OCC func_period 12.5 ns, scan_clk running, fault window3: 2000 requests, 2000 failed, 6000 functional and 10000 scan pulses, functional mode 0 misses
 
+The sweep also samples both gate enables at every falling edge of func_clk
+and fails if the scan gate's enable is high while the functional gate's is.
+It was run on a copy of the controller whose func_busy rises only with the
+window (``func_busy <= capture_window``). The copy gives the same pulses on
+every request, because at either period no scan_clk edge falls in the
+window's first cycle, but it leaves the scan gate enabled in that cycle
+whenever scan_en has already risen again. Only the runs with scan_en low for
+one to three periods fail:
+
+::
+
+    MISS scan gate enabled in the window at 340.000 ns (phase 0.1, fall 0.2, rise 0.2)
+    OCC func_period 10.0 ns, scan_clk running, scan_en low 1 to 3 periods, fault none: 3840 requests, 880 failed, 7680 functional and 17920 scan pulses, functional mode 0 misses
+    OCC func_period 12.5 ns, scan_clk quiet, scan_en low 1 to 3 periods, fault none: 4800 requests, 1536 failed, 9600 functional and 21424 scan pulses, functional mode 0 misses
+    FAIL clock controller simulation
+
+With scan_en held low for the 160 ns that the Ugrandite-TPK Integration Notes
+require (section 5), scan_en is still low in that cycle and the copy passes.
+The change is therefore not visible at the clock output under the tester's
+stated timing.
+
 The simulation has no cell or wire delays yet. The runs with routed delays at
 ss and ff come with the first routed database.
 

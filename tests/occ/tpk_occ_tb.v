@@ -193,6 +193,15 @@ module tpk_occ_tb;
         out_fall = $realtime;
     end
 
+    // Scan gate closed while the window is open
+    // Sampled at the falling edge of func_clk, because the window and
+    // func_busy change on the same functional edge and a zero-delay model
+    // may show either first.
+    always @(negedge func_clk) begin
+        if (checking && dut.u_func_gate.GATE === 1'b1 && dut.u_scan_gate.GATE !== 1'b0)
+            report("scan gate enabled in the window");
+    end
+
     // ------------------------------------------------------------------------
     // Capture requests
     // ------------------------------------------------------------------------
