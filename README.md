@@ -141,8 +141,9 @@ Known weaknesses, found by the runs and by reading the design:
   Two are in the core clock controller (18, the busy latch's reset stuck
   active, and 104, func_busy without its armed term), which only test-mode
   captures reach and the bench never runs, since it does not toggle
-  scan_clk; `make occ` on a copy of the RTL with each mutation fails on 18
-  and passes on 104. The histogram's read_near survives its missing-reset
+  scan_clk; `make occ` fails on a copy of the RTL with either mutation (on
+  104 only in the short captures, where it checks that the scan gate's
+  enable is low while the capture window is open). The histogram's read_near survives its missing-reset
   mutant (90), which reading shows to be equivalent in functional mode,
   because it is loaded from an accepted tag and no tag is accepted until
   the clear after reset has run 512 cycles. The bridge's core_cleared
