@@ -136,14 +136,19 @@ puts "place: $dout_buffers SRAM read data pins buffered"
 # ============================================================================
 # Output port buffers
 # ============================================================================
-# Each output's port buffer moves to its pin, and repair then buffers the
-# wire from the register. Timing-driven placement may have resized a port
-# buffer to a clkbuf. The placer had left the rec_data buffers beside
-# the output FIFO, 750 um from their pins, where a buf_8 drove 0.13 pF of
-# wire over the slew limit (run pass16).
+# Each output's port buffer moves to its pin, and the register that drives
+# it moves beside it, so that the output registers sit at the block's edge.
+# Timing-driven placement may have resized a port buffer to a clkbuf. The
+# placer had left the rec_data buffers beside the output FIFO, 750 um from
+# their pins, where a buf_8 drove 0.13 pF of wire over the slew limit (run
+# pass16), and with the buffers alone at the pins the registers drove that
+# wire, 0.15 ns over the record outputs' budget at global route (run
+# pass18).
 set core [$block getCoreArea]
 set port_buffer_inset 5.0
 set moved_port_buffers 0
+set moved_registers 0
+set register_offset [expr {round(12.0 * [dbu])}]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
@@ -164,8 +169,51 @@ foreach bterm [$block getBTerms] {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     incr moved_port_buffers
+
+    if {[string match scan_* [$bterm getName]]} {
+        continue
+    }
+    # Back through any buffers that placement put ahead of the port buffer
+    set chain {}
+    set stage $inst
+    for {set step 0} {$step < 4} {incr step} {
+        set source ""
+        foreach iterm [[[$stage findITerm A] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [$iterm getInst]
+            }
+        }
+        if {$source eq "" || [$source isFixed]} {
+            break
+        }
+        set source_master [[$source getMaster] getName]
+        if {[string match *df* $source_master]} {
+            lappend chain $source
+            break
+        }
+        if {!([string match sky130_fd_sc_hd__buf_* $source_master] || [string match sky130_fd_sc_hd__clkbuf_* $source_master])} {
+            break
+        }
+        lappend chain $source
+        set stage $source
+    }
+    if {[llength $chain] == 0 || ![string match *df* [[[lindex $chain end] getMaster] getName]]} {
+        continue
+    }
+    set register_x [expr {$pin_x < ([$core xMin] + [$core xMax]) / 2 ? $x + $register_offset : $x - $register_offset}]
+    set register_y [expr {$pin_y < ([$core yMin] + [$core yMax]) / 2 ? $y + $register_offset : $y - $register_offset}]
+    if {abs($pin_x - $x) > abs($pin_y - $y)} {
+        set register_y $y
+    } else {
+        set register_x $x
+    }
+    foreach cell $chain {
+        $cell setLocation $register_x $register_y
+        $cell setPlacementStatus PLACED
+    }
+    incr moved_registers
 }
-puts "place: $moved_port_buffers output port buffers moved to their pins"
+puts "place: $moved_port_buffers output port buffers moved to their pins, $moved_registers registers beside them"
 
 # ============================================================================
 # Repair on placement parasitics
