@@ -99,6 +99,11 @@ receiving clock's edges, through synchronized handshakes.
 
 Known weaknesses, found by the runs and by reading the design:
 
+- CI runs over its 20-minute aim: `make ci THREADS=4` with an empty HOME
+  in a fresh clone of commit 2de65dc passed its 10 steps in 39 minutes 41
+  seconds, about half of it in global placement, which the requirements
+  ask CI to run.
+
 - The reset phase probe runs with zero delays, so it shows that every link
   reset changes only at its clock's edges, but not the synchronizers'
   metastability. That the cleared toggles and pointers are never taken as
