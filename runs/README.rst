@@ -53,6 +53,10 @@ pass15            a3f2d4f   global rte   -0.272          -0.52          -0.089  
 pass15 (signoff)  26ddbb9   routed, GDS  +0.150          0.0            +0.048       0         0      910,410 um2
 pass16            d6ac24f   global rte   -0.154          -0.80          +0.038       0         -      891,264 um2
 pass16 (signoff)  d6ac24f   routed, GDS  +0.026          0.0            +0.036       0         0      910,526 um2
+pass18            f0c9918   placement    -0.154          -1.40          +0.065       0         -      841,852 um2
+pass18            f0c9918   clock tree   +0.049          0.0            +0.051       -         -      933,514 um2
+pass18            f0c9918   global rte   -0.402          -8.27          +0.024       0         -      945,074 um2
+pass18            f0c9918   routed       -0.048          -0.17          -0.037       0         0      -
 trial-branches    fa6428c   placement    +0.029          0.0            +0.084       0         -      801,746 um2
 trial-branches    fa6428c   clock tree   +0.062          0.0            +0.052       -         -      886,034 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
@@ -176,3 +180,7 @@ Records:
 - trial-branches.rst: output port buffers moved to their pins and clkinv_8
   branch inverters, through the clock tree on pass16's RTL (core target
   4.090 ns against 4.202 ns).
+
+- pass18.rst: the first whole run of the mended RTL (DR-22 to DR-25), stopped
+  in ECO pass 6 by the end of the working session; the shift gating miss at
+  the TDC controller's busy gate (-0.311 ns after pass 5).

@@ -20,7 +20,19 @@ southeast corner as boxes. The placed block of the first pass is in
 
 ## Status
 
-The block is not signed off. The last whole sign-off run is run pass16
+The block is not signed off. The RTL has changed since the last whole
+sign-off run: the four mends of design review DR-22 to DR-25 (tracking
+loop and link resets) are in no signed-off database yet. Run pass18, the
+first whole run of the mended RTL ([runs/pass18.rst](runs/pass18.rst),
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` in a fresh clone of commit
+f0c9918), was stopped in the sixth pass of its ECO by the end of the working session,
+so it has no sign-off verdict. Before its ECO the routed database read
+func setup -0.048 ns at ss and hold -0.037 ns at ff with 1,151 slew pins,
+and after the fifth pass the shift gating check at the TDC controller's
+busy gate still missed by 0.311 ns. The figures below are those of
+run pass16, whose RTL is older.
+
+The last whole sign-off run is run pass16
 ([runs/pass16.rst](runs/pass16.rst)): `make signoff
 SIGNOFF_FLAGS=--record THREADS=8` in a fresh clone of commit d6ac24f,
 whose ECO was taken up again at its fifth pass after a session stop, so
