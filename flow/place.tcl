@@ -82,10 +82,14 @@ foreach iterm $controller_pins {
 # pass11, check-occ-delays), so the change landed in the window at offsets
 # up to about 1.2 ns. The latch takes a change at its next opening edge,
 # 20 ns on, as long as it arrives after the closing edge and before the
-# opening one, which leaves about 1.2 to 4.8 ns of added delay at ss. Two
-# dlygate4sd3_1 give about 2.0 ns at ss and 0.7 ns at ff, the middle of
-# that window at ss and more margin at ff, where every run passed.
+# opening one. The busy gates bound the delay from above: scan_en must
+# reach them before the falling scan_clk edge there, 2.42 ns after the
+# port at ss with the port budget and the clock uncertainty (run pass18),
+# and the controllers lie about 1.4 mm from the scan_en pin. One
+# dlygate4sd3_1 gives 1.14 ns at ss and 0.35 ns at ff, and the branch
+# buffer 0.28 ns at ss; two left no room for the wire (-0.13 ns with none).
 set feed $scan_en_port
+set controller_cells [list $buffer]
 for {set stage 1} {$stage <= $controller_delay_stages} {incr stage} {
     set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $controller_delay_cell] scan_en_controller_delay_$stage]
     set delay_net  [odb::dbNet_create $block scan_en_controller_delay_$stage]
@@ -93,6 +97,7 @@ for {set stage 1} {$stage <= $controller_delay_stages} {incr stage} {
     [$delay_cell findITerm X] connect $delay_net
     $delay_cell setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
     $delay_cell setPlacementStatus PLACED
+    lappend controller_cells $delay_cell
     set feed $delay_net
 }
 [$buffer findITerm A] connect $feed
@@ -100,6 +105,40 @@ for {set stage 1} {$stage <= $controller_delay_stages} {incr stage} {
 $buffer setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
 $buffer setPlacementStatus PLACED
 $branch setDoNotTouch 1
+
+# The port's net keeps two loads: the first delay cell and a buffer at the
+# pin that takes every other load, the enable tree of the scan flops and
+# clock gates. On the port's net itself, repair had strung the tree as a
+# chain of about 30 buffers with the delay cells at its far end, 10.9 ns
+# over the busy gates' bound at ss, and the ECO then removed the delay
+# cells as buffers (run pass18). The delay cells and the branch buffer are
+# kept from removal and resizing.
+set tree_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] scan_en_tree_buffer]
+set tree_net    [odb::dbNet_create $block scan_en_tree]
+$tree_net setSigType SIGNAL
+set first_delay [expr {$controller_delay_stages > 0 ? [$block findInst scan_en_controller_delay_1] : $buffer}]
+set tree_loads 0
+foreach iterm [$scan_en_port getITerms] {
+    if {[$iterm getInst] eq $first_delay} {
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $tree_net
+    incr tree_loads
+}
+[$tree_buffer findITerm A] connect $scan_en_port
+[$tree_buffer findITerm X] connect $tree_net
+set pin [[$block findBTerm scan_en] getBBox]
+set core [$block getCoreArea]
+set inset [expr {round(5.0 * [dbu])}]
+$tree_buffer setLocation \
+    [expr {max([$core xMin] + $inset, min([$core xMax] - $inset - [[$tree_buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}] \
+    [expr {max([$core yMin] + $inset, min([$core yMax] - $inset - [[$tree_buffer getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
+$tree_buffer setPlacementStatus PLACED
+foreach cell $controller_cells {
+    $cell setDoNotTouch 1
+}
+puts "place: $tree_loads scan enable tree loads behind scan_en_tree_buffer"
 puts "place: [llength $controller_pins] controller pins on their own scan_en buffer"
 
 # ============================================================================

@@ -147,7 +147,7 @@ set hold_margin    0.05
 # Delay cells ahead of the controllers' scan_en buffer (place.tcl gives the
 # window that sets their delay)
 set controller_delay_cell   sky130_fd_sc_hd__dlygate4sd3_1
-set controller_delay_stages 2
+set controller_delay_stages 1
 
 # ============================================================================
 # Clocks
