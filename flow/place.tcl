@@ -89,7 +89,6 @@ foreach iterm $controller_pins {
 # dlygate4sd3_1 gives 1.14 ns at ss and 0.35 ns at ff, and the branch
 # buffer 0.28 ns at ss; two left no room for the wire (-0.13 ns with none).
 set feed $scan_en_port
-set controller_cells [list $buffer]
 for {set stage 1} {$stage <= $controller_delay_stages} {incr stage} {
     set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $controller_delay_cell] scan_en_controller_delay_$stage]
     set delay_net  [odb::dbNet_create $block scan_en_controller_delay_$stage]
@@ -97,7 +96,6 @@ for {set stage 1} {$stage <= $controller_delay_stages} {incr stage} {
     [$delay_cell findITerm X] connect $delay_net
     $delay_cell setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
     $delay_cell setPlacementStatus PLACED
-    lappend controller_cells $delay_cell
     set feed $delay_net
 }
 [$buffer findITerm A] connect $feed
@@ -111,8 +109,9 @@ $branch setDoNotTouch 1
 # clock gates. On the port's net itself, repair had strung the tree as a
 # chain of about 30 buffers with the delay cells at its far end, 10.9 ns
 # over the busy gates' bound at ss, and the ECO then removed the delay
-# cells as buffers (run pass18). The delay cells and the branch buffer are
-# kept from removal and resizing.
+# cells as buffers (run pass18). The delay cells stay free of dont_touch:
+# with it, repair_design stopped on the port's net (RSZ-3006, failed to
+# insert a buffer before loads, run pass19).
 set tree_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16] scan_en_tree_buffer]
 set tree_net    [odb::dbNet_create $block scan_en_tree]
 $tree_net setSigType SIGNAL
@@ -135,9 +134,6 @@ $tree_buffer setLocation \
     [expr {max([$core xMin] + $inset, min([$core xMax] - $inset - [[$tree_buffer getMaster] getWidth], ([$pin xMin] + [$pin xMax]) / 2))}] \
     [expr {max([$core yMin] + $inset, min([$core yMax] - $inset - [[$tree_buffer getMaster] getHeight], ([$pin yMin] + [$pin yMax]) / 2))}]
 $tree_buffer setPlacementStatus PLACED
-foreach cell $controller_cells {
-    $cell setDoNotTouch 1
-}
 puts "place: $tree_loads scan enable tree loads behind scan_en_tree_buffer"
 puts "place: [llength $controller_pins] controller pins on their own scan_en buffer"
 
