@@ -88,6 +88,11 @@ foreach iterm $controller_pins {
 # and the controllers lie about 1.4 mm from the scan_en pin. One
 # dlygate4sd3_1 gives 1.14 ns at ss and 0.35 ns at ff, and the branch
 # buffer 0.28 ns at ss; two left no room for the wire (-0.13 ns with none).
+# One is still too many: repair put four buffers (1.41 ns at ss) on the
+# way to the controllers, the gating check missed by 0.425 ns on the tree
+# database, and the ECO's first shift pass removed the delay cell, which
+# took the check to +0.966 ns (run pass19). The scan latches' hold at ff
+# was +0.807 ns with the cell on the tree database.
 set feed $scan_en_port
 for {set stage 1} {$stage <= $controller_delay_stages} {incr stage} {
     set delay_cell [odb::dbInst_create $block [[ord::get_db] findMaster $controller_delay_cell] scan_en_controller_delay_$stage]

@@ -1,0 +1,107 @@
+.. ----------------------------------------------------------------------------
+.. pass19.rst    Whole run of the mended RTL with scan_en ahead of the tree
+.. ----------------------------------------------------------------------------
+
+=====================================================================
+Run pass19: whole run of the mended RTL with scan_en ahead of the tree
+=====================================================================
+
+Run pass19 is a fresh clone of commit adff204 in which `make route
+THREADS=8` stopped in the placement stage on RSZ-3006 (repair_design
+could not buffer the scan_en port's net, whose load, the controllers'
+delay cell, was dont_touch). Commit 0f599d1 takes the dont_touch off; it
+was pulled into the stopped clone, and `make route THREADS=8` went on
+from the placement stage, whose global placement (the same inputs in both
+commits) it kept. `make signoff SIGNOFF_FLAGS=--record THREADS=8` then
+ran in the same clone on the routed database. Every stage from placement
+on, and sign-off, ran on the scripts of commit 0f599d1, and its global
+placement equals a fresh run of that commit's (the stage stamps hash the
+stage's inputs).
+
+Against run pass18 (commit f0c9918), the clone adds:
+
+- the output register behind each output port buffer moved beside it
+  (commit 0d3e2b1);
+- scan_en to the clock controllers ahead of the scan enable tree: the
+  port's net drives only the controllers' delay cell and a buf_16 at the
+  pin that takes the 11,468 tree loads, and one dlygate4sd3_1 in place of
+  two (commits adff204 and 0f599d1).
+
+Stages
+======
+
+From the stage logs and reports/runtime.txt of the run (ss_100C_1v60 for
+setup, ff_n40C_1v95 for hold):
+
+==============  ========  ================================================
+Stage           Time      Result
+==============  ========  ================================================
+synth           79 s      58,281 cells (as pass18)
+place_global    1,282 s   core setup -1.679 ns (TNS -137.4 ns), hold
+                          +0.036 ns, as pass18
+place           981 s     11,468 scan enable loads behind
+                          scan_en_tree_buffer; 107 output port buffers
+                          at their pins and 99 registers beside them;
+                          first global route core setup -0.680 ns, after
+                          repair -0.131 ns (TNS -1.05 ns), overflow 0
+                          (pass18: -0.154 ns)
+cts             437 s     core target 4.023 ns (4.003 ns in pass18);
+                          core setup +0.252 ns, hold +0.053 ns after
+                          repair (pass18: +0.049 and +0.051 ns)
+route_global    422 s     overflow 0; core setup -0.510 ns (TNS
+                          -8.57 ns), hold +0.050 ns; 84,767 cells,
+                          947,402 um2 (pass18: -0.402 ns)
+route           7,245 s   first detailed route clean; antenna round 1 on
+                          674 nets (3,869 diodes), round 2 on 47 nets
+                          (128 diodes); 0 violations left
+eco extraction  -         func setup -0.013 ns (1 endpoint), hold
+                          +0.012 ns at ff, 1,038 pins over the slew
+                          limit at ss, none over capacitance
+==============  ========  ================================================
+
+scan_en at the controllers
+==========================
+
+In pass18, repair in the placement stage had strung the scan enable tree
+on the port's net as a chain of about 30 buffers, with the controllers'
+two delay cells at its far end. On pass18's routed database (first
+extraction, shift mode, ss) scan_en reached the TDC controller's busy gate
+10.944 ns after its gating bound, and the ECO's shift passes removed the
+two delay cells as buffers and left -0.311 ns.
+
+In this run the port's net has two loads. Read in a scratch session on
+the tree database with placement estimates (shift SDC, ss), the path is
+the port, four repair buffers over the 1.4 mm to the controllers
+(1.41 ns), the delay cell (1.17 ns) and the branch buffer (0.29 ns), and
+the gating check at both busy gates misses by 0.425 ns against a bound of
+2.44 ns from the port. The hold check at the scan latches is +0.807 ns at
+ff.
+
+ECO (flow/eco.tcl of commit 0f599d1)
+====================================
+
+From the pass logs (repair_design and repair_timing tables):
+
+============  ========  ========================================================
+Pass          Time      Work
+============  ========  ========================================================
+1 (func)      1,717 s   one input port buffered; repair_design on 626 slew
+                        violations (397 resized, 191 buffers on 358 nets),
+                        then 82 buffers on 76 nets; 8 buffers at the middle
+                        of routed detours; 689 new or resized cells, 1,690
+                        nets routed (116 without a guide, full global
+                        route); clean
+2 (shift)     168 s     129 slew violations (78 resized, 46 buffers), then
+                        30 buffers; shift gating setup at the busy gates
+                        -0.206 ns on estimates, +0.966 ns after one buffer
+                        removed, the controllers' delay cell; 172 new or
+                        resized cells
+3 (capture)   149 s     6 new or resized cells; no setup violation
+4 (func)      1,640 s   10 new or resized cells; 396 nets routed (106
+                        without a guide, full global route in 908 s); clean
+5 (shift)     175 s     on pass 4's routed extraction: no setup violation;
+                        41 slew violations (8 resized, 4 buffers), then 28
+                        buffers; 45 new or resized cells
+6 (capture)   -         detailed route of its nets clean in 811 s; antenna
+                        round 1 on 47 nets
+============  ========  ========================================================

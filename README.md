@@ -22,15 +22,16 @@ southeast corner as boxes. The placed block of the first pass is in
 
 The block is not signed off. The RTL has changed since the last whole
 sign-off run: the four mends of design review DR-22 to DR-25 (tracking
-loop and link resets) are in no signed-off database yet. Run pass18, the
-first whole run of the mended RTL ([runs/pass18.rst](runs/pass18.rst),
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` in a fresh clone of commit
-f0c9918), was stopped in the sixth pass of its ECO by the end of the working session,
-so it has no sign-off verdict. Before its ECO the routed database read
-func setup -0.048 ns at ss and hold -0.037 ns at ff with 1,151 slew pins,
-and after the fifth pass the shift gating check at the TDC controller's
-busy gate still missed by 0.311 ns. The figures below are those of
-run pass16, whose RTL is older.
+loop and link resets) are in no signed-off database yet. Run pass19
+([runs/pass19.rst](runs/pass19.rst), a fresh clone whose stages from
+placement on ran on the scripts of commit 0f599d1) is the first run of the
+mended RTL through the whole ECO; its sign-off and own checks had not
+finished when this was written. Its routed database read func setup
+-0.013 ns at ss and hold +0.012 ns at ff before the ECO, and the shift
+gating check at the busy gates, which ended run pass18 at -0.311 ns, was
+met at +0.966 ns after the ECO's first shift pass. Run pass18
+([runs/pass18.rst](runs/pass18.rst)) was stopped in its ECO. The figures
+below are those of run pass16, whose RTL is older.
 
 The last whole sign-off run is run pass16
 ([runs/pass16.rst](runs/pass16.rst)): `make signoff
