@@ -184,3 +184,6 @@ Records:
 - pass18.rst: the first whole run of the mended RTL (DR-22 to DR-25), stopped
   in ECO pass 6 by the end of the working session; the shift gating miss at
   the TDC controller's busy gate (-0.311 ns after pass 5).
+- pass19.rst: the mended RTL with scan_en reaching the clock controllers
+  ahead of the scan enable tree, through the ECO, sign-off and the own
+  checks as far as they ran.

@@ -2,9 +2,9 @@
 .. pass19.rst    Whole run of the mended RTL with scan_en ahead of the tree
 .. ----------------------------------------------------------------------------
 
-=====================================================================
+======================================================================
 Run pass19: whole run of the mended RTL with scan_en ahead of the tree
-=====================================================================
+======================================================================
 
 Run pass19 is a fresh clone of commit adff204 in which `make route
 THREADS=8` stopped in the placement stage on RSZ-3006 (repair_design
