@@ -102,6 +102,42 @@ Pass          Time      Work
 5 (shift)     175 s     on pass 4's routed extraction: no setup violation;
                         41 slew violations (8 resized, 4 buffers), then 28
                         buffers; 45 new or resized cells
-6 (capture)   -         detailed route of its nets clean in 811 s; antenna
-                        round 1 on 47 nets
+6 (capture)   2,792 s   12 new or resized cells (no setup violation); its
+                        nets routed clean in 811 s; antenna round 1 on 47
+                        nets (1,788 s to its end), round 2 on 4 (542 s),
+                        round 3 on 1 (447 s); 0 violations, no antenna left
 ============  ========  ========================================================
+
+The ECO's own report sessions (reports/8_eco.txt; before is the routed
+database's first extraction, after the last pass's):
+
+========  ======  ==========  ==========  ==========  ============  ============
+Mode      Corner  Check       WNS before  WNS after   Fails before  Fails after
+========  ======  ==========  ==========  ==========  ============  ============
+func      ss      setup       -0.013      -0.409      1             19
+func      ff      hold        +0.012      +0.035      0             0
+shift     ss      setup       -0.149      +1.062      2             0
+shift     ff      hold        -0.031      +0.051      1             0
+capture   ss      setup       -0.013      -0.409      1             19
+capture   ff      hold        +0.042      +0.035      0             0
+all       ss      slew        1,038 pins  11 pins
+========  ======  ==========  ==========  ==========  ============  ============
+
+Setup lost in the last pass
+===========================
+
+Read in scratch sessions (func SDC, ss, each database with the extraction
+of its own routing), no func path failed on pass 3's or pass 5's output,
+and 19 fail on 8_eco.odb: offset[0] to offset[9] (worst -0.409 ns at
+offset[8]) and the correlator's match_k[0] to match_k[9] (worst
+-0.181 ns), all from threshold_reg through the correlator's best-score
+comparison. On the worst path two repeater nets, driven by wire58503 and
+wire58502 (buf_16), went from 0.010 and 0.004 pF to 0.199 and 0.183 pF
+between pass 5's output and pass 6's. The two buffers and the gates that
+they drive took 0.73 ns more, other stages a little less, and the path's
+arrival rose by 0.536 ns (14.662 to 15.198 ns). Pass 6 routed 114 nets and ran
+three antenna rounds, each a detailed route of the whole block, after its
+own repair had timed the capture mode on estimates; nothing timed the
+routed result again before the database was written. The launch clock at
+threshold[3]_reg arrives 0.58 ns after the capture clock at offset[8]_reg
+(3.791 against 3.208 ns), so the path had little room.

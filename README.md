@@ -29,7 +29,11 @@ mended RTL through the whole ECO; its sign-off and own checks had not
 finished when this was written. Its routed database read func setup
 -0.013 ns at ss and hold +0.012 ns at ff before the ECO, and the shift
 gating check at the busy gates, which ended run pass18 at -0.311 ns, was
-met at +0.966 ns after the ECO's first shift pass. Run pass18
+met at +0.966 ns after the ECO's first shift pass. The ECO's last pass
+(capture) then lost func and capture setup: -0.409 ns on 19 endpoints
+(offset_reg and the correlator's match_k_reg, from threshold_reg), after
+its three antenna rounds had routed two repeater nets on that path again
+with about 0.19 pF each; slew fell to 11 pins at ss. Run pass18
 ([runs/pass18.rst](runs/pass18.rst)) was stopped in its ECO. The figures
 below are those of run pass16, whose RTL is older.
 
