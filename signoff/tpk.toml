@@ -163,12 +163,6 @@ modes  = ["func"]
 from   = ["u_tdc_reset.stage2_reg"]
 reason = "the TDC reset reaches the core domain in two ways. As a level into u_tag_fifo.u_read_control_sync, it asserts and releases read_link_rst_n from u_tag_fifo.u_read_link, a register without asynchronous reset, at core_clk edges. It also clears u_tag_fifo.u_read_reset at once, which clears only the count synchronizers and is released at a core_clk edge. The Gray counts are cleared by the same reset and cannot step until the clear handshake has released the tag path, so neither edge cuts a count."
 
-[[crossing]]
-scheme = "reset"
-modes  = ["func"]
-from   = ["u_core_reset.stage2_reg", "u_hclk_reset.stage2_reg"]
-reason = "the core and AHB resets reach the far end of the tag FIFO and the host bridge only as data, through synchronizers without reset whose outputs assert and release the link resets at the far clock's edges. The only other path, through each link reset's test bypass multiplexer, is selected when test_mode is 1, which func mode holds at 0."
-
 # Clock controllers
 [[crossing]]
 scheme = "synchroniser"
