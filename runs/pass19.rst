@@ -141,3 +141,72 @@ own repair had timed the capture mode on estimates; nothing timed the
 routed result again before the database was written. The launch clock at
 threshold[3]_reg arrives 0.58 ns after the capture clock at offset[8]_reg
 (3.791 against 3.208 ns), so the path had little room.
+
+Sign-off (signoff 1.6d, build/signoff/full)
+===========================================
+
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` in the clone. Checks as
+they reported:
+
+SIGNOFF FAIL: 24 checks passed; failed crossings, slack, clocks and
+rebuilt; electrical open; lock, frozen, levels, faults and record not
+applicable (record wrote 19 figures to runs/signoff.csv).
+
+- passed: design, size, structure, bench (18 of 18), coverage, equiv,
+  antenna, placement, grid, parasitics, corners, power, constrained, sdc,
+  exceptions, routing, macros, ir (0.99% on VPWR, 1.01% on VGND, 18.1 mV),
+  lvs, rtl, gatesim, mutants (survivors 18, 22, 28, 29 in all; 90 and 104
+  in control, as listed in the README), drc (3,877 s; macros as black
+  boxes, density not checked) and goals.
+- failed: rebuilt (the committed views were pass16's; now committed from
+  this run); crossings, 19 of 20, on the reset entry for
+  u_core_reset.stage2_reg and u_hclk_reset.stage2_reg, which matched no
+  crossing that an earlier entry had not taken; slack, func and capture
+  setup at ss -0.40944 ns, threshold[3]_reg/Q to offset[8]_reg/D, 19 of
+  25,478 endpoints missing by 4.653 ns in all; clocks, clock pin slew at
+  tt 199.11 ps against 150 ps at u_correlator.gen_lane[5].shadow_in[14]_reg
+  /CLK, 2 of 11,359 pins over, in each mode.
+- open: electrical (pending row tpk:electrical), 11 pins over 0.5 ns at ss
+  in each mode (worst 0.922 ns at
+  u_correlator.u_score_adder.gen_level[0].u_stage.propagate_in[10]_sky130_fd_sc_hd__nor2_1_Y/B),
+  one at tt.
+
+Worst slacks from the timing reports (sta.tsv of each mode and corner):
+setup at ss -0.409 ns in func and capture, +6.736 ns in shift with its
+gating checks at +1.062 ns; hold at ff +0.035 ns in func and capture,
++0.051 ns in shift.
+
+With the crossing entry removed (commit 67c0550), `signoff run
+signoff/tpk.toml --only crossings --out
+/var/cache/tpk-run19/signoff-crossings` in a worktree of that commit whose
+build folder was this run's passed 19 of 19.
+
+Own checks
+==========
+
+Run on the clone's final database and netlist with `make -k
+check-occ-delays check-capture-clocking check-utilization check-reset-x
+scan-shift CHECK_BUILD=build/checks-par SCAN_BUILD=build/scan-par` and
+`make check-clocks`, beside the sign-off run (scripts of commit 0f599d1):
+
+- check-occ-delays: passes, 12 runs at ss and ff, 0 failed requests, 0
+  timing violations (564 s).
+- check-capture-clocking: passes, 11,361 sinks (u_tdc_occ 909, u_core_occ
+  10,353, u_hclk_mux 99; 16 SRAM clock pins), 0 offenders.
+- scan-shift: passes on every chain.
+- check-reset-x: passes.
+- check-utilization: fails at the floorplan, 46.61% against 46.0% +/- 0.5
+  points (cell density 15.47%); the final stage, run by its own command
+  after make stopped on the first, passes (cell density 28.08%, 53.36%
+  utilization).
+- check-clocks: fails on core insertion (4.546 ns against 3.8 ns, latest
+  sink u_correlator.gen_lane[5].shadow_in[14]_reg, earliest
+  u_corrector.stage6_tau[19]_reg), core skew (1.023 ns against 0.7 ns) and
+  clock pin slew at tt (217 ps at the same sink, 2 of 11,377 pins). tdc_clk
+  2.637 / 0.278 ns and hclk 2.212 / 0.083 ns pass, and so does the shift
+  port skew (worst 0.833 ns from the mean, limit 1.20 ns).
+
+The latest sink's clock net runs from gate copy clock_gate_copy_1639
+(sdlclkp_4) to two correlator shadow registers and antenna diode
+ANTENNA_1940, with the same pins in the database after ECO pass 5 and in
+the final one. Its route was not traced.

@@ -11,7 +11,7 @@ lanes, configured over AHB-Lite.
 
 ![Routed tpk](runs/route.png)
 
-The picture shows the routed block of run pass16 (2,860 x 1,915 um die)
+The picture shows the routed block of run pass19 (2,860 x 1,915 um die)
 after its ECO stage, drawn from its GDS by `make picture`: the block's own
 wires on met2 to met4 and the met5 straps, with the four histogram macros in
 the northeast, the frame buffers west of them and the output FIFO in the
@@ -20,79 +20,75 @@ southeast corner as boxes. The placed block of the first pass is in
 
 ## Status
 
-The block is not signed off. The RTL has changed since the last whole
-sign-off run: the four mends of design review DR-22 to DR-25 (tracking
-loop and link resets) are in no signed-off database yet. Run pass19
-([runs/pass19.rst](runs/pass19.rst), a fresh clone whose stages from
-placement on ran on the scripts of commit 0f599d1) is the first run of the
-mended RTL through the whole ECO; its sign-off and own checks had not
-finished when this was written. Its routed database read func setup
--0.013 ns at ss and hold +0.012 ns at ff before the ECO, and the shift
-gating check at the busy gates, which ended run pass18 at -0.311 ns, was
-met at +0.966 ns after the ECO's first shift pass. The ECO's last pass
-(capture) then lost func and capture setup: -0.409 ns on 19 endpoints
-(offset_reg and the correlator's match_k_reg, from threshold_reg), after
-its three antenna rounds had routed two repeater nets on that path again
-with about 0.19 pF each; slew fell to 11 pins at ss. Run pass18
-([runs/pass18.rst](runs/pass18.rst)) was stopped in its ECO. The figures
-below are those of run pass16, whose RTL is older.
+The block is not signed off. The last whole run is run pass19
+([runs/pass19.rst](runs/pass19.rst)), the first of the mended RTL (design
+review DR-22 to DR-25, tracking loop and link resets) through sign-off. It
+is a fresh clone of commit adff204 whose placement stage stopped on a flow
+fault; commit 0f599d1, which mends it, was pulled into the stopped clone,
+`make route THREADS=8` went on from the placement stage (global placement,
+with the same inputs, was kept) and `make signoff SIGNOFF_FLAGS=--record
+THREADS=8` followed. Its verdict was SIGNOFF FAIL with 24 checks passed:
 
-The last whole sign-off run is run pass16
-([runs/pass16.rst](runs/pass16.rst)): `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` in a fresh clone of commit d6ac24f,
-whose ECO was taken up again at its fifth pass after a session stop, so
-it was not one make run. Its verdict was SIGNOFF FAIL with 27 checks
-passed:
+- closed: hold in every mode and corner (worst +0.035 ns at ff), shift
+  setup (+1.062 ns at the busy gates' gating check), global-route overflow
+  0, a clean detailed route, drc, lvs, antenna, routing, ir, power, gate
+  simulation, mutants, equivalence, coverage, the bench (18 of 18),
+  constraints, exceptions and the rest listed in the run record;
+- failed: slack, func and capture setup -0.409 ns on 19 endpoints
+  (threshold_reg to offset_reg and to the correlator's match_k_reg),
+  lost in the ECO's last pass, whose antenna rounds routed two repeater
+  nets on those paths again with about 0.19 pF each, after the pass had
+  timed them; clocks, with two clock pins over 150 ps at tt (199 ps behind
+  one gate copy); rebuilt, because the committed views were pass16's (they
+  are now committed from pass19); crossings, on one configuration entry
+  that matched no crossing once the link reset handshakes were in: with
+  the entry removed (commit 67c0550), `signoff run --only crossings` on
+  the same layout passes 19 of 19;
+- open: electrical, 11 pins over the 0.5 ns slew limit at ss and one at
+  tt (158 at ss in pass16), pending row tpk:electrical.
 
-- closed: setup and hold in func, shift and capture at ss and ff on the
-  one routed database (worst setup +0.026 ns, worst hold +0.036 ns),
-  global-route overflow 0, a clean detailed route, drc, lvs, antenna,
-  routing, clocks, crossings, gate simulation, IR drop and the rest;
-- failed: rebuilt, because the committed views were pass15's; they are
-  now committed from pass16;
-- open: electrical, with 158 pins over the 0.5 ns slew limit at ss, most
-  of them on nets that the ECO's full global route detoured (pending row
-  tpk:electrical).
-
-Of the project's own checks on the same database, check-utilization,
-check-occ-delays (12 of 12 runs), check-capture-clocking, scan-shift and
-check-reset-x pass; check-clocks fails on the core insertion target
-(4.165 ns against 3.8 ns, pending row clock_insertion_core), its skew and
-every other clock figure passing. Both open items stand in
-[signoff/pending](signoff/pending) with their attempts.
+The project's own checks ran on the same final database in a make run of
+their own beside sign-off: check-occ-delays (12 of 12 runs, 0 failed
+requests), check-capture-clocking (11,361 sinks, 0 offenders), scan-shift
+(every chain), check-reset-x and the final utilization (28.08% cell
+density) pass. check-utilization fails at the floorplan: 46.61% against
+46.0% +/- 0.5 points, the mended RTL's 58,281 cells in the fixed outline
+(55,818 in pass16). check-clocks fails on core insertion (4.546 ns against
+3.8 ns), core skew (1.023 ns against 0.7 ns) and clock pin slew at tt
+(217 ps, the same sink), pending row clock_insertion_core.
 
 The table gives the specification's targets against the figures of run
-pass16 (`signoff run signoff/tpk.toml --record` by `make signoff`, ECO of
-commit d6ac24f), with the check that measured each; runs/signoff.csv
+pass19 (`signoff run signoff/tpk.toml --record` by `make signoff`, scripts
+of commit 0f599d1), with the check that measured each; runs/signoff.csv
 holds what `--record` wrote. Every figure through an SRAM rests on the
 macros' typical-only view with a 10% derate, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | pass16, bench |
-| Search time | at most 32,768 cycles | 31,257 cycles | pass16, bench |
+| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | pass19, bench |
+| Search time | at most 32,768 cycles | 31,257 cycles | pass19, bench |
 | Corrector latency | at most 9 cycles | 9 cycles, measured at the corrector's handshake on every tag (`make probes`) | probes |
-| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 55,818 cells after synthesis (size check passes) | pass16 |
-| Starting utilization | 46% | 46.21% in the fixed outline (52.33% routed) | pass16, check-utilization |
-| Core setup WNS, ss | 0 | +0.026 ns in func and capture; shift +0.104 ns | pass16, slack |
-| TDC / hclk setup, ss | 0 | met | pass16, slack |
-| Hold WNS | 0 | met at every corner in every mode (+0.036 ns at ff) | pass16, slack |
-| Global-route overflow | 0 before detailed routing | 0 in the router's final table | pass16 |
-| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.165 / 0.433 ns (insertion open) | pass16, check-clocks |
-| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.501 / 0.219 ns | pass16, check-clocks |
-| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.391 / 0.295 ns | pass16, check-clocks |
-| Clock pin slew, tt | 150 ps | 109 ps worst; sign-off clocks check passes | pass16, check-clocks |
-| Slew and capacitance | SDC limits | 158 pins over 0.5 ns slew at ss (worst 1.049 ns), 20 at tt, 8 at ff; none over capacitance (open) | pass16, electrical |
-| Scan chains | eight, balanced | eight of 1,371 or 1,372 elements; shift simulation over two lengths passes on every chain | pass16, scan-shift |
-| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes, crossing sweeps included; with routed delays all 12 runs pass at ss and ff (0 failed requests) | pass16, check-occ-delays |
-| Capture clocking | only through the controllers | 11,002 sinks, 0 offenders | pass16, check-capture-clocking |
-| Line and branch coverage | 90% | passes | pass16, coverage |
-| Mutants | caught | passes; the two saturation mutants are killed only by `make probes` | pass16, probes |
-| Static IR drop | 2% per rail | 1.007% (18.1 mV) on VGND, 0.977% on VPWR | pass16, ir |
-| LVS | clean | passes | pass16, lvs |
-| Antennas | clean | clean | pass16, antenna |
-| Routing rules | clean | passes | pass16, routing |
-| DRC deck | clean | passes (macros as black boxes, density not checked) | pass16, drc |
+| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 58,281 cells after synthesis (size check passes) | pass19 |
+| Starting utilization | 46% | 46.61% in the fixed outline, over the check's 0.5-point band (53.36% routed) | pass19, check-utilization |
+| Core setup WNS, ss | 0 | -0.409 ns in func and capture (19 endpoints); shift +1.062 ns | pass19, slack |
+| TDC / hclk setup, ss | 0 | met | pass19, slack |
+| Hold WNS | 0 | met at every corner in every mode (+0.035 ns at ff) | pass19, slack |
+| Global-route overflow | 0 before detailed routing | 0 in the router's final table | pass19 |
+| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.546 / 1.023 ns (both open) | pass19, check-clocks |
+| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.637 / 0.278 ns | pass19, check-clocks |
+| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.212 / 0.083 ns | pass19, check-clocks |
+| Clock pin slew, tt | 150 ps | 199 ps on two pins behind one gate copy; sign-off clocks check fails (217 ps in check-clocks) | pass19, clocks |
+| Slew and capacitance | SDC limits | 11 pins over 0.5 ns slew at ss (worst 0.922 ns), 1 at tt, none at ff; none over capacitance (open) | pass19, electrical |
+| Scan chains | eight, balanced | eight of 1,416 or 1,417 elements; shift simulation passes on every chain | pass19, scan-shift |
+| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes, crossing sweeps included; with routed delays all 12 runs pass at ss and ff (0 failed requests) | pass19, check-occ-delays |
+| Capture clocking | only through the controllers | 11,361 sinks, 0 offenders | pass19, check-capture-clocking |
+| Line and branch coverage | 90% | passes | pass19, coverage |
+| Mutants | caught | passes; survivors listed below | pass19, mutants |
+| Static IR drop | 2% per rail | 1.01% (18.1 mV) on VGND, 0.99% (17.7 mV) on VPWR | pass19, ir |
+| LVS | clean | passes | pass19, lvs |
+| Antennas | clean | clean | pass19, antenna |
+| Routing rules | clean | passes | pass19, routing |
+| DRC deck | clean | passes (macros as black boxes, density not checked) | pass19, drc |
 
 RTL freeze: the RTL was frozen at commit a607bff. Since then it changed with
 reasons from reports: the histogram's per-macro read registers (func setup
@@ -106,13 +102,13 @@ early, with a latch on scan_clk that reopens the scan side (the crossing
 runs of check-occ-delays on pass8, DR-19), that latch opened while
 test_mode is low (the unknown first shift bit of pass11, DR-20) and reset
 by func_busy alone (a 0.187 ns reset pulse on pass14's routed database,
-DR-21). All are in run pass16's routed database. After pass16 four faults
-were mended together (design review DR-22 to DR-25): a beacon corrected with
-a coefficient set that has since been replaced is no longer used, the
+DR-21). After pass16 four faults were mended together (design review
+DR-22 to DR-25): a beacon corrected with a coefficient set that has since been replaced is no longer used, the
 tracking loop's a1 step pivots at the beacon's tau and LOOP resets to ki 16,
 so the loop converges for beacon intervals up to 5.5 us, and the link resets
 of the host bridge and the tag FIFO now assert and release only at the
-receiving clock's edges, through synchronized handshakes.
+receiving clock's edges, through synchronized handshakes. All are in run
+pass19's routed database.
 
 Known weaknesses, found by the runs and by reading the design:
 
@@ -135,21 +131,34 @@ Known weaknesses, found by the runs and by reading the design:
   against the new epoch, which the set check cannot see. Two CTRL writes
   through the bridge take longer than that, so it was not tested.
 
-- Slew: after the ECO of run pass16, 158 pins stay over the limit at ss.
-  About 25 nets were routed again in the ECO along the guides of its full
-  global route, which detoured them through the congested channels (one
-  went from 316 um to 1,951 um), and repair judges nets on Steiner trees
-  that do not see a detour. The ECO of commit a9f7e5c keeps every net's
-  guides and buffers a detour at its middle; on pass16's routed database
-  it left 148 pins (run eco-detours), most of them on histogram read data
-  repeater nets that its last passes create round the macros. Not yet
-  through a whole run.
-- Core insertion misses 3.8 ns by 0.365 ns (4.165 ns, latest sink a
-  correlator lane accumulator). The tree stage's own target was already
-  4.202 ns; the tree changes tried are in runs cts-tree, cts-slew and
-  cts-span.
-- The ECO's antenna rounds each run a detailed route of the whole block:
-  in pass16's last pass the two rounds took 20 minutes.
+- Setup is lost after the ECO's last repair: its antenna rounds and its
+  routing of leftover nets route nets again after the pass has timed its
+  mode, and nothing times the routed result before the database is
+  written. In run pass19 two repeater nets on the threshold_reg to
+  offset_reg paths went from about 0.01 to 0.19 pF there, and func setup
+  went from met to -0.409 ns. Those paths also launch 0.58 ns after they
+  capture (threshold_reg's clock arrives at 3.791 ns, offset_reg's at
+  3.208 ns), so they have little room.
+- Slew: after the ECO of run pass19, 11 pins stay over the limit at ss and
+  one at tt (158 at ss in pass16, before the ECO kept every net's guides
+  and buffered routed detours at their middle). They were not traced.
+- Core insertion misses 3.8 ns by 0.746 ns and core skew misses 0.7 ns by
+  0.323 ns (4.546 and 1.023 ns, latest sink a correlator shadow register
+  behind gate copy clock_gate_copy_1639, whose net also carries an antenna
+  diode and the worst clock pin slew, 199 ps at tt). The tree stage's own
+  target was 4.023 ns; the tree changes tried are in runs cts-tree,
+  cts-slew, cts-span and trial-branches.
+- The floorplan's utilization is 46.61% with the mended RTL's 58,281
+  cells, over the 46% +/- 0.5 points that check-utilization allows. The
+  outline was not changed.
+- The antenna rounds each run a detailed route of the whole block: in run
+  pass19 the route stage took 121 minutes with its two rounds (674 and 47
+  nets), and the ECO's last pass's three rounds (47, 4 and 1 nets) took
+  33 minutes.
+- The controllers' scan_en path: the placement stage puts one delay cell
+  on it, and the ECO's first shift pass removes it (run pass19), so the
+  routed block has none and the scan latches' window rests on the wire's
+  own delay; check-occ-delays passes on it.
 - The Liberty models are written without the SDC's timing derates, which
   the model writer ignores, and the abstract obstructs all of met5 over the
   block.
