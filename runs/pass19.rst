@@ -210,3 +210,7 @@ The latest sink's clock net runs from gate copy clock_gate_copy_1639
 (sdlclkp_4) to two correlator shadow registers and antenna diode
 ANTENNA_1940, with the same pins in the database after ECO pass 5 and in
 the final one. Its route was not traced.
+
+check-clocks-bad, by its make target on this database after sign-off:
+both bad inputs were rejected on their own lines (core target 1.0 ns and
+0.05 ns skew; shift port skew limit 0.05 ns, 7,372 registers over it).
