@@ -185,5 +185,6 @@ Records:
   in ECO pass 6 by the end of the working session; the shift gating miss at
   the TDC controller's busy gate (-0.311 ns after pass 5).
 - pass19.rst: the mended RTL with scan_en reaching the clock controllers
-  ahead of the scan enable tree, through the ECO, sign-off and the own
-  checks as far as they ran.
+  ahead of the scan enable tree, through the ECO, sign-off (FAIL: func
+  setup lost in the ECO's last pass, two clock pins over the slew limit)
+  and the own checks.
