@@ -6,12 +6,27 @@ source flow/libraries.tcl
 source flow/procedures.tcl
 
 # A repair pass gives ECO_PASS, and ECO_EXTRACT for the session that
-# extracts its input first. A report session gives ECO_REPORT (before or
-# after) and ECO_MODE. Each session reads exactly one SDC.
+# extracts its input first. A closing pass (the close stage) gives
+# ECO_CLOSE and ECO_MODE; it reads the routed extraction of its input,
+# which the pass before it wrote. A report session gives ECO_REPORT
+# (before, after, or close with ECO_CLOSE) and ECO_MODE. Each session reads
+# exactly one SDC.
 set pass    [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : ""}]
+set close   [expr {[info exists ::env(ECO_CLOSE)] ? $::env(ECO_CLOSE) : ""}]
 set report  [expr {[info exists ::env(ECO_REPORT)] ? $::env(ECO_REPORT) : ""}]
 set extract [expr {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT) eq "1"}]
-if {$pass ne ""} {
+set closing 0
+if {$report eq "" && $close ne ""} {
+    if {![string is integer -strict $close] || $close < 1 || $close > $eco_close_passes} {
+        error "eco: closing pass '$close' is not one of 1 to $eco_close_passes"
+    }
+    set mode    $::env(ECO_MODE)
+    set pass    close$close
+    set closing 1
+    set last    1
+    set input   $build_dir/8_close_[expr {$close - 1}].odb
+    set output  $build_dir/8_close_$close.odb
+} elseif {$pass ne ""} {
     set mode [lindex $eco_passes [expr {$pass - 1}]]
     if {$mode eq ""} {
         error "eco: no pass $pass in eco_passes ($eco_passes)"
@@ -22,8 +37,11 @@ if {$pass ne ""} {
 } elseif {$report in {before after}} {
     set mode $::env(ECO_MODE)
     set input [expr {$report eq "before" ? "$build_dir/8_route.odb" : "$build_dir/8_eco.odb"}]
+} elseif {$report eq "close" && [string is integer -strict $close]} {
+    set mode $::env(ECO_MODE)
+    set input $build_dir/8_close_$close.odb
 } else {
-    error "eco: set ECO_PASS, or ECO_REPORT to before or after with ECO_MODE"
+    error "eco: set ECO_PASS, ECO_CLOSE with ECO_MODE, or ECO_REPORT to before, after or close with ECO_MODE"
 }
 if {![dict exists $eco_constraints $mode]} {
     error "eco: no constraints for mode '$mode'"
@@ -91,7 +109,21 @@ proc slack_rows {mode state} {
     foreach check {slew capacitance fanout} {
         lappend rows [list $mode $state ss $check - - [dict get $electrical $check]]
     }
+    lappend rows [list $mode $state ss clock_slew - - [llength [slow_clock_sinks]]]
     return $rows
+}
+
+# Register and latch clock pins whose slew at ss exceeds eco_clock_slew
+proc slow_clock_sinks {} {
+    global eco_clock_slew
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $eco_clock_slew} {
+            lappend pins $pin
+        }
+    }
+    return $pins
 }
 
 # Pins over each limit, counted from the checker's own report
@@ -122,12 +154,26 @@ proc write_rows {mode state rows} {
     }
     close $file
 
+    # Columns: before, after, and each closing pass that has rows
+    set states {before after}
+    foreach name [lsort -dictionary [glob -nocomplain $report_dir/8_eco_close*_*.rows]] {
+        regexp {8_eco_(close[0-9]+)_} [file tail $name] -> close_state
+        if {$close_state ni $states} {
+            lappend states $close_state
+        }
+    }
     set table [open $report_dir/8_eco.txt w]
-    puts $table [format "%-8s %-6s %-12s %10s %10s %11s %11s %12s %12s" \
-        mode corner check "WNS before" "WNS after" "TNS before" "TNS after" "fails before" "fails after"]
+    set header [format "%-8s %-6s %-12s" mode corner check]
+    foreach state $states {
+        append header [format " %10s" "WNS $state"]
+    }
+    foreach state $states {
+        append header [format " %12s" "fails $state"]
+    }
+    puts $table $header
     foreach table_mode {func shift capture} {
         set found [dict create]
-        foreach state {before after} {
+        foreach state $states {
             set name $report_dir/8_eco_${state}_$table_mode.rows
             if {![file exists $name]} {
                 continue
@@ -139,12 +185,16 @@ proc write_rows {mode state rows} {
             }
             close $rows_file
         }
-        dict for {key states} $found {
+        dict for {key found_states} $found {
             lassign $key corner check
-            lassign [expr {[dict exists $states before] ? [dict get $states before] : {- - -}}] wns_0 tns_0 count_0
-            lassign [expr {[dict exists $states after]  ? [dict get $states after]  : {- - -}}] wns_1 tns_1 count_1
-            puts $table [format "%-8s %-6s %-12s %10s %10s %11s %11s %12s %12s" \
-                $table_mode $corner $check $wns_0 $wns_1 $tns_0 $tns_1 $count_0 $count_1]
+            set line [format "%-8s %-6s %-12s" $table_mode $corner $check]
+            set counts ""
+            foreach state $states {
+                lassign [expr {[dict exists $found_states $state] ? [dict get $found_states $state] : {- - -}}] wns tns count
+                append line [format " %10s" $wns]
+                append counts [format " %12s" $count]
+            }
+            puts $table $line$counts
         }
     }
     close $table
@@ -679,6 +729,10 @@ if {$report eq "before"} {
     read_corners $build_dir/8_eco_1
 } elseif {$report eq "after"} {
     read_corners $build_dir/8_eco
+} elseif {$report eq "close"} {
+    read_corners $build_dir/8_close_$close
+} elseif {$closing} {
+    read_corners $build_dir/8_close_[expr {$close - 1}]
 } else {
     read_corners $build_dir/8_eco_$pass
 }
@@ -694,7 +748,8 @@ set_dont_use $dont_use
 step_done constraints
 
 if {$report ne ""} {
-    write_rows $mode $report [slack_rows $mode $report]
+    set state [expr {$report eq "close" ? "close$close" : $report}]
+    write_rows $mode $state [slack_rows $mode $state]
     puts [exec cat $report_dir/8_eco.txt]
     exit
 }
@@ -727,6 +782,21 @@ foreach inst [$block getInsts] {
 }
 set terminals_before [net_terminals]
 set unit [expr {double([dbu])}]
+
+# Clock nets of slow sinks (closing passes): a gate copy's net of run
+# pass19 ran 400 um round three sides of a box for two flops 100 um apart,
+# and its sinks read 353 ps at ss and 199 ps at tt. Each such net is routed
+# again inside the box round its pins, in the Routing section.
+set clock_reroute {}
+if {$closing} {
+    foreach pin [slow_clock_sinks] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getName] ni $clock_reroute} {
+            lappend clock_reroute [$net getName]
+        }
+    }
+    puts "eco: [llength $clock_reroute] clock nets with sinks over $eco_clock_slew ns at ss: $clock_reroute"
+}
 step_done "repair setup"
 
 # Input ports
@@ -1039,7 +1109,15 @@ if {[llength $changed] > 0 || [llength $rewired] > 0} {
 # ============================================================================
 # Every signal net without a wire is routed, from this pass or the ones
 # before. Each is connected afresh so that the global router takes it as
-# changed.
+# changed. The clock nets of slow sinks lose their wires here and their
+# guides after the global route, so that guide_leftovers gives them the box
+# round their pins.
+foreach name $clock_reroute {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 set pending [pending_nets]
 puts "eco: [llength $pending] nets to route"
 if {$route_now && [llength $pending] > 0} {
@@ -1156,6 +1234,11 @@ if {$route_now && [llength $pending] > 0} {
     } else {
         unguide_detours $pending
     }
+    foreach name $clock_reroute {
+        foreach guide [[$block findNet $name] getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+    }
     guide_leftovers
     step_done "global route"
 
@@ -1230,7 +1313,16 @@ if {$routed_again && [file exists $report_dir/8_eco_${pass}_drc.rpt]} {
 }
 puts "eco: pass $pass ($mode), $drc_count routing violations left"
 
-if {$last} {
+if {$closing} {
+    # The close stage's report sessions time every mode on this extraction
+    if {$routed_again} {
+        extract_corners $build_dir/8_close_$close
+    } else {
+        file copy -force $build_dir/8_close_[expr {$close - 1}]_ss.spef $build_dir/8_close_${close}_ss.spef
+        file copy -force $build_dir/8_close_[expr {$close - 1}]_ff.spef $build_dir/8_close_${close}_ff.spef
+    }
+    step_done extraction
+} elseif {$last} {
     if {$routed_again} {
         extract_corners $build_dir/8_eco
         read_corners $build_dir/8_eco

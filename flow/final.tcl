@@ -5,7 +5,7 @@ source flow/settings.tcl
 source flow/libraries.tcl
 source flow/procedures.tcl
 
-read_db $build_dir/8_eco.odb
+read_db $build_dir/8_close.odb
 set block [ord::get_db_block]
 
 # ============================================================================

@@ -59,7 +59,7 @@ endef
 $(foreach marker,$(wildcard $(FLOW_BUILD)/*.running),$(shell rm -f $(basename $(marker)) $(marker)))
 
 .DELETE_ON_ERROR:
-.PHONY: flow synth floorplan scan pdn place_global place cts route_global route eco final image picture cts-clocks flow-clean FORCE
+.PHONY: flow synth floorplan scan pdn place_global place cts route_global route eco close final image picture cts-clocks flow-clean FORCE
 FORCE:
 
 flow: $(PLACED_DB) $(REPORTS)/6_place.png
@@ -105,7 +105,10 @@ ECO_CONSTRAINTS := $(wildcard constraints/*.sdc)
 $(STAMPS)/eco.sha: $(STAMPS)/route.sha FORCE
 	@python3 flow/stamp.py $@ $< flow/eco.tcl $(SETTINGS) $(FLOW_COMMON) $(ECO_CONSTRAINTS)
 
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha FORCE
+$(STAMPS)/close.sha: $(STAMPS)/eco.sha FORCE
+	@python3 flow/stamp.py $@ $< flow/eco.tcl flow/eco_open.py $(SETTINGS) $(FLOW_COMMON) $(ECO_CONSTRAINTS)
+
+$(STAMPS)/final.sha: $(STAMPS)/close.sha FORCE
 	@python3 flow/stamp.py $@ $< flow/final.tcl flow/gds.py $(SETTINGS) $(FLOW_COMMON) $(CONSTRAINTS)
 
 
@@ -195,8 +198,39 @@ $(FLOW_BUILD)/8_eco.odb: $(STAMPS)/eco.sha | $(FLOW_BUILD)/8_route.odb
 	@cat $(REPORTS)/8_eco.txt
 	@rm -f $@.running
 
+# The close stage times every mode on the ECO's result (8_close_0.odb, a
+# copy), and while flow/eco_open.py finds a mode open, runs a closing pass
+# in it and times every mode again, up to eco_close_passes passes. Its last
+# database becomes 8_close.odb, open or not; the table in 8_eco.txt shows
+# what is left.
+ECO_CLOSE_PASSES := $(shell sed -n 's/^set eco_close_passes *\([0-9][0-9]*\).*/\1/p' $(SETTINGS))
+
+$(FLOW_BUILD)/8_close.odb: $(STAMPS)/close.sha | $(FLOW_BUILD)/8_eco.odb
+	@mkdir -p $(LOGS) $(REPORTS)
+	@test -n "$(ECO_CLOSE_PASSES)" || { echo "flow: no eco_close_passes in $(SETTINGS)"; exit 1; }
+	@rm -f $@ $(FLOW_BUILD)/8_close_*.odb $(FLOW_BUILD)/8_close_*.spef $(REPORTS)/8_eco_close*.rows
+	@touch $@.running
+	@cp $(FLOW_BUILD)/8_eco.odb $(FLOW_BUILD)/8_close_0.odb
+	@cp $(FLOW_BUILD)/8_eco_ss.spef $(FLOW_BUILD)/8_close_0_ss.spef
+	@cp $(FLOW_BUILD)/8_eco_ff.spef $(FLOW_BUILD)/8_close_0_ff.spef
+	@close=0; \
+	while :; do \
+	    for report_mode in $(ECO_AFTER_MODES); do \
+	        $(call eco_session,ECO_REPORT=close ECO_CLOSE=$$close ECO_MODE=$$report_mode,close_$${close}_$$report_mode); \
+	    done; \
+	    mode=$$(python3 flow/eco_open.py $(REPORTS) close$$close); status=$$?; \
+	    if [ $$status -eq 1 ]; then echo "flow: close, every mode met after closing pass $$close"; break; fi; \
+	    if [ $$status -ne 0 ]; then echo "flow: close, the rows of closing pass $$close could not be read"; exit 1; fi; \
+	    if [ $$close -ge $(ECO_CLOSE_PASSES) ]; then echo "flow: close, $$mode still open after $$close closing passes"; break; fi; \
+	    close=$$((close + 1)); \
+	    $(call eco_session,ECO_CLOSE=$$close ECO_MODE=$$mode,close_$$close); \
+	done; \
+	cp $(FLOW_BUILD)/8_close_$$close.odb $@.copy && mv $@.copy $@
+	@cat $(REPORTS)/8_eco.txt
+	@rm -f $@.running
+
 # The database, netlist and DEF come from OpenROAD, the GDS from KLayout
-$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/8_eco.odb
+$(FLOW_BUILD)/9_final.odb: $(STAMPS)/final.sha | $(FLOW_BUILD)/8_close.odb
 	$(call openroad_stage,final)
 	@echo "flow: gds"
 	@klayout -zz -rd def=$(FLOW_BUILD)/9_final.def -rd gds=$(FLOW_BUILD)/9_final.gds \
@@ -239,6 +273,7 @@ cts:          $(FLOW_BUILD)/7_cts.odb
 route_global: $(FLOW_BUILD)/8_route_global.odb
 route:        $(FLOW_BUILD)/8_route.odb
 eco:          $(FLOW_BUILD)/8_eco.odb
+close:        $(FLOW_BUILD)/8_close.odb
 final:        $(FLOW_BUILD)/9_final.odb
 image:        $(REPORTS)/6_place.png
 picture:      $(REPORTS)/9_final.png

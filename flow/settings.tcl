@@ -320,3 +320,22 @@ set hold_cell_setup  1.5
 # Antenna repair rounds of the last pass, and the router's iteration limit
 set eco_antennas     3
 set eco_route_iterations 30
+
+# ============================================================================
+# Close
+# ============================================================================
+# Closing passes on the ECO's result. The close stage times every mode on
+# the routed extraction, and while one misses setup or hold, a slew,
+# capacitance or fanout limit, or the clock sink bound below, it runs a
+# pass in the first such mode that repairs, routes and repairs antennas as
+# the ECO's last pass does, and times every mode again. In run pass19 the
+# antenna rounds of the last pass rerouted two repeater nets on the
+# threshold-to-offset paths (0.01 to 0.19 pF), and nothing timed the
+# result: func setup went from met to -0.409 ns.
+set eco_close_passes 2
+
+# Clock sink slew bound at ss, in ns, for sign-off's clock pin slew limit
+# of 150 ps at tt: on pass19's database the two sinks that sign-off read at
+# 199 ps at tt read 353 ps at ss, and no sink at or below 220 ps at ss
+# failed.
+set eco_clock_slew 0.25
