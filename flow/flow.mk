@@ -218,7 +218,7 @@ $(FLOW_BUILD)/8_close.odb: $(STAMPS)/close.sha | $(FLOW_BUILD)/8_eco.odb
 	    for report_mode in $(ECO_AFTER_MODES); do \
 	        $(call eco_session,ECO_REPORT=close ECO_CLOSE=$$close ECO_MODE=$$report_mode,close_$${close}_$$report_mode); \
 	    done; \
-	    mode=$$(python3 flow/eco_open.py $(REPORTS) close$$close); status=$$?; \
+	    status=0; mode=$$(python3 flow/eco_open.py $(REPORTS) close$$close) || status=$$?; \
 	    if [ $$status -eq 1 ]; then echo "flow: close, every mode met after closing pass $$close"; break; fi; \
 	    if [ $$status -ne 0 ]; then echo "flow: close, the rows of closing pass $$close could not be read"; exit 1; fi; \
 	    if [ $$close -ge $(ECO_CLOSE_PASSES) ]; then echo "flow: close, $$mode still open after $$close closing passes"; break; fi; \
