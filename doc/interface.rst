@@ -63,11 +63,11 @@ A tag is taken in every tdc_clk cycle in which tag_valid is 1. There is no
 back-pressure. A tag is discarded without being counted while the TDC domain
 is in reset, and while the core domain is in reset or has not finished its
 histogram clear (STATUS.ready is 0). Because the tag path is stopped only at
-tdc_clk edges, tags are still taken, counted and written whole up to the third
-tdc_clk rising edge after tdc_rst_n falls and up to the second after
-core_rst_n falls. A tag whose channel field is 5, 6 or 7 is
-discarded and counted in CHANNEL_REJECTS. A tag that finds the tag FIFO full
-is discarded and counted in FIFO_OVERFLOWS.
+tdc_clk edges, tags are still written whole up to the third tdc_clk rising
+edge after tdc_rst_n falls, without being counted, and are taken, counted and
+written up to the second after core_rst_n falls. A tag whose channel field is
+5, 6 or 7 is discarded and counted in CHANNEL_REJECTS. A tag that finds the
+tag FIFO full is discarded and counted in FIFO_OVERFLOWS.
 
 1.3 Record stream
 -----------------

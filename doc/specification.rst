@@ -169,11 +169,16 @@ f (phase steps per bin) go from one beacon to the next as
 - f' = f - 2^-ki e.
 
 Both roots of z^2 - (2 - 2^-kp - D 2^-ki) z + (1 - 2^-kp) lie inside the unit
-circle, and the loop converges, when 0 < D 2^-ki < 4 - 2^(1-kp). At the reset
-gains (kp 2, ki 16) that holds for beacon intervals up to 229,376 bins
-(5.5 us). At 1.5 us (62,700 bins) both roots have magnitude 0.87, so an error
+circle, and the linear loop converges, when 0 < D 2^-ki < 4 - 2^(1-kp). At
+the reset gains (kp 2, ki 16) that holds for beacon intervals up to 229,376
+bins (5.5 us). At 1.5 us (62,700 bins) both roots have magnitude 0.87, so an error
 falls by a factor of about 1,000 in 50 beacons. The residual wraps at half a
-slot, so the loop captures phase errors of less than 128 phase steps.
+slot. The loop captures every phase error of less than 128 phase steps while
+D 2^-ki is at most 2 (131,072 bins, 3.1 us, at the reset gains). With longer
+intervals a larger error can leave the loop resting about a slot per beacon
+off, with a1 stepping away: from 60 phase steps at 167,200 bins (4 us) and
+from 45 at 200,000 bins (4.8 us) in the reference model's capture sweep
+(model/capture_range.py), so ki is raised for such intervals.
 
 The loop also keeps tau inside its range by moving the epoch. A rebase by dc
 TDC periods uses tau_e = 418 dc and sets
