@@ -547,41 +547,44 @@ proc guide_leftovers {} {
 # (Set here, not in the settings, whose every change restarts routing.)
 set eco_detour_ratio  3
 set eco_detour_length 100
+proc detoured {net ratio length_um} {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+        return 0
+    }
+    set length 0
+    foreach guide $guides {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy])}]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$length > $ratio * $span + $length_um * [dbu]}]
+}
+
 proc unguide_detours {nets} {
     global eco_detour_ratio eco_detour_length
-    set unit [dbu]
     set count 0
     foreach net $nets {
-        set guides [$net getGuides]
-        if {[llength $guides] == 0} {
-            continue
-        }
-        set length 0
-        foreach guide $guides {
-            set box [$guide getBox]
-            set length [expr {$length + max([$box dx], [$box dy])}]
-        }
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {$found} {
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
-        }
-        if {[llength $xs] < 2} {
-            continue
-        }
-        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-                        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$length > $eco_detour_ratio * $span + $eco_detour_length * $unit} {
-            foreach guide $guides {
+        if {[detoured $net $eco_detour_ratio $eco_detour_length]} {
+            foreach guide [$net getGuides] {
                 odb::dbGuide_destroy $guide
             }
             incr count
@@ -797,6 +800,35 @@ if {$closing} {
     }
     puts "eco: [llength $clock_reroute] clock nets with sinks over $eco_clock_slew ns at ss: $clock_reroute"
 }
+
+# Detoured nets on failing setup paths (closing passes): in closing pass 1
+# on run pass19's database, net58304 of a threshold-to-offset path ran on
+# guides of 2,139 um for pins 520 um apart (0.295 pF), and its path missed
+# by 0.539 ns. Each net on a path under the setup margin at ss whose
+# guides exceed eco_close_detour_ratio times its pins' span plus
+# eco_detour_length is routed again inside the box round its pins. Repair
+# sees its routed parasitics, so it repairs such a net as it lies now.
+set detour_reroute {}
+if {$closing} {
+    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            if {[catch {get_nets -quiet -of_objects $pin} net] || $net eq ""} {
+                continue
+            }
+            set db_net [sta::sta_to_db_net $net]
+            if {[$db_net getName] ni $detour_reroute && [$db_net getSigType] ni {POWER GROUND CLOCK}
+                && [detoured $db_net $eco_close_detour_ratio $eco_detour_length]} {
+                lappend detour_reroute [$db_net getName]
+            }
+        }
+    }
+    puts "eco: [llength $detour_reroute] detoured nets on paths under the setup margin: $detour_reroute"
+}
 step_done "repair setup"
 
 # Input ports
@@ -962,10 +994,14 @@ dict for {net_name over} $detour_nets {
 puts "eco: $detour_buffers buffers at the middle of routed detours"
 step_done "routed detours"
 
-# Setup and hold
-repair_timing -setup -setup_margin $eco_setup_margin
+# Setup and hold. A closing pass removes no buffer: in closing pass 1 on
+# run pass19's database, repair took out the buffer in the middle of
+# net58304's detour on the estimate of a short net, and the routed net then
+# carried 0.295 pF (setup -0.539 ns, from +0.185 ns on the estimates).
+set removal [expr {$closing ? "-skip_buffer_removal" : ""}]
+repair_timing -setup -setup_margin $eco_setup_margin {*}$removal
 step_done "repair_timing setup"
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$removal
 step_done "repair_timing hold"
 
 # Hold endpoints that repair left (RSZ-0064) get a delay cell in front of
@@ -1112,11 +1148,16 @@ if {[llength $changed] > 0 || [llength $rewired] > 0} {
 # changed. The clock nets of slow sinks lose their wires here and their
 # guides after the global route, so that guide_leftovers gives them the box
 # round their pins.
-foreach name $clock_reroute {
+set box_reroute {}
+foreach name [concat $clock_reroute $detour_reroute] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
+    lappend box_reroute $name
 }
 set pending [pending_nets]
 puts "eco: [llength $pending] nets to route"
@@ -1234,10 +1275,15 @@ if {$route_now && [llength $pending] > 0} {
     } else {
         unguide_detours $pending
     }
-    foreach name $clock_reroute {
-        foreach guide [[$block findNet $name] getGuides] {
-            odb::dbGuide_destroy $guide
+    # A closing pass routes few nets, so any of them that the global route
+    # sent on a detour takes the box round its pins as well
+    if {$closing} {
+        foreach name $box_reroute {
+            foreach guide [[$block findNet $name] getGuides] {
+                odb::dbGuide_destroy $guide
+            }
         }
+        unguide_detours $pending
     }
     guide_leftovers
     step_done "global route"

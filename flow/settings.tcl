@@ -339,3 +339,8 @@ set eco_close_passes 2
 # 199 ps at tt read 353 ps at ss, and no sink at or below 220 ps at ss
 # failed.
 set eco_clock_slew 0.25
+
+# Guides longer than this many times a net's pin span (plus the ECO's
+# detour length) count as a detour for a net on a failing setup path in a
+# closing pass
+set eco_close_detour_ratio 1.5
