@@ -946,7 +946,19 @@ foreach line [split [exec cat $report_dir/8_eco_limits_left.txt] "\n"] {
         dict lappend detour_nets [[sta::sta_to_db_net $net] getName] [string map {\\ {}} $pin_name]
     }
 }
+set slew_reroute 0
 dict for {net_name over} $detour_nets {
+    # A closing pass routes a detoured net again inside the box round its
+    # pins instead: on run pass20's closing pass 1, net48413 (one load
+    # 364 um from its clkbuf_16) still carried 0.346 pF on a detour after
+    # every earlier pass had buffered it, 0.92 ns of slew at its load
+    if {$closing && [detoured [$block findNet $net_name] $eco_close_detour_ratio $eco_detour_length]} {
+        if {$net_name ni $detour_reroute} {
+            lappend detour_reroute $net_name
+            incr slew_reroute
+        }
+        continue
+    }
     set route [routed_distances $net_name parent]
     if {$route eq ""} {
         continue
@@ -991,8 +1003,55 @@ dict for {net_name over} $detour_nets {
         -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name eco_detour_ -net_name eco_detour_net_
     incr detour_buffers
 }
-puts "eco: $detour_buffers buffers at the middle of routed detours"
+puts "eco: $detour_buffers buffers at the middle of routed detours, $slew_reroute detoured nets to route inside their box"
 step_done "routed detours"
+
+# Capture clock skew (closing passes). A register at a failing setup
+# endpoint whose own paths out have setup slack to spare, and whose inputs
+# have hold slack to spare at ff, takes its clock through a clock buffer
+# (eco_skew_cell) that is inserted on its leaf net, one for each leaf net.
+# In run pass20 the threshold-to-offset paths launched 0.54 ns after they
+# captured, and the offset registers' own paths out had 0.29 to 3.47 ns of
+# setup slack and their inputs 0.28 to 0.41 ns of hold slack at ff.
+set skew_buffers 0
+if {$closing} {
+    # The endpoints are read before any other search, which frees the
+    # paths of the first (a crash in getProperty otherwise)
+    set skew_cells {}
+    foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0.0] {
+        set endpoint [get_property $path endpoint]
+        if {![$endpoint is_top_level_port]} {
+            lappend skew_cells [get_full_name [get_cells -of_objects $endpoint]]
+        }
+    }
+    set skew_groups [dict create]
+    foreach cell [lsort -unique $skew_cells] {
+        set clock_pin [get_pins -quiet $cell/CLK]
+        if {$clock_pin eq ""} {
+            continue
+        }
+        set out [find_timing_paths -from $clock_pin -path_delay max -scenes ss]
+        if {[llength $out] && [get_property [lindex $out 0] slack] < $eco_skew_out} {
+            puts "eco: no capture skew at $cell, too little setup slack on its paths out"
+            continue
+        }
+        set inputs [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+        set hold [find_timing_paths -to $inputs -path_delay min -scenes ff]
+        if {[llength $hold] && [get_property [lindex $hold 0] slack] < $eco_skew_hold} {
+            puts "eco: no capture skew at $cell, too little hold slack at ff"
+            continue
+        }
+        dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
+    }
+    dict for {net_name pins} $skew_groups {
+        insert_buffer -buffer_cell $eco_skew_cell -load_pins [get_pins $pins] \
+            -buffer_name eco_skew_ -net_name eco_skew_net_
+        incr skew_buffers
+    }
+    puts "eco: $skew_buffers clock buffers for capture skew"
+    step_done "capture skew"
+}
 
 # Setup and hold. A closing pass removes no buffer: in closing pass 1 on
 # run pass19's database, repair took out the buffer in the middle of

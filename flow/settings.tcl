@@ -332,7 +332,7 @@ set eco_route_iterations 30
 # antenna rounds of the last pass rerouted two repeater nets on the
 # threshold-to-offset paths (0.01 to 0.19 pF), and nothing timed the
 # result: func setup went from met to -0.409 ns.
-set eco_close_passes 2
+set eco_close_passes 3
 
 # Clock sink slew bound at ss, in ns, for sign-off's clock pin slew limit
 # of 150 ps at tt: on pass19's database the two sinks that sign-off read at
@@ -344,3 +344,11 @@ set eco_clock_slew 0.25
 # detour length) count as a detour for a net on a failing setup path in a
 # closing pass
 set eco_close_detour_ratio 1.5
+
+# Capture skew of closing passes: the clock buffer (a clkbuf_2 on the tree
+# read 0.25 ns at ss into a gate copy), the setup slack at ss that a
+# register's own paths out need, and the hold slack at ff that its inputs
+# need (ns); repair_timing then meets what the buffer's delay leaves
+set eco_skew_cell   sky130_fd_sc_hd__clkbuf_2
+set eco_skew_out    0.25
+set eco_skew_hold   0.2

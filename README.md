@@ -230,6 +230,7 @@ kit under `$PDK_ROOT`.
 | `make place`, `make cts` | synthesis to detailed placement, then the clock trees, one database per stage under build/flow |
 | `make route_global`, `make route` | global routing (stops on overflow, read from the router's final congestion table, unless `ALLOW_OVERFLOW=1`), then detailed routing with antenna repair |
 | `make eco` | repair of the routed database in six passes (func, shift, capture, then again on a routed extraction), each on its own extraction, with incremental routing after each func pass and the last, and a report session for every mode after |
+| `make close` | the close stage: times every mode on the ECO's routed extraction, and while a mode misses setup, hold, a slew, capacitance or fanout limit or the clock sink slew bound (0.25 ns at ss), repairs in that mode, routes, repairs antennas and times every mode again, at most three times; a closing pass removes no buffer, gives failing endpoints whose registers have slack to spare a clock buffer (capture skew), and routes the clock nets of slow sinks and the detoured nets of failing paths and of slew misses again inside the box round their pins |
 | `make final` | fill, extraction at both corners, database, netlists, DEF, SPEF, LEF abstract and GDS |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/tpk.toml` and the project's own checks below, and counts the failures |
 
