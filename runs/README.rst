@@ -57,6 +57,7 @@ pass18            f0c9918   placement    -0.154          -1.40          +0.065  
 pass18            f0c9918   clock tree   +0.049          0.0            +0.051       -         -      933,514 um2
 pass18            f0c9918   global rte   -0.402          -8.27          +0.024       0         -      945,074 um2
 pass18            f0c9918   routed       -0.048          -0.17          -0.037       0         0      -
+pass20            0cc34d2   close, GDS   +0.014          0.0            +0.050       0         0      966,382 um2
 trial-branches    fa6428c   placement    +0.029          0.0            +0.084       0         -      801,746 um2
 trial-branches    fa6428c   clock tree   +0.062          0.0            +0.052       -         -      886,034 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
@@ -68,7 +69,7 @@ congestion table. Trial v1 of pass11-grt is pass10's tree database with the
 macros moved 0.22 um down.
 
 signoff.csv holds the figures of the last whole sign-off run, written by
-`signoff run signoff/tpk.toml --record` (run pass16), against which
+`signoff run signoff/tpk.toml --record` (run pass20), against which
 the record check compares the next run. The DRC column of run signoff-pass6
 has a dash because its deck result was lost with its machine before it was
 read.
@@ -188,3 +189,6 @@ Records:
   ahead of the scan enable tree, through the ECO, sign-off (FAIL: func
   setup lost in the ECO's last pass, two clock pins over the slew limit)
   and the own checks.
+- pass20.rst: the close stage on pass19's ECO result, in three attempts
+  (buffer removal on estimates, detours, capture skew), then the final
+  stage, views, sign-off (SIGNOFF PASS once the stale electrical pending row was removed) and the own checks.

@@ -11,8 +11,8 @@ lanes, configured over AHB-Lite.
 
 ![Routed tpk](runs/route.png)
 
-The picture shows the routed block of run pass19 (2,860 x 1,915 um die)
-after its ECO stage, drawn from its GDS by `make picture`: the block's own
+The picture shows the routed block of run pass20 (2,860 x 1,915 um die)
+after its close stage, drawn from its GDS by `make picture`: the block's own
 wires on met2 to met4 and the met5 straps, with the four histogram macros in
 the northeast, the frame buffers west of them and the output FIFO in the
 southeast corner as boxes. The placed block of the first pass is in
@@ -20,75 +20,84 @@ southeast corner as boxes. The placed block of the first pass is in
 
 ## Status
 
-The block is not signed off. The last whole run is run pass19
-([runs/pass19.rst](runs/pass19.rst)), the first of the mended RTL (design
-review DR-22 to DR-25, tracking loop and link resets) through sign-off. It
-is a fresh clone of commit adff204 whose placement stage stopped on a flow
-fault; commit 0f599d1, which mends it, was pulled into the stopped clone,
-`make route THREADS=8` went on from the placement stage (global placement,
-with the same inputs, was kept) and `make signoff SIGNOFF_FLAGS=--record
-THREADS=8` followed. Its verdict was SIGNOFF FAIL with 24 checks passed:
+The block is signed off on run pass20: `signoff run signoff/tpk.toml
+--record` on its layout ended SIGNOFF PASS, with 29 checks passed and
+lock, frozen, levels, faults and record not applicable. The first sign-off
+run on the same layout had failed only the electrical check, on its
+pending row tpk:electrical, which nothing failed under any more; the row
+was removed and the whole run repeated. The project's own checks still
+fail on the floorplan utilization and on the core clock's insertion and
+skew (below).
 
-- closed: hold in every mode and corner (worst +0.035 ns at ff), shift
-  setup (+1.062 ns at the busy gates' gating check), global-route overflow
-  0, a clean detailed route, drc, lvs, antenna, routing, ir, power, gate
-  simulation, mutants, equivalence, coverage, the bench (18 of 18),
-  constraints, exceptions and the rest listed in the run record;
-- failed: slack, func and capture setup -0.409 ns on 19 endpoints
-  (threshold_reg to offset_reg and to the correlator's match_k_reg),
-  lost in the ECO's last pass, whose antenna rounds routed two repeater
-  nets on those paths again with about 0.19 pF each, after the pass had
-  timed them; clocks, with two clock pins over 150 ps at tt (199 ps behind
-  one gate copy); rebuilt, because the committed views were pass16's (they
-  are now committed from pass19); crossings, on one configuration entry
-  that matched no crossing once the link reset handshakes were in: with
-  the entry removed (commit 67c0550), `signoff run --only crossings` on
-  the same layout passes 19 of 19;
-- open: electrical, 11 pins over the 0.5 ns slew limit at ss and one at
-  tt (158 at ss in pass16), pending row tpk:electrical.
+The layout is run pass20 ([runs/pass20.rst](runs/pass20.rst)): the close
+stage of commit 0cc34d2 (`make close`) on the ECO result of run pass19
+([runs/pass19.rst](runs/pass19.rst)), the first run of the mended RTL
+through sign-off (design review DR-22 to DR-25, tracking loop and link resets), whose
+stages up to the ECO ran on the scripts of commit 0f599d1. Between those
+commits the inputs of the stages before the close stage changed by a
+comment and by code that acts only in a closing pass, so run pass20 kept
+pass19's ECO database (`-o build/flow/8_eco.odb` on each make command) and
+ran the close stage, the final stage, the views, `signoff run
+signoff/tpk.toml --record` and the project's own checks on it; the run
+record lists the commands. The close stage times every mode on the ECO's
+routed extraction and repairs what is still missed. Its one closing pass
+took func and capture setup from -0.409 ns (19 endpoints, lost in the
+ECO's last antenna rounds) to +0.014 ns, the pins over the slew limit at
+ss from 11 to 0, and the clock sinks over 150 ps at tt from 2 to 0.
 
-The project's own checks ran on the same final database in a make run of
-their own beside sign-off: check-occ-delays (12 of 12 runs, 0 failed
-requests), check-capture-clocking (11,361 sinks, 0 offenders), scan-shift
-(every chain), check-reset-x and the final utilization (28.08% cell
-density) pass. check-utilization fails at the floorplan: 46.61% against
-46.0% +/- 0.5 points, the mended RTL's 58,281 cells in the fixed outline
-(55,818 in pass16). check-clocks fails on core insertion (4.546 ns against
-3.8 ns), core skew (1.023 ns against 0.7 ns) and clock pin slew at tt
-(217 ps, the same sink), pending row clock_insertion_core.
+- passed in the second sign-off run: every check, among them slack (setup
+  at ss +0.014 ns in func and capture, hold at ff +0.050 ns), clocks (worst clock pin 120 ps at tt in the own
+  check), crossings (19 of 19), rebuilt (views committed from this run),
+  drc, lvs, antenna, routing, ir, power, gate simulation, mutants,
+  equivalence, coverage, the bench (18 of 18), constraints, exceptions and
+  the rest listed in the run record;
+- electrical: every pin met; in the first run the check failed only on
+  its pending row, which nothing failed under any more, and the row is
+  removed.
+
+The project's own checks ran on the same final database beside sign-off:
+check-occ-delays (12 of 12 runs, 0 failed requests),
+check-capture-clocking (11,361 sinks, 0 offenders), scan-shift (every
+chain), check-reset-x and the final utilization (28.09% cell density)
+pass. check-utilization fails at the floorplan: 46.61% against 46.0% +/-
+0.5 points, the mended RTL's cells in the fixed outline.
+check-clocks fails on core insertion (4.465 ns against 3.8 ns) and core
+skew (0.942 ns against 0.7 ns), pending row clock_insertion_core; its
+clock pin slew at tt (120 ps) and shift port skew pass.
 
 The table gives the specification's targets against the figures of run
-pass19 (`signoff run signoff/tpk.toml --record` by `make signoff`, scripts
-of commit 0f599d1), with the check that measured each; runs/signoff.csv
-holds what `--record` wrote. Every figure through an SRAM rests on the
-macros' typical-only view with a 10% derate, so it is an estimate.
+pass20 (the second `signoff run signoff/tpk.toml --record`, close stage of commit
+0cc34d2 on pass19's ECO), with the check that measured each;
+runs/signoff.csv holds what `--record` wrote. Every figure through an SRAM
+rests on the macros' typical-only view with a 10% derate, so it is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | pass19, bench |
-| Search time | at most 32,768 cycles | 31,257 cycles | pass19, bench |
+| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | pass20, bench |
+| Search time | at most 32,768 cycles | 31,257 cycles | pass20, bench |
 | Corrector latency | at most 9 cycles | 9 cycles, measured at the corrector's handshake on every tag (`make probes`) | probes |
-| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 58,281 cells after synthesis (size check passes) | pass19 |
-| Starting utilization | 46% | 46.61% in the fixed outline, over the check's 0.5-point band (53.36% routed) | pass19, check-utilization |
-| Core setup WNS, ss | 0 | -0.409 ns in func and capture (19 endpoints); shift +1.062 ns | pass19, slack |
-| TDC / hclk setup, ss | 0 | met | pass19, slack |
-| Hold WNS | 0 | met at every corner in every mode (+0.035 ns at ff) | pass19, slack |
+| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 58,273 cells counted by the size check, which passes | pass20, size |
+| Starting utilization | 46% | 46.61% in the fixed outline, over the check's 0.5-point band (53.37% routed) | pass20, check-utilization |
+| Core setup WNS, ss | 0 | +0.014 ns in func and capture; shift +1.062 ns | pass20, slack |
+| TDC / hclk setup, ss | 0 | +1.881 / +8.578 ns | pass20, slack |
+| Hold WNS | 0 | met at every corner in every mode (+0.050 ns at ff) | pass20, slack |
 | Global-route overflow | 0 before detailed routing | 0 in the router's final table | pass19 |
-| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.546 / 1.023 ns (both open) | pass19, check-clocks |
-| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.637 / 0.278 ns | pass19, check-clocks |
-| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.212 / 0.083 ns | pass19, check-clocks |
-| Clock pin slew, tt | 150 ps | 199 ps on two pins behind one gate copy; sign-off clocks check fails (217 ps in check-clocks) | pass19, clocks |
-| Slew and capacitance | SDC limits | 11 pins over 0.5 ns slew at ss (worst 0.922 ns), 1 at tt, none at ff; none over capacitance (open) | pass19, electrical |
-| Scan chains | eight, balanced | eight of 1,416 or 1,417 elements; shift simulation passes on every chain | pass19, scan-shift |
-| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes, crossing sweeps included; with routed delays all 12 runs pass at ss and ff (0 failed requests) | pass19, check-occ-delays |
-| Capture clocking | only through the controllers | 11,361 sinks, 0 offenders | pass19, check-capture-clocking |
-| Line and branch coverage | 90% | passes | pass19, coverage |
-| Mutants | caught | passes; survivors listed below | pass19, mutants |
-| Static IR drop | 2% per rail | 1.01% (18.1 mV) on VGND, 0.99% (17.7 mV) on VPWR | pass19, ir |
-| LVS | clean | passes | pass19, lvs |
-| Antennas | clean | clean | pass19, antenna |
-| Routing rules | clean | passes | pass19, routing |
-| DRC deck | clean | passes (macros as black boxes, density not checked) | pass19, drc |
+| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.465 / 0.942 ns (both open) | pass20, check-clocks |
+| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.638 / 0.277 ns | pass20, check-clocks |
+| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.212 / 0.083 ns | pass20, check-clocks |
+| Clock pin slew, tt | 150 ps | 120 ps, 0 of 11,377 pins over | pass20, check-clocks and clocks |
+| Slew and capacitance | SDC limits | no pin over either limit at any corner | pass20, electrical |
+| Scan chains | eight, balanced | eight of 1,416 or 1,417 elements; shift simulation passes on every chain | pass20, scan-shift |
+| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes, crossing sweeps included; with routed delays all 12 runs pass at ss and ff (0 failed requests) | pass20, check-occ-delays |
+| Capture clocking | only through the controllers | 11,361 sinks, 0 offenders | pass20, check-capture-clocking |
+| Line and branch coverage | 90% | passes | pass20, coverage |
+| Mutants | caught | passes; survivors listed below | pass20, mutants |
+| Static IR drop | 2% per rail | 1.007% (18.1 mV) on VGND, 0.987% (17.8 mV) on VPWR | pass20, ir |
+| LVS | clean | passes | pass20, lvs |
+| Antennas | clean | clean | pass20, antenna |
+| Routing rules | clean | passes | pass20, routing |
+| DRC deck | clean | passes, 0 violations (macros as black boxes, density not checked) | pass20, drc |
 
 RTL freeze: the RTL was frozen at commit a607bff. Since then it changed with
 reasons from reports: the histogram's per-macro read registers (func setup
@@ -105,10 +114,11 @@ by func_busy alone (a 0.187 ns reset pulse on pass14's routed database,
 DR-21). After pass16 four faults were mended together (design review
 DR-22 to DR-25): a beacon corrected with a coefficient set that has since been replaced is no longer used, the
 tracking loop's a1 step pivots at the beacon's tau and LOOP resets to ki 16,
-so the loop converges for beacon intervals up to 5.5 us, and the link resets
+so the linear loop converges for beacon intervals up to 5.5 us and every
+phase error under 128 steps is captured up to 3.1 us, and the link resets
 of the host bridge and the tag FIFO now assert and release only at the
-receiving clock's edges, through synchronized handshakes. All are in run
-pass19's routed database.
+receiving clock's edges, through synchronized handshakes. All are in the
+routed databases of runs pass19 and pass20.
 
 Known weaknesses, found by the runs and by reading the design:
 
@@ -131,30 +141,36 @@ Known weaknesses, found by the runs and by reading the design:
   against the new epoch, which the set check cannot see. Two CTRL writes
   through the bridge take longer than that, so it was not tested.
 
-- Setup is lost after the ECO's last repair: its antenna rounds and its
-  routing of leftover nets route nets again after the pass has timed its
-  mode, and nothing times the routed result before the database is
-  written. In run pass19 two repeater nets on the threshold_reg to
-  offset_reg paths went from about 0.01 to 0.19 pF there, and func setup
-  went from met to -0.409 ns. Those paths also launch 0.58 ns after they
-  capture (threshold_reg's clock arrives at 3.791 ns, offset_reg's at
-  3.208 ns), so they have little room.
-- Slew: after the ECO of run pass19, 11 pins stay over the limit at ss and
-  one at tt (158 at ss in pass16, before the ECO kept every net's guides
-  and buffered routed detours at their middle). They were not traced.
-- Core insertion misses 3.8 ns by 0.746 ns and core skew misses 0.7 ns by
-  0.323 ns (4.546 and 1.023 ns, latest sink a correlator shadow register
-  behind gate copy clock_gate_copy_1639, whose net also carries an antenna
-  diode and the worst clock pin slew, 199 ps at tt). The tree stage's own
-  target was 4.023 ns; the tree changes tried are in runs cts-tree,
-  cts-slew, cts-span and trial-branches.
+- Core setup is met by 0.014 ns. The threshold_reg to offset_reg paths
+  cross about 520 um three times between two clusters of the correlator's
+  comparison logic that placement left apart, through buffer chains, and
+  launch about 0.5 ns after they capture; the close stage met them with
+  six clock buffers on the offset and match_k registers' leaf nets
+  (capture skew) and routes inside the box round their pins (run pass20).
+- The close stage's capture skew delays those registers' clocks by a
+  clkbuf_2 each, which adds to the core skew that check-clocks measures.
+- Core insertion misses 3.8 ns by 0.665 ns and core skew misses 0.7 ns by
+  0.242 ns (4.465 and 0.942 ns in run pass20, latest sink a correlator
+  shadow register behind core_clk_tree_tap_65). The ECO's routed-detour
+  step, which buffers a net still over the slew limit at the middle of its
+  route, also took clock nets: in run pass19 passes 1 and 4 put three
+  buf_8 on core_clk_tree_spine_4_branch_7's net, two of them in series
+  ahead of tap_65 (0.76 ns at ss). The listed ECO passes still do so; the
+  closing passes route such nets inside their box instead. The tree
+  stage's own target was 4.023 ns; the tree changes tried are in runs
+  cts-tree, cts-slew, cts-span and trial-branches.
 - The floorplan's utilization is 46.61% with the mended RTL's 58,281
   cells, over the 46% +/- 0.5 points that check-utilization allows. The
   outline was not changed.
 - The antenna rounds each run a detailed route of the whole block: in run
   pass19 the route stage took 121 minutes with its two rounds (674 and 47
   nets), and the ECO's last pass's three rounds (47, 4 and 1 nets) took
-  33 minutes.
+  33 minutes. A whole run from synthesis to sign-off takes about seven
+  hours.
+- Run pass20 is not a fresh build of one commit: its stages up to the ECO
+  are pass19's (scripts of commit 0f599d1) and its close stage and later
+  stages ran on commit 0cc34d2, with make told to keep pass19's ECO
+  database. A fresh clone of a later commit has not been run through.
 - The controllers' scan_en path: the placement stage puts one delay cell
   on it, and the ECO's first shift pass removes it (run pass19), so the
   routed block has none and the scan latches' window rests on the wire's
