@@ -579,6 +579,25 @@ proc detoured {net ratio length_um} {
     return [expr {$length > $ratio * $span + $length_um * [dbu]}]
 }
 
+# A net of a clock network: the tree's nets are of type CLOCK, and any
+# other net whose driver passes a clock counts as well. No step of a pass
+# puts a data buffer on such a net.
+proc clock_net {db_net} {
+    if {[$db_net getSigType] eq "CLOCK"} {
+        return 1
+    }
+    set net [get_nets -quiet [string map {[ {\[} ] {\]}} [$db_net getName]]]
+    if {$net eq ""} {
+        return 0
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[llength [get_property $pin clocks]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc unguide_detours {nets} {
     global eco_detour_ratio eco_detour_length
     set count 0
@@ -857,6 +876,12 @@ foreach line [split $limits_text "\n"] {
     if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [info exists port_done([$bterm getName])]} {
         continue
     }
+    # A clock port's net belongs to its tree
+    if {[clock_net [sta::sta_to_db_net $net]]} {
+        puts "eco: clock port [$bterm getName] over a limit, left to its tree"
+        set port_done([$bterm getName]) 1
+        continue
+    }
     set port_done([$bterm getName]) 1
     set box [$bterm getBBox]
     set core [$block getCoreArea]
@@ -947,7 +972,49 @@ foreach line [split [exec cat $report_dir/8_eco_limits_left.txt] "\n"] {
     }
 }
 set slew_reroute 0
+set clock_resized 0
 dict for {net_name over} $detour_nets {
+    # A clock net over the slew limit is mended by the tree's own means: a
+    # detoured one is routed again inside the box round its pins, any other
+    # gets the largest cell of its driver's family.
+    set db_net [$block findNet $net_name]
+    if {[clock_net $db_net]} {
+        if {[detoured $db_net $eco_close_detour_ratio $eco_detour_length]} {
+            if {$net_name ni $clock_reroute} {
+                lappend clock_reroute $net_name
+            }
+            puts "eco: clock net $net_name over the slew limit on a detour, routed inside its box"
+            continue
+        }
+        set driver [$db_net getFirstOutput]
+        set largest ""
+        if {$driver ne "NULL"} {
+            set family [regsub {_[0-9]+$} [[[$driver getInst] getMaster] getName] ""]
+            set size 0
+            foreach lib [[ord::get_db] getLibs] {
+                foreach master [$lib getMasters] {
+                    set usable 1
+                    foreach pattern $dont_use {
+                        if {[string match $pattern [$master getName]]} {
+                            set usable 0
+                        }
+                    }
+                    if {$usable && [regexp "^${family}_(\\d+)\$" [$master getName] -> drive] && $drive > $size} {
+                        set size $drive
+                        set largest $master
+                    }
+                }
+            }
+        }
+        if {$largest ne "" && $largest ne [[$driver getInst] getMaster]} {
+            puts "eco: clock net $net_name over the slew limit, driver [[$driver getInst] getName] to [$largest getName]"
+            [$driver getInst] swapMaster $largest
+            incr clock_resized
+        } else {
+            puts "eco: clock net $net_name over the slew limit left: its driver is the largest of its family"
+        }
+        continue
+    }
     # A closing pass routes a detoured net again inside the box round its
     # pins instead: on run pass20's closing pass 1, net48413 (one load
     # 364 um from its clkbuf_16) still carried 0.346 pF on a detour after
@@ -1003,18 +1070,47 @@ dict for {net_name over} $detour_nets {
         -location [list [expr {$x / $unit}] [expr {$y / $unit}]] -buffer_name eco_detour_ -net_name eco_detour_net_
     incr detour_buffers
 }
-puts "eco: $detour_buffers buffers at the middle of routed detours, $slew_reroute detoured nets to route inside their box"
+puts "eco: $detour_buffers buffers at the middle of routed detours, $slew_reroute detoured nets to route inside their box,\
+    $clock_resized clock drivers resized"
 step_done "routed detours"
 
 # Capture clock skew (closing passes). A register at a failing setup
 # endpoint whose own paths out have setup slack to spare, and whose inputs
 # have hold slack to spare at ff, takes its clock through a clock buffer
 # (eco_skew_cell) that is inserted on its leaf net, one for each leaf net.
-# In run pass20 the threshold-to-offset paths launched 0.54 ns after they
-# captured, and the offset registers' own paths out had 0.29 to 3.47 ns of
-# setup slack and their inputs 0.28 to 0.41 ns of hold slack at ff.
+# A buffer stays only where its sinks' arrival at ss stays within the
+# domain's skew target less eco_skew_margin of the domain's earliest sink,
+# and no later than the domain's latest sink: capture skew never widens the
+# tree's skew past its target nor adds to its insertion delay. Each buffer
+# is timed as soon as it is in, and taken out again where it breaks either.
 set skew_buffers 0
+set skew_refused 0
 if {$closing} {
+    # Earliest and latest rise arrival at ss of each domain's sinks, the
+    # controllers' own flops left out as check-clocks leaves them out
+    set domain_bounds [dict create]
+    foreach {domain insertion_target skew_target} $clock_targets {
+        set arrivals {}
+        foreach clock [get_clocks -quiet ${domain}*] {
+            foreach pin [all_registers -clock $clock -clock_pins] {
+                if {[regexp {^u_(tdc|core)_occ[./]} [get_full_name $pin]]} {
+                    continue
+                }
+                set arrival [get_property $pin arrival_max_rise]
+                if {$arrival ne ""} {
+                    lappend arrivals $arrival
+                }
+            }
+        }
+        if {[llength $arrivals] > 0} {
+            set earliest [tcl::mathfunc::min {*}$arrivals]
+            set latest [tcl::mathfunc::max {*}$arrivals]
+            set bound [expr {min($earliest + $skew_target - $eco_skew_margin, $latest)}]
+            dict set domain_bounds $domain $bound
+            puts [format "eco: %s sinks %.3f to %.3f ns at ss, capture skew bound %.3f ns" $domain $earliest $latest $bound]
+        }
+    }
+
     # The endpoints are read before any other search, which frees the
     # paths of the first (a crash in getProperty otherwise)
     set skew_cells {}
@@ -1045,11 +1141,56 @@ if {$closing} {
         dict lappend skew_groups [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin]
     }
     dict for {net_name pins} $skew_groups {
+        set domain ""
+        foreach clock [get_property [get_pins [lindex $pins 0]] clocks] {
+            foreach name [dict keys $domain_bounds] {
+                if {[string match ${name}* [get_name $clock]]} {
+                    set domain $name
+                }
+            }
+        }
+        if {$domain eq ""} {
+            puts "eco: no capture skew on $net_name, its domain has no bound"
+            incr skew_refused
+            continue
+        }
+        set original [sta::sta_to_db_net [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+        set before [dict create]
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] 1
+        }
         insert_buffer -buffer_cell $eco_skew_cell -load_pins [get_pins $pins] \
             -buffer_name eco_skew_ -net_name eco_skew_net_
-        incr skew_buffers
+        set buffer ""
+        foreach inst [$block getInsts] {
+            if {![dict exists $before [$inst getName]]} {
+                set buffer $inst
+            }
+        }
+        set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property [get_pins $pin] arrival_max_rise}]]
+        if {$latest <= [dict get $domain_bounds $domain]} {
+            puts [format "eco: capture skew on %s, sinks at %.3f ns" $net_name $latest]
+            incr skew_buffers
+            continue
+        }
+        # Taken out again: the loads go back to the leaf net
+        puts [format "eco: no capture skew on %s, its sinks would reach %.3f ns past the bound %.3f ns" \
+            $net_name $latest [dict get $domain_bounds $domain]]
+        incr skew_refused
+        if {$buffer eq "" || $original eq "NULL"} {
+            error "eco: the capture skew buffer on $net_name cannot be found to take out"
+        }
+        set buffered [[$buffer findITerm X] getNet]
+        foreach iterm [$buffered getITerms] {
+            if {[$iterm getInst] ne $buffer} {
+                $iterm disconnect
+                $iterm connect $original
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $buffered
     }
-    puts "eco: $skew_buffers clock buffers for capture skew"
+    puts "eco: $skew_buffers clock buffers for capture skew, $skew_refused refused"
     step_done "capture skew"
 }
 
@@ -1099,6 +1240,23 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: [llength $changed] new or resized cells"
+
+# No new or resized data buffer, delay cell or inverter sits on a tree net
+set on_clock {}
+foreach inst $changed {
+    if {![regexp {^sky130_fd_sc_hd__(buf|bufbuf|bufinv|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend on_clock "[$inst getName] ([[$inst getMaster] getName] on [$net getName])"
+        }
+    }
+}
+if {[llength $on_clock] > 0} {
+    error "eco: [llength $on_clock] data cells on clock nets: [join $on_clock {, }]"
+}
 
 set terminals_after [net_terminals]
 set rewired {}
@@ -1150,6 +1308,14 @@ if {[llength $changed] > 0 || [llength $rewired] > 0} {
             lappend firm_changed $inst
         }
     }
+    # A resized clock tree cell is legalized the same way, and fixed again
+    set fixed_changed {}
+    foreach inst $changed {
+        if {[$inst getPlacementStatus] eq "FIXED"} {
+            $inst setPlacementStatus PLACED
+            lappend fixed_changed $inst
+        }
+    }
     # The controllers' tie cells are FIRM, and are legalized as well: in
     # pass 1 of run pass15, antenna repair in the route stage had put a
     # diode against u_tdc_occ's tie cell, inside its padding (DPL-0011)
@@ -1166,6 +1332,9 @@ if {[llength $changed] > 0 || [llength $rewired] > 0} {
     }
     foreach inst $firm_changed {
         $inst setPlacementStatus FIRM
+    }
+    foreach inst $fixed_changed {
+        $inst setPlacementStatus FIXED
     }
     check_placement
     global_connect

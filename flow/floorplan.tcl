@@ -45,13 +45,12 @@ set site_width  [expr {[$site getWidth] / double($dbu)}]
 set row_height  [expr {[$site getHeight] / double($dbu)}]
 
 # Outline
-# The outline is fixed, so a new synthesis cannot move it. It was sized from
-# the first full synthesis at 46% starting utilization and 1.5:1 (run
-# floorplan-outline): (503,045 + 66,220 + 1,901,004) um2 / 0.46 = 5,370,150 um2
-# of core, 2,838.17 um wide rounded up to 6,170 sites, and a third narrower
-# rounded up to 696 rows.
-set core_width  2838.20
-set core_height 1893.12
+# The die is fixed at the specification's outline, 2,860.28 x 1,914.88 um
+# (5.477 mm2), so a new synthesis cannot move it. The core fills it less
+# the margin on each side, 6,194 sites by 700 rows: cells, scan twins and
+# macros of (532,274 + 71,062 + 1,901,004) um2 take 46.16% of it.
+set core_width  2849.24
+set core_height 1904.00
 set margin_x    [expr {ceil($core_margin / $site_width - 1e-6) * $site_width}]
 set margin_y    [expr {ceil($core_margin / $row_height - 1e-6) * $row_height}]
 set die_width   [expr {$core_width + 2 * $margin_x}]

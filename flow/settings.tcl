@@ -64,7 +64,9 @@ set synth_period   12500
 # ============================================================================
 set target_util    0.46
 set aspect_ratio   1.5
-set core_margin    10.88
+# Margin between die and core on each side, in um, rounded up to whole
+# sites and rows: it holds the pins and the met5 straps' ends, and no ring
+set core_margin    5.44
 set site_name      unithd
 set channel        60.0
 set rmw_channel    100.0
@@ -256,7 +258,6 @@ set clock_top      met4
 # and -0.520 ns (run pass13-grt), as every lower met1 and met2 adjustment
 # had cleared those mouths in run pass9-grt. Earlier, with 0.35 and 0.25 on
 # met1 and met2 (set for an overflow at the frame buffers' channel that was
-# met1 and met2 (set for an overflow at the frame buffers' channel that was
 # read from the router's report file, run pass9-grt), run pass11 routed
 # clean in 22 minutes, but after its first antenna round's 4,601 diodes the
 # detailed router still had 5 met1 and met2 shorts after 45 iterations, its
@@ -352,3 +353,6 @@ set eco_close_detour_ratio 1.5
 set eco_skew_cell   sky130_fd_sc_hd__clkbuf_2
 set eco_skew_out    0.25
 set eco_skew_hold   0.2
+# Room in ns that a capture skew buffer leaves under the domain's skew
+# target, for routing its new leaf net
+set eco_skew_margin 0.05

@@ -103,10 +103,15 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 # Traced from the port through every cell that passes a clock: buffers,
 # inverters, muxes, gates and the CLK pin of a clock gate. A register or
 # SRAM clock pin ends a branch. A clock that reaches another pin of a
-# register is counted as clock used as data.
+# register is counted as clock used as data. Data buffers, delay cells and
+# inverters on the network (data_cells) are listed: the tree is built of
+# clock cells alone, and a data buffer on it is a repair step's error.
+set data_cell_masters {^sky130_fd_sc_hd__(buf|bufbuf|bufinv|inv|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$}
 proc clock_network {port_name} {
+    global data_cell_masters
     set sinks {}
     set data_pins 0
+    set data_cells {}
     set seen [dict create]
     set port_net [[[ord::get_db_block] findBTerm $port_name] getNet]
     set nets [get_nets -quiet [string map {\\ {}} [$port_net getName]]]
@@ -120,6 +125,9 @@ proc clock_network {port_name} {
                 }
                 dict set seen $name 1
                 set cell [get_cells -of_objects $pin]
+                if {[regexp $data_cell_masters [get_property $cell ref_name]]} {
+                    lappend data_cells [get_full_name $cell]
+                }
                 if {[get_property $pin is_register_clock]} {
                     lappend sinks $pin
                     continue
@@ -144,7 +152,7 @@ proc clock_network {port_name} {
         }
         set nets $next
     }
-    return [list $sinks $data_pins]
+    return [list $sinks $data_pins [lsort -unique $data_cells]]
 }
 
 # Whether an SRAM clock pin's port has read data in use
@@ -391,7 +399,12 @@ dict for {clock target} $targets {
         incr failures
         continue
     }
-    lassign [clock_network $clock] pins data_pins
+    lassign [clock_network $clock] pins data_pins data_cells
+    if {[llength $data_cells] > 0} {
+        say [format "FAIL %s: %d data buffers or inverters on the clock network: %s" $clock \
+            [llength $data_cells] [join [lrange $data_cells 0 9] " "]]
+        incr failures
+    }
 
     set late {}
     set late_pins {}
