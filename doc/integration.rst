@@ -11,17 +11,17 @@ Ugrandite-TPK Integration Notes
 
 tpk is a flat hard block in sky130hd with eight OpenRAM macros, one supply
 pair (VPWR and VGND) and 230 signal pins. Its die is 2,860.28 x 1,914.88 um
-(5.477 mm2), and its core 2,838.20 x 1,893.12 um from (11.04, 10.88), as the
-floorplan fixes them (run signoff-pass4). Coordinates are in um from the die's
+(5.477 mm2), and its core 2,849.24 x 1,904.00 um from (5.52, 5.44), as the
+floorplan fixes them. Coordinates are in um from the die's
 southwest corner. Ports, registers and record formats are given in the
 Ugrandite-TPK Interface and the internal design in the Ugrandite-TPK
 Specification.
 
-The generated tables (clock insertion, power and IR drop), the open items of
-section 9 and the views in the views folder come from run pass16, the last
-whole sign-off run. The outline, pins and macro places are those of run
-signoff-pass4 with the macros 0.22 um lower, as the floorplan script fixes
-them; the port timing table of section 3 and the scan chain figures of
+The generated tables (clock insertion, power and IR drop) and the open
+items of section 9 come from run pass16, and the views in the views folder
+from run pass20. The die is that of run signoff-pass4; the core, pins and
+macro places are those that the floorplan script fixes (run pass21), with
+the core about 5.5 um larger on each side than in those runs; the port timing table of section 3 and the scan chain figures of
 section 5 still give the paths and chains of earlier runs (signoff-pass4 and
 pass11), as each says.
 

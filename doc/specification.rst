@@ -555,21 +555,24 @@ The outline is a rectangle of 1.5:1, long east-west, sized so that cells and
 macros fill 46% of the core at the start. The macros cover 1.901 mm2
 (4 x 683.1 x 416.5 um plus 4 x 479.8 x 397.5 um). With about 0.44 mm2 of cells
 after scan replacement, the core is about (1.901 + 0.44) / 0.46 = 5.09 mm2, or
-2,760 x 1,840 um. The first synthesis at 17 lanes fixes the cell area and
-with it the outline, as the table shows.
+2,760 x 1,840 um. The first synthesis at 17 lanes fixed the die, which the
+specification's limits hold. The core fills the die less a margin of 5.52 um
+east and west and 5.44 um north and south, for the pins and the ends of the
+met5 straps, and the synthesis of the current RTL takes 46.16% of it (run
+pass21, check-utilization), as the table shows.
 
 ==============================  ==================
 Quantity                        Value
 ==============================  ==================
-Cells after synthesis           503,045 um2
-Added by scan replacement       66,220 um2
+Cells after synthesis           532,274 um2
+Added by scan replacement       70,904 um2
 Macros                          1,901,004 um2
-Core at 46%                     2,838.2 x 1,893.1 um (5.373 mm2)
+Core at 46.16%                  2,849.2 x 1,904.0 um (5.425 mm2)
 Die                             2,860.3 x 1,914.9 um (5.477 mm2)
 ==============================  ==================
 
 The scan figure is each flop's scan twin's extra area. Repair and buffering
-raise the utilization to 51% by the end of placement.
+raise the utilization to 51.7% by the end of placement (run pass21).
 
 6.2 Regions
 -----------

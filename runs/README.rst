@@ -58,6 +58,7 @@ pass18            f0c9918   clock tree   +0.049          0.0            +0.051  
 pass18            f0c9918   global rte   -0.402          -8.27          +0.024       0         -      945,074 um2
 pass18            f0c9918   routed       -0.048          -0.17          -0.037       0         0      -
 pass20            0cc34d2   close, GDS   +0.014          0.0            +0.050       0         0      966,382 um2
+pass21            be7b3d2   global rte   -0.721          -7.06          -0.110       0         -      949,951 um2
 trial-branches    fa6428c   placement    +0.029          0.0            +0.084       0         -      801,746 um2
 trial-branches    fa6428c   clock tree   +0.062          0.0            +0.052       -         -      886,034 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
@@ -192,3 +193,7 @@ Records:
 - pass20.rst: the close stage on pass19's ECO result, in three attempts
   (buffer removal on estimates, detours, capture skew), then the final
   stage, views, sign-off (SIGNOFF PASS once the stale electrical pending row was removed) and the own checks.
+- pass21.rst: a fresh clone of commit be7b3d2 (core filling the die at
+  46.16%, no data buffer on clock nets, bounded capture skew) from
+  synthesis on; its route stage stopped on one met1 short that the router
+  kept after antenna round 1; the ECO changes tried on pass19's databases.

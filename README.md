@@ -20,50 +20,28 @@ southeast corner as boxes. The placed block of the first pass is in
 
 ## Status
 
-The block is signed off on run pass20: `signoff run signoff/tpk.toml
---record` on its layout ended SIGNOFF PASS, with 29 checks passed and
-lock, frozen, levels, faults and record not applicable. The first sign-off
-run on the same layout had failed only the electrical check, on its
-pending row tpk:electrical, which nothing failed under any more; the row
-was removed and the whole run repeated. The project's own checks still
-fail on the floorplan utilization and on the core clock's insertion and
-skew (below).
+The signed-off layout is run pass20: `signoff run signoff/tpk.toml
+--record` on it ended SIGNOFF PASS, with 29 checks passed and lock,
+frozen, levels, faults and record not applicable
+([runs/pass20.rst](runs/pass20.rst)). It is the close stage of commit
+0cc34d2 on the ECO result of run pass19, whose stages up to the ECO ran on
+the scripts of commit 0f599d1; it is not a build of one commit. On it the
+project's own checks fail on the floorplan utilization (46.61%) and on the
+core clock's insertion and skew (4.465 and 0.942 ns); the rest pass.
 
-The layout is run pass20 ([runs/pass20.rst](runs/pass20.rst)): the close
-stage of commit 0cc34d2 (`make close`) on the ECO result of run pass19
-([runs/pass19.rst](runs/pass19.rst)), the first run of the mended RTL
-through sign-off (design review DR-22 to DR-25, tracking loop and link resets), whose
-stages up to the ECO ran on the scripts of commit 0f599d1. Between those
-commits the inputs of the stages before the close stage changed by a
-comment and by code that acts only in a closing pass, so run pass20 kept
-pass19's ECO database (`-o build/flow/8_eco.odb` on each make command) and
-ran the close stage, the final stage, the views, `signoff run
-signoff/tpk.toml --record` and the project's own checks on it; the run
-record lists the commands. The close stage times every mode on the ECO's
-routed extraction and repairs what is still missed. Its one closing pass
-took func and capture setup from -0.409 ns (19 endpoints, lost in the
-ECO's last antenna rounds) to +0.014 ns, the pins over the slew limit at
-ss from 11 to 0, and the clock sinks over 150 ps at tt from 2 to 0.
-
-- passed in the second sign-off run: every check, among them slack (setup
-  at ss +0.014 ns in func and capture, hold at ff +0.050 ns), clocks (worst clock pin 120 ps at tt in the own
-  check), crossings (19 of 19), rebuilt (views committed from this run),
-  drc, lvs, antenna, routing, ir, power, gate simulation, mutants,
-  equivalence, coverage, the bench (18 of 18), constraints, exceptions and
-  the rest listed in the run record;
-- electrical: every pin met; in the first run the check failed only on
-  its pending row, which nothing failed under any more, and the row is
-  removed.
-
-The project's own checks ran on the same final database beside sign-off:
-check-occ-delays (12 of 12 runs, 0 failed requests),
-check-capture-clocking (11,361 sinks, 0 offenders), scan-shift (every
-chain), check-reset-x and the final utilization (28.09% cell density)
-pass. check-utilization fails at the floorplan: 46.61% against 46.0% +/-
-0.5 points, the mended RTL's cells in the fixed outline.
-check-clocks fails on core insertion (4.465 ns against 3.8 ns) and core
-skew (0.942 ns against 0.7 ns), pending row clock_insertion_core; its
-clock pin slew at tt (120 ps) and shift port skew pass.
+The flow of the current checkout (commit be7b3d2 and later) no longer
+builds that layout. Its floorplan fills the specification's die with a
+core of 2,849.24 x 1,904.00 um, so the starting utilization is 46.16%
+(check-utilization passes at the floorplan of run pass21); no ECO or
+closing step puts a data buffer on a clock net; capture skew is held
+within the skew target; and check-clocks fails on any data buffer on a
+clock network. Run pass21, a fresh clone of commit be7b3d2 built by make
+from synthesis on, reached the route stage with no global-route overflow
+(core setup -0.721 ns on global-route parasitics), and its route stage
+was stopped: after antenna round 1 the detailed router kept one met1
+short from its 31st iteration to its 53rd, with iterations of up to 34
+minutes. Its figures are in [runs/pass21.rst](runs/pass21.rst); the block
+is not signed off on this flow, and the short's cause is being traced.
 
 The table gives the specification's targets against the figures of run
 pass20 (the second `signoff run signoff/tpk.toml --record`, close stage of commit
@@ -78,7 +56,7 @@ estimate.
 | Search time | at most 32,768 cycles | 31,257 cycles | pass20, bench |
 | Corrector latency | at most 9 cycles | 9 cycles, measured at the corrector's handshake on every tag (`make probes`) | probes |
 | Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 58,273 cells counted by the size check, which passes | pass20, size |
-| Starting utilization | 46% | 46.61% in the fixed outline, over the check's 0.5-point band (53.37% routed) | pass20, check-utilization |
+| Starting utilization | 46% | 46.16% at the floorplan of commit be7b3d2, inside the check's 0.5-point band; pass20's layout: 46.61%, over it | pass21 and pass20, check-utilization |
 | Core setup WNS, ss | 0 | +0.014 ns in func and capture; shift +1.062 ns | pass20, slack |
 | TDC / hclk setup, ss | 0 | +1.881 / +8.578 ns | pass20, slack |
 | Hold WNS | 0 | met at every corner in every mode (+0.050 ns at ff) | pass20, slack |
@@ -141,36 +119,34 @@ Known weaknesses, found by the runs and by reading the design:
   against the new epoch, which the set check cannot see. Two CTRL writes
   through the bridge take longer than that, so it was not tested.
 
-- Core setup is met by 0.014 ns. The threshold_reg to offset_reg paths
+- In run pass20's layout core setup is met by 0.014 ns. The threshold_reg to offset_reg paths
   cross about 520 um three times between two clusters of the correlator's
   comparison logic that placement left apart, through buffer chains, and
   launch about 0.5 ns after they capture; the close stage met them with
   six clock buffers on the offset and match_k registers' leaf nets
   (capture skew) and routes inside the box round their pins (run pass20).
-- The close stage's capture skew delays those registers' clocks by a
-  clkbuf_2 each, which adds to the core skew that check-clocks measures.
-- Core insertion misses 3.8 ns by 0.665 ns and core skew misses 0.7 ns by
-  0.242 ns (4.465 and 0.942 ns in run pass20, latest sink a correlator
-  shadow register behind core_clk_tree_tap_65). The ECO's routed-detour
-  step, which buffers a net still over the slew limit at the middle of its
-  route, also took clock nets: in run pass19 passes 1 and 4 put three
-  buf_8 on core_clk_tree_spine_4_branch_7's net, two of them in series
-  ahead of tap_65 (0.76 ns at ss). The listed ECO passes still do so; the
-  closing passes route such nets inside their box instead. The tree
-  stage's own target was 4.023 ns; the tree changes tried are in runs
-  cts-tree, cts-slew, cts-span and trial-branches.
-- The floorplan's utilization is 46.61% with the mended RTL's 58,281
-  cells, over the 46% +/- 0.5 points that check-utilization allows. The
-  outline was not changed.
+- In run pass20's layout core insertion misses 3.8 ns by 0.665 ns and
+  core skew misses 0.7 ns by 0.242 ns (4.465 and 0.942 ns, latest sink a
+  correlator shadow register behind core_clk_tree_tap_65): three buf_8
+  that the ECO put on a clock branch net, and the capture skew of its
+  close stage. The current flow puts no data buffer on a clock net and
+  holds capture skew within the skew target; on run pass21's tree
+  database (placement parasitics) core insertion is 4.051 ns and skew
+  0.325 ns. The insertion target of 3.8 ns is not met by the tree stage
+  itself; the tree changes tried are in runs cts-tree, cts-slew, cts-span
+  and trial-branches.
 - The antenna rounds each run a detailed route of the whole block: in run
   pass19 the route stage took 121 minutes with its two rounds (674 and 47
   nets), and the ECO's last pass's three rounds (47, 4 and 1 nets) took
   33 minutes. A whole run from synthesis to sign-off takes about seven
-  hours.
-- Run pass20 is not a fresh build of one commit: its stages up to the ECO
-  are pass19's (scripts of commit 0f599d1) and its close stage and later
-  stages ran on commit 0cc34d2, with make told to keep pass19's ECO
-  database. A fresh clone of a later commit has not been run through.
+  hours. The route stage has no bound on a short that the router cannot
+  clear: in run pass21 one met1 short after antenna round 1 held the
+  router for over two hours of its 64 iterations.
+- The signed-off layout (run pass20) is not a fresh build of one commit:
+  its stages up to the ECO are pass19's (scripts of commit 0f599d1) and
+  its close stage and later stages ran on commit 0cc34d2, with make told
+  to keep pass19's ECO database. Run pass21, a fresh clone of commit
+  be7b3d2, has not yet reached sign-off.
 - The controllers' scan_en path: the placement stage puts one delay cell
   on it, and the ECO's first shift pass removes it (run pass19), so the
   routed block has none and the scan latches' window rests on the wire's
@@ -245,8 +221,8 @@ kit under `$PDK_ROOT`.
 | `make probes` | the bench's probe build in Verilator: saturation with preloaded macros, the corrector latency at its handshake, the count registers after a TDC reset, and each reset alone at random phases in mid-traffic with every link reset, the corrector's FIFO inputs and the TDC counters' enables checked to change only at their own clock's edges; `make probes-bad` shows it failing |
 | `make place`, `make cts` | synthesis to detailed placement, then the clock trees, one database per stage under build/flow |
 | `make route_global`, `make route` | global routing (stops on overflow, read from the router's final congestion table, unless `ALLOW_OVERFLOW=1`), then detailed routing with antenna repair |
-| `make eco` | repair of the routed database in six passes (func, shift, capture, then again on a routed extraction), each on its own extraction, with incremental routing after each func pass and the last, and a report session for every mode after |
-| `make close` | the close stage: times every mode on the ECO's routed extraction, and while a mode misses setup, hold, a slew, capacitance or fanout limit or the clock sink slew bound (0.25 ns at ss), repairs in that mode, routes, repairs antennas and times every mode again, at most three times; a closing pass removes no buffer, gives failing endpoints whose registers have slack to spare a clock buffer (capture skew), and routes the clock nets of slow sinks and the detoured nets of failing paths and of slew misses again inside the box round their pins |
+| `make eco` | repair of the routed database in six passes (func, shift, capture, then again on a routed extraction), each on its own extraction, with incremental routing after each func pass and the last, and a report session for every mode after; a clock net over the slew limit is routed again inside its box where detoured, or its driver takes the largest cell of its family, and a pass stops if a data buffer, delay cell or inverter lands on a clock net |
+| `make close` | the close stage: times every mode on the ECO's routed extraction, and while a mode misses setup, hold, a slew, capacitance or fanout limit or the clock sink slew bound (0.25 ns at ss), repairs in that mode, routes, repairs antennas and times every mode again, at most three times; a closing pass removes no buffer, gives failing endpoints whose registers have slack to spare a clock buffer (capture skew) only where their sinks stay within the domain's skew target of its earliest sink and no later than its latest, and routes the clock nets of slow sinks and the detoured nets of failing paths and of slew misses again inside the box round their pins |
 | `make final` | fill, extraction at both corners, database, netlists, DEF, SPEF, LEF abstract and GDS |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/tpk.toml` and the project's own checks below, and counts the failures |
 
@@ -255,7 +231,7 @@ target that shows it failing on a bad input:
 
 | Target | Check |
 |---|---|
-| `check-clocks` | insertion delay and skew of each clock at ss, controller included, on the extracted final database, with clock pin slew at tt and the scan_clk spread in shift |
+| `check-clocks` | insertion delay and skew of each clock at ss, controller included, on the extracted final database, no data buffer, delay cell or inverter on any clock network, clock pin slew at tt and the scan_clk spread in shift |
 | `check-utilization` | 46% utilization at the floorplan, and cell density of the final database at most 70% |
 | `check-occ-delays` | both controllers simulated with SDF delays and timing checks of the routed database at ss and ff, sweeping scan_en edges inside their port budget: exactly two pulses at the functional period per capture request, with every high and low time at the controller and at the earliest and latest leaf no shorter than the free-running clock's own there |
 | `check-capture-clocking` | with test_mode at 1, every fast-domain flop and SRAM clock pin of the final netlist is clocked only through its controller |
