@@ -111,3 +111,50 @@ with 9_final_ss.spef) failed as it should: "FAIL core_clk: 3 data buffers
 or inverters on the clock network: eco_detour_58378 eco_detour_58465
 eco_detour_58466", with no other cell named, and core insertion 4.465 ns,
 skew 0.942 ns as before.
+
+The route stage's short
+=======================
+
+A scratch session (/var/cache/tpk-diag, twelve threads) repeated the route
+stage on the run's global-route database with round 1's route ended after
+20 iterations and its violation report written every five. It repeated the
+stopped stage exactly (41,083, 17,645 and 16,333 violations in the first
+iterations of the first route, 31,809, 8,486 and 6,926 in round 1).
+
+At iteration 15 of round 1 all 73 violations lay within about 12 um of
+the southwest corner of hist_b0 (1,328.02, 1,426.34), on met1 and met2:
+the correlator lane 7 cells packed against the macro's west and south
+edges, the macro's port 1 read data pins at that corner
+(port1_rdata[13], [15] and [8]), and one short between
+core_clk_tree_tap_71_net and clock_pad_2134_net at (1,323.5, 1,415.1),
+the input and output nets of the clkbuf_2 padding cell clock_pad_2134.
+Those two nets may use only met3 and met4, so both drop through via stacks
+to the cell's pins on a 2.72 um row.
+
+With the new core the macros sit 5.52 um further east than in run pass19
+(the same rows, since the core's top edge moved by two rows and the
+macros' top edges stay on the same 6.9 um step); the corner's cells and
+the padding cell are placed anew by the run.
+
+At the end of iteration 19 of round 1 (the scratch session's last), 11
+violations were left, all at the same corner: shorts on met1 and met2
+between the macro's port1_rdata[15] and [4] nets and neighbouring nets
+(net56069, net48330, net52613) at x 1,326.4 to 1,329.2 um just under the
+macro's south edge, two between net55810 and its neighbours, one to VGND
+and one spacing violation, on ten signal nets. The clock pad short had
+gone by then; which of these the stopped stage kept from iteration 31 on
+is not known.
+
+flow/route.tcl now ends each antenna round's route after 32 iterations
+(round 1 in pass19 took 23, round 2 took 13), and where violations are
+left, takes the wires off the nets that the violation report names and
+routes again along their guides, up to two times. A scratch session on
+the database of iteration 19 above took the wires off its ten nets and
+routed again (/var/cache/tpk-diag/reroute_test.log, 32 iterations at
+most). Its violations went 262, 44, 58, 51, 51, 29, 29, 9, 9, 9, 9 over
+iterations 0 to 10, and it was in its 11th iteration (stubborn tiles)
+when this record was written, so the reroute is not shown to clear the
+corner. What is left there is a placement matter: cells packed against
+the macro's edges within its 2 um halo, beside read data pins 1 to 2 um
+from its west edge. A keep-out in front of the macros' pin edges, which
+would mean placing again, has not been tried.

@@ -40,8 +40,14 @@ from synthesis on, reached the route stage with no global-route overflow
 (core setup -0.721 ns on global-route parasitics), and its route stage
 was stopped: after antenna round 1 the detailed router kept one met1
 short from its 31st iteration to its 53rd, with iterations of up to 34
-minutes. Its figures are in [runs/pass21.rst](runs/pass21.rst); the block
-is not signed off on this flow, and the short's cause is being traced.
+minutes. Every violation of that route lay at the southwest corner of
+hist_b0, where the macro's port 1 read data pins meet the correlator cells
+packed against its edges. The route stage now ends each antenna round's
+route after 32 iterations and routes the nets of any violations left
+again, up to two times; the stages before it are unchanged, so the run
+goes on from the route stage. Its figures are in
+[runs/pass21.rst](runs/pass21.rst); the block is not signed off on this
+flow.
 
 The table gives the specification's targets against the figures of run
 pass20 (the second `signoff run signoff/tpk.toml --record`, close stage of commit
@@ -139,9 +145,11 @@ Known weaknesses, found by the runs and by reading the design:
   pass19 the route stage took 121 minutes with its two rounds (674 and 47
   nets), and the ECO's last pass's three rounds (47, 4 and 1 nets) took
   33 minutes. A whole run from synthesis to sign-off takes about seven
-  hours. The route stage has no bound on a short that the router cannot
-  clear: in run pass21 one met1 short after antenna round 1 held the
-  router for over two hours of its 64 iterations.
+  hours. In run pass21 one met1 short after antenna round 1 held the
+  router for over two hours of its 64 iterations; the antenna rounds'
+  routes are now bounded at 32 iterations with two reroutes of the nets
+  left in violation, which has not yet been run through a whole route
+  stage, and a short that survives them is left to the ECO's routes.
 - The signed-off layout (run pass20) is not a fresh build of one commit:
   its stages up to the ECO are pass19's (scripts of commit 0f599d1) and
   its close stage and later stages ran on commit 0cc34d2, with make told
