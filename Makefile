@@ -71,7 +71,7 @@ check-floorplan: place_global
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-CI_STEPS := function coverage occ probes check-reset-x check-route-overflow check-route-overflow-bad place_global early check-floorplan
+CI_STEPS := function coverage occ probes check-reset-x check-route-overflow check-route-overflow-bad check-pin-nets place_global early check-floorplan
 
 # Every step runs, and the closing line counts them
 ci:

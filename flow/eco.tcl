@@ -812,8 +812,8 @@ set unit [expr {double([dbu])}]
 set clock_reroute {}
 if {$closing} {
     foreach pin [slow_clock_sinks] {
-        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-        if {[$net getName] ni $clock_reroute} {
+        set net [pin_db_net $pin]
+        if {$net ne "NULL" && [$net getName] ni $clock_reroute} {
             lappend clock_reroute [$net getName]
         }
     }
@@ -836,10 +836,10 @@ if {$closing} {
             if {[get_property $pin direction] ne "output"} {
                 continue
             }
-            if {[catch {get_nets -quiet -of_objects $pin} net] || $net eq ""} {
+            set db_net [pin_db_net $pin]
+            if {$db_net eq "NULL"} {
                 continue
             }
-            set db_net [sta::sta_to_db_net $net]
             if {[$db_net getName] ni $detour_reroute && [$db_net getSigType] ni {POWER GROUND CLOCK}
                 && [detoured $db_net $eco_close_detour_ratio $eco_detour_length]} {
                 lappend detour_reroute [$db_net getName]
@@ -865,19 +865,17 @@ foreach line [split $limits_text "\n"] {
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
         set bterm [$block findBTerm $pin_name]
-        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [get_nets -quiet [string map {[ {\[} ] {\]}} [[$bterm getNet] getName]]]
+        set db_net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
     } else {
-        set net [get_nets -quiet -of_objects $pin]
+        set db_net [pin_db_net $pin]
     }
-    set bterm [expr {$net eq "" ? "NULL" : [[sta::sta_to_db_net $net] get1stBTerm]}]
+    set bterm [expr {$db_net eq "NULL" ? "NULL" : [$db_net get1stBTerm]}]
     if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT" || [info exists port_done([$bterm getName])]} {
         continue
     }
+    set net [get_nets -quiet [string map {[ {\[} ] {\]}} [$db_net getName]]]
     # A clock port's net belongs to its tree
-    if {[clock_net [sta::sta_to_db_net $net]]} {
+    if {[clock_net $db_net]} {
         puts "eco: clock port [$bterm getName] over a limit, left to its tree"
         set port_done([$bterm getName]) 1
         continue
@@ -899,10 +897,10 @@ puts "eco: $port_buffers input ports buffered"
 set dout_buffers 0
 foreach pin_name [lsort -unique [regexp -all -inline -line {^\S+u_macro/dout[0-9]+\[[0-9]+\]} $limits_text]] {
     set pin [get_pins -quiet $pin_name]
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$pin eq "" || [pin_db_net $pin] eq "NULL"} {
         continue
     }
+    set net [get_nets -quiet -of_objects $pin]
     set iterm [sta::sta_to_db_pin $pin]
     set pin_box   [$iterm getBBox]
     set macro_box [[$iterm getInst] getBBox]
@@ -966,9 +964,9 @@ foreach line [split [exec cat $report_dir/8_eco_limits_left.txt] "\n"] {
     if {$pin eq "" || [get_property $pin direction] ne "input"} {
         continue
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne ""} {
-        dict lappend detour_nets [[sta::sta_to_db_net $net] getName] [string map {\\ {}} $pin_name]
+    set db_net [pin_db_net $pin]
+    if {$db_net ne "NULL"} {
+        dict lappend detour_nets [$db_net getName] [string map {\\ {}} $pin_name]
     }
 }
 set slew_reroute 0

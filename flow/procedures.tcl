@@ -29,6 +29,21 @@ proc is_flop {master} {
 }
 
 # ============================================================================
+# Nets
+# ============================================================================
+# The database net on a pin of a cell or of a top-level port, NULL where
+# it has none. STA gives a port's pin no net of its own, and names the net
+# of an unconnected pin NULL.
+proc pin_db_net {pin} {
+    if {[get_property $pin is_port]} {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+        return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+# ============================================================================
 # Geometry, in um
 # ============================================================================
 proc dbu {} {

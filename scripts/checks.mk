@@ -93,6 +93,13 @@ check-reset-x-bad:
 # ============================================================================
 # Global-route overflow reading
 # ============================================================================
+.PHONY: check-pin-nets
+
+# The flow's pin_db_net procedure on a path to each output port of a small
+# netlist, where the closing passes look up the net of every output pin
+check-pin-nets:
+	$(call run_check,pin-nets,openroad -no_init -exit scripts/pin_nets.tcl,120)
+
 .PHONY: check-route-overflow check-route-overflow-bad
 
 # The flow's reading of the router's final congestion table, on a clean
