@@ -29,25 +29,28 @@ the scripts of commit 0f599d1; it is not a build of one commit. On it the
 project's own checks fail on the floorplan utilization (46.61%) and on the
 core clock's insertion and skew (4.465 and 0.942 ns); the rest pass.
 
-The flow of the current checkout (commit be7b3d2 and later) no longer
-builds that layout. Its floorplan fills the specification's die with a
-core of 2,849.24 x 1,904.00 um, so the starting utilization is 46.16%
-(check-utilization passes at the floorplan of run pass21); no ECO or
-closing step puts a data buffer on a clock net; capture skew is held
-within the skew target; and check-clocks fails on any data buffer on a
-clock network. Run pass21, a fresh clone of commit be7b3d2 built by make
-from synthesis on, reached the route stage with no global-route overflow
-(core setup -0.721 ns on global-route parasitics), and its route stage
-was stopped: after antenna round 1 the detailed router kept one met1
-short from its 31st iteration to its 53rd, with iterations of up to 34
-minutes. Every violation of that route lay at the southwest corner of
-hist_b0, where the macro's port 1 read data pins meet the correlator cells
-packed against its edges. The route stage now ends each antenna round's
-route after 32 iterations and routes the nets of any violations left
-again, up to two times; the stages before it are unchanged, so the run
-goes on from the route stage. Its figures are in
-[runs/pass21.rst](runs/pass21.rst); the block is not signed off on this
-flow.
+The current checkout does not build that layout, and is not signed off.
+Its floorplan fills the specification's die with a core of 2,849.24 x
+1,904.00 um (starting utilization 46.16%); no ECO or closing step puts a
+data buffer on a clock net; capture skew is held within the skew target;
+and check-clocks fails on any data buffer on a clock network. Run pass22
+is `make signoff` in a fresh clone of commit ec34e7c, from synthesis on
+([runs/pass22.rst](runs/pass22.rst)). Its layout meets setup at ss
+(+0.073 ns) and hold at ff (+0.045 ns) in every mode. Its sign-off run and
+the own checks other than check-clocks and check-utilization had not
+finished at this commit. The flow's reports and check-clocks show two
+misses:
+
+- slew: 111 pins over the 0.5 ns limit at ss, nearly all on core_clk
+  tree nets (tree taps, gate copies, padding cells and the antenna diodes
+  on their nets, worst 0.82 ns at core_clk_tree_tap_94's input), which
+  the closing passes routed again inside their box without bringing them
+  under the limit;
+- core clock: insertion 4.516 ns against 3.8 ns and skew 0.982 ns against
+  0.7 ns at ss (check-clocks); tdc_clk and hclk pass.
+
+check-utilization passes at the floorplan (46.16%) and on the final
+database.
 
 The table gives the specification's targets against the figures of run
 pass20 (the second `signoff run signoff/tpk.toml --record`, close stage of commit
@@ -125,36 +128,36 @@ Known weaknesses, found by the runs and by reading the design:
   against the new epoch, which the set check cannot see. Two CTRL writes
   through the bridge take longer than that, so it was not tested.
 
-- In run pass20's layout core setup is met by 0.014 ns. The threshold_reg to offset_reg paths
-  cross about 520 um three times between two clusters of the correlator's
-  comparison logic that placement left apart, through buffer chains, and
-  launch about 0.5 ns after they capture; the close stage met them with
-  six clock buffers on the offset and match_k registers' leaf nets
-  (capture skew) and routes inside the box round their pins (run pass20).
-- In run pass20's layout core insertion misses 3.8 ns by 0.665 ns and
-  core skew misses 0.7 ns by 0.242 ns (4.465 and 0.942 ns, latest sink a
-  correlator shadow register behind core_clk_tree_tap_65): three buf_8
-  that the ECO put on a clock branch net, and the capture skew of its
-  close stage. The current flow puts no data buffer on a clock net and
-  holds capture skew within the skew target; on run pass21's tree
-  database (placement parasitics) core insertion is 4.051 ns and skew
-  0.325 ns. The insertion target of 3.8 ns is not met by the tree stage
-  itself; the tree changes tried are in runs cts-tree, cts-slew, cts-span
-  and trial-branches.
-- The antenna rounds each run a detailed route of the whole block: in run
-  pass19 the route stage took 121 minutes with its two rounds (674 and 47
-  nets), and the ECO's last pass's three rounds (47, 4 and 1 nets) took
-  33 minutes. A whole run from synthesis to sign-off takes about seven
-  hours. In run pass21 one met1 short after antenna round 1 held the
-  router for over two hours of its 64 iterations; the antenna rounds'
-  routes are now bounded at 32 iterations with two reroutes of the nets
-  left in violation, which has not yet been run through a whole route
-  stage, and a short that survives them is left to the ECO's routes.
+- In run pass22's layout core setup is met by 0.073 ns at ss after the
+  third closing pass (+0.046 and -0.015 ns after the first two), with
+  four clock buffers on core_clk_tree_tap_14's leaf nets (capture skew,
+  sinks at 3.886 to 3.942 ns, within the bound of 4.189 ns) and routes
+  inside the box round the pins of detoured nets on failing paths.
+- In run pass22's layout core insertion misses 3.8 ns by 0.716 ns and
+  core skew misses 0.7 ns by 0.282 ns (4.516 and 0.982 ns at ss; latest
+  sink u_histogram.gen_port[3].u_increment.read_data[29]_reg, earliest
+  packer_record[42]_reg). The tree stage's own figures on placement
+  parasitics were 4.051 and 0.325 ns (run pass21, the same tree). The
+  insertion target of 3.8 ns is not met by the tree stage itself; the
+  tree changes tried are in runs cts-tree, cts-slew, cts-span and
+  trial-branches.
+- core_clk tree nets over the slew limit at ss are left over it: no step
+  may put a data buffer on a clock net, routing such a net again inside
+  its box did not bring it under the limit in run pass22, and a driver
+  is given the largest cell of its family only where its net is not
+  detoured.
+- The antenna rounds each run a detailed route of the whole block, bounded
+  at 32 iterations, and route the nets of violations left again up to two
+  times. In run pass22 the route stage took 151 minutes with its two
+  rounds (686 and 50 nets) and ended with one met1 short between hist_b0's
+  port1_rdata[13] and VGND at the macro's southwest corner, which all four
+  reroutes kept and the ECO's first pass routed away. A whole run of
+  `make signoff` from synthesis takes about six and a half hours.
 - The signed-off layout (run pass20) is not a fresh build of one commit:
   its stages up to the ECO are pass19's (scripts of commit 0f599d1) and
   its close stage and later stages ran on commit 0cc34d2, with make told
-  to keep pass19's ECO database. Run pass21, a fresh clone of commit
-  be7b3d2, has not yet reached sign-off.
+  to keep pass19's ECO database. The current checkout builds run pass22's
+  layout, which is not signed off.
 - The controllers' scan_en path: the placement stage puts one delay cell
   on it, and the ECO's first shift pass removes it (run pass19), so the
   routed block has none and the scan latches' window rests on the wire's
@@ -222,7 +225,7 @@ kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants, coverage, controller simulation, probe build, four-state reset simulation, the flow's global-route overflow reading and its bad inputs, flow through global placement, early sign-off and floorplan check on the placed database |
+| `make ci` | the test command: function checks with mutants, coverage, controller simulation, probe build, four-state reset simulation, the flow's global-route overflow reading and its bad inputs, the flow's net lookup for cell and port pins on a small netlist, flow through global placement, early sign-off and floorplan check on the placed database |
 | `make function` | `signoff run signoff/tpk.toml --only lock,design,bench,mutants` |
 | `make coverage` | sign-off coverage of the RTL |
 | `make occ` | zero-delay clock controller simulation; `bash tests/occ/run.sh --bad` shows it failing |
