@@ -59,7 +59,7 @@ pass18            f0c9918   global rte   -0.402          -8.27          +0.024  
 pass18            f0c9918   routed       -0.048          -0.17          -0.037       0         0      -
 pass20            0cc34d2   close, GDS   +0.014          0.0            +0.050       0         0      966,382 um2
 pass21            be7b3d2   global rte   -0.721          -7.06          -0.110       0         -      949,951 um2
-pass22            ec34e7c   close, GDS   +0.073          0.0            +0.045       0         -      969,739 um2
+pass22            ec34e7c   close, GDS   +0.073          0.0            +0.045       0         9      969,739 um2
 trial-branches    fa6428c   placement    +0.029          0.0            +0.084       0         -      801,746 um2
 trial-branches    fa6428c   clock tree   +0.062          0.0            +0.052       -         -      886,034 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========

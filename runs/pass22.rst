@@ -113,5 +113,47 @@ Run beside the sign-off run in the same clone, on the final database:
   mean, limit 1.20 ns). No data buffer, delay cell or inverter was found
   on a clock network.
 
-check-occ-delays, check-capture-clocking, scan-shift, check-reset-x and
-`signoff run` had not finished when this record was written.
+- check-occ-delays: PASS, 12 runs at ss and ff with extracted parasitics,
+  0 failed requests (378 s).
+- check-capture-clocking: PASS, 11,361 sinks (u_tdc_occ 909, u_core_occ
+  10,353, u_hclk_mux 99; 16 SRAM clock pins), 0 offenders.
+- scan-shift: PASS on every chain.
+- check-reset-x: PASS, no control output unknown after reset.
+
+make signoff ran the same checks again after its sign-off run.
+
+Sign-off
+========
+
+`signoff run signoff/tpk.toml --out build/signoff/full -j 4`, as make
+signoff runs it (without --record, so runs/signoff.csv was not written),
+from 09:36 to 10:42 UTC: SIGNOFF FAIL, 27 checks passed, drc, electrical
+and rebuilt failed, lock, frozen, levels and faults not applicable (lock
+because the clone has no locked files beside it).
+
+- rebuilt: the views folder of commit ec34e7c held run pass20's LEF and
+  Liberty, which differ from the ones that this run made (the LEF, and
+  1,120 to 1,131 entries of each Liberty file). The views of this run
+  are now in the views folder.
+- electrical: slew 111 pins over 0.5 ns at ss_100C_1v60 (worst 0.821 ns,
+  the antenna diodes and loads of core_clk_tree_spine_5_branch_7_net) and
+  10 at tt_025C_1v80 (worst 0.544 ns), the same in func, shift and
+  capture; 0 pins over capacitance or fanout at any corner; no slew miss
+  at ff. Of the 111 pins at ss, 92 are on nets of type CLOCK and 19 on
+  four data nets behind the repair buffers wire59024 to wire59029 (up to
+  0.59 ns), read off the final database.
+- drc: 236 KLayout rules, nwell.2a failed with 9 violations (0.54 um
+  against 1.27 um) at x 2,793.77 to 2,794.31 um, y 474.6 to 482.9 and
+  1,846.7 to 1,853.7 um. At (2,793.5, 1,852.5) a tap cell spans 2,793.12
+  to 2,793.58 um and a decap_12 filler starts at 2,794.50 um, the east
+  edge of hist_b1 (and of out_fifo_hi); those rows lie in the top-row
+  blockage that the floorplan puts above each macro between its taps, so
+  the two sites between the tap and the macro's edge stay empty.
+
+The passed checks include slack (core setup +0.073 ns at ss in func and
+capture, shift +0.992 ns; hold +0.051 ns at ff), clocks (clock pin slew
+at tt 122 ps, 0 of 11,359 pins over 150 ps; port skews within their
+limits), lvs, antenna, routing, ir (1.009% on VGND, 0.965% on VPWR),
+coverage (100% of lines and branches), mutants (26 of 30) and bench.
+Figures: 58,273 synthesized cells, cell area 969,740 um2, wire length
+4,551,500 um, power 140.32 mW.

@@ -11,8 +11,9 @@ lanes, configured over AHB-Lite.
 
 ![Routed tpk](runs/route.png)
 
-The picture shows the routed block of run pass20 (2,860 x 1,915 um die)
-after its close stage, drawn from its GDS by `make picture`: the block's own
+The picture shows the routed block of run pass22 (2,860 x 1,915 um die)
+after its close stage, drawn from its GDS by flow/picture.py (the recipe
+of `make picture`): the block's own
 wires on met2 to met4 and the met5 straps, with the four histogram macros in
 the northeast, the frame buffers west of them and the output FIFO in the
 southeast corner as boxes. The placed block of the first pass is in
@@ -36,16 +37,28 @@ data buffer on a clock net; capture skew is held within the skew target;
 and check-clocks fails on any data buffer on a clock network. Run pass22
 is `make signoff` in a fresh clone of commit ec34e7c, from synthesis on
 ([runs/pass22.rst](runs/pass22.rst)). Its layout meets setup at ss
-(+0.073 ns) and hold at ff (+0.045 ns) in every mode. Its sign-off run and
-the own checks other than check-clocks and check-utilization had not
-finished at this commit. The flow's reports and check-clocks show two
-misses:
+(+0.073 ns) and hold at ff (+0.051 ns) in every mode. `signoff run
+signoff/tpk.toml` on it ended SIGNOFF FAIL, with 27 checks passed and drc,
+electrical and rebuilt failed (lock, frozen, levels and faults not
+applicable). rebuilt failed because the views folder then held run
+pass20's views; the views folder now holds pass22's, which a rebuild of
+this checkout gives. Of the project's own checks, all pass but
+check-clocks. Three targets are missed, each listed in signoff/pending
+with its figure:
 
-- slew: 111 pins over the 0.5 ns limit at ss, nearly all on core_clk
-  tree nets (tree taps, gate copies, padding cells and the antenna diodes
-  on their nets, worst 0.82 ns at core_clk_tree_tap_94's input), which
-  the closing passes routed again inside their box without bringing them
-  under the limit;
+- slew: 111 pins over the 0.5 ns limit at ss and 10 at tt, in every
+  mode. 92 are on core_clk tree nets (tree taps, gate copies, padding
+  cells and the antenna diodes on their nets; worst 0.821 ns on
+  core_clk_tree_spine_5_branch_7_net, the input net of
+  core_clk_tree_tap_94), which the closing passes routed again inside
+  their box without bringing them under the limit. 19 are on four data
+  nets behind the repair buffers wire59024 to wire59029, at up to 0.59 ns;
+- DRC: 9 nwell.2a spacing violations (0.54 um against 1.27 um) at x
+  2,793.8 to 2,794.3 um, in the rows just above the northeast corners of
+  out_fifo_hi and hist_b1. The floorplan blocks the rows above each macro
+  between its taps up to the macro's east edge, and there a tap cell ends
+  two sites short of that edge, so no filler takes the two sites between
+  the tap's nwell and the next decap's;
 - core clock: insertion 4.516 ns against 3.8 ns and skew 0.982 ns against
   0.7 ns at ss (check-clocks); tdc_clk and hclk pass.
 
@@ -53,38 +66,38 @@ check-utilization passes at the floorplan (46.16%) and on the final
 database.
 
 The table gives the specification's targets against the figures of run
-pass20 (the second `signoff run signoff/tpk.toml --record`, close stage of commit
-0cc34d2 on pass19's ECO), with the check that measured each;
-runs/signoff.csv holds what `--record` wrote. Every figure through an SRAM
+pass22 (`make signoff` on commit ec34e7c), with the check that measured
+each. runs/signoff.csv holds what `signoff run --record` wrote on run
+pass20, the last run that ended SIGNOFF PASS. Every figure through an SRAM
 rests on the macros' typical-only view with a 10% derate, so it is an
 estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | pass20, bench |
-| Search time | at most 32,768 cycles | 31,257 cycles | pass20, bench |
+| Sustained tag rate | 30 Mtag/s | 36.9 Mtag/s (`FIGURE tags_per_us`) | pass22, bench |
+| Search time | at most 32,768 cycles | 31,257 cycles | pass22, bench |
 | Corrector latency | at most 9 cycles | 9 cycles, measured at the corrector's handshake on every tag (`make probes`) | probes |
-| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 58,273 cells counted by the size check, which passes | pass20, size |
-| Starting utilization | 46% | 46.16% at the floorplan of commit be7b3d2, inside the check's 0.5-point band; pass20's layout: 46.61%, over it | pass21 and pass20, check-utilization |
-| Core setup WNS, ss | 0 | +0.014 ns in func and capture; shift +1.062 ns | pass20, slack |
-| TDC / hclk setup, ss | 0 | +1.881 / +8.578 ns | pass20, slack |
-| Hold WNS | 0 | met at every corner in every mode (+0.050 ns at ff) | pass20, slack |
-| Global-route overflow | 0 before detailed routing | 0 in the router's final table | pass19 |
-| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.465 / 0.942 ns (both open) | pass20, check-clocks |
-| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.638 / 0.277 ns | pass20, check-clocks |
-| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.212 / 0.083 ns | pass20, check-clocks |
-| Clock pin slew, tt | 150 ps | 120 ps, 0 of 11,377 pins over | pass20, check-clocks and clocks |
-| Slew and capacitance | SDC limits | no pin over either limit at any corner | pass20, electrical |
-| Scan chains | eight, balanced | eight of 1,416 or 1,417 elements; shift simulation passes on every chain | pass20, scan-shift |
-| Controller pulses | exactly two per request, none shorter than half a period | zero-delay simulation passes, crossing sweeps included; with routed delays all 12 runs pass at ss and ff (0 failed requests) | pass20, check-occ-delays |
-| Capture clocking | only through the controllers | 11,361 sinks, 0 offenders | pass20, check-capture-clocking |
-| Line and branch coverage | 90% | passes | pass20, coverage |
-| Mutants | caught | passes; survivors listed below | pass20, mutants |
-| Static IR drop | 2% per rail | 1.007% (18.1 mV) on VGND, 0.987% (17.8 mV) on VPWR | pass20, ir |
-| LVS | clean | passes | pass20, lvs |
-| Antennas | clean | clean | pass20, antenna |
-| Routing rules | clean | passes | pass20, routing |
-| DRC deck | clean | passes, 0 violations (macros as black boxes, density not checked) | pass20, drc |
+| Size | 55,290 cells planned from the first synthesis at 17 lanes (lanes 12,500 at 735 each, multipliers 11,500, sorter 5,600), in place of the early estimate of 35,000; 70,000 limit | 57,183 cells counted by the size check (buffers and ties aside), which passes | pass22, size |
+| Starting utilization | 46% | 46.16%, inside the check's 0.5-point band | pass22, check-utilization |
+| Core setup WNS, ss | 0 | +0.073 ns in func and capture; shift +0.992 ns | pass22, slack |
+| TDC / hclk setup, ss | 0 | +1.892 / +9.047 ns | pass22, final stage report |
+| Hold WNS | 0 | met at every corner in every mode (+0.051 ns at ff) | pass22, slack |
+| Global-route overflow | 0 before detailed routing | 0 in the router's final table | pass22 |
+| Core insertion / skew, ss | 3.8 / 0.7 ns | 4.516 / 0.982 ns (both missed) | pass22, check-clocks |
+| TDC insertion / skew, ss | 3.0 / 0.5 ns | 2.633 / 0.315 ns | pass22, check-clocks |
+| hclk insertion / skew, ss | 4.0 / 0.8 ns | 2.170 / 0.039 ns | pass22, check-clocks |
+| Clock pin slew, tt | 150 ps | 122 ps, 0 of 11,359 pins over | pass22, clocks |
+| Slew and capacitance | SDC limits | slew missed: 111 pins over 0.5 ns at ss (worst 0.821 ns) and 10 at tt (worst 0.544 ns), in every mode; capacitance met | pass22, electrical |
+| Scan chains | eight, balanced | eight of 1,416 or 1,417 elements; shift simulation passes on every chain | pass22, scan stage report and scan-shift |
+| Controller pulses | exactly two per request, none shorter than half a period | with routed delays all 12 runs pass at ss and ff (0 failed requests) | pass22, check-occ-delays |
+| Capture clocking | only through the controllers | 11,361 sinks, 0 offenders | pass22, check-capture-clocking |
+| Line and branch coverage | 90% | 100% of 997 lines and 467 branches | pass22, coverage |
+| Mutants | caught | 26 of 30 caught (85% needed), control 18 of 20; survivors listed below | pass22, mutants |
+| Static IR drop | 2% per rail | 1.009% (18.2 mV) on VGND, 0.965% (17.4 mV) on VPWR | pass22, ir |
+| LVS | clean | passes | pass22, lvs |
+| Antennas | clean | 0 nets break a rule | pass22, antenna |
+| Routing rules | clean | passes, 0 shorts and 0 opens | pass22, routing |
+| DRC deck | clean | missed: 9 nwell.2a spacing violations (0.54 um against 1.27 um) beside tap cells above out_fifo_hi and hist_b1; the rest of the 236 rules pass (macros as black boxes, density not checked) | pass22, drc |
 
 RTL freeze: the RTL was frozen at commit a607bff. Since then it changed with
 reasons from reports: the histogram's per-macro read registers (func setup
