@@ -120,7 +120,9 @@ Run beside the sign-off run in the same clone, on the final database:
 - scan-shift: PASS on every chain.
 - check-reset-x: PASS, no control output unknown after reset.
 
-make signoff ran the same checks again after its sign-off run.
+make signoff ran the same checks again after its sign-off run, with the
+same results, and ended "2 of 7 sign-off steps failed" (the sign-off run
+and check-clocks) with exit status 2, 6 h 45 min after it started.
 
 Sign-off
 ========
@@ -157,3 +159,12 @@ limits), lvs, antenna, routing, ir (1.009% on VGND, 0.965% on VPWR),
 coverage (100% of lines and branches), mutants (26 of 30) and bench.
 Figures: 58,273 synthesized cells, cell area 969,740 um2, wire length
 4,551,500 um, power 140.32 mW.
+
+On commit 45ca4f9, which holds this run's views and the pending rows, in
+a second clone whose build folder links to this run's:
+
+- `signoff run signoff/tpk.toml --only rebuilt`: PASS, 4 of 4 items.
+- `signoff run signoff/tpk.toml --only electrical`: the six slew items
+  open under the pending row tpk:electrical:slew/*, nothing else failed.
+
+A whole sign-off run on that commit has not been made.

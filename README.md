@@ -164,8 +164,8 @@ Known weaknesses, found by the runs and by reading the design:
   times. In run pass22 the route stage took 151 minutes with its two
   rounds (686 and 50 nets) and ended with one met1 short between hist_b0's
   port1_rdata[13] and VGND at the macro's southwest corner, which all four
-  reroutes kept and the ECO's first pass routed away. A whole run of
-  `make signoff` from synthesis takes about six and a half hours.
+  reroutes kept and the ECO's first pass routed away. `make signoff` from
+  synthesis took 6 h 45 min in run pass22.
 - The signed-off layout (run pass20) is not a fresh build of one commit:
   its stages up to the ECO are pass19's (scripts of commit 0f599d1) and
   its close stage and later stages ran on commit 0cc34d2, with make told
