@@ -165,6 +165,6 @@ a second clone whose build folder links to this run's:
 
 - `signoff run signoff/tpk.toml --only rebuilt`: PASS, 4 of 4 items.
 - `signoff run signoff/tpk.toml --only electrical`: the six slew items
-  open under the pending row tpk:electrical:slew/*, nothing else failed.
+  open under the pending row ``tpk:electrical:slew/*``, nothing else failed.
 
 A whole sign-off run on that commit has not been made.
