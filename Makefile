@@ -9,7 +9,7 @@ SIGNOFF     ?= signoff
 CONFIG      := signoff/tpk.toml
 SIGNOFF_FLAGS ?=
 
-.PHONY: all ci function bench mutants coverage occ early check-floorplan check-clocks check-clocks-bad signoff clean
+.PHONY: all ci function bench mutants coverage occ early check-floorplan check-floorplan-bad check-clocks check-clocks-bad signoff clean
 
 all: place
 
@@ -67,11 +67,16 @@ early: place_global
 check-floorplan: place_global
 	CHECK_DB=$(FLOW_BUILD)/5_place_global.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
+# The row blockage check alone, after one blockage two sites wide is added
+# beside a tap
+check-floorplan-bad: place_global
+	$(call expect_failure,floorplan-bad-row,env CHECK_DB=$(FLOW_BUILD)/5_place_global.odb CHECK_ROWS_ONLY=1 CHECK_BAD_ROW=1 openroad -no_init -exit scripts/check_floorplan.tcl,^FAIL row_blockages  *1 of [0-9]* blocked stretches,600)
+
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-CI_STEPS := function coverage occ probes check-reset-x check-route-overflow check-route-overflow-bad check-pin-nets place_global early check-floorplan
+CI_STEPS := function coverage occ probes check-reset-x check-route-overflow check-route-overflow-bad check-pin-nets place_global early check-floorplan check-floorplan-bad
 
 # Every step runs, and the closing line counts them
 ci:

@@ -220,6 +220,10 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell
 # the rows above each top edge, up to the second gcell boundary, stay blocked
 # between their taps, so that no cell sits on the top edge's pins. A
 # blockage over a tap fails the legalizer's row check.
+# A stretch under four sites is left open, so that a filler abuts the tap
+# and no nwell gap under nwell.2a (1.27 um) is left at its end. No top-edge
+# pin lies within 28 um of a macro corner.
+set strip_min [expr {4 * [$site getWidth]}]
 set strips 0
 set taps [dict create]
 foreach inst [$block getInsts] {
@@ -250,13 +254,13 @@ dict for {name plan} $macros {
             if {$tap_right <= $left || $tap_left >= $right} {
                 continue
             }
-            if {$tap_left > $from} {
+            if {$tap_left - $from >= $strip_min} {
                 odb::dbBlockage_create $block $from $low $tap_left $high
                 incr strips
             }
             set from [expr {max($from, $tap_right)}]
         }
-        if {$from < $right} {
+        if {$right - $from >= $strip_min} {
             odb::dbBlockage_create $block $from $low $right $high
             incr strips
         }

@@ -3,12 +3,16 @@
 # ----------------------------------------------------------------------------
 # openroad -exit -no_init scripts/check_floorplan.tcl
 # CHECK_DB names another placed database (default: the placement stage's).
+# CHECK_ROWS_ONLY=1 runs only the row blockage check, which needs no placed
+# cells, and CHECK_BAD_ROW=1 first adds a two-site blockage beside a tap.
 source flow/settings.tcl
 source flow/procedures.tcl
 
 set placed_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/6_place.odb"}]
 set scan_db   $build_dir/3_scan.odb
-foreach file [list $placed_db $scan_db] {
+set rows_only [expr {[info exists ::env(CHECK_ROWS_ONLY)] && $::env(CHECK_ROWS_ONLY)}]
+set bad_row   [expr {[info exists ::env(CHECK_BAD_ROW)] && $::env(CHECK_BAD_ROW)}]
+foreach file [expr {$rows_only ? [list $placed_db] : [list $placed_db $scan_db]}] {
     if {![file exists $file]} {
         puts "FAIL database: $file is missing"
         exit 1
@@ -41,12 +45,123 @@ proc um {value} {
     return [expr {$value / $unit}]
 }
 
+proc verdict {} {
+    global failures placed_db
+    if {$failures > 0} {
+        puts "check_floorplan: $failures checks failed on $placed_db"
+        exit 1
+    }
+    puts "check_floorplan: all checks passed on $placed_db"
+    exit 0
+}
+
 set core [$block getCoreArea]
 set die  [$block getDieArea]
 set core_x0 [um [$core xMin]]
 set core_y0 [um [$core yMin]]
 set core_x1 [um [$core xMax]]
 set core_y1 [um [$core yMax]]
+
+# ============================================================================
+# Blocked stretches of rows
+# ============================================================================
+# No filler goes into a hard blockage, and the nwell of an hd cell reaches
+# 0.19 um past its edge, so a blocked stretch under 1.27 um (nwell.2a) plus
+# two overhangs leaves an nwell gap under the rule. Rows stop at the macro
+# halos, so only a row end on one side makes such a stretch safe.
+set nwell_space    1.27
+set nwell_overhang 0.19
+set nwell_gap      [expr {$nwell_space + 2 * $nwell_overhang}]
+
+set hard_boxes {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+proc blocked_spans {row} {
+    global hard_boxes
+    set box [$row getBBox]
+    set spans {}
+    foreach hard $hard_boxes {
+        lassign $hard x0 y0 x1 y1
+        if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x0 < [$box xMax] && $x1 > [$box xMin]} {
+            lappend spans [list [expr {max($x0, [$box xMin])}] [expr {min($x1, [$box xMax])}]]
+        }
+    }
+    return $spans
+}
+
+# Bad input: a blockage over the two sites east of the first tap that has
+# three open sites there
+if {$bad_row} {
+    set tap_ends [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $tap_cell} {
+            dict lappend tap_ends [[$inst getBBox] yMin] [[$inst getBBox] xMax]
+        }
+    }
+    set added 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$added || ![dict exists $tap_ends [$box yMin]]} {
+            continue
+        }
+        set spans [blocked_spans $row]
+        foreach x0 [dict get $tap_ends [$box yMin]] {
+            set x1 [expr {$x0 + 3 * [$row getSpacing]}]
+            set open [expr {$x0 >= [$box xMin] && $x1 <= [$box xMax]}]
+            foreach span $spans {
+                if {[lindex $span 0] < $x1 && [lindex $span 1] > $x0} {
+                    set open 0
+                }
+            }
+            if {$open} {
+                set x1 [expr {$x0 + 2 * [$row getSpacing]}]
+                odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+                lappend hard_boxes [list $x0 [$box yMin] $x1 [$box yMax]]
+                puts [format "check_floorplan: blockage added at %.2f to %.2f um, y %.2f um" [um $x0] [um $x1] [um [$box yMin]]]
+                set added 1
+                break
+            }
+        }
+    }
+}
+
+# Spans merged into stretches, widened to whole sites
+set stretches 0
+set narrow {}
+foreach row [$block getRows] {
+    set box   [$row getBBox]
+    set pitch [$row getSpacing]
+    set merged {}
+    foreach span [lsort -integer -index 0 [blocked_spans $row]] {
+        lassign $span x0 x1
+        set x0 [expr {[$box xMin] + ($x0 - [$box xMin]) / $pitch * $pitch}]
+        set x1 [expr {min([$box xMax], [$box xMin] + ($x1 - [$box xMin] + $pitch - 1) / $pitch * $pitch)}]
+        if {[llength $merged] > 0 && $x0 <= [lindex $merged end 1]} {
+            lset merged end 1 [expr {max($x1, [lindex $merged end 1])}]
+        } else {
+            lappend merged [list $x0 $x1]
+        }
+    }
+    foreach stretch $merged {
+        lassign $stretch x0 x1
+        incr stretches
+        if {[um [expr {$x1 - $x0}]] < $nwell_gap - 1e-6 && $x0 > [$box xMin] && $x1 < [$box xMax]} {
+            lappend narrow [format "%.2f-%.2f um at y %.2f" [um $x0] [um $x1] [um [$box yMin]]]
+        }
+    }
+}
+result row_blockages [expr {[llength $narrow] == 0}] [expr {[llength $narrow] == 0 ?
+    [format "%d blocked stretches, none under %.2f um away from a row end" $stretches $nwell_gap] :
+    [format "%d of %d blocked stretches under %.2f um away from a row end: %s" [llength $narrow] $stretches $nwell_gap [join [lrange $narrow 0 4] {, }]]}]
+
+if {$rows_only} {
+    verdict
+}
 
 # ============================================================================
 # Macros by plan name
@@ -317,8 +432,4 @@ result scan_replacement [expr {[llength $plain] == 0 && $scan_flops > 0}] \
 # ============================================================================
 # Verdict
 # ============================================================================
-if {$failures > 0} {
-    puts "check_floorplan: $failures checks failed on $placed_db"
-    exit 1
-}
-puts "check_floorplan: all checks passed on $placed_db"
+verdict
