@@ -129,9 +129,49 @@ proc group_load {pins points width height} {
     return [expr {$load + $wire_load * $length}]
 }
 
+# Macro boxes in um
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / $unit}] [expr {[$box yMin] / $unit}] \
+                                  [expr {[$box xMax] / $unit}] [expr {[$box yMax] / $unit}]]
+    }
+}
+
+# Whether points lie on opposite sides of a macro, above and below it
+# within its width or left and right of it within its height
+proc straddles {points} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        set sides [dict create]
+        foreach point $points {
+            lassign $point x y
+            if {$x > $x0 && $x < $x1} {
+                if {$y >= $y1} { dict set sides above 1 }
+                if {$y <= $y0} { dict set sides below 1 }
+            }
+            if {$y > $y0 && $y < $y1} {
+                if {$x <= $x0} { dict set sides left 1 }
+                if {$x >= $x1} { dict set sides right 1 }
+            }
+        }
+        if {([dict exists $sides above] && [dict exists $sides below])
+            || ([dict exists $sides left] && [dict exists $sides right])} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Items split at the middle of the longer side until each group fits in
 # count and, where a load in pF is given, in estimated load. The where
-# command gives an item's point, a pin's by default.
+# command gives an item's point, a pin's by default. Where a span is given,
+# a group is also split while it spans more than that or straddles a
+# macro. In run pass22 core_clk_tree_tap_94 served read data registers
+# above and below hist_b1, and its net ran 1,226 um round the macro for
+# pins 489 um apart.
 proc split_group {members limit {load 0} {where position} {span 0}} {
     set points [lmap item $members {{*}$where $item}]
     set xs [lmap point $points {lindex $point 0}]
@@ -140,7 +180,7 @@ proc split_group {members limit {load 0} {where position} {span 0}} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {[llength $members] <= $limit && ($load <= 0 || [llength $members] < 2 ||
                                           [group_load $members $points $width $height] <= $load)
-        && ($span <= 0 || [llength $members] < 2 || $width + $height <= $span)} {
+        && ($span <= 0 || [llength $members] < 2 || ($width + $height <= $span && ![straddles $points]))} {
         return [list $members]
     }
     set axis [expr {$width >= $height ? 0 : 1}]

@@ -415,125 +415,15 @@ proc pending_nets {} {
 
 # The incremental global route gives no guides to some nets that
 # repair_timing made, and the detailed router leaves those open. Each gets
-# a guide over the gcells around its pins. Where that box crosses an SRAM,
-# it grows to take in the macro with two gcells all round, and the macro
-# itself is left out on every layer, so that the router goes round it.
-# Boxes over the macros let the router run nets through the macros' own
-# obstructions: over 500 shorts in run eco-first with the box on every
-# layer, and 151 in pass 1 of run pass6 with the box kept on met4, where
-# the SRAMs' met4 obstructions leave only narrow gaps. Every pin keeps its
-# own gcell for access.
-proc box_minus {boxes cut} {
-    lassign $cut cx0 cy0 cx1 cy1
-    set pieces {}
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
-            lappend pieces $box
-            continue
-        }
-        if {$x0 < $cx0} { lappend pieces [list $x0 $y0 $cx0 $y1] }
-        if {$cx1 < $x1} { lappend pieces [list $cx1 $y0 $x1 $y1] }
-        set mx0 [expr {max($x0, $cx0)}]
-        set mx1 [expr {min($x1, $cx1)}]
-        if {$y0 < $cy0} { lappend pieces [list $mx0 $y0 $mx1 $cy0] }
-        if {$cy1 < $y1} { lappend pieces [list $mx0 $cy1 $mx1 $y1] }
-    }
-    return $pieces
-}
-
+# the box guide of box_guides.
 proc guide_leftovers {} {
-    global signal_bottom signal_top
-    set block  [ord::get_db_block]
-    set tech   [ord::get_db_tech]
-    set bottom [[$tech findLayer $signal_bottom] getRoutingLevel]
-    set top    [[$tech findLayer $signal_top] getRoutingLevel]
-    set layers {}
-    foreach layer [$tech getLayers] {
-        if {[$layer getRoutingLevel] >= $bottom && [$layer getRoutingLevel] <= $top} {
-            lappend layers $layer
-        }
-    }
-    set grid_x [[$block getGCellGrid] getGridX]
-    set gcell  [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-    set die    [$block getDieArea]
-
-    # Macro boxes on the gcell grid, and the same with two gcells round them
-    set macros {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            set box [$inst getBBox]
-            set x0 [expr {[$box xMin] / $gcell * $gcell}]
-            set y0 [expr {[$box yMin] / $gcell * $gcell}]
-            set x1 [expr {([$box xMax] / $gcell + 1) * $gcell}]
-            set y1 [expr {([$box yMax] / $gcell + 1) * $gcell}]
-            lappend macros [list $x0 $y0 $x1 $y1] \
-                [list [expr {max($x0 - 2 * $gcell, [$die xMin])}] [expr {max($y0 - 2 * $gcell, [$die yMin])}] \
-                      [expr {min($x1 + 2 * $gcell, [$die xMax])}] [expr {min($y1 + 2 * $gcell, [$die yMax])}]]
-        }
-    }
-
-    set guided 0
-    set detoured 0
+    set nets {}
     foreach net [pending_nets] {
-        if {[llength [$net getGuides]] > 0} {
-            continue
+        if {[llength [$net getGuides]] == 0} {
+            lappend nets $net
         }
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            lappend xs [$box xMin]
-            lappend ys [$box yMin]
-        }
-        set box [list [expr {[tcl::mathfunc::min {*}$xs] / $gcell * $gcell}] \
-                      [expr {[tcl::mathfunc::min {*}$ys] / $gcell * $gcell}] \
-                      [expr {([tcl::mathfunc::max {*}$xs] / $gcell + 1) * $gcell}] \
-                      [expr {([tcl::mathfunc::max {*}$ys] / $gcell + 1) * $gcell}]]
-
-        # Grow round every macro that the box crosses
-        set grown 1
-        set crossed 0
-        while {$grown} {
-            set grown 0
-            foreach {macro ring} $macros {
-                lassign $box x0 y0 x1 y1
-                lassign $macro mx0 my0 mx1 my1
-                lassign $ring rx0 ry0 rx1 ry1
-                if {$mx0 >= $x1 || $mx1 <= $x0 || $my0 >= $y1 || $my1 <= $y0} {
-                    continue
-                }
-                set crossed 1
-                if {$rx0 < $x0 || $ry0 < $y0 || $rx1 > $x1 || $ry1 > $y1} {
-                    set box [list [expr {min($x0, $rx0)}] [expr {min($y0, $ry0)}] \
-                                  [expr {max($x1, $rx1)}] [expr {max($y1, $ry1)}]]
-                    set grown 1
-                }
-            }
-        }
-        set pieces [list $box]
-        foreach {macro ring} $macros {
-            set pieces [box_minus $pieces $macro]
-        }
-        incr detoured $crossed
-        foreach x $xs y $ys {
-            lappend pieces [list [expr {$x / $gcell * $gcell}] [expr {$y / $gcell * $gcell}] \
-                                 [expr {($x / $gcell + 1) * $gcell}] [expr {($y / $gcell + 1) * $gcell}]]
-        }
-
-        # A NULL via layer crashes dbGuide_create
-        foreach layer $layers {
-            foreach piece $pieces {
-                odb::dbGuide_create $net $layer $layer [odb::new_Rect {*}$piece] 0
-            }
-        }
-        incr guided
     }
+    lassign [box_guides $nets] guided detoured
     puts "eco: $guided nets without guides given one, $detoured of them round SRAMs"
 }
 

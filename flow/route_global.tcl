@@ -58,6 +58,82 @@ estimate_parasitics -global_routing
 stage_report $report_dir/8_route_global.txt $repair_overflow
 
 # ============================================================================
+# Clock detours
+# ============================================================================
+# The global router takes a clock net round congestion rather than through
+# it. In run pass22 it sent core_clk_tree_tap_66_net, whose pins span 577
+# um by their spanning tree, over 2,891 um of guides round hist_a1, past
+# the record ports' nets in the channel east of it, and the tap's sinks came
+# 0.64 ns late on the routed database. A clock net whose guides on the
+# clock layers exceed clock_detour_ratio times that tree plus
+# clock_detour_length um gets the box guide round its pins instead.
+set clock_layers [routing_layers $clock_bottom $clock_top]
+set detoured_clocks {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend points [list $x $y]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [$box xCenter] [$box yCenter]]
+    }
+    if {[llength $points] < 2} {
+        continue
+    }
+
+    # Rectilinear spanning tree (Prim)
+    set tree 0
+    set reach [lrepeat [llength $points] inf]
+    set left [lrange $points 1 end]
+    set reach [lrange $reach 1 end]
+    set last [lindex $points 0]
+    while {[llength $left] > 0} {
+        set best 0
+        for {set i 0} {$i < [llength $left]} {incr i} {
+            lassign [lindex $left $i] x y
+            set step [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+            if {$step < [lindex $reach $i]} {
+                lset reach $i $step
+            }
+            if {[lindex $reach $i] < [lindex $reach $best]} {
+                set best $i
+            }
+        }
+        set tree [expr {$tree + [lindex $reach $best]}]
+        set last [lindex $left $best]
+        set left [lreplace $left $best $best]
+        set reach [lreplace $reach $best $best]
+    }
+
+    set length 0
+    foreach guide [$net getGuides] {
+        if {[$guide getLayer] in $clock_layers} {
+            set box [$guide getBox]
+            set length [expr {$length + max([$box dx], [$box dy])}]
+        }
+    }
+    if {$length > $clock_detour_ratio * $tree + $clock_detour_length * [dbu]} {
+        lappend detoured_clocks $net
+        puts [format "route_global: %s on %.0f um of clock layer guides, spanning tree %.0f um" \
+            [$net getName] [expr {$length / [dbu]}] [expr {$tree / [dbu]}]]
+    }
+}
+foreach net $detoured_clocks {
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+}
+lassign [box_guides $detoured_clocks] guided around
+puts "route_global: $guided detoured clock nets given the box round their pins, $around of them round SRAMs"
+
+# ============================================================================
 # Checks
 # ============================================================================
 # Antenna diodes are added after detailed routing. Added here, 3,513 diodes

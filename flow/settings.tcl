@@ -250,6 +250,12 @@ set clock_targets {
 set clock_bottom   met3
 set clock_top      met4
 
+# A clock net's guides on met3 and met4 add up to about 1.9 times its pins'
+# spanning tree on run pass22's global route, and to 2.3 to 5.0 times on its
+# four detoured ones
+set clock_detour_ratio  2.2
+set clock_detour_length 100
+
 # Global routing takes 0.35 and 0.25 on met1 and met2 again. With the
 # placement's adjustments, run pass13 (a fresh clone of commit 701bf3a)
 # stopped at global route with an overflow of 16, one track each at the
