@@ -31,34 +31,15 @@ foreach net [$block getNets] {
     }
 }
 
-# Signal nets named in the router's violation report
-proc violation_nets {drc_report} {
-    set block [ord::get_db_block]
-    set names {}
-    if {![file exists $drc_report]} {
-        return $names
-    }
-    foreach {match sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $drc_report]] {
-        foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
-            set net [$block findNet $name]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                lappend names $name
-            }
-        }
-    }
-    return [lsort -unique $names]
-}
-
 # The route of an antenna round ends after antenna_route_iterations
-# iterations. Where violations are left, the nets that they name lose their
-# wires and are routed again along their guides, up to antenna_reroutes
-# times. In run pass21 the route of round 1 came down to one met1 short by
-# its 31st iteration and kept it, its stubborn-tile iterations taking up to
-# 34 minutes each; in run pass19 round 1 ended clean after 23 iterations
-# and round 2 after 13. (Set here, not in the settings, whose every change
-# restarts global routing.)
+# iterations. Violations left are repaired by the detailed route of the
+# ECO's first pass, which starts from the routed block. In run pass22 four
+# reroutes of a met1 short's net along its guides, two after each round,
+# took 14 minutes each and left the short, which the ECO's first pass
+# routed away. In run pass19 round 1
+# ended clean after 23 iterations and round 2 after 13. (Set here, not in
+# the settings, whose every change restarts global routing.)
 set antenna_route_iterations 32
-set antenna_reroutes 2
 set round_arguments [list -droute_end_iter $antenna_route_iterations -verbose 1 \
     -output_drc $report_dir/8_route_drc.rpt -output_maze $build_dir/8_route_maze.log]
 
@@ -72,22 +53,6 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     repair_antennas $diode_cell -ratio_margin $antenna_margin
     file delete -force $report_dir/8_route_drc.rpt
     detailed_route {*}$round_arguments
-    for {set reroute 1} {$reroute <= $antenna_reroutes} {incr reroute} {
-        set names [violation_nets $report_dir/8_route_drc.rpt]
-        if {[llength $names] == 0} {
-            break
-        }
-        file copy -force $report_dir/8_route_drc.rpt $report_dir/8_route_drc_round${round}_$reroute.rpt
-        foreach name $names {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "route: antenna round $round, [llength $names] nets of violations left routed again: $names"
-        file delete -force $report_dir/8_route_drc.rpt
-        detailed_route {*}$round_arguments
-    }
 }
 
 write_db $build_dir/8_route.odb
