@@ -167,11 +167,12 @@ proc straddles {points} {
 
 # Items split at the middle of the longer side until each group fits in
 # count and, where a load in pF is given, in estimated load. The where
-# command gives an item's point, a pin's by default. Where a span is given,
-# a group is also split while it spans more than that or straddles a
-# macro. In run pass22 core_clk_tree_tap_94 served read data registers
-# above and below hist_b1, and its net ran 1,226 um round the macro for
-# pins 489 um apart.
+# command gives an item's point, a pin's by default. Where a span is given
+# (Inf for none), a group is also split while it spans more than that or
+# straddles a macro. In run pass22 core_clk_tree_tap_94 served read data
+# registers above and below hist_b1, and its net ran 1,226 um round the
+# macro for pins 489 um apart; in run pass23 a branch fed two taps below
+# hist_b0 and one above it.
 proc split_group {members limit {load 0} {where position} {span 0}} {
     set points [lmap item $members {{*}$where $item}]
     set xs [lmap point $points {lindex $point 0}]
@@ -419,8 +420,9 @@ foreach tree [dict keys $clock_spines] {
     # Each tap hangs on the nearest spine stop, and every tap must see the
     # inverted clock so that its own output is upright. A stop of that sense
     # feeds up to branch_limit taps itself. Otherwise its taps are split into
-    # groups of at most branch_group, each fed by a branch inverter beside
-    # the stop, and a stop of the other sense first drives one inverter that
+    # groups of at most branch_group, none across a macro, each fed by a
+    # branch inverter beside the stop, and a stop of the other sense first
+    # drives one inverter that
     # feeds those branches, which also keeps their load off the spine.
     set tap_sense [inverting $tap_master]
     set served [dict create]
@@ -451,7 +453,7 @@ foreach tree [dict keys $clock_spines] {
             set feed [output_net $hub]
         }
         set count 0
-        foreach group [split_group $cells $branch_group 0 [list dict get $taps]] {
+        foreach group [split_group $cells $branch_group 0 [list dict get $taps] Inf] {
             set branch [add_cell $branch_master [$stop getName]_branch_$count [expr {$x + 12 * ($count + 1)}] $y]
             [$branch findITerm A] connect $feed
             lappend hand_cells $branch

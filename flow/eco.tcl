@@ -862,9 +862,11 @@ foreach line [split [exec cat $report_dir/8_eco_limits_left.txt] "\n"] {
 set slew_reroute 0
 set clock_resized 0
 dict for {net_name over} $detour_nets {
-    # A clock net over the slew limit is mended by the tree's own means: a
-    # detoured one is routed again inside the box round its pins, any other
-    # gets the largest cell of its driver's family.
+    # A clock net over the slew limit is mended by the tree's own means: its
+    # driver gets the largest cell of its family, and a detoured one is also
+    # routed again inside the box round its pins. Rerouted alone, run
+    # pass23's branch from core_clk_tree_spine_4 round hist_b0 (1,248 um
+    # for a clkinv_8) stayed at 0.71 ns of slew through every pass.
     set db_net [$block findNet $net_name]
     if {[clock_net $db_net]} {
         if {[detoured $db_net $eco_close_detour_ratio $eco_detour_length]} {
@@ -872,7 +874,6 @@ dict for {net_name over} $detour_nets {
                 lappend clock_reroute $net_name
             }
             puts "eco: clock net $net_name over the slew limit on a detour, routed inside its box"
-            continue
         }
         set driver [$db_net getFirstOutput]
         set largest ""
