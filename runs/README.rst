@@ -60,6 +60,10 @@ pass18            f0c9918   routed       -0.048          -0.17          -0.037  
 pass20            0cc34d2   close, GDS   +0.014          0.0            +0.050       0         0      966,382 um2
 pass21            be7b3d2   global rte   -0.721          -7.06          -0.110       0         -      949,951 um2
 pass22            ec34e7c   close, GDS   +0.073          0.0            +0.045       0         9      969,739 um2
+pass23            63f8728   placement    -0.469          -6.17          +0.058       0         -      844,123 um2
+pass23            63f8728   clock tree   -0.038          -0.06          +0.053       -         -      936,817 um2
+pass23            63f8728   global rte   -0.458          -16.03         -0.093       0         -      948,764 um2
+pass23            63f8728   close 1      +0.010          0.0            +0.052       0         -      -
 trial-branches    fa6428c   placement    +0.029          0.0            +0.084       0         -      801,746 um2
 trial-branches    fa6428c   clock tree   +0.062          0.0            +0.052       -         -      886,034 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
@@ -202,3 +206,7 @@ Records:
   synthesis on: the route stage's bounded antenna rounds, the close stage
   past the output-port path that stopped commit 0782114, slew misses on
   core_clk tree nets, sign-off and the own checks.
+- pass23.rst: `make signoff` in a fresh clone of commit 63f8728 from
+  synthesis on: the causes of pass22's core skew and nwell misses, the
+  mends, the core_clk arrivals from the tree to the ECO's result, and the
+  clock branch that stayed over the slew limit, up to the close stage.

@@ -1,0 +1,164 @@
+.. ----------------------------------------------------------------------------
+.. pass23.rst    make signoff in a fresh clone of commit 63f8728
+.. ----------------------------------------------------------------------------
+
+===========================================================
+Run pass23: make signoff in a fresh clone of commit 63f8728
+===========================================================
+
+Run pass23 is `make signoff THREADS=8` in a fresh clone of commit 63f8728
+(/var/cache/tpk-run23/src, build folder /var/cache/tpk-run23/build, not
+kept in the repository), from synthesis on, with the flow's threads as the
+settings give them (four, twelve for detailed routing and the ECO; THREADS
+sets only the sign-off run's jobs). No commit was pulled into the clone.
+It lays out the three mends below together.
+
+Causes
+======
+
+Core skew. Run pass22's core_clk skew at ss was 0.325 ns on the tree
+stage's placement estimate, 1.18 ns on the first extraction of its routed
+database (before the ECO) and 0.982 ns at the end. Each core sink's
+arrival on the tree database was set against its arrival on the routed
+one (ss, extracted parasitics). Most sinks came 0.05 to 0.27 ns earlier
+than estimated. The late outliers lay behind four clock nets that the
+global router had taken round a macro:
+
+==================================  ===========  =========  ===============
+Net (run pass22)                    Spanning     Guides on  Cause
+                                    tree (um)    met3/met4
+                                                 (um)
+==================================  ===========  =========  ===============
+core_clk_tree_tap_66_net            577          2,891      congestion east
+                                                            of hist_a1
+core_clk_tree_spine_4_branch_7_net  888          3,105      round SRAMs
+core_clk_tree_spine_2_branch_3_net  1,136        2,663      round SRAMs
+core_clk_tree_tap_94_net            489          1,386      group above and
+                                                            below hist_b1
+==================================  ===========  =========  ===============
+
+The rest of the clock nets had about 1.9 times their spanning tree in
+guides on those layers. tap_66's sinks came 0.64 ns later on the routed
+database than estimated. The ECO then routed such nets again inside the
+box round their pins on every signal layer: core_clk_tree_spine_5_branch_7
+went onto 630 um of met1 and 514 um of met2 (0.82 ns of slew at ss) and
+the taps behind it (tap_94 and tap_95) came up to 0.36 ns later than on
+the routed database.
+
+nwell.2a. The top-row blockage above each macro ran from the last tap to
+the macro's east edge; two sites wide above out_fifo_hi and hist_b1, so
+no filler took them (run pass22).
+
+Mends
+=====
+
+- cts.tcl (commit 149375d): a tap group is also split while its registers
+  lie on opposite sides of a macro.
+- route_global.tcl: a clock net whose guides on met3 and met4 exceed 2.2
+  times its pins' spanning tree plus 100 um gets the box guide round its
+  pins before detailed routing.
+- procedures.tcl: the box guide of a clock net lies on the clock layers,
+  with met1 and met2 only in its pins' gcells; the ECO's box reroutes use
+  it.
+- floorplan.tcl (commit 7fa2266): a top-row stretch under four sites is
+  left open, so a filler abuts the tap; check-floorplan gains the row
+  check row_blockages, and check-floorplan-bad shows it failing.
+- route.tcl (commit 63f8728): the antenna rounds no longer route the nets
+  of violations left again; the ECO's first pass repairs them.
+
+Stages
+======
+
+From the stage reports and reports/runtime.txt (ss_100C_1v60 for setup,
+ff_n40C_1v95 for hold; core_clk WNS and TNS in ns). Synthesis gave the
+same cell count as run pass22 with a netlist that lists some assignments
+in another order; the placement differs from run pass22's from global
+placement on.
+
+==============  ========  ================================================
+Stage           Time      Result
+==============  ========  ================================================
+synth           55 s      58,281 cells
+floorplan       8 s       46.2% utilization, 869 top-row blockages (874
+                          in run pass22)
+place_global    1,090 s   core setup -1.887 (TNS -146.8), hold +0.131
+place           2,114 s   78,223 cells, 51.7%; after repair -0.469 (TNS
+                          -6.173)
+cts             484 s     92 core taps; core setup -0.038, hold +0.053
+route_global    473 s     overflow 0; core setup -0.458 (TNS -16.03),
+                          hold -0.093; one clock net given its box
+                          (core_clk_tree_spine_2_branch_3_net, 2,829 um
+                          of guides for a 1,117 um spanning tree)
+route           4,659 s   antenna rounds on 655 and 42 nets; three met1
+                          shorts left at hist_b0's southwest corner
+eco             5,523 s   six passes (714, 144, 10, 29, 39 and 4 new or
+                          resized cells), 0 routing violations after
+                          each; pass 6 took 2,673 s, 1,511 s of it in its
+                          first antenna round
+==============  ========  ================================================
+
+The clock tree stage's own report (clock_report.tcl on 7_cts.odb,
+placement parasitics) gave core_clk 4.010 ns insertion and 0.353 ns skew
+at ss (run pass22's tree: 4.051 and 0.325 ns).
+
+Core clock
+==========
+
+The core_clk sink arrivals at ss in ns, controller flops aside, on each
+database. The tree rows of pass23 are check-clocks' script on 7_cts.odb;
+the others come from an OpenSTA session at ss that lists every sink's
+arrival, run outside the flow, and from the closing passes' own sink
+report.
+
+=====================================  ==============  ==============
+Database                               pass22          pass23
+=====================================  ==============  ==============
+Tree, placement parasitics             3.726 to 4.051  3.657 to 4.010
+Routed, first ECO extraction           3.508 to 4.688  3.461 to 4.062
+After the ECO (closing pass report)    3.536 to 4.829  3.503 to 4.151
+=====================================  ==============  ==============
+
+On the routed database the latest sinks are now behind core_clk_tree_tap_73
+and tap_71 (4.06 ns) and the earliest behind tap_10 and tap_11 (3.46 to
+3.47 ns), on the west end of the spine.
+
+The close stage
+===============
+
+The table that the close stage printed (WNS in ns, fails in pins or
+endpoints; ECO report sessions before and after its six passes, then
+after each closing pass):
+
+========  ======  =========  ======  ======  ======
+Mode      Corner  Check      Before  After   Pass 1
+========  ======  =========  ======  ======  ======
+func      ss      setup      -0.011  +0.004  +0.010
+func      ff      hold       -0.007  +0.049  +0.054
+func      ss      slew       1,147   38      19
+shift     ss      setup      -0.147  +1.055  +1.054
+shift     ff      hold       -0.010  +0.055  +0.055
+capture   ss      setup      -0.011  +0.004  +0.010
+capture   ff      hold       +0.039  +0.049  +0.052
+========  ======  =========  ======  ======  ======
+
+The 19 slew fails after closing pass 1 are on clock nets. The worst are
+the loads of core_clk_tree_spine_4_branch_7 (clock_pad_491/A 0.70 ns,
+core_clk_tree_tap_70/A and tap_71/A 0.68 ns) and of
+core_clk_tree_spine_5_branch_3 (clock_pad_469/A 0.56 ns, tap_79/A 0.55
+ns). spine_4_branch_7 is a clkinv_8 in the channel between the banks that
+feeds tap_70 and tap_71 beside it and, through clock_pad_491, a tap above
+hist_b0; its net is 1,248 um long round the macro. Every ECO and closing
+pass found the net detoured and routed it again inside its box, and for
+that reason left its driver as it was. Commit 5a2a6c7 splits such a
+branch group and resizes the driver of a clock net over the slew limit
+even where it is routed again.
+
+Not run
+=======
+
+The run was stopped in its close stage, so its final stage, views,
+sign-off run and own checks did not run, and its GDS was not made: the
+nwell.2a mend is checked on the floorplan by check-floorplan alone, not
+by the DRC deck. Run pass24, `make signoff THREADS=8` in a fresh clone of
+commit 5a2a6c7, started at 16:30 UTC beside it and had not reached
+detailed routing when both were stopped.

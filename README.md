@@ -34,36 +34,45 @@ The current checkout does not build that layout, and is not signed off.
 Its floorplan fills the specification's die with a core of 2,849.24 x
 1,904.00 um (starting utilization 46.16%); no ECO or closing step puts a
 data buffer on a clock net; capture skew is held within the skew target;
-and check-clocks fails on any data buffer on a clock network. Run pass22
-is `make signoff` in a fresh clone of commit ec34e7c, from synthesis on
-([runs/pass22.rst](runs/pass22.rst)). Its layout meets setup at ss
-(+0.073 ns) and hold at ff (+0.051 ns) in every mode. `signoff run
-signoff/tpk.toml` on it ended SIGNOFF FAIL, with 27 checks passed and drc,
-electrical and rebuilt failed (lock, frozen, levels and faults not
-applicable). rebuilt failed because the views folder then held run
-pass20's views; the views folder now holds pass22's, which a rebuild of
-this checkout gives. Of the project's own checks, all pass but
-check-clocks. Three targets are missed, each listed in signoff/pending
-with its figure:
+and check-clocks fails on any data buffer on a clock network.
+
+Run pass22 is the last `make signoff` that ran to its end, in a fresh
+clone of commit ec34e7c ([runs/pass22.rst](runs/pass22.rst)). Its layout
+meets setup at ss (+0.073 ns) and hold at ff (+0.051 ns) in every mode,
+and `signoff run signoff/tpk.toml` on it ended SIGNOFF FAIL on three
+targets, each listed in signoff/pending with its figure:
 
 - slew: 111 pins over the 0.5 ns limit at ss and 10 at tt, in every
-  mode. 92 are on core_clk tree nets (tree taps, gate copies, padding
-  cells and the antenna diodes on their nets; worst 0.821 ns on
-  core_clk_tree_spine_5_branch_7_net, the input net of
-  core_clk_tree_tap_94), which the closing passes routed again inside
-  their box without bringing them under the limit. 19 are on four data
-  nets behind the repair buffers wire59024 to wire59029, at up to 0.59 ns;
-- DRC: 9 nwell.2a spacing violations (0.54 um against 1.27 um) at x
-  2,793.8 to 2,794.3 um, in the rows just above the northeast corners of
-  out_fifo_hi and hist_b1. The floorplan blocks the rows above each macro
-  between its taps up to the macro's east edge, and there a tap cell ends
-  two sites short of that edge, so no filler takes the two sites between
-  the tap's nwell and the next decap's;
-- core clock: insertion 4.516 ns against 3.8 ns and skew 0.982 ns against
-  0.7 ns at ss (check-clocks); tdc_clk and hclk pass.
+  mode, 92 of them on core_clk tree nets (worst 0.821 ns on
+  core_clk_tree_spine_5_branch_7_net) and 19 on four data nets behind
+  the repair buffers wire59024 to wire59029;
+- DRC: 9 nwell.2a spacing violations (0.54 um against 1.27 um) beside
+  tap cells above the northeast corners of out_fifo_hi and hist_b1;
+- core clock: insertion 4.516 ns against 3.8 ns and skew 0.982 ns
+  against 0.7 ns at ss (check-clocks); tdc_clk and hclk pass.
 
-check-utilization passes at the floorplan (46.16%) and on the final
-database.
+The checkout mends the causes of these misses, and no layout of it has
+yet been signed off:
+
+- The floorplan leaves no blocked stretch of a row under four sites
+  beside a tap, so a filler abuts every tap (check-floorplan's
+  row_blockages, which fails on pass22's floorplan).
+- Tap and branch groups of the clock trees are split where they lie on
+  opposite sides of a macro, and a clock net that the global router
+  sends on a detour gets the box round its pins on met3 and met4.
+- The ECO's box reroutes keep a clock net on met3 and met4, and a clock
+  net over the slew limit has its driver take the largest cell of its
+  family even where it is also routed again.
+
+Run pass23 ([runs/pass23.rst](runs/pass23.rst)), `make signoff` in a fresh
+clone of commit 63f8728, which holds these mends but the branch split and
+the driver resizing on detoured clock nets, gave core_clk sinks from 3.461 to 4.062 ns at ss on its routed database
+and from 3.503 to 4.151 ns after its ECO (skew 0.648 ns, insertion
+4.151 ns), with setup +0.004 ns at ss and hold +0.049 ns at ff in every
+mode. It left 38 pins over the slew limit after the ECO, among them three
+on one tree branch that runs round hist_b0, which those two address
+(commit 5a2a6c7). Run pass24, `make signoff` in a fresh clone of
+commit 5a2a6c7, has not finished.
 
 The table gives the specification's targets against the figures of run
 pass22 (`make signoff` on commit ec34e7c), with the check that measured
@@ -146,26 +155,24 @@ Known weaknesses, found by the runs and by reading the design:
   four clock buffers on core_clk_tree_tap_14's leaf nets (capture skew,
   sinks at 3.886 to 3.942 ns, within the bound of 4.189 ns) and routes
   inside the box round the pins of detoured nets on failing paths.
-- In run pass22's layout core insertion misses 3.8 ns by 0.716 ns and
-  core skew misses 0.7 ns by 0.282 ns (4.516 and 0.982 ns at ss; latest
-  sink u_histogram.gen_port[3].u_increment.read_data[29]_reg, earliest
-  packer_record[42]_reg). The tree stage's own figures on placement
-  parasitics were 4.051 and 0.325 ns (run pass21, the same tree). The
-  insertion target of 3.8 ns is not met by the tree stage itself; the
-  tree changes tried are in runs cts-tree, cts-slew, cts-span and
-  trial-branches.
-- core_clk tree nets over the slew limit at ss are left over it: no step
-  may put a data buffer on a clock net, routing such a net again inside
-  its box did not bring it under the limit in run pass22, and a driver
-  is given the largest cell of its family only where its net is not
-  detoured.
+- The core insertion target of 3.8 ns is not met by the tree stage
+  itself: on placement parasitics the tree gave 4.051 ns in run pass21
+  and 4.010 ns in run pass23 (skew 0.325 and 0.353 ns). Run pass22's
+  layout ended at 4.516 and 0.982 ns at ss, run pass23's ECO result at
+  4.151 and 0.648 ns. The tree changes tried are in runs cts-tree,
+  cts-slew, cts-span and trial-branches.
+- Clock nets that must reach taps on the far side of a macro (the north
+  strip above bank B from the channel between the banks) stay long by
+  construction, and the tree stage's placement estimate runs them straight
+  over the macro. In run pass23 the branch net round hist_b0 was 1,248 um
+  long for a clkinv_8 and left its loads at 0.66 to 0.71 ns of slew after
+  the ECO; whether a clkinv_16 there meets the limit is not yet measured.
 - The antenna rounds each run a detailed route of the whole block, bounded
-  at 32 iterations, and route the nets of violations left again up to two
-  times. In run pass22 the route stage took 151 minutes with its two
-  rounds (686 and 50 nets) and ended with one met1 short between hist_b0's
-  port1_rdata[13] and VGND at the macro's southwest corner, which all four
-  reroutes kept and the ECO's first pass routed away. `make signoff` from
-  synthesis took 6 h 45 min in run pass22.
+  at 32 iterations, and violations left go to the ECO's first pass. In run
+  pass23 the route stage took 78 minutes with its two rounds (655 and 42
+  nets) and ended with three met1 shorts at hist_b0's southwest corner,
+  which the ECO's first pass routed away. `make signoff` from synthesis
+  took 6 h 45 min in run pass22.
 - The signed-off layout (run pass20) is not a fresh build of one commit:
   its stages up to the ECO are pass19's (scripts of commit 0f599d1) and
   its close stage and later stages ran on commit 0cc34d2, with make told
@@ -238,14 +245,14 @@ kit under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks with mutants, coverage, controller simulation, probe build, four-state reset simulation, the flow's global-route overflow reading and its bad inputs, the flow's net lookup for cell and port pins on a small netlist, flow through global placement, early sign-off and floorplan check on the placed database |
+| `make ci` | the test command: function checks with mutants, coverage, controller simulation, probe build, four-state reset simulation, the flow's global-route overflow reading and its bad inputs, the flow's net lookup for cell and port pins on a small netlist, flow through global placement, early sign-off and floorplan check on the placed database, and the floorplan check failing on a two-site blockage beside a tap |
 | `make function` | `signoff run signoff/tpk.toml --only lock,design,bench,mutants` |
 | `make coverage` | sign-off coverage of the RTL |
 | `make occ` | zero-delay clock controller simulation; `bash tests/occ/run.sh --bad` shows it failing |
 | `make probes` | the bench's probe build in Verilator: saturation with preloaded macros, the corrector latency at its handshake, the count registers after a TDC reset, and each reset alone at random phases in mid-traffic with every link reset, the corrector's FIFO inputs and the TDC counters' enables checked to change only at their own clock's edges; `make probes-bad` shows it failing |
 | `make place`, `make cts` | synthesis to detailed placement, then the clock trees, one database per stage under build/flow |
-| `make route_global`, `make route` | global routing (stops on overflow, read from the router's final congestion table, unless `ALLOW_OVERFLOW=1`), then detailed routing with antenna repair |
-| `make eco` | repair of the routed database in six passes (func, shift, capture, then again on a routed extraction), each on its own extraction, with incremental routing after each func pass and the last, and a report session for every mode after; a clock net over the slew limit is routed again inside its box where detoured, or its driver takes the largest cell of its family, and a pass stops if a data buffer, delay cell or inverter lands on a clock net |
+| `make route_global`, `make route` | global routing (stops on overflow, read from the router's final congestion table, unless `ALLOW_OVERFLOW=1`), with the box round its pins for a clock net that the router sent on a detour, then detailed routing with antenna repair |
+| `make eco` | repair of the routed database in six passes (func, shift, capture, then again on a routed extraction), each on its own extraction, with incremental routing after each func pass and the last, and a report session for every mode after; a clock net over the slew limit has its driver take the largest cell of its family, and is routed again inside its box where detoured, and a pass stops if a data buffer, delay cell or inverter lands on a clock net |
 | `make close` | the close stage: times every mode on the ECO's routed extraction, and while a mode misses setup, hold, a slew, capacitance or fanout limit or the clock sink slew bound (0.25 ns at ss), repairs in that mode, routes, repairs antennas and times every mode again, at most three times; a closing pass removes no buffer, gives failing endpoints whose registers have slack to spare a clock buffer (capture skew) only where their sinks stay within the domain's skew target of its earliest sink and no later than its latest, and routes the clock nets of slow sinks and the detoured nets of failing paths and of slew misses again inside the box round their pins |
 | `make final` | fill, extraction at both corners, database, netlists, DEF, SPEF, LEF abstract and GDS |
 | `make signoff` | rebuilds to GDS, then runs `signoff run signoff/tpk.toml` and the project's own checks below, and counts the failures |
