@@ -64,6 +64,7 @@ pass23            63f8728   placement    -0.469          -6.17          +0.058  
 pass23            63f8728   clock tree   -0.038          -0.06          +0.053       -         -      936,817 um2
 pass23            63f8728   global rte   -0.458          -16.03         -0.093       0         -      948,764 um2
 pass23            63f8728   close 1      +0.010          0.0            +0.052       0         -      -
+pass23            63f8728   close, GDS   +0.007          0.0            +0.042       0         -      968,814 um2
 trial-branches    fa6428c   placement    +0.029          0.0            +0.084       0         -      801,746 um2
 trial-branches    fa6428c   clock tree   +0.062          0.0            +0.052       -         -      886,034 um2
 ================  ========  ===========  ==============  =============  ===========  ========  =====  ===========
@@ -208,5 +209,6 @@ Records:
   core_clk tree nets, sign-off and the own checks.
 - pass23.rst: `make signoff` in a fresh clone of commit 63f8728 from
   synthesis on: the causes of pass22's core skew and nwell misses, the
-  mends, the core_clk arrivals from the tree to the ECO's result, and the
-  clock branch that stayed over the slew limit, up to the close stage.
+  mends, the core_clk arrivals from the tree to the final database, the
+  clock branch that stayed over the slew limit, check-clocks and the part
+  of the sign-off run made before the session stopped.

@@ -91,10 +91,16 @@ route_global    473 s     overflow 0; core setup -0.458 (TNS -16.03),
                           of guides for a 1,117 um spanning tree)
 route           4,659 s   antenna rounds on 655 and 42 nets; three met1
                           shorts left at hist_b0's southwest corner
-eco             5,523 s   six passes (714, 144, 10, 29, 39 and 4 new or
+eco             5,278 s   six passes (714, 144, 10, 29, 39 and 4 new or
                           resized cells), 0 routing violations after
                           each; pass 6 took 2,673 s, 1,511 s of it in its
                           first antenna round
+close           2,533 s   three closing passes (604, 709 and 683 s),
+                          each followed by a report session per mode;
+                          slew fails 19, 13 and 6 after them; func still
+                          open on slew after pass 3
+final           136 s     90,004 cells, 968,814 um2; core setup +0.007 ns
+                          at ss, hold +0.042 ns at ff (all clocks)
 ==============  ========  ================================================
 
 The clock tree stage's own report (clock_report.tcl on 7_cts.odb,
@@ -129,36 +135,81 @@ The table that the close stage printed (WNS in ns, fails in pins or
 endpoints; ECO report sessions before and after its six passes, then
 after each closing pass):
 
-========  ======  =========  ======  ======  ======
-Mode      Corner  Check      Before  After   Pass 1
-========  ======  =========  ======  ======  ======
-func      ss      setup      -0.011  +0.004  +0.010
-func      ff      hold       -0.007  +0.049  +0.054
-func      ss      slew       1,147   38      19
-shift     ss      setup      -0.147  +1.055  +1.054
-shift     ff      hold       -0.010  +0.055  +0.055
-capture   ss      setup      -0.011  +0.004  +0.010
-capture   ff      hold       +0.039  +0.049  +0.052
-========  ======  =========  ======  ======  ======
+========  ======  =========  ======  ======  ======  ======  ======
+Mode      Corner  Check      Before  After   Pass 1  Pass 2  Pass 3
+========  ======  =========  ======  ======  ======  ======  ======
+func      ss      setup      -0.011  +0.004  +0.010  +0.008  +0.007
+func      ff      hold       -0.007  +0.049  +0.054  +0.054  +0.054
+func      ss      slew       1,147   38      19      13      6
+shift     ss      setup      -0.147  +1.055  +1.054  +1.057  +1.055
+shift     ff      hold       -0.010  +0.055  +0.055  +0.055  +0.055
+capture   ss      setup      -0.011  +0.004  +0.010  +0.008  +0.007
+capture   ff      hold       +0.039  +0.049  +0.052  +0.052  +0.052
+========  ======  =========  ======  ======  ======  ======  ======
 
-The 19 slew fails after closing pass 1 are on clock nets. The worst are
-the loads of core_clk_tree_spine_4_branch_7 (clock_pad_491/A 0.70 ns,
-core_clk_tree_tap_70/A and tap_71/A 0.68 ns) and of
-core_clk_tree_spine_5_branch_3 (clock_pad_469/A 0.56 ns, tap_79/A 0.55
-ns). spine_4_branch_7 is a clkinv_8 in the channel between the banks that
-feeds tap_70 and tap_71 beside it and, through clock_pad_491, a tap above
-hist_b0; its net is 1,248 um long round the macro. Every ECO and closing
-pass found the net detoured and routed it again inside its box, and for
-that reason left its driver as it was. Commit 5a2a6c7 splits such a
-branch group and resizes the driver of a clock net over the slew limit
-even where it is routed again.
+Every slew fail after closing pass 1 is on a clock net. Pass 2 gave
+core_clk_tree_spine_5_branch_3 a clkinv_16, whose net was not counted as
+detoured. The six fails left after pass 3 are the loads of
+core_clk_tree_spine_4_branch_7 (clock_pad_491/A and its two antenna
+diodes at 0.68 ns, core_clk_tree_tap_70/A and tap_71/A at 0.66 ns, and
+the branch's own output). spine_4_branch_7 is a clkinv_8 in the channel
+between the banks that feeds tap_70 and tap_71 beside it and, through
+clock_pad_491, a tap above hist_b0; its net is 1,248 um long round the
+macro. Every ECO and closing pass found the net detoured and routed it
+again inside its box, and for that reason left its driver as it was.
+Commit 5a2a6c7 splits such a branch group and resizes the driver of a
+clock net over the slew limit even where it is routed again.
+
+Own checks
+==========
+
+check-clocks' script on the final database with its ss extraction, run
+beside the sign-off run:
+
+========  ======  =========  ========  ========  ========  ======
+Clock     Sinks   Insertion  Target    Skew      Target    Result
+========  ======  =========  ========  ========  ========  ======
+tdc_clk   909     2.633 ns   3.00 ns   0.329 ns  0.50 ns   PASS
+core_clk  10,353  4.188 ns   3.80 ns   0.699 ns  0.70 ns   FAIL
+hclk      99      2.231 ns   4.00 ns   0.054 ns  0.80 ns   PASS
+========  ======  =========  ========  ========  ========  ======
+
+core_clk fails on its insertion alone: its skew is inside the target, and
+its insertion is 0.023 ns past the 4.165 ns of run pass16. The latest
+sink, u_histogram.gen_port[2].u_increment.read_data[19]_reg, lies behind
+the slow branch above; the earliest is u_histogram.forward_count[112]_reg.
+Clock pin slew at tt passes (worst 122 ps, 0 of 11,377 pins over 150 ps),
+and so does the shift spread (worst 0.495 ns from the mean, limit 1.20
+ns).
+
+Sign-off
+========
+
+`signoff run signoff/tpk.toml --out build/signoff/full -j 8`, as make
+signoff ran it, from 17:12 UTC. The lines it had printed when the session
+stopped:
+
+- rebuilt: FAIL, since the views folder of commit 63f8728 holds run
+  pass22's LEF and Liberty, not this run's.
+- electrical: open under the pending row ``tpk:electrical:slew/*``, 6 pins
+  over the 0.5 ns slew limit at ss_100C_1v60 in each of func, shift and
+  capture (worst clock_pad_491/A, 0.702 ns), none at tt or ff, and none
+  over capacitance or fanout.
+- PASS: design, size, structure, bench, coverage, antenna, grid, equiv,
+  crossings, placement, parasitics, slack, corners, clocks, constrained,
+  sdc, exceptions, power, macros, lvs, routing, rtl, ir and gatesim.
+- lock and frozen not applicable.
 
 Not run
 =======
 
-The run was stopped in its close stage, so its final stage, views,
-sign-off run and own checks did not run, and its GDS was not made: the
+The run was stopped in its sign-off run when the session ended. DRC,
+mutants and the steps after them had not printed a result, so the
 nwell.2a mend is checked on the floorplan by check-floorplan alone, not
-by the DRC deck. Run pass24, `make signoff THREADS=8` in a fresh clone of
-commit 5a2a6c7, started at 16:30 UTC beside it and had not reached
-detailed routing when both were stopped.
+yet by the DRC deck. Of the own checks only check-clocks' script ran, by
+hand beside the sign-off run. Run pass24, `make signoff THREADS=8` in a
+fresh clone of commit 5a2a6c7, started at 16:30 UTC beside it. Its
+placement database equals this run's; its tree has 39 branches (36 here)
+and a core target of 4.064 ns, its global route gave core setup -0.409
+ns and hold -0.043 ns with one clock net boxed, and it was in detailed
+routing when both runs were stopped.

@@ -66,13 +66,17 @@ yet been signed off:
 
 Run pass23 ([runs/pass23.rst](runs/pass23.rst)), `make signoff` in a fresh
 clone of commit 63f8728, which holds these mends but the branch split and
-the driver resizing on detoured clock nets, gave core_clk sinks from 3.461 to 4.062 ns at ss on its routed database
-and from 3.503 to 4.151 ns after its ECO (skew 0.648 ns, insertion
-4.151 ns), with setup +0.004 ns at ss and hold +0.049 ns at ff in every
-mode. It left 38 pins over the slew limit after the ECO, among them three
-on one tree branch that runs round hist_b0, which those two address
-(commit 5a2a6c7). Run pass24, `make signoff` in a fresh clone of
-commit 5a2a6c7, has not finished.
+the driver resizing on detoured clock nets, reached its final database
+with setup +0.007 ns at ss and hold +0.042 ns at ff in every mode. On it
+check-clocks gives core_clk skew 0.699 ns (within 0.7 ns) and insertion
+4.188 ns (against 3.8 ns), and six pins stay over the slew limit at ss,
+all on one tree branch that runs round hist_b0 and sets the latest sinks;
+the two mends that it lacks address that branch (commit 5a2a6c7). Its
+sign-off run, stopped before DRC had ended, had passed slack, clocks,
+lvs, routing, antenna and ir, with electrical open on those six pins and
+rebuilt failing on the views folder, which holds run pass22's views. Run
+pass24, `make signoff` in a fresh clone of commit 5a2a6c7, has not
+finished.
 
 The table gives the specification's targets against the figures of run
 pass22 (`make signoff` on commit ec34e7c), with the check that measured
@@ -158,15 +162,16 @@ Known weaknesses, found by the runs and by reading the design:
 - The core insertion target of 3.8 ns is not met by the tree stage
   itself: on placement parasitics the tree gave 4.051 ns in run pass21
   and 4.010 ns in run pass23 (skew 0.325 and 0.353 ns). Run pass22's
-  layout ended at 4.516 and 0.982 ns at ss, run pass23's ECO result at
-  4.151 and 0.648 ns. The tree changes tried are in runs cts-tree,
+  layout ended at 4.516 and 0.982 ns at ss, run pass23's at 4.188 and
+  0.699 ns. The tree changes tried are in runs cts-tree,
   cts-slew, cts-span and trial-branches.
 - Clock nets that must reach taps on the far side of a macro (the north
   strip above bank B from the channel between the banks) stay long by
   construction, and the tree stage's placement estimate runs them straight
   over the macro. In run pass23 the branch net round hist_b0 was 1,248 um
-  long for a clkinv_8 and left its loads at 0.66 to 0.71 ns of slew after
-  the ECO; whether a clkinv_16 there meets the limit is not yet measured.
+  long for a clkinv_8 and left its loads at 0.66 to 0.68 ns of slew on the
+  final database; whether a clkinv_16 there meets the limit is not yet
+  measured.
 - The antenna rounds each run a detailed route of the whole block, bounded
   at 32 iterations, and violations left go to the ECO's first pass. In run
   pass23 the route stage took 78 minutes with its two rounds (655 and 42
@@ -176,8 +181,8 @@ Known weaknesses, found by the runs and by reading the design:
 - The signed-off layout (run pass20) is not a fresh build of one commit:
   its stages up to the ECO are pass19's (scripts of commit 0f599d1) and
   its close stage and later stages ran on commit 0cc34d2, with make told
-  to keep pass19's ECO database. The current checkout builds run pass22's
-  layout, which is not signed off.
+  to keep pass19's ECO database. The current checkout's own layout (run
+  pass24) has not finished.
 - The controllers' scan_en path: the placement stage puts one delay cell
   on it, and the ECO's first shift pass removes it (run pass19), so the
   routed block has none and the scan latches' window rests on the wire's
