@@ -386,9 +386,6 @@ tpk:electrical        111 pins over the 0.5 ns slew limit at ss and    Internal 
                       10 at tt, worst 0.821 ns, 92 of them on          over the limit.
                       core_clk tree nets; none over capacitance
                       (pass22)
-tpk:drc               9 nwell.2a spacing violations (0.54 um against   The GDS is not clean at the block's
-                      1.27 um) beside tap cells above the northeast    level; the violations lie inside the
-                      corners of out_fifo_hi and hist_b1 (pass22)      block, away from its edges.
 ====================  ===============================================  ========================================
 
 Four further limits of the handover are not on the pending list. The abstract

@@ -211,4 +211,4 @@ Records:
   synthesis on: the causes of pass22's core skew and nwell misses, the
   mends, the core_clk arrivals from the tree to the final database, the
   clock branch that stayed over the slew limit, check-clocks and the part
-  of the sign-off run made before the session stopped.
+  of the sign-off run made before the run was stopped.

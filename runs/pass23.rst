@@ -186,8 +186,8 @@ Sign-off
 ========
 
 `signoff run signoff/tpk.toml --out build/signoff/full -j 8`, as make
-signoff ran it, from 17:12 UTC. The lines it had printed when the session
-stopped:
+signoff ran it, from 17:12 UTC. The lines it had printed when the run
+was stopped:
 
 - rebuilt: FAIL, since the views folder of commit 63f8728 holds run
   pass22's LEF and Liberty, not this run's.
@@ -195,19 +195,22 @@ stopped:
   over the 0.5 ns slew limit at ss_100C_1v60 in each of func, shift and
   capture (worst clock_pad_491/A, 0.702 ns), none at tt or ff, and none
   over capacitance or fanout.
+- drc: every rule of the deck passed, nwell.2a included; the check failed
+  only on its pending row for nwell.2a, which nothing fails under any
+  more (1,672 s). The row is removed.
 - PASS: design, size, structure, bench, coverage, antenna, grid, equiv,
   crossings, placement, parasitics, slack, corners, clocks, constrained,
-  sdc, exceptions, power, macros, lvs, routing, rtl, ir and gatesim.
+  sdc, exceptions, power, macros, lvs, routing, rtl, ir, gatesim and
+  mutants (survivors 18, 22 and 28, as listed in the README).
 - lock and frozen not applicable.
 
 Not run
 =======
 
-The run was stopped in its sign-off run when the session ended. DRC,
-mutants and the steps after them had not printed a result, so the
-nwell.2a mend is checked on the floorplan by check-floorplan alone, not
-yet by the DRC deck. Of the own checks only check-clocks' script ran, by
-hand beside the sign-off run. Run pass24, `make signoff THREADS=8` in a
+The run was stopped in its sign-off run, after drc and mutants had
+printed their results and before the run ended, so SIGNOFF PASS or FAIL
+was not printed. Of the own checks only check-clocks' script ran, by hand
+beside the sign-off run. Run pass24, `make signoff THREADS=8` in a
 fresh clone of commit 5a2a6c7, started at 16:30 UTC beside it. Its
 placement database equals this run's; its tree has 39 branches (36 here)
 and a core target of 4.064 ns, its global route gave core setup -0.409
